@@ -16,31 +16,74 @@
     "rtl/tif_summary.v",
     "rtl/tif_inflight.v",
     "rtl/tif_lookup.v",
+    "rtl/tif_tracker_queue.v",
     "rtl/tif_tracker.v",
     "rtl/tif.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_d2d", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_d2d",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_d2d_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_d2d_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tif_tb",
-    "files": ["tb/tif_ref.sv", "tb/tif_tb.sv"],
+    "files": [
+      "tb/tif_ref.sv",
+      "tb/tif_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tif_ref.sv",
-  "macros": ["fakeram7_256x34", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tif_func.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tif_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

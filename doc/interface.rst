@@ -223,7 +223,9 @@ Address  Name      Bits  Reset  Function
 =======  ========  ====  =====  ==============================================
 
 The bit of the die's own number in PRESENT is ignored. Unused bits read as
-zero and are ignored on write.
+zero and are ignored on write. PRESENT resets to zero, so after rst_core_n
+software must write DIE_ID and PRESENT before it sends any FILL or TLBI. A
+TLBI accepted before that reaches no remote die.
 
 6.1 Status Registers
 --------------------
@@ -320,11 +322,12 @@ set. This covers an ANNOUNCE that overtakes a clearing RACK.
 7.6 Errors
 ----------
 
-A leg to a remote die ends with error when the die is not present, is down,
-goes down while the leg is open, or its PRESENT bit is cleared while the leg
-is open, or when the link is reset. A remote die that is down receives no
-RINV and no ANNOUNCE. A fill with an errored leg is granted with error
-status, as in section 7.2.
+A die whose PRESENT bit is clear gets no leg at all, so it causes no error.
+A leg to a present die ends with error when the die is down as the leg
+opens, goes down while the leg is open, has its PRESENT bit cleared while
+the leg is open, or when the link is reset. A remote die that is down
+receives no RINV and no ANNOUNCE. A fill with an errored leg is granted with
+error status, as in section 7.2.
 
 Every core has a sticky error bit. A TLBI entry that completes with an
 errored leg sets the bits of all 64 cores. A SYNC takes and clears its

@@ -1,0 +1,42 @@
+# ============================================================================
+# Makefile  TIF build, checks and hand-off views
+# ============================================================================
+
+SHELL := /bin/bash
+
+.PHONY: all lint bench ci signoff signoff-early clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include tools/checks.mk
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module tif $(RTL_FILES) tb/macros/*.v
+
+bench:
+	signoff run signoff/tif.toml --only lock,design,bench --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff-early: place
+	signoff run signoff/tif.toml --early $(TIF_RESULTS)/3_place.def
+
+signoff:
+	signoff run signoff/tif.toml
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/tif build/signoff

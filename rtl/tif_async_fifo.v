@@ -1,0 +1,129 @@
+// ============================================================================
+// tif_async_fifo.v  Gray-pointer asynchronous FIFO
+// ============================================================================
+
+module tif_async_fifo #(
+    parameter WIDTH      = 8,
+    parameter ADDR_WIDTH = 3
+) (
+    input  wire                  write_clock,
+    input  wire                  write_reset,
+    input  wire                  write_push,
+    input  wire [WIDTH-1:0]      write_data,
+    output wire                  write_full,
+    output wire [ADDR_WIDTH:0]   write_count,
+
+    input  wire                  read_clock,
+    input  wire                  read_reset,
+    input  wire                  read_pop,
+    output reg                   read_valid,
+    output reg  [WIDTH-1:0]      read_data
+);
+
+    localparam DEPTH = 1 << ADDR_WIDTH;
+
+    reg  [WIDTH-1:0]    memory [0:DEPTH-1];
+
+    reg  [ADDR_WIDTH:0] write_binary;
+    reg  [ADDR_WIDTH:0] write_gray;
+    wire [ADDR_WIDTH:0] write_binary_next;
+    wire [ADDR_WIDTH:0] read_gray_synced;
+    reg  [ADDR_WIDTH:0] read_binary_synced;
+    wire                write_accept;
+
+    reg  [ADDR_WIDTH:0] read_binary;
+    reg  [ADDR_WIDTH:0] read_gray;
+    wire [ADDR_WIDTH:0] read_binary_next;
+    wire [ADDR_WIDTH:0] write_gray_synced;
+    wire                read_load;
+    integer             i;
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+
+    assign write_binary_next = write_binary + 1'b1;
+    assign write_accept      = write_push & ~write_full;
+
+    always @(posedge write_clock) begin
+        if (write_accept) begin
+            memory[write_binary[ADDR_WIDTH-1:0]] <= write_data;
+        end
+    end
+
+    always @(posedge write_clock) begin
+        if (write_reset) begin
+            write_binary <= {(ADDR_WIDTH+1){1'b0}};
+            write_gray   <= {(ADDR_WIDTH+1){1'b0}};
+        end else if (write_accept) begin
+            write_binary <= write_binary_next;
+            write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+        end
+    end
+
+    tif_sync #(
+        .WIDTH (ADDR_WIDTH+1)
+    ) u_read_pointer_sync (
+        .clock    (write_clock),
+        .reset    (write_reset),
+        .data_in  (read_gray),
+        .data_out (read_gray_synced)
+    );
+
+    // Gray to binary
+    always @* begin
+        read_binary_synced[ADDR_WIDTH] = read_gray_synced[ADDR_WIDTH];
+        for (i = ADDR_WIDTH - 1; i >= 0; i = i - 1) begin
+            read_binary_synced[i] = read_binary_synced[i+1] ^ read_gray_synced[i];
+        end
+    end
+
+    assign write_count = write_binary - read_binary_synced;
+    assign write_full  = write_count[ADDR_WIDTH];
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+
+    assign read_binary_next = read_binary + 1'b1;
+
+    tif_sync #(
+        .WIDTH (ADDR_WIDTH+1)
+    ) u_write_pointer_sync (
+        .clock    (read_clock),
+        .reset    (read_reset),
+        .data_in  (write_gray),
+        .data_out (write_gray_synced)
+    );
+
+    // The output register is refilled in the cycle it is popped, so one
+    // word can leave every cycle.
+    assign read_load = (read_gray != write_gray_synced) & (~read_valid | read_pop);
+
+    always @(posedge read_clock) begin
+        if (read_reset) begin
+            read_binary <= {(ADDR_WIDTH+1){1'b0}};
+            read_gray   <= {(ADDR_WIDTH+1){1'b0}};
+        end else if (read_load) begin
+            read_binary <= read_binary_next;
+            read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+        end
+    end
+
+    always @(posedge read_clock) begin
+        if (read_reset) begin
+            read_valid <= 1'b0;
+        end else if (read_load) begin
+            read_valid <= 1'b1;
+        end else if (read_pop) begin
+            read_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge read_clock) begin
+        if (read_load) begin
+            read_data <= memory[read_binary[ADDR_WIDTH-1:0]];
+        end
+    end
+
+endmodule

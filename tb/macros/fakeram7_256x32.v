@@ -1,0 +1,38 @@
+// ============================================================================
+// fakeram7_256x32.v  Simulation model of the fakeram7_256x32 macro
+// ============================================================================
+
+module fakeram7_256x32 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    parameter BITS       = 32;
+    parameter WORD_DEPTH = 256;
+    parameter ADDR_WIDTH = 8;
+
+    output reg  [BITS-1:0]       rd_out;
+    input  wire [ADDR_WIDTH-1:0] addr_in;
+    input  wire                  we_in;
+    input  wire [BITS-1:0]       wd_in;
+    input  wire                  clk;
+    input  wire                  ce_in;
+
+    reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+    // A write replaces the word and returns the old contents, as a read
+    // would. Read data holds while ce_in is low.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule
