@@ -11,7 +11,8 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
--include tools/checks.mk
+-include tools/scan_shift.mk
+-include tools/xcheck.mk
 
 # ----------------------------------------------------------------------------
 # RTL

@@ -4,7 +4,7 @@
 
 module tif #(
     parameter TRACKER_DEPTH = 32,
-    parameter SCAN_CHAINS   = 24
+    parameter SCAN_CHAINS   = 32
 ) (
     input  wire                   clk_core,
     input  wire                   rst_core_n,

@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk  Flow settings for tif on ASAP7
+# ============================================================================
+
+TIF_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+export TIF_ROOT
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = tif
+export DESIGN_NICKNAME = tif
+export PLATFORM        = asap7
+export VERILOG_FILES   = $(SYNTH_NETLIST_FILES)
+export SDC_FILE        = $(TIF_ROOT)/constraints/tif_func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so taps, ties, fill and the clock tree are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+TIF_MACROS             = fakeram7_256x34 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(TIF_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TIF_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Setup is repaired at SS and hold at SS and FF.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(TIF_ROOT)/flow/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export TIF_UTILIZATION    = 0.52
+export TIF_ASPECT         = 5.0
+export TIF_CORE_MARGIN    = 2.16
+export PRE_FLOORPLAN_TCL  = $(TIF_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(wildcard $(TIF_ROOT)/flow/scan_swap.tcl)
+
+# Pins
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+export TIF_PIN_LAYER      = M5
+export TIF_PIN_INSET      = 2.0
+export FOOTPRINT_TCL      = $(TIF_ROOT)/flow/pins.tcl
+
+# Macros
+export TIF_MACRO_GAP      = 90.0
+export TIF_PIN_CHANNEL    = 8.0
+export TIF_MACRO_SPACING  = 2.0
+export TIF_MACRO_TRACK    = 0.048
+export MACRO_PLACEMENT_TCL = $(TIF_ROOT)/flow/macros.tcl
+
+# Rows and taps
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.08
+export TIF_TAP_DISTANCE   = 25
+export TAPCELL_TCL        = $(TIF_ROOT)/flow/tapcell.tcl
+
+# Power grid
+export PDN_TCL            = $(TIF_ROOT)/flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(TIF_ROOT)/flow/scan_stitch.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built of LVT buffers with no delay cells. Its own skew is held
+# to 40 ps, which leaves room in the 80 ps budget for the early SRAM clocks.
+export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export TIF_SRAM_CLOCK_LEVELS  = 1
+export TIF_SDC                = $(SDC_FILE)
+export PRE_CTS_TCL            = $(TIF_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(TIF_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

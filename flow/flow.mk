@@ -1,0 +1,137 @@
+# ============================================================================
+# flow.mk  Layout targets from synthesis to placement
+# ============================================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+PDK_ROOT    ?= /opt/pdk
+FLOW_CORES  ?= 8
+TIF_BUILD   ?= build/tif
+TIF_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+TIF_SYNTH   := $(TIF_BUILD)/synth
+TIF_RESULTS := $(TIF_BUILD)/results/asap7/tif/base
+TIF_REPORTS := $(TIF_BUILD)/reports/asap7/tif/base
+TIF_SDC     := constraints/tif_func.sdc
+TIF_LAYOUT  := $(wildcard flow/*.tcl) flow/config.mk
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. Scan and gating cells are placed by their own steps, and DFFHQx4 has
+# no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DC_ASAP7*
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(TIF_BUILD) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(TIF_SYNTH)/tif.v \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(LAYOUT_VARS)
+
+.PHONY: synth floorplan place cts route final check-floorplan test-floorplan-check
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(TIF_SYNTH)/tif.v
+
+$(TIF_SYNTH)/tif.v: $(TIF_RTL) $(SYNTH_TCL) $(TIF_SDC)
+	mkdir -p $(TIF_SYNTH)
+	FLOW_HOME=$(FLOW_HOME) $(SYNTH_CMD) $@ $(TIF_SDC) $(TIF_SYNTH) $(TIF_RTL) \
+		> $(TIF_SYNTH)/synth.log 2>&1 || { tail -20 $(TIF_SYNTH)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(TIF_SYNTH)/synth.log || true
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, taps and power grid
+# ----------------------------------------------------------------------------
+
+floorplan: $(TIF_RESULTS)/2_floorplan.def
+
+$(TIF_RESULTS)/2_floorplan.odb: $(TIF_SYNTH)/tif.v $(TIF_SDC) $(TIF_LAYOUT)
+	mkdir -p $(TIF_RESULTS)
+	cp $(TIF_SYNTH)/tif.v $(TIF_RESULTS)/1_2_yosys.v
+	cp $(TIF_SDC) $(TIF_RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+$(TIF_RESULTS)/2_floorplan.def: $(TIF_RESULTS)/2_floorplan.odb
+	DEF_DATABASE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: $(TIF_RESULTS)/3_place.def $(TIF_REPORTS)/place_summary.rpt $(TIF_REPORTS)/place.png
+
+$(TIF_RESULTS)/3_place.odb: $(TIF_RESULTS)/2_floorplan.odb
+	$(FLOW) do-place
+
+$(TIF_RESULTS)/3_place.def: $(TIF_RESULTS)/3_place.odb
+	DEF_DATABASE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+$(TIF_REPORTS)/place_summary.rpt: $(TIF_RESULTS)/3_place.odb flow/place_report.tcl
+	mkdir -p $(TIF_REPORTS)
+	PLACE_ODB=$< PLACE_SDC=$(TIF_SDC) PLACE_REPORT=$@ PLACE_BIN=5 PLACE_LAYERS=M2-M7 \
+		FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) \
+		flow/place_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -h 'GRT-9041\|GRT-9042' $@.log >> $@ || true
+
+$(TIF_REPORTS)/place.png: $(TIF_REPORTS)/place_summary.rpt flow/place_image.py
+	python3 flow/place_image.py --cells $(TIF_REPORTS)/place_cells.csv \
+		--demand $(TIF_REPORTS)/place_demand.csv \
+		--placement-png $@ --demand-png $(TIF_REPORTS)/place_demand.png
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(TIF_RESULTS)/4_cts.odb $(TIF_REPORTS)/cts_summary.rpt
+
+$(TIF_RESULTS)/4_cts.odb: $(TIF_RESULTS)/3_place.odb
+	$(FLOW) do-cts
+
+$(TIF_REPORTS)/cts_summary.rpt: $(TIF_RESULTS)/4_cts.odb flow/clock_report.tcl
+	CLOCK_ODB=$< CLOCK_SDC=$(TIF_SDC) CLOCK_REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
+		> $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Routing and final views
+# ----------------------------------------------------------------------------
+
+route: $(TIF_RESULTS)/5_route.odb
+
+$(TIF_RESULTS)/5_route.odb: $(TIF_RESULTS)/4_cts.odb
+	$(FLOW) do-route
+
+final: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds
+
+$(TIF_RESULTS)/6_final.odb: $(TIF_RESULTS)/5_route.odb
+	$(FLOW) do-finish $(TIF_RESULTS)/6_final.gds
+
+$(TIF_BUILD)/final/tif.def: $(TIF_RESULTS)/6_final.odb
+	mkdir -p $(TIF_BUILD)/final
+	DEF_DATABASE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+$(TIF_BUILD)/final/tif.gds: $(TIF_RESULTS)/6_final.odb
+	mkdir -p $(TIF_BUILD)/final
+	cp $(TIF_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(TIF_RESULTS)/2_floorplan.def $(TIF_RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(TIF_RESULTS)/2_floorplan.def --placed $(TIF_RESULTS)/3_place.def
+
+# The bad case turns one SRAM, moves the summary macro into the gap, puts a
+# die-to-die pin on the south edge and routes on M8. Each must be reported.
+test-floorplan-check:
+	! python3 scripts/check_floorplan.py --config tests/cases/floorplan_bad/config.mk \
+		--floorplan tests/cases/floorplan_bad/placed.def \
+		--placed tests/cases/floorplan_bad/placed.def > $(TIF_BUILD)/floorplan_bad.log
+	grep -q 'FAIL  tag2 orientation S' $(TIF_BUILD)/floorplan_bad.log
+	grep -q 'FAIL  summary macro at an end' $(TIF_BUILD)/floorplan_bad.log
+	grep -q 'FAIL  signal pins on their edges.*d2d_rx_valid' $(TIF_BUILD)/floorplan_bad.log
+	grep -q 'FAIL  signal routing layers M2 to M8' $(TIF_BUILD)/floorplan_bad.log
+	@echo "floorplan check rejects the bad case"
