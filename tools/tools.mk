@@ -1,0 +1,13 @@
+# ============================================================================
+# tools.mk  Tool commands for synthesis and layout
+# ============================================================================
+
+SYNTH_EXE   ?= $(shell command -v gatesyn)
+LAYOUT_EXE  ?= $(shell command -v laypnr)
+SYNTH_TCL   := tools/synth.tcl
+
+# Synthesis: netlist, constraints, report folder, then the RTL.
+SYNTH_CMD    = $(SYNTH_EXE) $(SYNTH_TCL)
+
+# The stock flow runs on the layout tool, which takes OpenROAD's commands.
+LAYOUT_VARS  = OPENROAD_EXE=$(LAYOUT_EXE)
