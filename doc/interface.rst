@@ -76,21 +76,22 @@ The credit counts returned by TIF are given in the table below. TIF accepts
 up to 15 credits from each of its receivers, and a larger count is an error
 of the neighbor.
 
-==================  =======================  =======
-Link                Returned after           Credits
-==================  =======================  =======
-mesh request        table walk ends          8
-mesh acknowledgment rst_core_n ends          8
-die-to-die request  rst_d2d_n ends           8
-die-to-die response rst_d2d_n ends           8
-==================  =======================  =======
+====================  =======================  =======
+Link                  Returned after           Credits
+====================  =======================  =======
+mesh request          table walk ends          8
+mesh acknowledgment   rst_core_n ends          8
+die-to-die request    rst_d2d_n ends           8
+die-to-die response   rst_d2d_n ends           8
+====================  =======================  =======
 
 The mesh request credits are returned only after the table walk of section 8
 has ended, so no request can be accepted while the tables are uninitialized.
 A mesh acknowledgment is always accepted and its credit returned within a few
-cycles, because acknowledgments only free state. TIF never withholds a
-die-to-die credit for longer than it takes to move the message into the core
-domain, and it returns the credit of a message that it drops.
+cycles, because acknowledgments only free state. A die-to-die credit is returned when its message leaves the receive FIFO
+for the core domain, or at once when the message is dropped. A receive FIFO
+can fill while the core domain waits for a read slot or a reserved entry,
+and the port then returns no credit of that class until a word leaves.
 
 4 Mesh Messages
 ===============
@@ -267,9 +268,13 @@ A FILL(core, K) is looked up in the sharer table and the in-flight table.
   sets the core's bit in the entry's vector. FILL_GRANT with success status
   is sent once the table write has been made.
 - A FILL that meets an in-flight fill of K joins it, and is granted with it.
+- A FILL leaves the request queue only when a free in-flight entry and a
+  free tracker entry are available, even if it will hit or join.
+- A miss while some present remote die is down is granted at once with
+  error status. It writes no entry and sends no ANNOUNCE.
 - A miss allocates a way (an invalid way first, then a victim that has no
   fill in flight), writes the entry, opens an in-flight entry and sends
-  ANNOUNCE(K) to every present remote die that is up. FILL_GRANT follows
+  ANNOUNCE(K) to every present remote die. FILL_GRANT follows
   when every ANNOUNCE_ACK has arrived. A victim's cores receive INV before
   the new entry is used, as an eviction.
 - A FILL that hits a locked entry, or finds every way pinned by fills in
@@ -286,7 +291,8 @@ A TLBI(core, K) reads the sharer table and the summary. It sends INV(K) to
 every core in K's vector and one RINV(K) to every present remote die that is
 up and whose summary bit for H(K) is set. The entry's vector is rewritten to
 hold only the cores with a fill of K in flight, and the entry is invalidated
-when none remain. In broadcast mode INV goes to all 64 cores and RINV to
+when none remain. A locked entry (a victim under eviction) keeps its tag
+until its eviction ends, so its bucket is not clean for a RINV meanwhile. In broadcast mode INV goes to all 64 cores and RINV to
 every present die that is up.
 
 A die that receives RINV(K) invalidates its own cores as a TLBI does, and
@@ -367,7 +373,9 @@ again.
 A die that receives DOWN from die D completes every open leg to D with
 error, completes its own work for D without sending an answer, and drops
 further messages of that class from D until UP. D counts as up again once UP
-has arrived on both classes.
+has arrived on both classes after the latest DOWN on either class. Clearing
+D's PRESENT bit ends the legs to D with error but does not silence the work
+done for D, which still answers.
 
 8.2 Link Reset
 --------------
@@ -415,10 +423,11 @@ RINV(K) while a local TLBI(K) awaits acks  the RACK waits for the TLBI's INV_ACK
 TLBI of one core, then SYNC of another     order is free: the SYNC waits for it only if the
                                            TLBI was accepted first
 Mesh request and RINV for one read slot    the mesh request wins; a RINV that has lost two slots
-                                           takes the next
+                                           takes the next; a replayed FILL goes before both
 Two responses for one core                 sent in the order they complete; order is free
-ANNOUNCE and RACK for one summary word     applied one per odd cycle in arrival order at the
-                                           summary; the later write sees the earlier
+ANNOUNCE and RACK for one summary word     applied one at a time, each over two write slots, a
+                                           waiting clear before a waiting ANNOUNCE; the later
+                                           write sees the earlier
 CFG_WRITE PRESENT while legs are open      a cleared bit completes that die's open legs with
                                            error
 =========================================  ===================================================
