@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tif #(
-    parameter TRACKER_DEPTH = 32,
+    parameter TRACKER_DEPTH = 30,
     parameter SCAN_CHAINS   = 32
 ) (
     input  wire                   clk_core,

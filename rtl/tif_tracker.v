@@ -185,6 +185,26 @@ module tif_tracker #(
         end
     endfunction
 
+    // Set when at most one bit is set
+    function at_most_one;
+        input [63:0] bits;
+        reg   [63:0] any;
+        reg   [63:0] many;
+        integer level;
+        integer node;
+        begin
+            any  = bits;
+            many = 64'd0;
+            for (level = 0; level < 6; level = level + 1) begin
+                for (node = 0; node < (32 >> level); node = node + 1) begin
+                    many[node] = many[2*node] | many[2*node+1] | (any[2*node] & any[2*node+1]);
+                    any[node]  = any[2*node] | any[2*node+1];
+                end
+            end
+            at_most_one = ~many[0];
+        end
+    endfunction
+
     // {general[6:0], die[3:0]}: two entries of every present die are kept
     // for its RINVs until that die holds two RINV entries.
     function [10:0] availability;
@@ -261,16 +281,14 @@ module tif_tracker #(
     // Decoders
     // ------------------------------------------------------------------------
 
-    wire [63:0] ack_core_select;
+    wire [63:0]  ack_core_select;
     wire [N-1:0] ack_entry;
     wire [N-1:0] rack_entry;
-    wire [63:0] sync_core_select;
 
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin : g_core_decode
-            assign ack_core_select[bit_index]  = (ack_q_core == bit_index);
-            assign sync_core_select[bit_index] = (trk_alloc_core == bit_index);
+            assign ack_core_select[bit_index] = (ack_q_core == bit_index);
         end
         for (bit_index = 0; bit_index < N; bit_index = bit_index + 1) begin : g_tag_decode
             assign ack_entry[bit_index]  = ack_q_valid & (ack_q_tag == bit_index);
@@ -285,77 +303,98 @@ module tif_tracker #(
     // Allocation
     // ------------------------------------------------------------------------
 
+    // A request is registered here and written into its entry one cycle
+    // later, so that the lookup's late allocation signals reach few loads.
+    // Only the INV issue takes the request in the cycle it arrives.
     wire [N-1:0]    valid_vec;
-    wire [5:0]      free_index  = first_index({{PAD{1'b0}}, ~valid_vec});
-    wire            alloc_found = ~&valid_vec;
+    wire [N-1:0]    stage_vec;
+    wire [N-1:0]    taken_vec   = valid_vec | stage_vec;
+    // The top bit of the index is unused at depths up to 32
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0]      free_index  = first_index({{PAD{1'b0}}, ~taken_vec});
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire            alloc_found = ~&taken_vec;
     wire            alloc_fire  = trk_alloc_valid & alloc_found;
     wire [IW-1:0]   alloc_index = free_index[IW-1:0];
-    wire [N-1:0]    alloc_select;
+    wire            alloc_rinv  = (trk_alloc_kind == KIND_RINV);
+    wire            alloc_sync  = (trk_alloc_kind == KIND_SYNC);
+
+    wire alloc_has_cores = alloc_fire & ~alloc_sync & (trk_alloc_cores != 64'd0);
+
+    reg           stage_valid;
+    reg  [IW-1:0] stage_index;
+    reg  [1:0]    stage_kind;
+    reg  [5:0]    stage_core;
+    reg  [31:0]   stage_key;
+    reg  [10:0]   stage_bucket;
+    reg  [7:0]    stage_set;
+    reg  [63:0]   stage_cores;
+    reg  [3:0]    stage_dies;
+    reg  [3:0]    stage_down;
+    reg  [1:0]    stage_origin;
+    reg  [7:0]    stage_origin_tag;
+    reg           stage_clean;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= alloc_fire;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage_index      <= alloc_index;
+        stage_kind       <= trk_alloc_kind;
+        stage_core       <= trk_alloc_core;
+        stage_key        <= trk_alloc_key;
+        stage_bucket     <= trk_alloc_bucket;
+        stage_set        <= trk_alloc_set;
+        stage_cores      <= trk_alloc_cores;
+        stage_dies       <= trk_alloc_dies;
+        stage_down       <= trk_alloc_down;
+        stage_origin     <= trk_alloc_origin;
+        stage_origin_tag <= trk_alloc_origin_tag;
+        stage_clean      <= trk_alloc_clean;
+    end
 
     generate
-        for (bit_index = 0; bit_index < N; bit_index = bit_index + 1) begin : g_alloc_decode
-            assign alloc_select[bit_index] = alloc_fire & (free_index == bit_index);
+        for (bit_index = 0; bit_index < N; bit_index = bit_index + 1) begin : g_stage_decode
+            assign stage_vec[bit_index] = stage_valid & (stage_index == bit_index);
         end
     endgenerate
 
-    wire alloc_tlbi  = (trk_alloc_kind == KIND_TLBI);
-    wire alloc_rinv  = (trk_alloc_kind == KIND_RINV);
-    wire alloc_sync  = (trk_alloc_kind == KIND_SYNC);
-    wire alloc_evict = (trk_alloc_kind == KIND_EVICT);
+    wire stage_tlbi  = (stage_kind == KIND_TLBI);
+    wire stage_rinv  = (stage_kind == KIND_RINV);
+    wire stage_sync  = (stage_kind == KIND_SYNC);
+    wire stage_evict = (stage_kind == KIND_EVICT);
 
-    // A leg whose die is down or absent at allocation ends at once with error
-    wire [3:0] alloc_legs      = alloc_tlbi ? (trk_alloc_dies & live_ok) : 4'd0;
-    wire       alloc_leg_error = alloc_tlbi & (((trk_alloc_dies & ~live_ok) | trk_alloc_down) != 4'd0);
-    wire       alloc_silent    = ~peer_up[trk_alloc_origin] | link_reset;
+    // A leg whose die is down or absent when the entry is written ends at
+    // once with error
+    wire [3:0] stage_legs      = stage_tlbi ? (stage_dies & live_ok) : 4'd0;
+    wire       stage_leg_error = stage_tlbi & (((stage_dies & ~live_ok) | stage_down) != 4'd0);
+    wire       stage_silent    = ~peer_up[stage_origin] | link_reset;
 
-    reg  [9:0] alloc_info;
+    reg  [9:0] stage_info;
     always @(*) begin
-        if (alloc_rinv) begin
-            alloc_info = {trk_alloc_origin, trk_alloc_origin_tag};
-        end else if (alloc_evict) begin
-            alloc_info = {trk_alloc_origin, trk_alloc_set};
+        if (stage_rinv) begin
+            stage_info = {stage_origin, stage_origin_tag};
+        end else if (stage_evict) begin
+            stage_info = {stage_origin, stage_set};
         end else begin
-            alloc_info = {4'd0, trk_alloc_core};
+            stage_info = {4'd0, stage_core};
         end
     end
 
     // Sticky error of the requesting core, taken by a SYNC
     reg  [63:0] sticky;
     wire        sticky_set;
-    wire        sticky_take  = sticky[trk_alloc_core] | sticky_set;
-    wire        alloc_error  = alloc_sync ? sticky_take : alloc_leg_error;
+    wire        sticky_take  = sticky[stage_core] | sticky_set;
+    wire        stage_error  = stage_sync ? sticky_take : stage_leg_error;
 
-    wire alloc_has_cores = alloc_fire & ~alloc_sync & (trk_alloc_cores != 64'd0);
+    wire rinv_push = stage_valid & (stage_legs != 4'd0);
 
-    // Age and bucket pairs of a new entry are written in the cycle after its
-    // allocation, to keep the bucket compare off the allocation path. The
-    // entry is fresh in that cycle: it cannot complete, and others ignore it.
-    reg           fresh_valid;
-    reg  [IW-1:0] fresh_index;
-    reg  [10:0]   fresh_bucket;
-    reg           fresh_inval;
-    wire [N-1:0]  fresh_vec;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            fresh_valid <= 1'b0;
-        end else begin
-            fresh_valid <= alloc_fire;
-        end
-    end
-
-    always @(posedge clk) begin
-        fresh_index  <= alloc_index;
-        fresh_bucket <= trk_alloc_bucket;
-        fresh_inval  <= ~alloc_sync;
-    end
-
-    generate
-        for (bit_index = 0; bit_index < N; bit_index = bit_index + 1) begin : g_fresh_decode
-            assign fresh_vec[bit_index] = fresh_valid & (fresh_index == bit_index);
-        end
-    endgenerate
-    wire rinv_push       = alloc_fire & (alloc_legs != 4'd0);
+    wire stage_single = at_most_one(stage_cores);
 
     // ------------------------------------------------------------------------
     // Entries
@@ -369,6 +408,7 @@ module tif_tracker #(
     wire [N-1:0]    error_vec;
     wire [N-1:0]    clean_vec;
     wire [N-1:0]    silent_vec;
+    wire [N-1:0]    single_vec;
     wire [N-1:0]    complete_vec;
     wire [N-1:0]    leg_error_vec;
     wire [N-1:0]    inval_busy;
@@ -385,8 +425,8 @@ module tif_tracker #(
     wire [N*N-1:0]  older_flat;
     wire [N*N-1:0]  same_flat;
 
-    wire [N-1:0]    tlbi_busy  = valid_vec & ~fresh_vec & tlbi_vec & ~done_vec;
-    wire [N-1:0]    tlbi_error = valid_vec & ~fresh_vec & tlbi_vec & error_vec;
+    wire [N-1:0]    tlbi_busy  = valid_vec & tlbi_vec & ~done_vec;
+    wire [N-1:0]    tlbi_error = valid_vec & tlbi_vec & error_vec;
 
     wire [N-1:0]    rack_take;
     wire [N-1:0]    sdone_take;
@@ -416,8 +456,9 @@ module tif_tracker #(
             reg         silent;
             reg         clean;
             reg         rinv_queued;
+            reg         single;
 
-            wire allocate = alloc_select[entry];
+            wire allocate = stage_vec[entry];
             wire is_tlbi  = (kind == KIND_TLBI);
             wire is_rinv  = (kind == KIND_RINV);
             wire is_sync  = (kind == KIND_SYNC);
@@ -445,7 +486,7 @@ module tif_tracker #(
             wire         tlbi_wait  = ((older & tlbi_busy) != {N{1'b0}});
             wire         sync_error = ((older & tlbi_error) != {N{1'b0}});
             wire         legs_done  = (legs == 4'd0) & ~rinv_queued;
-            wire         complete   = valid & ~fresh_vec[entry] & ~done & (is_sync ? ~tlbi_wait : (acks_done & ~blocked & (~is_tlbi | legs_done)));
+            wire         complete   = valid & ~done & (is_sync ? ~tlbi_wait : (acks_done & ~blocked & (~is_tlbi | legs_done)));
 
             reg retire;
             always @(*) begin
@@ -470,25 +511,26 @@ module tif_tracker #(
             always @(posedge clk) begin
                 if (allocate) begin
                     done          <= 1'b0;
-                    kind          <= trk_alloc_kind;
-                    info          <= alloc_info;
-                    key           <= trk_alloc_key;
-                    bucket        <= trk_alloc_bucket;
-                    awaited       <= trk_alloc_cores;
-                    legs          <= alloc_legs;
+                    kind          <= stage_kind;
+                    info          <= stage_info;
+                    key           <= stage_key;
+                    bucket        <= stage_bucket;
+                    awaited       <= stage_cores;
+                    legs          <= stage_legs;
                     overtaken     <= 4'd0;
                     clear_pending <= 4'd0;
-                    error         <= alloc_error;
-                    silent        <= alloc_silent;
-                    clean         <= trk_alloc_clean;
+                    error         <= stage_error;
+                    silent        <= stage_silent;
+                    clean         <= stage_clean;
                     rinv_queued   <= rinv_push;
+                    single        <= stage_single;
                 end else begin
                     done          <= done | complete;
                     awaited       <= awaited & ~ack_clear;
                     legs          <= legs_left & die_ok;
                     overtaken     <= overtaken | seen_mask;
                     clear_pending <= (clear_pending | clear_new) & ~seen_mask & ~clear_taken;
-                    error         <= error | leg_error | (is_sync & ~fresh_vec[entry] & sync_error);
+                    error         <= error | leg_error | (is_sync & sync_error);
                     silent        <= silent_now;
                     rinv_queued   <= rinv_queued & ~(rinv_pop & (rinv_head == entry));
                 end
@@ -502,12 +544,13 @@ module tif_tracker #(
             assign evict_vec[entry]     = is_evict;
             assign error_vec[entry]     = error;
             assign clean_vec[entry]     = clean;
-            assign silent_vec[entry]    = silent_now;
+            assign silent_vec[entry]    = silent;
+            assign single_vec[entry]    = single;
             assign complete_vec[entry]  = complete;
             assign leg_error_vec[entry] = leg_error;
-            assign inval_busy[entry]    = valid & ~fresh_vec[entry] & ~is_sync & ~acks_done;
+            assign inval_busy[entry]    = valid & ~is_sync & ~acks_done;
             assign clear_any_vec[entry] = valid & (clear_pending != 4'd0);
-            assign bucket_match[entry]  = valid & ~fresh_vec[entry] & ~is_sync & fresh_inval & (bucket == fresh_bucket);
+            assign bucket_match[entry]  = valid & ~is_sync & ~stage_sync & (bucket == stage_bucket);
 
             assign origin_any[4*entry +: 4]     = (valid & is_rinv) ? (4'd1 << info[9:8]) : 4'd0;
             assign info_flat[10*entry +: 10]    = info;
@@ -537,10 +580,10 @@ module tif_tracker #(
                 reg same_bucket;
 
                 always @(posedge clk) begin
-                    if (fresh_vec[row]) begin
+                    if (stage_vec[row]) begin
                         row_first   <= 1'b0;
                         same_bucket <= bucket_match[column];
-                    end else if (fresh_vec[column]) begin
+                    end else if (stage_vec[column]) begin
                         row_first   <= 1'b1;
                         same_bucket <= bucket_match[row];
                     end
@@ -564,9 +607,11 @@ module tif_tracker #(
     reg  [IW-1:0] cur_index;
     reg  [31:0]   cur_key;
     reg  [63:0]   cur_pending;
+    reg           cur_last;
 
+    // cur_last is kept one send ahead, so that the queue pop does not wait
+    // for a search of the vector.
     wire [63:0]   cur_rest    = cur_pending & below_any(cur_pending[62:0]);
-    wire          cur_last    = (cur_rest == 64'd0);
     wire          inv_fire    = cur_valid & inv_ready;
     wire          cur_advance = ~cur_valid | (inv_fire & cur_last);
     wire          issue_head_valid;
@@ -574,6 +619,9 @@ module tif_tracker #(
     assign issue_pop = cur_advance & issue_head_valid;
 
     wire issue_push = alloc_has_cores & ~(cur_advance & ~issue_head_valid);
+
+    // The head can be the entry still being written from the stage
+    wire issue_head_staged = issue_head_valid & stage_valid & (issue_head == stage_index);
 
     tif_tracker_queue #(
         .DEPTH     (N),
@@ -598,17 +646,25 @@ module tif_tracker #(
 
     always @(posedge clk) begin
         if (cur_advance) begin
-            if (issue_head_valid) begin
+            if (issue_head_staged) begin
+                cur_index   <= issue_head;
+                cur_key     <= stage_key;
+                cur_pending <= stage_cores;
+                cur_last    <= stage_single;
+            end else if (issue_head_valid) begin
                 cur_index   <= issue_head;
                 cur_key     <= key_flat[issue_head*32 +: 32];
                 cur_pending <= awaited_flat[issue_head*64 +: 64];
+                cur_last    <= single_vec[issue_head];
             end else begin
                 cur_index   <= alloc_index;
                 cur_key     <= trk_alloc_key;
                 cur_pending <= trk_alloc_cores;
+                cur_last    <= at_most_one(trk_alloc_cores);
             end
         end else if (inv_fire) begin
             cur_pending <= cur_rest;
+            cur_last    <= at_most_one(cur_rest);
         end
     end
 
@@ -631,7 +687,7 @@ module tif_tracker #(
         .clk       (clk),
         .reset     (reset),
         .push      (rinv_push),
-        .push_data (alloc_index),
+        .push_data (stage_index),
         .pop       (rinv_pop),
         .head_valid(rinv_head_valid),
         .head_data (rinv_head)
@@ -653,6 +709,8 @@ module tif_tracker #(
     reg  [7:0] rack_out_tag;
     reg        rack_out_clean;
 
+    // The registered silent bit keeps the die state off the pick. A RACK
+    // picked as its origin goes down is dropped at the output instead.
     wire [N-1:0] rack_candidate = valid_vec & done_vec & rinv_vec & ~silent_vec;
     wire [5:0]   rack_pick      = first_index({{PAD{1'b0}}, rack_candidate});
     wire         rack_keep      = up_q[rack_out_dest] & ~link_reset_q;
@@ -794,7 +852,8 @@ module tif_tracker #(
 
     assign sticky_set = ((complete_vec & tlbi_vec & error_vec) != {N{1'b0}});
 
-    wire [63:0] sticky_clear = (alloc_fire & alloc_sync) ? sync_core_select : 64'd0;
+    wire [63:0] sync_core_select = 64'd1 << stage_core;
+    wire [63:0] sticky_clear     = (stage_valid & stage_sync) ? sync_core_select : 64'd0;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -808,7 +867,7 @@ module tif_tracker #(
         if (reset) begin
             error_event <= 1'b0;
         end else begin
-            error_event <= (leg_error_vec != {N{1'b0}}) | (alloc_fire & alloc_leg_error);
+            error_event <= (leg_error_vec != {N{1'b0}}) | (stage_valid & stage_leg_error);
         end
     end
 
@@ -818,7 +877,7 @@ module tif_tracker #(
 
     // The outputs count this cycle's allocation but not this cycle's
     // retirements, so the lookup never sees an entry that is already taken.
-    wire [6:0] used_count = population({{PAD{1'b0}}, valid_vec});
+    wire [6:0] used_count = population({{PAD{1'b0}}, taken_vec});
     wire [3:0] rinv_any;
     wire [3:0] rinv_many;
 
@@ -829,15 +888,31 @@ module tif_tracker #(
             for (bit_index = 0; bit_index < N; bit_index = bit_index + 1) begin : g_holds
                 assign holds[bit_index] = origin_any[4*bit_index + die_index];
             end
-            assign {rinv_many[die_index], rinv_any[die_index]} = any_many({{PAD{1'b0}}, holds});
+            wire   staged = stage_valid & stage_rinv & (stage_origin == die_index);
+            wire   held_any;
+            wire   held_many;
+            assign {held_many, held_any} = any_many({{PAD{1'b0}}, holds});
+            assign rinv_any[die_index]  = held_any | staged;
+            assign rinv_many[die_index] = held_many | (held_any & staged);
         end
     endgenerate
 
     wire [6:0]  free_count     = DEPTH_COUNT - used_count;
-    wire [3:0]  alloc_origin   = alloc_rinv ? (4'd1 << trk_alloc_origin) : 4'd0;
     wire [10:0] avail_idle     = availability(free_count, rinv_any, rinv_many, cfg_present);
-    wire [10:0] avail_alloc    = availability(free_count - 7'd1, rinv_any | alloc_origin,
-                                              rinv_many | (rinv_any & alloc_origin), cfg_present);
+    wire [10:0] avail_other    = availability(free_count - 7'd1, rinv_any, rinv_many, cfg_present);
+    wire [43:0] avail_rinv;
+
+    // One result for each origin of a RINV, so that the late kind and
+    // origin only select
+    generate
+        for (die_index = 0; die_index < 4; die_index = die_index + 1) begin : g_avail_rinv
+            wire [3:0] origin = 4'd1 << die_index;
+            assign avail_rinv[11*die_index +: 11] = availability(free_count - 7'd1, rinv_any | origin,
+                                                                  rinv_many | (rinv_any & origin), cfg_present);
+        end
+    endgenerate
+
+    wire [10:0] avail_alloc = alloc_rinv ? avail_rinv[11*trk_alloc_origin +: 11] : avail_other;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -22,14 +22,16 @@ module tif_tracker_queue #(
     reg  [DEPTH-1:0]       occupied;
     wire [DEPTH*WIDTH-1:0] slot;
 
+    // The first free slot is written whether or not push is set, so that
+    // a late push reaches only the occupancy bits.
     wire [DEPTH-1:0] occupied_shifted = pop ? {1'b0, occupied[DEPTH-1:1]} : occupied;
-    wire [DEPTH-1:0] write_select     = push ? (occupied_shifted ^ {occupied_shifted[DEPTH-2:0], 1'b1}) : {DEPTH{1'b0}};
+    wire [DEPTH-1:0] write_select     = occupied_shifted ^ {occupied_shifted[DEPTH-2:0], 1'b1};
 
     always @(posedge clk) begin
         if (reset) begin
             occupied <= {DEPTH{1'b0}};
         end else begin
-            occupied <= occupied_shifted | write_select;
+            occupied <= occupied_shifted | (push ? write_select : {DEPTH{1'b0}});
         end
     end
 
