@@ -61,7 +61,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=collide",
+      "+test=set_conflict",
+      "+test=remote",
+      "+test=saturate",
+      "+test=presence",
+      "+test=broadcast",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/interface.rst",

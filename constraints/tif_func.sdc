@@ -73,13 +73,20 @@ set_input_delay  {*}$core_outside -min 0   $scan_inputs
 set_output_delay {*}$core_outside -max 440 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
 
+# With scan_en held low every scan flop takes its D input, so nothing that
+# arrives at an SI pin is captured in this mode. The shift mode times the
+# chains.
+set_false_path -to [get_pins */SI]
+
 set_input_delay  {*}$core_outside -max 440 [get_ports rst_core_n]
 set_input_delay  {*}$core_outside -min 0   [get_ports rst_core_n]
 
 # scan_clk only reaches the clock muxes, which case analysis holds on the
-# functional clocks, so its budget constrains nothing in this mode.
-set_input_delay  {*}$core_outside -max 440 [get_ports scan_clk]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_clk]
+# functional clocks, so its budget constrains nothing in this mode. It counts
+# from the clock edge, because a reference pin behind the muxes would close a
+# loop through them.
+set_input_delay -clock clk_core -max 440 [get_ports scan_clk]
+set_input_delay -clock clk_core -min 0   [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # clk_d2d interfaces

@@ -64,16 +64,19 @@ set_input_delay  {*}$scan_outside -max 4000 $resets
 set_input_delay  {*}$scan_outside -min 0    $resets
 
 # The functional clocks only reach the clock muxes, which case analysis holds
-# on scan_clk, so their budget constrains nothing in this mode.
-set_input_delay  {*}$scan_outside -max 4000 [get_ports {clk_core clk_d2d}]
-set_input_delay  {*}$scan_outside -min 0    [get_ports {clk_core clk_d2d}]
+# on scan_clk, so their budget constrains nothing in this mode. They count
+# from the clock edge, because a reference pin behind the muxes would close a
+# loop through them.
+set_input_delay -clock scan_clk -max 4000 [get_ports {clk_core clk_d2d}]
+set_input_delay -clock scan_clk -min 0    [get_ports {clk_core clk_d2d}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# The resets stay asynchronous to the tester clock and enter through the
-# reset synchronizers. The bound of half a scan_clk period keeps the release
-# within the shift cycle, and hold is absorbed by the synchronizers.
-set_max_delay 5000 -ignore_clock_latency -from $resets
+# The resets stay asynchronous to the tester clock and set the reset
+# synchronizers without a clock. The bound of one scan_clk period keeps their
+# release within the shift cycle, and removal is not checked because the
+# tester holds scan_clk still while a reset is released.
+set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -106,6 +106,32 @@ foreach corner [dict keys $corners] {
 }
 line ""
 
+# The offset is the launch register's clock arrival less the SRAM's, less
+# the reconvergence credit, on the path with the least hold slack into each
+# SRAM. It is positive when the SRAM is clocked early.
+line "SRAM clock offset on the worst hold path (ps)"
+line [format "  %-28s %12s %12s" SRAM "offset slow" "offset fast"]
+foreach sram $srams {
+    set offsets {}
+    foreach corner [dict keys $corners] {
+        set inputs [get_pins -of_objects $sram -filter "direction == input"]
+        with_output_to_variable text {
+            report_checks -path_delay min -corner $corner -to $inputs -format full_clock -digits 1
+        }
+        set launch  [regexp -inline -line {^\s*[-0-9.]+\s+([-0-9.]+)\s+\S\s+\S+/CLK \(} $text]
+        set capture [regexp -inline -line {^\s*[-0-9.]+\s+([-0-9.]+)\s+\S\s+\S+/clk \(fakeram} $text]
+        set credit  [regexp -inline -line {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $text]
+        if {[llength $launch] == 2 && [llength $capture] == 2} {
+            set crpr [expr {[llength $credit] == 2 ? -[lindex $credit 1] : 0}]
+            lappend offsets [format %.1f [expr {[lindex $launch 1] - [lindex $capture 1] + $crpr}]]
+        } else {
+            lappend offsets -
+        }
+    }
+    line [format "  %-28s %12s %12s" [get_full_name $sram] {*}$offsets]
+}
+line ""
+
 # ----------------------------------------------------------------------------
 # Added cells
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ export DESIGN_NAME     = tif
 export DESIGN_NICKNAME = tif
 export PLATFORM        = asap7
 export VERILOG_FILES   = $(SYNTH_NETLIST_FILES)
-export SDC_FILE        = $(TIF_ROOT)/constraints/tif_func.sdc
+export SDC_FILE        = $(TIF_ROOT)/flow/tif_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -74,6 +74,11 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(TIF_ROOT)/flow/scan_stitch.tcl)
 
+# Repair keeps a fifth of the slew and capacitance limits in hand, since the
+# extracted wires of the final layout load the long nets more than estimated.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -82,17 +87,25 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(TIF_ROOT)/flow/scan_stitch.tcl)
 # to 40 ps, which leaves room in the 80 ps budget for the early SRAM clocks.
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export TIF_SRAM_CLOCK_LEVELS  = 1
+export TIF_SRAM_CLOCK_LEVELS  = 2
+export TIF_SRAM_CLOCK_BUFFER  = BUFx6f_ASAP7_75t_L
+export TIF_CLOCK_PORT_BUFFER  = BUFx12f_ASAP7_75t_L
 export TIF_SDC                = $(SDC_FILE)
+export TIF_SHIFT_SDC          = $(TIF_ROOT)/flow/tif_flow_shift.sdc
 export PRE_CTS_TCL            = $(TIF_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(TIF_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 5
+# Hold is repaired to 15 ps, since the crossings between the two trees that
+# scan shift times came out of routing up to 5 ps worse than estimated.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# Repair after global routing also runs over both modes.
+export PRE_GLOBAL_ROUTE_TCL  = $(TIF_ROOT)/flow/modes.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

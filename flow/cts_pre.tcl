@@ -18,3 +18,18 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 utl::info FLW 11 "[llength $::tif_sram_clocks] SRAM clock pins set aside for the tree"
+
+# Clock port buffers
+# The port buffering of placement passes over clock inputs, so each clock
+# port gets a buffer beside its pin before the tree is built.
+foreach port {clk_core clk_d2d scan_clk} {
+    set bterm [$block findBTerm $port]
+    set box   [$bterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDefUnits]}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDefUnits]}]
+    set core [$block getCoreArea]
+    set y [expr {min(max($y, double([$core yMin]) / [$block getDefUnits] + 1),
+                     double([$core yMax]) / [$block getDefUnits] - 1)}]
+    insert_buffer -net $port -buffer_cell $::env(TIF_CLOCK_PORT_BUFFER) -location [list $x $y] \
+        -buffer_name clkbuf_port_$port -net_name ${port}_buffered
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Layout targets from synthesis to placement
+# flow.mk  Layout targets from synthesis to the final views
 # ============================================================================
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -12,7 +12,11 @@ TIF_SYNTH   := $(TIF_BUILD)/synth
 TIF_RESULTS := $(TIF_BUILD)/results/asap7/tif/base
 TIF_REPORTS := $(TIF_BUILD)/reports/asap7/tif/base
 TIF_SDC     := constraints/tif_func.sdc
-TIF_LAYOUT  := $(wildcard flow/*.tcl) flow/config.mk
+TIF_FLOW_SDC := flow/tif_flow.sdc
+TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl $(wildcard flow/scan_swap.tcl)
+TIF_PLACE_SCRIPTS     := $(wildcard flow/scan_stitch.tcl)
+TIF_CTS_SCRIPTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. Scan and gating cells are placed by their own steps, and DFFHQx4 has
@@ -47,10 +51,10 @@ $(TIF_SYNTH)/tif.v: $(TIF_RTL) $(SYNTH_TCL) $(TIF_SDC)
 
 floorplan: $(TIF_RESULTS)/2_floorplan.def
 
-$(TIF_RESULTS)/2_floorplan.odb: $(TIF_SYNTH)/tif.v $(TIF_SDC) $(TIF_LAYOUT)
+$(TIF_RESULTS)/2_floorplan.odb: $(TIF_SYNTH)/tif.v $(TIF_SDC) $(TIF_FLOW_SDC) $(TIF_FLOORPLAN_SCRIPTS)
 	mkdir -p $(TIF_RESULTS)
 	cp $(TIF_SYNTH)/tif.v $(TIF_RESULTS)/1_2_yosys.v
-	cp $(TIF_SDC) $(TIF_RESULTS)/1_2_yosys.sdc
+	cp $(TIF_FLOW_SDC) $(TIF_RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 
 $(TIF_RESULTS)/2_floorplan.def: $(TIF_RESULTS)/2_floorplan.odb
@@ -62,7 +66,7 @@ $(TIF_RESULTS)/2_floorplan.def: $(TIF_RESULTS)/2_floorplan.odb
 
 place: $(TIF_RESULTS)/3_place.def $(TIF_REPORTS)/place_summary.rpt $(TIF_REPORTS)/place.png
 
-$(TIF_RESULTS)/3_place.odb: $(TIF_RESULTS)/2_floorplan.odb
+$(TIF_RESULTS)/3_place.odb: $(TIF_RESULTS)/2_floorplan.odb $(TIF_PLACE_SCRIPTS)
 	$(FLOW) do-place
 
 $(TIF_RESULTS)/3_place.def: $(TIF_RESULTS)/3_place.odb
@@ -70,7 +74,7 @@ $(TIF_RESULTS)/3_place.def: $(TIF_RESULTS)/3_place.odb
 
 $(TIF_REPORTS)/place_summary.rpt: $(TIF_RESULTS)/3_place.odb flow/place_report.tcl
 	mkdir -p $(TIF_REPORTS)
-	PLACE_ODB=$< PLACE_SDC=$(TIF_SDC) PLACE_REPORT=$@ PLACE_BIN=5 PLACE_LAYERS=M2-M7 \
+	PLACE_ODB=$< PLACE_SDC=$(TIF_FLOW_SDC) TIF_ROOT=$(CURDIR) PLACE_REPORT=$@ PLACE_BIN=5 PLACE_LAYERS=M2-M7 \
 		FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) \
 		flow/place_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -h 'GRT-9041\|GRT-9042' $@.log >> $@ || true
@@ -86,11 +90,11 @@ $(TIF_REPORTS)/place.png: $(TIF_REPORTS)/place_summary.rpt flow/place_image.py
 
 cts: $(TIF_RESULTS)/4_cts.odb $(TIF_REPORTS)/cts_summary.rpt
 
-$(TIF_RESULTS)/4_cts.odb: $(TIF_RESULTS)/3_place.odb
+$(TIF_RESULTS)/4_cts.odb: $(TIF_RESULTS)/3_place.odb $(TIF_CTS_SCRIPTS)
 	$(FLOW) do-cts
 
 $(TIF_REPORTS)/cts_summary.rpt: $(TIF_RESULTS)/4_cts.odb flow/clock_report.tcl
-	CLOCK_ODB=$< CLOCK_SDC=$(TIF_SDC) CLOCK_REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_ODB=$< CLOCK_SDC=$(TIF_FLOW_SDC) TIF_ROOT=$(CURDIR) CLOCK_REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
 		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
 		> $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
@@ -106,7 +110,7 @@ $(TIF_RESULTS)/5_route.odb: $(TIF_RESULTS)/4_cts.odb
 final: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds
 
 $(TIF_RESULTS)/6_final.odb: $(TIF_RESULTS)/5_route.odb
-	$(FLOW) do-finish $(TIF_RESULTS)/6_final.gds
+	$(FLOW) do-finish do-gds
 
 $(TIF_BUILD)/final/tif.def: $(TIF_RESULTS)/6_final.odb
 	mkdir -p $(TIF_BUILD)/final

@@ -10,7 +10,7 @@ module tif_async_fifo #(
     input  wire                  write_reset,
     input  wire                  write_push,
     input  wire [WIDTH-1:0]      write_data,
-    output wire                  write_full,
+    output reg                   write_full,
     output wire [ADDR_WIDTH:0]   write_count,
 
     input  wire                  read_clock,
@@ -30,6 +30,7 @@ module tif_async_fifo #(
     wire [ADDR_WIDTH:0] read_gray_synced;
     reg  [ADDR_WIDTH:0] read_binary_synced;
     wire                write_accept;
+    wire [ADDR_WIDTH:0] write_binary_after;
 
     reg  [ADDR_WIDTH:0] read_binary;
     reg  [ADDR_WIDTH:0] read_gray;
@@ -61,11 +62,14 @@ module tif_async_fifo #(
         end
     end
 
+    // The pointer synchronizers take no reset, so that their first stages
+    // see nothing but the other domain's pointer. Both pointers are held at
+    // zero for the whole link reset, which flushes the stages.
     tif_sync #(
         .WIDTH (ADDR_WIDTH+1)
     ) u_read_pointer_sync (
         .clock    (write_clock),
-        .reset    (write_reset),
+        .reset    (1'b0),
         .data_in  (read_gray),
         .data_out (read_gray_synced)
     );
@@ -78,8 +82,19 @@ module tif_async_fifo #(
         end
     end
 
-    assign write_count = write_binary - read_binary_synced;
-    assign write_full  = write_count[ADDR_WIDTH];
+    assign write_count        = write_binary - read_binary_synced;
+    assign write_binary_after = write_accept ? write_binary_next : write_binary;
+
+    // Full is registered for the writer's timing. It is taken against the
+    // read pointer of this cycle, which can only lag, so it may stay high
+    // one cycle too long but never drops early.
+    always @(posedge write_clock) begin
+        if (write_reset) begin
+            write_full <= 1'b0;
+        end else begin
+            write_full <= (write_binary_after - read_binary_synced) == {1'b1, {ADDR_WIDTH{1'b0}}};
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Read side
@@ -91,7 +106,7 @@ module tif_async_fifo #(
         .WIDTH (ADDR_WIDTH+1)
     ) u_write_pointer_sync (
         .clock    (read_clock),
-        .reset    (read_reset),
+        .reset    (1'b0),
         .data_in  (write_gray),
         .data_out (write_gray_synced)
     );

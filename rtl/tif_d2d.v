@@ -17,8 +17,8 @@ module tif_d2d (
 
     // Die-to-die pins
     // Reserved fields and the destination mask are not read on receipt.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         d2d_rx_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [127:0] d2d_rx_data,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg  [1:0]   d2d_rx_credit,
@@ -103,9 +103,11 @@ module tif_d2d (
     wire walk_done_d2d;
     wire own_up;
 
+    // Left without a reset, because the walk state belongs to the core
+    // domain and a link reset does not change it.
     tif_sync u_walk_done_sync (
         .clock    (clk_d2d),
-        .reset    (link_reset_d2d),
+        .reset    (1'b0),
         .data_in  (walk_done),
         .data_out (walk_done_d2d)
     );
@@ -334,13 +336,19 @@ module tif_d2d (
     wire       tx_send_req;
     wire       tx_send_rsp;
 
+    // A peer may return a credit in the first cycle after rst_d2d_n ends,
+    // while the synchronized link reset still holds the counters. So the
+    // credit pin register takes no reset, and a counter in reset still loads
+    // the credit that arrives.
+    always @(posedge clk_d2d) begin
+        tx_pin_credit <= d2d_tx_credit;
+    end
+
     always @(posedge clk_d2d) begin
         if (link_reset_d2d) begin
-            tx_pin_credit  <= 2'b00;
-            tx_credits_req <= 4'd0;
-            tx_credits_rsp <= 4'd0;
+            tx_credits_req <= {3'd0, tx_pin_credit[0]};
+            tx_credits_rsp <= {3'd0, tx_pin_credit[1]};
         end else begin
-            tx_pin_credit  <= d2d_tx_credit;
             tx_credits_req <= tx_credits_req + {3'd0, tx_pin_credit[0]} - {3'd0, tx_send_req};
             tx_credits_rsp <= tx_credits_rsp + {3'd0, tx_pin_credit[1]} - {3'd0, tx_send_rsp};
         end
@@ -352,13 +360,19 @@ module tif_d2d (
 
     // Each class remembers the state it last announced. A class with no
     // notice since the link reset, or whose notice is out of date, sends
-    // its notice before any other message.
+    // its notice before any other message. A DOWN that is owed stays owed
+    // even if the walk ends before a credit arrives, so that the peers
+    // always see the core reset.
     reg  [1:0] announced_valid;
     reg  [1:0] announced_up;
+    reg  [1:0] down_owed;
     wire [1:0] notice_due;
+    wire [1:0] notice_up;
 
-    assign notice_due[0] = ~announced_valid[0] | (announced_up[0] ^ own_up);
-    assign notice_due[1] = ~announced_valid[1] | (announced_up[1] ^ own_up);
+    assign notice_due[0] = ~announced_valid[0] | down_owed[0] | (announced_up[0] ^ own_up);
+    assign notice_due[1] = ~announced_valid[1] | down_owed[1] | (announced_up[1] ^ own_up);
+    assign notice_up[0]  = own_up & ~down_owed[0];
+    assign notice_up[1]  = own_up & ~down_owed[1];
 
     // ------------------------------------------------------------------------
     // Transmit arbitration
@@ -391,17 +405,24 @@ module tif_d2d (
             tx_last_rsp     <= 1'b0;
             announced_valid <= 2'b00;
             announced_up    <= 2'b00;
+            down_owed       <= 2'b00;
         end else begin
             if (tx_pick_req | tx_pick_rsp) begin
                 tx_last_rsp <= tx_pick_rsp;
             end
             if (tx_pick_req & notice_due[0]) begin
                 announced_valid[0] <= 1'b1;
-                announced_up[0]    <= own_up;
+                announced_up[0]    <= notice_up[0];
+                down_owed[0]       <= 1'b0;
+            end else if (~own_up & announced_valid[0] & announced_up[0]) begin
+                down_owed[0]       <= 1'b1;
             end
             if (tx_pick_rsp & notice_due[1]) begin
                 announced_valid[1] <= 1'b1;
-                announced_up[1]    <= own_up;
+                announced_up[1]    <= notice_up[1];
+                down_owed[1]       <= 1'b0;
+            end else if (~own_up & announced_valid[1] & announced_up[1]) begin
+                down_owed[1]       <= 1'b1;
             end
         end
     end
@@ -431,7 +452,7 @@ module tif_d2d (
         if (tx_pick_req) begin
             tx_pin_class <= 1'b0;
             if (notice_due[0]) begin
-                tx_pin_type        <= own_up ? TYPE_UP : TYPE_DOWN;
+                tx_pin_type        <= notice_up[0] ? TYPE_UP : TYPE_DOWN;
                 tx_pin_destination <= 4'b1111;
                 tx_pin_tag         <= 8'd0;
                 tx_pin_key         <= 32'd0;
@@ -446,7 +467,7 @@ module tif_d2d (
         end else if (tx_pick_rsp) begin
             tx_pin_class <= 1'b1;
             if (notice_due[1]) begin
-                tx_pin_type        <= own_up ? TYPE_UP : TYPE_DOWN;
+                tx_pin_type        <= notice_up[1] ? TYPE_UP : TYPE_DOWN;
                 tx_pin_destination <= 4'b1111;
                 tx_pin_tag         <= 8'd0;
                 tx_pin_clean       <= 1'b0;

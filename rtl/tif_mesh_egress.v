@@ -54,17 +54,22 @@ module tif_mesh_egress (
     wire       inv_send;
     wire       rsp_send;
 
+    // The mesh stop may return a credit in the first cycle after rst_core_n
+    // ends, while the synchronized reset still holds the counters. So the
+    // credit pin registers take no reset, and a counter in reset still loads
+    // the credit that arrives.
+    always @(posedge clk) begin
+        pin_inv_credit <= mesh_inv_credit;
+        pin_rsp_credit <= mesh_rsp_credit;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
-            pin_inv_credit <= 1'b0;
-            pin_rsp_credit <= 1'b0;
-            inv_credits    <= 4'd0;
-            rsp_credits    <= 4'd0;
+            inv_credits <= {3'd0, pin_inv_credit};
+            rsp_credits <= {3'd0, pin_rsp_credit};
         end else begin
-            pin_inv_credit <= mesh_inv_credit;
-            pin_rsp_credit <= mesh_rsp_credit;
-            inv_credits    <= inv_credits + {3'd0, pin_inv_credit} - {3'd0, inv_send};
-            rsp_credits    <= rsp_credits + {3'd0, pin_rsp_credit} - {3'd0, rsp_send};
+            inv_credits <= inv_credits + {3'd0, pin_inv_credit} - {3'd0, inv_send};
+            rsp_credits <= rsp_credits + {3'd0, pin_rsp_credit} - {3'd0, rsp_send};
         end
     end
 
@@ -148,18 +153,22 @@ module tif_mesh_egress (
     reg [31:0] rsp_key_q;
     reg [31:0] rsp_data_q;
 
+    // The opcode is reset so that it never reads as unknown
     always @(posedge clk) begin
         if (reset) begin
             mesh_rsp_valid <= 1'b0;
+            rsp_opcode_low <= 2'b00;
         end else begin
             mesh_rsp_valid <= rsp_send;
+            if (rsp_send) begin
+                rsp_opcode_low <= {pick_cfg, pick_sdone};
+            end
         end
     end
 
     // Unused fields go out as zero
     always @(posedge clk) begin
         if (rsp_send) begin
-            rsp_opcode_low <= {pick_cfg, pick_sdone};
             rsp_core_q     <= pick_grant ? grant_core : (pick_sdone ? sdone_core : cfg_rsp_core);
             rsp_status_q   <= pick_grant ? grant_status : (pick_sdone ? sdone_status : cfg_rsp_status);
             rsp_address_q  <= pick_cfg ? cfg_rsp_address : 8'd0;

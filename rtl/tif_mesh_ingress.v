@@ -8,11 +8,13 @@ module tif_mesh_ingress (
 
     // Mesh ports
     // Fields that a message does not use are ignored on receipt.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        mesh_req_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [95:0] mesh_req_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         mesh_req_credit,
     input  wire        mesh_ack_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [95:0] mesh_ack_data,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg         mesh_ack_credit,
@@ -33,9 +35,9 @@ module tif_mesh_ingress (
     output wire [31:0] cfg_rsp_data,
 
     // Acknowledgments to the tracker
-    output reg         ack_valid,
-    output reg  [5:0]  ack_core,
-    output reg  [7:0]  ack_tag,
+    output wire        ack_valid,
+    output wire [5:0]  ack_core,
+    output wire [7:0]  ack_tag,
 
     // Status inputs
     input  wire        walk_done,
@@ -163,8 +165,10 @@ module tif_mesh_ingress (
     assign out_cfg     = (out_opcode == OP_CFG_WRITE) | (out_opcode == OP_CFG_READ);
     assign req_valid   = out_valid & out_lookup;
 
-    // Unknown opcodes leave the head at once
-    assign cfg_free    = ~cfg_rsp_valid | cfg_rsp_ready;
+    // A configuration access waits for an empty response register rather
+    // than for the egress's ready, which keeps the arbiter out of this path.
+    // Unknown opcodes leave the head at once.
+    assign cfg_free    = ~cfg_rsp_valid;
     assign pop         = out_valid & (out_lookup ? req_ready : (~out_cfg | cfg_free));
 
     // Queue movement
@@ -252,19 +256,10 @@ module tif_mesh_ingress (
     // ------------------------------------------------------------------------
 
     // Acknowledgments leave at the rate they arrive and are always accepted,
-    // so one register stage stands in for a queue.
-    always @(posedge clk) begin
-        if (reset) begin
-            ack_valid <= 1'b0;
-        end else begin
-            ack_valid <= pin_ack_valid & (pin_ack_opcode == OP_INV_ACK);
-        end
-    end
-
-    always @(posedge clk) begin
-        ack_core <= pin_ack_core;
-        ack_tag  <= pin_ack_tag;
-    end
+    // so they go to the tracker straight from the pin register.
+    assign ack_valid = pin_ack_valid & (pin_ack_opcode == OP_INV_ACK);
+    assign ack_core  = pin_ack_core;
+    assign ack_tag   = pin_ack_tag;
 
     reg  [3:0] ack_credit_owed;
     wire       ack_credit_send;
@@ -350,8 +345,10 @@ module tif_mesh_ingress (
     always @(posedge clk) begin
         if (reset) begin
             cfg_rsp_valid <= 1'b0;
-        end else if (cfg_free) begin
-            cfg_rsp_valid <= cfg_execute;
+        end else if (cfg_execute) begin
+            cfg_rsp_valid <= 1'b1;
+        end else if (cfg_rsp_ready) begin
+            cfg_rsp_valid <= 1'b0;
         end
     end
 

@@ -1,3 +1,7 @@
+# ============================================================================
+# placed.def  Macro row and pins with floorplan faults
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

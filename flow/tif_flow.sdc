@@ -1,0 +1,17 @@
+# ============================================================================
+# tif_flow.sdc  Functional constraints as the layout flow reads them
+# ============================================================================
+
+source $::env(TIF_ROOT)/constraints/tif_func.sdc
+
+# The layout timer infers a clock-gating check where scan_clk meets clk_core
+# in the clock mux cell, and repair then works on it. The tester holds
+# scan_clk still in functional mode, so the check is false. The sign-off
+# timer infers no such check, so this exception stays out of the mode's SDC.
+set_false_path -from [get_ports scan_clk]
+
+# Repair keeps transitions under 250 ps, so that the extracted wires of the
+# final layout stay within the 320 ps limit of the libraries. Timing repair
+# buffers the scan enable into long inverter chains that missed the limit
+# otherwise.
+set_max_transition 250 [current_design]
