@@ -35,7 +35,9 @@ foreach macro $macros {
 # Quarter-drive and fractional cells crowd the pins, scan and gating cells
 # are placed by later steps, and DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *DC_ASAP7*}
-set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+# Every constant output gets its own tie cell. Shared ties leave one net
+# across both edges of the strip once placement takes out their buffers.
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # Registers
 # Registers keep the names and polarity of the RTL so that sign-off can
@@ -53,7 +55,7 @@ link_design tif
 read_sdc -read_dir /opt/signoff $sdc_file
 
 set_thread_count 8
-synthesize -effort high
+synthesize -effort high -stages $report_dir/stages
 
 # Results
 report_results                 > $report_dir/results.rpt
