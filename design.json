@@ -71,7 +71,8 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -113,6 +113,7 @@ module tif #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]   cfg_present;
     wire [3:0]   peer_up;
+    wire [7:0]   peer_epoch;
     wire         walk_done;
     wire [7:0]   tracker_used;
     wire [4:0]   inflight_used;
@@ -206,13 +207,14 @@ module tif #(
     wire [3:0]   trk_alloc_down;
     wire [1:0]   trk_alloc_origin;
     wire [7:0]   trk_alloc_origin_tag;
+    wire [1:0]   trk_alloc_epoch;
     wire         trk_alloc_clean;
     wire         evict_done_valid;
     wire [7:0]   evict_done_set;
     wire [1:0]   evict_done_way;
     wire         clr_valid;
     wire         clr_ready;
-    wire [1:0]   clr_die;
+    wire [3:0]   clr_dies;
     wire [10:0]  clr_bucket;
     wire         seen_valid;
     wire [1:0]   seen_die;
@@ -330,6 +332,7 @@ module tif #(
         .cfg_filter_enable       (cfg_filter_enable),
         .cfg_present             (cfg_present),
         .peer_up                 (peer_up),
+        .peer_epoch              (peer_epoch),
         .req_valid               (req_valid),
         .req_ready               (req_ready),
         .req_opcode              (req_opcode),
@@ -354,6 +357,7 @@ module tif #(
         .trk_alloc_down          (trk_alloc_down),
         .trk_alloc_origin        (trk_alloc_origin),
         .trk_alloc_origin_tag    (trk_alloc_origin_tag),
+        .trk_alloc_epoch         (trk_alloc_epoch),
         .trk_alloc_clean         (trk_alloc_clean),
         .evict_done_valid        (evict_done_valid),
         .evict_done_set          (evict_done_set),
@@ -540,7 +544,7 @@ module tif #(
         .rx_req_ready  (rx_req_ready_announce),
         .clr_valid     (clr_valid),
         .clr_ready     (clr_ready),
-        .clr_die       (clr_die),
+        .clr_dies      (clr_dies),
         .clr_bucket    (clr_bucket),
         .seen_valid    (seen_valid),
         .seen_die      (seen_die),
@@ -549,7 +553,7 @@ module tif #(
         .aack_ready    (aack_ready),
         .aack_dest     (aack_dest),
         .aack_tag      (aack_tag),
-        .peer_up       (peer_up),
+        .peer_epoch    (peer_epoch),
         .link_reset    (link_reset),
         .remote_used   (remote_used)
     );
@@ -640,6 +644,7 @@ module tif #(
         .trk_alloc_down       (trk_alloc_down),
         .trk_alloc_origin     (trk_alloc_origin),
         .trk_alloc_origin_tag (trk_alloc_origin_tag),
+        .trk_alloc_epoch      (trk_alloc_epoch),
         .trk_alloc_clean      (trk_alloc_clean),
         .inv_valid            (inv_valid),
         .inv_ready            (inv_ready),
@@ -668,7 +673,7 @@ module tif #(
         .rx_rsp_status        (rx_rsp_status),
         .clr_valid            (clr_valid),
         .clr_ready            (clr_ready),
-        .clr_die              (clr_die),
+        .clr_dies             (clr_dies),
         .clr_bucket           (clr_bucket),
         .seen_valid           (seen_valid),
         .seen_die             (seen_die),
@@ -682,6 +687,7 @@ module tif #(
         .evict_done_way       (evict_done_way),
         .cfg_present          (cfg_present),
         .peer_up              (peer_up),
+        .peer_epoch           (peer_epoch),
         .link_reset           (link_reset),
         .tracker_used         (tracker_used),
         .error_event          (error_event)
@@ -753,6 +759,7 @@ module tif #(
         .rx_rsp_clean    (rx_rsp_clean),
         .rx_rsp_status   (rx_rsp_status),
         .peer_up         (peer_up),
+        .peer_epoch      (peer_epoch),
         .rinv_valid      (rinv_valid),
         .rinv_ready      (rinv_ready),
         .rinv_dest       (rinv_dest),

@@ -43,6 +43,7 @@ module tif_d2d (
     output wire         rx_rsp_status,
 
     output wire [3:0]   peer_up,
+    output wire [7:0]   peer_epoch,
 
     // Requests to send
     input  wire         rinv_valid,
@@ -573,28 +574,92 @@ module tif_d2d (
     // ------------------------------------------------------------------------
 
     // Cleared only by the link reset, so a core reset keeps the view.
+    // A DOWN flips its class's generation bit, and a die is up only while
+    // both classes are up in the same generation. A class that runs ahead
+    // through DOWN and UP thus keeps the die down until the other class's
+    // DOWN and UP arrive, so a word sent before the reset never meets an
+    // entry opened after it. The first notice after a link reset flips
+    // nothing, because the walk can end between the two classes' notices.
     reg  [3:0] view_up_req;
     reg  [3:0] view_up_rsp;
+    reg  [3:0] view_generation_req;
+    reg  [3:0] view_generation_rsp;
+    reg  [3:0] view_heard_req;
+    reg  [3:0] view_heard_rsp;
+    reg  [3:0] view_peer_up;
     wire [3:0] view_req_bit;
     wire [3:0] view_rsp_bit;
+    wire       view_req_notice;
+    wire       view_rsp_notice;
+    wire [3:0] view_req_flip;
+    wire [3:0] view_rsp_flip;
+    wire [3:0] view_rsp_starts;
+    wire [3:0] view_up_req_next;
+    wire [3:0] view_up_rsp_next;
+    wire [3:0] view_generation_req_next;
+    wire [3:0] view_generation_rsp_next;
+    wire [3:0] epoch_step;
+    reg  [1:0] epoch [0:3];
 
-    assign view_req_bit = 4'b0001 << rx_req_src;
-    assign view_rsp_bit = 4'b0001 << rx_rsp_src;
+    assign view_req_bit    = 4'b0001 << rx_req_src;
+    assign view_rsp_bit    = 4'b0001 << rx_rsp_src;
+    assign view_req_notice = rx_req_fifo_valid & rx_req_notice;
+    assign view_rsp_notice = rx_rsp_fifo_valid & rx_rsp_notice;
+    assign view_req_flip   = (view_req_notice & ~rx_req_type[0]) ? (view_req_bit & view_heard_req) : 4'd0;
+    assign view_rsp_flip   = (view_rsp_notice & ~rx_rsp_type[0]) ? (view_rsp_bit & view_heard_rsp) : 4'd0;
+    assign view_rsp_starts = view_rsp_flip & ~(view_generation_req ^ view_generation_rsp);
+    assign epoch_step      = ((view_req_notice & ~rx_req_type[0]) ? view_req_bit : 4'd0) | view_rsp_starts;
 
+    assign view_up_req_next = ~view_req_notice ? view_up_req :
+                              (view_up_req & ~view_req_bit) | (rx_req_type[0] ? view_req_bit : 4'd0);
+    assign view_up_rsp_next = ~view_rsp_notice ? view_up_rsp :
+                              (view_up_rsp & ~view_rsp_bit) | (rx_rsp_type[0] ? view_rsp_bit : 4'd0);
+    assign view_generation_req_next = view_generation_req ^ view_req_flip;
+    assign view_generation_rsp_next = view_generation_rsp ^ view_rsp_flip;
+
+    // peer_up is registered from the next view, so it costs no cycle and
+    // leaves the lookup and the tracker a flop output.
     always @(posedge clk_core) begin
         if (link_reset_core) begin
-            view_up_req <= 4'd0;
-            view_up_rsp <= 4'd0;
+            view_up_req         <= 4'd0;
+            view_up_rsp         <= 4'd0;
+            view_generation_req <= 4'd0;
+            view_generation_rsp <= 4'd0;
+            view_heard_req      <= 4'd0;
+            view_heard_rsp      <= 4'd0;
+            view_peer_up        <= 4'd0;
         end else begin
-            if (rx_req_fifo_valid & rx_req_notice) begin
-                view_up_req <= (view_up_req & ~view_req_bit) | (rx_req_type[0] ? view_req_bit : 4'd0);
-            end
-            if (rx_rsp_fifo_valid & rx_rsp_notice) begin
-                view_up_rsp <= (view_up_rsp & ~view_rsp_bit) | (rx_rsp_type[0] ? view_rsp_bit : 4'd0);
-            end
+            view_up_req         <= view_up_req_next;
+            view_up_rsp         <= view_up_rsp_next;
+            view_generation_req <= view_generation_req_next;
+            view_generation_rsp <= view_generation_rsp_next;
+            view_heard_req      <= view_heard_req | (view_req_notice ? view_req_bit : 4'd0);
+            view_heard_rsp      <= view_heard_rsp | (view_rsp_notice ? view_rsp_bit : 4'd0);
+            view_peer_up        <= view_up_req_next & view_up_rsp_next &
+                                   ~(view_generation_req_next ^ view_generation_rsp_next);
         end
     end
 
-    assign peer_up = view_up_req & view_up_rsp;
+    assign peer_up = view_peer_up;
+
+    // Epochs
+    // Work taken from a die is dropped without an answer once its epoch moves
+    // on. Every request-class DOWN moves it. A response-class DOWN moves it
+    // only when it starts a new reset, so requests that follow a
+    // request-class UP are still answered when the late DOWN arrives.
+    genvar die;
+    generate
+        for (die = 0; die < 4; die = die + 1) begin : g_epoch
+            always @(posedge clk_core) begin
+                if (link_reset_core) begin
+                    epoch[die] <= 2'd0;
+                end else if (epoch_step[die]) begin
+                    epoch[die] <= epoch[die] + 2'd1;
+                end
+            end
+
+            assign peer_epoch[2*die +: 2] = epoch[die];
+        end
+    endgenerate
 
 endmodule

@@ -10,6 +10,7 @@ module tif_lookup (
     input  wire         cfg_filter_enable,
     input  wire [3:0]   cfg_present,
     input  wire [3:0]   peer_up,
+    input  wire [7:0]   peer_epoch,
 
     // Mesh request head
     input  wire         req_valid,
@@ -40,6 +41,7 @@ module tif_lookup (
     output wire [3:0]   trk_alloc_down,
     output wire [1:0]   trk_alloc_origin,
     output wire [7:0]   trk_alloc_origin_tag,
+    output wire [1:0]   trk_alloc_epoch,
     output wire         trk_alloc_clean,
     input  wire         evict_done_valid,
     input  wire [7:0]   evict_done_set,
@@ -205,6 +207,7 @@ module tif_lookup (
     reg  [10:0] rd_bucket;
     reg  [1:0]  rd_origin;
     reg  [7:0]  rd_origin_tag;
+    reg  [1:0]  rd_epoch;
     reg  [3:0]  rd_entry;
     reg         rd_own;
     reg  [1:0]  rd_own_way;
@@ -221,6 +224,7 @@ module tif_lookup (
     reg  [10:0] tgt_bucket;
     reg  [1:0]  tgt_origin;
     reg  [7:0]  tgt_origin_tag;
+    reg  [1:0]  tgt_epoch;
     reg  [3:0]  tgt_entry;
     reg         tgt_own;
     reg  [1:0]  tgt_own_way;
@@ -401,6 +405,7 @@ module tif_lookup (
             rd_bucket     <= in_bucket;
             rd_origin     <= rx_req_src;
             rd_origin_tag <= rx_req_tag;
+            rd_epoch      <= peer_epoch[2*rx_req_src +: 2];
             rd_entry      <= replay_entry;
             rd_own        <= pick_replay & replay_own;
             rd_own_way    <= replay_own_way;
@@ -441,6 +446,7 @@ module tif_lookup (
             tgt_bucket        <= rd_bucket;
             tgt_origin        <= rd_origin;
             tgt_origin_tag    <= rd_origin_tag;
+            tgt_epoch         <= rd_epoch;
             tgt_entry         <= rd_entry;
             tgt_own           <= rd_own;
             tgt_own_way       <= rd_own_way;
@@ -593,6 +599,7 @@ module tif_lookup (
     assign trk_alloc_down       = op_tlbi ? (selected_dies & tgt_present & ~peer_up) : 4'd0;
     assign trk_alloc_origin     = fill_evict ? way_number(tgt_victim) : tgt_origin;
     assign trk_alloc_origin_tag = tgt_origin_tag;
+    assign trk_alloc_epoch      = tgt_epoch;
     assign trk_alloc_clean      = tgt_filter & ~bucket_left;
 
 endmodule

@@ -28,7 +28,7 @@ module tif_summary (
     // Clear from the tracker
     input  wire        clr_valid,
     output wire        clr_ready,
-    input  wire [1:0]  clr_die,
+    input  wire [3:0]  clr_dies,
     input  wire [10:0] clr_bucket,
 
     // ANNOUNCE seen, to the tracker
@@ -43,7 +43,7 @@ module tif_summary (
     output wire [7:0]  aack_tag,
 
     // Peer state
-    input  wire [3:0]  peer_up,
+    input  wire [7:0]  peer_epoch,
     input  wire        link_reset,
 
     output wire [2:0]  remote_used
@@ -67,6 +67,8 @@ module tif_summary (
     reg  [SLOTS-1:0] slot_written;
     reg  [1:0]       slot_die [0:SLOTS-1];
     reg  [7:0]       slot_tag [0:SLOTS-1];
+    reg  [1:0]       slot_epoch [0:SLOTS-1];
+    reg  [SLOTS-1:0] slot_stale;
 
     reg  [2:0]       free_slot;
     reg              free_slot_found;
@@ -88,7 +90,8 @@ module tif_summary (
                 free_slot       = s[2:0];
                 free_slot_found = 1'b1;
             end
-            if (slot_valid[s] && slot_written[s] && peer_up[slot_die[s]]) begin
+            slot_stale[s] = (slot_epoch[s] != peer_epoch[2*slot_die[s] +: 2]);
+            if (slot_valid[s] && slot_written[s] && !slot_stale[s]) begin
                 ack_slot       = s[2:0];
                 ack_slot_found = 1'b1;
             end
@@ -112,7 +115,7 @@ module tif_summary (
 
     reg  [1:0]  engine_state;
     reg         op_announce;
-    reg  [1:0]  op_die;
+    reg  [3:0]  op_dies;
     reg  [10:0] op_bucket;
     reg  [2:0]  op_slot;
     reg  [31:0] new_word;
@@ -147,7 +150,7 @@ module tif_summary (
     always @(posedge clk) begin
         if (take) begin
             op_announce <= take_announce;
-            op_die      <= take_clear ? clr_die : rx_req_src;
+            op_dies     <= take_clear ? clr_dies : (4'b0001 << rx_req_src);
             op_bucket   <= take_bucket;
             op_slot     <= free_slot;
         end
@@ -174,12 +177,12 @@ module tif_summary (
 
     wire [31:0] read_word;
     wire        engine_write = (engine_state == ENGINE_WRITE);
-    wire [4:0]  op_bit       = {op_bucket[2:0], op_die};
+    wire [31:0] op_bits      = {28'd0, op_dies} << {op_bucket[2:0], 2'b00};
 
+    // A clear can take several dies of one bucket at once
     always @(posedge clk) begin
         if (engine_state == ENGINE_MODIFY) begin
-            new_word         <= read_word;
-            new_word[op_bit] <= op_announce;
+            new_word <= op_announce ? (read_word | op_bits) : (read_word & ~op_bits);
         end
     end
 
@@ -257,7 +260,7 @@ module tif_summary (
                 if (take_announce && free_slot == s[2:0]) begin
                     slot_valid[s]   <= 1'b1;
                     slot_written[s] <= 1'b0;
-                end else if (link_reset || (slot_valid[s] && !peer_up[slot_die[s]]) || (ack_sent && ack_slot == s[2:0])) begin
+                end else if (link_reset || (slot_valid[s] && slot_stale[s]) || (ack_sent && ack_slot == s[2:0])) begin
                     slot_valid[s]   <= 1'b0;
                     slot_written[s] <= 1'b0;
                 end else if (engine_write && op_announce && op_slot == s[2:0]) begin
@@ -270,8 +273,9 @@ module tif_summary (
     always @(posedge clk) begin
         for (s = 0; s < SLOTS; s = s + 1) begin
             if (take_announce && free_slot == s[2:0]) begin
-                slot_die[s] <= rx_req_src;
-                slot_tag[s] <= rx_req_tag;
+                slot_die[s]   <= rx_req_src;
+                slot_tag[s]   <= rx_req_tag;
+                slot_epoch[s] <= peer_epoch[2*rx_req_src +: 2];
             end
         end
     end

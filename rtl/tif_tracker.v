@@ -20,6 +20,7 @@ module tif_tracker #(
     input  wire [3:0]   trk_alloc_down,
     input  wire [1:0]   trk_alloc_origin,
     input  wire [7:0]   trk_alloc_origin_tag,
+    input  wire [1:0]   trk_alloc_epoch,
     input  wire         trk_alloc_clean,
     output reg  [6:0]   trk_avail_general,
     output reg  [3:0]   trk_avail_die,
@@ -62,7 +63,7 @@ module tif_tracker #(
     // Summary
     output wire         clr_valid,
     input  wire         clr_ready,
-    output wire [1:0]   clr_die,
+    output wire [3:0]   clr_dies,
     output wire [10:0]  clr_bucket,
     input  wire         seen_valid,
     input  wire [1:0]   seen_die,
@@ -82,6 +83,7 @@ module tif_tracker #(
     // Die state and status
     input  wire [3:0]   cfg_present,
     input  wire [3:0]   peer_up,
+    input  wire [7:0]   peer_epoch,
     input  wire         link_reset,
     output reg  [7:0]   tracker_used,
     output reg          error_event
@@ -244,6 +246,7 @@ module tif_tracker #(
     reg        rack_q_clean;
     reg        rack_q_status;
     reg  [3:0] up_q;
+    reg  [7:0] epoch_q;
     reg  [3:0] present_q;
     reg        link_reset_q;
 
@@ -252,12 +255,14 @@ module tif_tracker #(
             ack_q_valid  <= 1'b0;
             rack_q_valid <= 1'b0;
             up_q         <= 4'd0;
+            epoch_q      <= 8'd0;
             present_q    <= 4'd0;
             link_reset_q <= 1'b0;
         end else begin
             ack_q_valid  <= ack_valid;
             rack_q_valid <= rx_rsp_valid & (rx_rsp_type == TYPE_RACK);
             up_q         <= peer_up;
+            epoch_q      <= peer_epoch;
             present_q    <= cfg_present;
             link_reset_q <= link_reset;
         end
@@ -333,6 +338,7 @@ module tif_tracker #(
     reg  [3:0]    stage_down;
     reg  [1:0]    stage_origin;
     reg  [7:0]    stage_origin_tag;
+    reg  [1:0]    stage_epoch;
     reg           stage_clean;
 
     always @(posedge clk) begin
@@ -355,6 +361,7 @@ module tif_tracker #(
         stage_down       <= trk_alloc_down;
         stage_origin     <= trk_alloc_origin;
         stage_origin_tag <= trk_alloc_origin_tag;
+        stage_epoch      <= trk_alloc_epoch;
         stage_clean      <= trk_alloc_clean;
     end
 
@@ -373,7 +380,7 @@ module tif_tracker #(
     // once with error
     wire [3:0] stage_legs      = stage_tlbi ? (stage_dies & live_ok) : 4'd0;
     wire       stage_leg_error = stage_tlbi & (((stage_dies & ~live_ok) | stage_down) != 4'd0);
-    wire       stage_silent    = ~peer_up[stage_origin] | link_reset;
+    wire       stage_silent    = (stage_epoch != peer_epoch[2*stage_origin +: 2]) | link_reset;
 
     reg  [9:0] stage_info;
     always @(*) begin
@@ -416,6 +423,7 @@ module tif_tracker #(
     wire [N-1:0]    bucket_match;
     wire [4*N-1:0]  origin_any;
     wire [10*N-1:0] info_flat;
+    wire [2*N-1:0]  epoch_flat;
     wire [32*N-1:0] key_flat;
     wire [11*N-1:0] bucket_flat;
     wire [64*N-1:0] awaited_flat;
@@ -432,7 +440,7 @@ module tif_tracker #(
     wire [N-1:0]    sdone_take;
     wire [N-1:0]    evict_take;
     wire [N-1:0]    clear_take;
-    wire [3:0]      clear_pick_die_select;
+    wire [3:0]      clear_pick_dies;
 
     wire            issue_pop;
     wire [IW-1:0]   issue_head;
@@ -457,6 +465,7 @@ module tif_tracker #(
             reg         clean;
             reg         rinv_queued;
             reg         single;
+            reg  [1:0]  epoch;
 
             wire allocate = stage_vec[entry];
             wire is_tlbi  = (kind == KIND_TLBI);
@@ -476,8 +485,8 @@ module tif_tracker #(
             wire       rack_error  = (rack_mask != 4'd0) & rack_q_status;
             wire       leg_error   = valid & ((legs_killed != 4'd0) | rack_error);
             wire [3:0] clear_new   = rack_mask & ~overtaken & ~seen_mask & {4{rack_q_clean & ~rack_q_status}};
-            wire [3:0] clear_taken = clear_take[entry] ? clear_pick_die_select : 4'd0;
-            wire       silent_now  = silent | ~up_q[info[9:8]] | link_reset_q;
+            wire [3:0] clear_taken = clear_take[entry] ? clear_pick_dies : 4'd0;
+            wire       silent_now  = silent | (epoch != epoch_q[2*info[9:8] +: 2]) | link_reset_q;
 
             // Completion order
             wire [N-1:0] older      = older_flat[entry*N +: N];
@@ -524,6 +533,7 @@ module tif_tracker #(
                     clean         <= stage_clean;
                     rinv_queued   <= rinv_push;
                     single        <= stage_single;
+                    epoch         <= stage_epoch;
                 end else begin
                     done          <= done | complete;
                     awaited       <= awaited & ~ack_clear;
@@ -549,11 +559,12 @@ module tif_tracker #(
             assign complete_vec[entry]  = complete;
             assign leg_error_vec[entry] = leg_error;
             assign inval_busy[entry]    = valid & ~is_sync & ~acks_done;
-            assign clear_any_vec[entry] = valid & (clear_pending != 4'd0);
+            assign clear_any_vec[entry] = valid & (clear_pending != 4'd0) & (legs == 4'd0);
             assign bucket_match[entry]  = valid & ~is_sync & ~stage_sync & (bucket == stage_bucket);
 
             assign origin_any[4*entry +: 4]     = (valid & is_rinv) ? (4'd1 << info[9:8]) : 4'd0;
             assign info_flat[10*entry +: 10]    = info;
+            assign epoch_flat[2*entry +: 2]     = epoch;
             assign key_flat[32*entry +: 32]     = key;
             assign bucket_flat[11*entry +: 11]  = bucket;
             assign awaited_flat[64*entry +: 64] = awaited;
@@ -706,14 +717,15 @@ module tif_tracker #(
 
     reg        rack_out_valid;
     reg  [1:0] rack_out_dest;
+    reg  [1:0] rack_out_epoch;
     reg  [7:0] rack_out_tag;
     reg        rack_out_clean;
 
     // The registered silent bit keeps the die state off the pick. A RACK
-    // picked as its origin goes down is dropped at the output instead.
+    // picked as its origin's epoch moves on is dropped at the output instead.
     wire [N-1:0] rack_candidate = valid_vec & done_vec & rinv_vec & ~silent_vec;
     wire [5:0]   rack_pick      = first_index({{PAD{1'b0}}, rack_candidate});
-    wire         rack_keep      = up_q[rack_out_dest] & ~link_reset_q;
+    wire         rack_keep      = (rack_out_epoch == epoch_q[2*rack_out_dest +: 2]) & ~link_reset_q;
     wire         rack_load      = (~rack_valid | rack_ready) & (rack_candidate != {N{1'b0}});
 
     assign rack_valid  = rack_out_valid & rack_keep;
@@ -734,6 +746,7 @@ module tif_tracker #(
         if (rack_load) begin
             {rack_out_dest, rack_out_tag} <= info_flat[rack_pick*10 +: 10];
             rack_out_clean                <= clean_vec[rack_pick[IW-1:0]];
+            rack_out_epoch                <= epoch_flat[rack_pick*2 +: 2];
         end
     end
 
@@ -796,31 +809,32 @@ module tif_tracker #(
     // ------------------------------------------------------------------------
 
     reg         clear_out_valid;
-    reg  [1:0]  clear_out_die;
+    reg  [3:0]  clear_out_dies;
     reg  [10:0] clear_out_bucket;
 
-    wire [5:0]  clear_pick     = first_index({{PAD{1'b0}}, clear_any_vec});
-    wire [2:0]  clear_pick_set = clear_flat[clear_pick*4 +: 3];
-    wire [1:0]  clear_pick_die = clear_pick_set[0] ? 2'd0 :
-                                 clear_pick_set[1] ? 2'd1 :
-                                 clear_pick_set[2] ? 2'd2 : 2'd3;
-    wire        clear_pick_cancel = seen_flat[{clear_pick[IW-1:0], clear_pick_die}];
+    // A clear is offered once every leg of its entry has ended, so that one
+    // read-modify-write of the summary takes the clears of all dies at once.
+    // Offered one die at a time, the clears of a steady TLBI stream outrun
+    // the summary engine and hold their entries until the tracker fills.
+    wire [5:0]  clear_pick        = first_index({{PAD{1'b0}}, clear_any_vec});
+    wire [3:0]  clear_pick_cancel = seen_flat[clear_pick*4 +: 4];
 
     // An ANNOUNCE seen in the same cycle withdraws the clear of its die and
     // bucket, so the summary never takes a clear behind a newer set.
-    wire        clear_out_seen = seen_valid & (seen_die == clear_out_die) & (seen_bucket == clear_out_bucket);
+    wire        clear_out_seen = seen_valid & (seen_bucket == clear_out_bucket);
+    wire [3:0]  clear_out_live = clear_out_dies & ~(clear_out_seen ? seen_die_select : 4'd0);
     wire        clear_load     = (~clr_valid | clr_ready) & (clear_any_vec != {N{1'b0}});
 
-    assign clear_pick_die_select = 4'd1 << clear_pick_die;
-    assign clr_valid  = clear_out_valid & ~clear_out_seen;
-    assign clr_die    = clear_out_die;
+    assign clear_pick_dies = clear_flat[clear_pick*4 +: 4];
+    assign clr_valid  = clear_out_valid & (clear_out_live != 4'd0);
+    assign clr_dies   = clear_out_live;
     assign clr_bucket = clear_out_bucket;
 
     always @(posedge clk) begin
         if (reset) begin
             clear_out_valid <= 1'b0;
         end else if (clear_load) begin
-            clear_out_valid <= ~clear_pick_cancel;
+            clear_out_valid <= ((clear_pick_dies & ~clear_pick_cancel) != 4'd0);
         end else begin
             clear_out_valid <= clr_valid & ~clr_ready;
         end
@@ -828,8 +842,10 @@ module tif_tracker #(
 
     always @(posedge clk) begin
         if (clear_load) begin
-            clear_out_die    <= clear_pick_die;
+            clear_out_dies   <= clear_pick_dies & ~clear_pick_cancel;
             clear_out_bucket <= bucket_flat[clear_pick*11 +: 11];
+        end else begin
+            clear_out_dies   <= clear_out_live;
         end
     end
 

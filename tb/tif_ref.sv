@@ -245,6 +245,13 @@ package tif_ref_pkg;
 
     // summary bit of the filter's die, as this die holds it
     bit            summary [2048];
+
+    // the filter's summary bit of this die: when a clean RACK reached the
+    // filter, and when this die last announced or was sent a RINV, per bucket
+    realtime       reported_clean [2048];
+    realtime       announced [2048];
+    realtime       invalidated [2048];
+    bit [10:0]     rack_bucket [int];
     bit [10:0]     ack_bucket [int];
 
     // answers to the filter, and messages toward it
@@ -289,6 +296,16 @@ package tif_ref_pkg;
         received[i] = 0;
       foreach (summary[i])
         summary[i] = 1;
+      foreach (announced[i])
+        announced[i] = 0;
+      foreach (invalidated[i])
+        invalidated[i] = 0;
+      forget_clean();
+    endfunction
+
+    function void forget_clean();
+      foreach (reported_clean[i])
+        reported_clean[i] = 0;
     endfunction
 
     function bit dut_is_up();
@@ -341,6 +358,8 @@ package tif_ref_pkg;
       msg = link_message(LINK_ANNOUNCE, id, 4'b1111, tag[7:0], key);
       send(msg);
       announce_count++;
+      announced[bucket_of(key)] = $realtime;
+      reported_clean[bucket_of(key)] = 0;
       return 1;
     endfunction
 
@@ -396,6 +415,7 @@ package tif_ref_pkg;
 
     // Drop every leg and all work for the filter
     function void forget_filter();
+      rack_bucket.delete();
       rinv_open.delete();
       announcing.delete();
       pending.delete();
@@ -437,6 +457,7 @@ package tif_ref_pkg;
     endfunction
 
     function void link_reset();
+      forget_clean();
       outbox[0].delete();
       outbox[1].delete();
       forget_filter();
@@ -463,6 +484,7 @@ package tif_ref_pkg;
         if (msg.kind == LINK_DOWN) begin
           if (dut_up[msg.cls] || dut_up[!msg.cls])
             forget_filter();
+          forget_clean();
           dut_up[msg.cls] = 0;
         end else begin
           dut_up[msg.cls] = 1;
@@ -480,6 +502,8 @@ package tif_ref_pkg;
 
       case (msg.kind)
         LINK_RINV: begin
+          model.check_rinv_precision(id, msg.key, reported_clean[bucket]);
+          invalidated[bucket] = $realtime;
           if (held.exists(msg.key))
             held.delete(msg.key);
           answer = link_message(LINK_RACK, id, 4'b0001 << model.cfg_die, msg.tag, 0);
@@ -536,6 +560,8 @@ package tif_ref_pkg;
         end
         if (entry.msg.kind == LINK_ANNOUNCE_ACK)
           ack_bucket[entry.msg.tag] = entry.bucket;
+        if (entry.msg.kind == LINK_RACK)
+          rack_bucket[entry.msg.tag] = entry.bucket;
         send(entry.msg);
       end
       if (!active() || pool.size() == 0)
@@ -556,6 +582,15 @@ package tif_ref_pkg;
       end
       if (msg.kind == LINK_RACK && msg.status)
         model.disturb($sformatf("die %0d RACK with error", id));
+
+      // An ANNOUNCE of the bucket near the leg may have kept the bit set
+      if (msg.kind == LINK_RACK && rack_bucket.exists(msg.tag)) begin
+        bit [10:0] bucket;
+        bucket = rack_bucket[msg.tag];
+        rack_bucket.delete(msg.tag);
+        if (msg.clean && !msg.status && announced[bucket] < invalidated[bucket] - 2000.0)
+          reported_clean[bucket] = $realtime;
+      end
     endfunction
 
     function int open_legs();
@@ -594,6 +629,7 @@ package tif_ref_pkg;
     bit [1:0]  status;
     bit [31:0] mask;
     bit [7:0]  register;
+    realtime   since;
   } cfg_expect_t;
 
   typedef struct {
@@ -628,6 +664,7 @@ package tif_ref_pkg;
     bit [3:0]      cfg_present;
     bit [31:0]     error_reg;
     realtime       filter_changed;
+    realtime       last_error_read;
     realtime       present_changed;
     realtime       present_removed [4];
     bit            precise;
@@ -729,6 +766,7 @@ package tif_ref_pkg;
       cfg_present = 0;
       error_reg = 0;
       precise = 0;
+      last_error_read = $realtime;
       filter_changed = $realtime;
       present_changed = $realtime;
       for (int d = 0; d < 4; d++)
@@ -809,6 +847,9 @@ package tif_ref_pkg;
       e.status = 0;
       e.mask = 32'hffff_ffff;
       e.register = m.address;
+      e.since = last_error_read;
+      if (m.address == REG_ERROR && m.opcode == OP_CFG_READ)
+        last_error_read = $realtime;
       case (m.address)
         REG_CTRL: begin
           if (e.write) begin
@@ -1046,6 +1087,8 @@ package tif_ref_pkg;
       else if (e.register == REG_ERROR) begin
         if (m.data[31:1] != 0)
           fail($sformatf("ERROR register reads %h", m.data));
+        if (m.data[0] && !error_excused(e.since))
+          fail("ERROR register set without a failed leg");
       end else if (m.data != expect_data)
         fail($sformatf("CFG_READ of address %h returned %h, expected %h", e.address, m.data, expect_data));
     endfunction
@@ -1071,6 +1114,16 @@ package tif_ref_pkg;
     function void check_request_to_die(int die, link_msg_t msg);
       if (quiet_dies[die])
         fail($sformatf("%s of key %h sent to die %0d, which is absent or down", link_name(msg.kind), msg.key, die));
+    endfunction
+
+    // Once a clean RACK has cleared a die's bit, only its next ANNOUNCE of the
+    // bucket sets it again. The margin covers RINVs of lookups made before.
+    function void check_rinv_precision(int die, bit [31:0] key, realtime clean);
+      if (clean == 0 || !cfg_filter || filter_changed > clean - 2000.0)
+        return;
+      if ($realtime - clean < 1500.0)
+        return;
+      fail($sformatf("RINV of key %h to die %0d, whose bucket it reported clean at %0t", key, die, clean));
     endfunction
 
     // The filter's RACK to a remote die's RINV

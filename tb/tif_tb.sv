@@ -1136,6 +1136,18 @@ module tif_tb;
     wait_dies_up(present);
   endtask
 
+  // STATUS when nothing is in flight: walk done, the dies up, no entries
+  task automatic check_idle_status();
+    bit [3:0] up;
+    wait_quiet();
+    cycles(30);
+    up = 0;
+    for (int d = 0; d < 4; d++)
+      if (model.dies[d].exists && model.dies[d].core_up)
+        up[d] = 1;
+    cfg_read_exact(0, REG_STATUS, 32'h0000_0001 | (32'(up) << 4));
+  endtask
+
   task automatic check_reset_values();
     cfg_read_exact(0, REG_CTRL, 0);
     cfg_read_exact(0, REG_DIE_ID, 0);
@@ -1306,6 +1318,7 @@ module tif_tb;
     remote_traffic(0, 0);
     wait_quiet();
     sync_all(0);
+    check_idle_status();
 
     $display("FIGURE lookup_interval_cycles %0.3f", lookup_interval);
     $display("FIGURE invalidate_interval_cycles %0.3f", invalidate_interval);
@@ -1912,6 +1925,10 @@ module tif_tb;
       void'(sync_request(1, 0));
       wait_sync(1);
       expect_equal(rinv_dest(key, link_from), 4'b1110, "RINV destinations with every summary bit set");
+
+      // the clears of one bucket queue at the summary, after the RACKs that end the legs
+      wait_quiet();
+      cycles(40);
       link_from = model.link_log.size();
       tlbi_request(1, fresh_key(11'h0f0 + round));
       void'(sync_request(1, 0));
@@ -2406,8 +2423,44 @@ module tif_tb;
       recover_core(0, 4'b1111, 1);
       sync_all();
     end
+
+    // link reset in each cycle of a RACK crossing into the link domain
+    phase("link reset during a RACK crossing");
+    for (int offset = 0; offset < 8; offset++) begin
+      key = fresh_key(11'h240 + offset);
+      fill_wait(8, key);
+      wait_quiet();
+      tag = model.dies[1].invalidate(key);
+      while (count_invs(key, 0) == 0)
+        cycles(1);
+      cycles(offset + 2);
+      link_reset_pulse(length);
+      wait_dies_up(4'b1110);
+      wait_quiet();
+      expect_equal(model.holders(key), 0, "holders after a link reset during the RACK");
+      sync_all();
+    end
     ack_delay_min = 1;
     ack_delay_max = 12;
+
+    // core reset in each cycle of a RINV crossing into the core domain
+    phase("core reset during a RINV crossing");
+    for (int offset = 0; offset < 8; offset++) begin
+      key = fresh_key(11'h250 + offset);
+      fill_wait(9, key);
+      wait_quiet();
+      tag = model.dies[1].invalidate(key);
+      while (model.dies[1].rinv_open.exists(tag) && model.dies[1].rinv_open[tag].delivered == 0)
+        link_cycles(1);
+      link_cycles(offset);
+      core_reset_pulse(length);
+      recover_core(0, 4'b1111, 0);
+      void'(model.dies[2].invalidate(key));
+      wait_quiet();
+      expect_equal(model.holders(key), 0, "holders after a RINV that follows a core reset");
+      sync_all();
+      enable_filter();
+    end
 
     // overlapping core resets of two dies
     phase("overlapping core resets");
@@ -2512,6 +2565,7 @@ module tif_tb;
       wait_quiet();
       wait_dies_up(4'b0111);
       sync_all();
+      check_idle_status();
     end
     sync_all(0);
   endtask
