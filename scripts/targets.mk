@@ -1,0 +1,187 @@
+# ============================================================================
+# targets.mk  Own checks of the targets that sign-off does not measure
+# ============================================================================
+
+# The checks run in OpenROAD, which cannot read the layout tool's database,
+# so each reads a DEF written from it. TARGETS_STAGE=5_route (or 4_cts)
+# checks an intermediate database of the flow instead of the final one.
+TARGETS_EXE      ?= openroad
+TARGETS_THREADS  ?= 4
+TARGETS_STAGE    ?= final
+TARGETS_BUILD    ?= $(TIF_BUILD)/targets
+TARGETS_RUN      := $(TARGETS_BUILD)/$(TARGETS_STAGE)
+TARGETS_CHAINS   ?= $(TIF_RESULTS)/scan_chains.txt
+
+ifeq ($(TARGETS_STAGE),final)
+TARGETS_DEF      ?= $(TIF_BUILD)/final/tif.def
+else
+TARGETS_DEF      ?= $(TARGETS_BUILD)/$(TARGETS_STAGE).def
+endif
+
+TARGETS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TARGETS_MACROS   := fakeram7_256x34 fakeram_256x64 fakeram7_256x32
+TARGETS_LEFS     := $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R SL,$(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,$(TARGETS_MACROS),$(TARGETS_PLATFORM)/lef/$(macro).lef)
+
+TARGETS_MODES    := func shift
+TARGETS_CORNERS  := SS TT FF
+TARGETS_TIMING   := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),\
+	$(TARGETS_RUN)/timing_$(mode)_$(corner).rpt))
+TARGETS_CHECKS   := hold-buffers hold clock slvt scan sram
+
+TARGETS_ENV = TARGETS_LEFS="$(TARGETS_LEFS)" TARGETS_MACROS="$(TARGETS_MACROS)" \
+	TARGETS_LIBERTY_DIR=$(TARGETS_PLATFORM)/lib/NLDM
+TARGETS_OPENROAD = $(TARGETS_EXE) -exit -no_init -threads $(TARGETS_THREADS)
+
+# Runs a command into a log, prints the check's own lines and keeps the
+# command's exit status.
+targets_run = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
+	grep -v -E '^(\[(INFO|WARNING) |OpenROAD |Features |This program |Components )' $(2); \
+	exit $$status
+
+.PHONY: targets targets-bad targets-stage-database $(addprefix targets-,$(TARGETS_CHECKS)) \
+	targets-bad-hold-buffers targets-bad-late-sram targets-bad-slvt targets-bad-scan targets-bad-unreadable
+
+# ----------------------------------------------------------------------------
+# Layout and parasitics
+# ----------------------------------------------------------------------------
+
+# An intermediate database is taken as it stands. Making it a prerequisite
+# would let make rerun the flow up to it.
+ifneq ($(TARGETS_STAGE),final)
+$(TARGETS_BUILD)/$(TARGETS_STAGE).def: targets-stage-database
+	@mkdir -p $(@D)
+	@if [ ! -f $(TIF_RESULTS)/$(TARGETS_STAGE).odb ]; then \
+		echo "no $(TIF_RESULTS)/$(TARGETS_STAGE).odb"; exit 1; \
+	fi
+	@if [ ! -f $@ ] || [ $(TIF_RESULTS)/$(TARGETS_STAGE).odb -nt $@ ]; then \
+		DEF_DATABASE=$(TIF_RESULTS)/$(TARGETS_STAGE).odb DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init \
+			flow/write_def.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }; \
+	fi
+endif
+
+$(TARGETS_RUN)/tif.spef: $(TARGETS_DEF) scripts/targets/extract.tcl scripts/targets/design.tcl
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
+		TARGETS_RULES=$(TARGETS_PLATFORM)/rcx_patterns.rules TARGETS_SPEF=$@ \
+		$(TARGETS_OPENROAD) scripts/targets/extract.tcl,$(TARGETS_RUN)/extract.log)
+
+# One session for each mode and corner, named timing_MODE_CORNER.rpt
+$(TARGETS_RUN)/timing_%.rpt: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/targets/timing.tcl \
+		scripts/targets/design.tcl $(wildcard constraints/tif_*.sdc)
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF=$(TARGETS_RUN)/tif.spef \
+		TARGETS_MODE=$(word 1,$(subst _, ,$*)) TARGETS_CORNER=$(word 2,$(subst _, ,$*)) \
+		TARGETS_SDC=constraints/tif_$(word 1,$(subst _, ,$*)).sdc TARGETS_REPORT=$@ \
+		$(TARGETS_OPENROAD) scripts/targets/timing.tcl,$(@:.rpt=.log))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+targets:
+	@failed=""; \
+	for check in $(TARGETS_CHECKS); do \
+		echo "== targets-$$check ($(TARGETS_DEF))"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) targets-$$check \
+			|| failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "targets failed:$$failed"; exit 1; fi; \
+	echo "targets passed"
+
+targets-hold-buffers: $(TARGETS_DEF)
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
+		$(TARGETS_OPENROAD) scripts/targets/hold_buffers.tcl,$(TARGETS_RUN)/hold_buffers.log)
+
+targets-hold: $(TARGETS_TIMING)
+	@$(call targets_run,python3 scripts/targets/timing_limits.py hold --reports $(TARGETS_RUN),\
+		$(TARGETS_RUN)/hold.log)
+
+targets-clock: $(filter %_func_SS.rpt %_func_TT.rpt %_func_FF.rpt,$(TARGETS_TIMING))
+	@$(call targets_run,python3 scripts/targets/timing_limits.py clock --reports $(TARGETS_RUN) \
+		--modes func,$(TARGETS_RUN)/clock.log)
+
+targets-slvt: $(TARGETS_DEF)
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
+		$(TARGETS_OPENROAD) scripts/targets/slvt_share.tcl,$(TARGETS_RUN)/slvt.log)
+
+# The chain file is not a prerequisite, so that a missing one fails the
+# check instead of stopping make.
+targets-scan: $(TARGETS_DEF)
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_CHAINS=$(TARGETS_CHAINS) \
+		$(TARGETS_OPENROAD) scripts/targets/scan_chains.tcl,$(TARGETS_RUN)/scan.log)
+
+targets-sram: $(TARGETS_TIMING)
+	@$(call targets_run,python3 scripts/targets/timing_limits.py sram --reports $(TARGETS_RUN),\
+		$(TARGETS_RUN)/sram.log)
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+
+# Each case edits a copy of the checked layout or chain file and must fail
+# its check with the line given. The late SRAM is timed at TT in func mode
+# only, with the parasitics of the unedited layout, since its wires are kept.
+TARGETS_BAD := $(TARGETS_BUILD)/bad/$(TARGETS_STAGE)
+
+# Expects a command to fail with a line that matches a pattern.
+targets_expect = $(1) > $(2) 2>&1 && { echo "$(strip $(3)): passed, but must fail"; exit 1; }; \
+	grep -q -E '$(strip $(4))' $(2) || { echo "$(strip $(3)): failed without '$(strip $(4))'"; tail -5 $(2); exit 1; }; \
+	grep -m1 -E '$(strip $(4))' $(2) | sed 's/^/$(strip $(3)): fails as it must: /'
+
+$(TARGETS_BAD)/%.def: $(TARGETS_DEF) tests/cases/targets_%/edit.tcl scripts/targets/design.tcl
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_EDITED=$@ \
+		$(TARGETS_OPENROAD) tests/cases/targets_$*/edit.tcl,$(@:.def=.log))
+
+$(TARGETS_BAD)/late_sram/timing_func_TT.rpt: $(TARGETS_BAD)/late_sram.def $(TARGETS_RUN)/tif.spef \
+		scripts/targets/timing.tcl
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$< TARGETS_SPEF=$(TARGETS_RUN)/tif.spef \
+		TARGETS_MODE=func TARGETS_CORNER=TT TARGETS_SDC=constraints/tif_func.sdc TARGETS_REPORT=$@ \
+		$(TARGETS_OPENROAD) scripts/targets/timing.tcl,$(@:.rpt=.log))
+
+$(TARGETS_BAD)/chains_%.txt: tests/cases/targets_scan_chains/edit.py $(wildcard $(TARGETS_CHAINS))
+	mkdir -p $(@D)
+	python3 $< $(TARGETS_CHAINS) $@ --fault $*
+
+TARGETS_LATE_SRAM = --reports $(TARGETS_BAD)/late_sram --modes func --corners TT
+
+targets-bad: targets-bad-hold-buffers targets-bad-late-sram targets-bad-slvt targets-bad-scan \
+		targets-bad-unreadable
+	@echo "every bad case fails its check"
+
+targets-bad-hold-buffers: $(TARGETS_BAD)/hold_buffers.def
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$< \
+		$(TARGETS_OPENROAD) scripts/targets/hold_buffers.tcl,$(TARGETS_BAD)/hold_buffers.out, \
+		targets_hold_buffers,^hold buffers take .* not under 8%)
+
+targets-bad-late-sram: $(TARGETS_BAD)/late_sram/timing_func_TT.rpt
+	@$(call targets_expect,python3 scripts/targets/timing_limits.py hold $(TARGETS_LATE_SRAM), \
+		$(TARGETS_BAD)/hold.out,targets_late_sram hold,^func TT: hold slack -)
+	@$(call targets_expect,python3 scripts/targets/timing_limits.py clock $(TARGETS_LATE_SRAM), \
+		$(TARGETS_BAD)/clock.out,targets_late_sram clock,^clk_core TT: skew .* over 80)
+	@$(call targets_expect,python3 scripts/targets/timing_limits.py sram $(TARGETS_LATE_SRAM), \
+		$(TARGETS_BAD)/sram.out,targets_late_sram sram,^func TT: SRAM input hold slack -)
+
+targets-bad-slvt: $(TARGETS_BAD)/slvt.def
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$< \
+		$(TARGETS_OPENROAD) scripts/targets/slvt_share.tcl,$(TARGETS_BAD)/slvt.out, \
+		targets_slvt,^SLVT cells are .* over 28%)
+
+targets-bad-scan: $(TARGETS_BAD)/chains_long.txt $(TARGETS_BAD)/chains_mixed.txt $(TARGETS_DEF)
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
+		TARGETS_CHAINS=$(TARGETS_BAD)/chains_long.txt \
+		$(TARGETS_OPENROAD) scripts/targets/scan_chains.tcl,$(TARGETS_BAD)/chains_long.out, \
+		targets_scan_chains long,^chain 0 in the file holds 401 flops)
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
+		TARGETS_CHAINS=$(TARGETS_BAD)/chains_mixed.txt \
+		$(TARGETS_OPENROAD) scripts/targets/scan_chains.tcl,$(TARGETS_BAD)/chains_mixed.out, \
+		targets_scan_chains mixed,^chain 0 mixes clock domains)
+
+# A layout that names an unknown cell, and a timing report cut short
+targets-bad-unreadable:
+	@mkdir -p $(TARGETS_BAD)
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=tests/cases/targets_unreadable/tif.def \
+		$(TARGETS_OPENROAD) scripts/targets/hold_buffers.tcl,$(TARGETS_BAD)/unreadable_layout.out, \
+		targets_unreadable layout,^cannot read tests/cases/targets_unreadable/tif.def)
+	@$(call targets_expect,python3 scripts/targets/timing_limits.py hold \
+		--reports tests/cases/targets_unreadable --modes func --corners TT, \
+		$(TARGETS_BAD)/unreadable_report.out,targets_unreadable report,is incomplete)
