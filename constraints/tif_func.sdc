@@ -74,9 +74,12 @@ set_output_delay {*}$core_outside -max 440 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
 
 # With scan_en held low every scan flop takes its D input, so nothing that
-# arrives at an SI pin is captured in this mode. The shift mode times the
-# chains.
-set_false_path -to [get_pins */SI]
+# arrives at an SI pin is captured in this mode, and the shift mode times the
+# chains. The SI pins keep a loose bound of two clk_core periods in place of
+# their clock checks, because a chain of clk_d2d flops starts at a scan_in
+# port timed against clk_core.
+set_max_delay 1777.8 -ignore_clock_latency -to [get_pins */SI]
+set_false_path -hold -to [get_pins */SI]
 
 set_input_delay  {*}$core_outside -max 440 [get_ports rst_core_n]
 set_input_delay  {*}$core_outside -min 0   [get_ports rst_core_n]

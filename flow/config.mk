@@ -40,7 +40,7 @@ export TIF_UTILIZATION    = 0.52
 export TIF_ASPECT         = 5.0
 export TIF_CORE_MARGIN    = 2.16
 export PRE_FLOORPLAN_TCL  = $(TIF_ROOT)/flow/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(wildcard $(TIF_ROOT)/flow/scan_swap.tcl)
+export POST_FLOORPLAN_TCL = $(TIF_ROOT)/flow/scan_swap.tcl
 
 # Pins
 export IO_PLACER_H        = M4
@@ -72,7 +72,7 @@ export PDN_TCL            = $(TIF_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(TIF_ROOT)/flow/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(TIF_ROOT)/flow/scan_stitch.tcl
 
 # Repair keeps a fifth of the slew and capacitance limits in hand, since the
 # extracted wires of the final layout load the long nets more than estimated.
@@ -90,6 +90,7 @@ export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half 
 export TIF_SRAM_CLOCK_LEVELS  = 2
 export TIF_SRAM_CLOCK_BUFFER  = BUFx6f_ASAP7_75t_L
 export TIF_CLOCK_PORT_BUFFER  = BUFx12f_ASAP7_75t_L
+export TIF_PORT_BUFFER        = BUFx4_ASAP7_75t_L
 export TIF_SDC                = $(SDC_FILE)
 export TIF_SHIFT_SDC          = $(TIF_ROOT)/flow/tif_flow_shift.sdc
 export PRE_CTS_TCL            = $(TIF_ROOT)/flow/cts_pre.tcl

@@ -3,7 +3,6 @@
 # ============================================================================
 
 FLOW_HOME   ?= /opt/orfs/flow
-PDK_ROOT    ?= /opt/pdk
 FLOW_CORES  ?= 8
 TIF_BUILD   ?= build/tif
 TIF_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -14,8 +13,8 @@ TIF_REPORTS := $(TIF_BUILD)/reports/asap7/tif/base
 TIF_SDC     := constraints/tif_func.sdc
 TIF_FLOW_SDC := flow/tif_flow.sdc
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
-	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl $(wildcard flow/scan_swap.tcl)
-TIF_PLACE_SCRIPTS     := $(wildcard flow/scan_stitch.tcl)
+	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl
+TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl
 TIF_CTS_SCRIPTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
@@ -104,7 +103,7 @@ $(TIF_REPORTS)/cts_summary.rpt: $(TIF_RESULTS)/4_cts.odb flow/clock_report.tcl
 
 route: $(TIF_RESULTS)/5_route.odb
 
-$(TIF_RESULTS)/5_route.odb: $(TIF_RESULTS)/4_cts.odb
+$(TIF_RESULTS)/5_route.odb: $(TIF_RESULTS)/4_cts.odb flow/modes.tcl
 	$(FLOW) do-route
 
 final: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds

@@ -15,3 +15,10 @@ set_false_path -from [get_ports scan_clk]
 # buffers the scan enable into long inverter chains that missed the limit
 # otherwise.
 set_max_transition 250 [current_design]
+
+# The flow leaves scan_en free, so that repair builds a buffer tree for it
+# and holds the slews at the scan flops within the library limit. Under case
+# analysis the net is a constant, which repair passes over. The sign-off
+# modes hold scan_en by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk_core 0 [get_ports scan_en]

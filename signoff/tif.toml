@@ -6,10 +6,13 @@ include = "signoff/tif.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+build = "build/tif"
+
 [files]
-synth = "build/tif/synth/tif.v"
-def   = "build/tif/final/tif.def"
-gds   = "build/tif/final/tif.gds"
+synth = "$build/synth/tif.v"
+def   = "$build/final/tif.def"
+gds   = "$build/final/tif.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -204,3 +207,9 @@ scheme = "qualified"
 from   = ["u_d2d.u_rx_req_fifo.memory", "u_d2d.u_rx_rsp_fifo.memory",
           "u_d2d.u_tx_req_fifo.memory", "u_d2d.u_tx_rsp_fifo.memory"]
 reason = "FIFO words are read only at slots that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_clk"]
+modes  = ["func"]
+reason = "scan_clk is stopped in functional mode and both tree-root clock muxes deselect it while scan_mode is 0"
