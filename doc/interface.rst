@@ -148,9 +148,11 @@ The filter is correct only if every core follows these rules.
    has dropped every translation of the key, and never waits for one of its
    own requests to do so.
 3. A core that receives INV(K) while its FILL(K) is outstanding acknowledges
-   at once, discards the FILL_GRANT of that FILL when it arrives, and sends a
-   new FILL. The invalidate and response ports are not ordered with each
-   other, so an INV can overtake a grant.
+   at once, discards the FILL_GRANT of that FILL when it arrives, and only
+   then sends a new FILL. The invalidate and response ports are not ordered
+   with each other, so an INV can overtake a grant. A new FILL sent before
+   the discarded grant arrives could join the old in-flight entry and be
+   answered by the grant that the core throws away.
 4. A core has at most one FILL of a key outstanding.
 5. A core has at most one SYNC outstanding.
 
@@ -223,7 +225,12 @@ Address  Name      Bits  Reset  Function
 0x04     ERROR     .     0      read only, sticky error bits, section 6.1
 =======  ========  ====  =====  ==============================================
 
-The bit of the die's own number in PRESENT is ignored. Unused bits read as
+A PRESENT bit must be cleared on both dies of a pair, because a die that
+has cleared the other's bit stops announcing to it, and the other die's
+summary then no longer covers its holders. A cleared bit may be set again
+only after every core of the die setting it has been invalidated, as after
+a reset. A RACK or ANNOUNCE_ACK from a die whose PRESENT bit is clear is
+dropped. The bit of the die's own number in PRESENT is ignored. Unused bits read as
 zero and are ignored on write. PRESENT resets to zero, so after rst_core_n
 software must write DIE_ID and PRESENT before it sends any FILL or TLBI. A
 TLBI accepted before that reaches no remote die.
@@ -370,12 +377,21 @@ and then returns its mesh request credits. When the walk has ended, the
 die-to-die port sends UP on both classes and forwards arriving messages
 again.
 
-A die that receives DOWN from die D completes every open leg to D with
-error, completes its own work for D without sending an answer, and drops
-further messages of that class from D until UP. D counts as up again once UP
+A die that receives DOWN from die D, on either class, completes every open
+leg to D with error, completes its own work for D without sending an answer,
+and drops further messages of that class from D until UP. A RACK or
+ANNOUNCE_ACK from D that arrives after that finds no open leg and is
+dropped. Work completed without an answer still waits for its own INV_ACKs
+before its tracker entry is reused. D counts as up again once UP
 has arrived on both classes after the latest DOWN on either class. Clearing
 D's PRESENT bit ends the legs to D with error but does not silence the work
 done for D, which still answers.
+
+The reset and the walk together last at least 544 cycles of clk_core
+(about 480 ns). Every answer that another die sent before it took this
+die's DOWN must reach this die within that time, so that it is dropped and
+cannot complete a reused tag. The response class is always accepted, so
+this bounds only the adapter's delivery time, which must stay under 400 ns.
 
 8.2 Link Reset
 --------------
