@@ -30,7 +30,8 @@ module tif_async_fifo #(
     wire [ADDR_WIDTH:0] read_gray_synced;
     reg  [ADDR_WIDTH:0] read_binary_synced;
     wire                write_accept;
-    wire [ADDR_WIDTH:0] write_binary_after;
+    wire                full_after_push;
+    wire                full_after_hold;
 
     reg  [ADDR_WIDTH:0] read_binary;
     reg  [ADDR_WIDTH:0] read_gray;
@@ -82,17 +83,19 @@ module tif_async_fifo #(
         end
     end
 
-    assign write_count        = write_binary - read_binary_synced;
-    assign write_binary_after = write_accept ? write_binary_next : write_binary;
+    assign write_count     = write_binary - read_binary_synced;
+    assign full_after_push = (write_binary_next - read_binary_synced) == {1'b1, {ADDR_WIDTH{1'b0}}};
+    assign full_after_hold = (write_binary - read_binary_synced) == {1'b1, {ADDR_WIDTH{1'b0}}};
 
     // Full is registered for the writer's timing. It is taken against the
     // read pointer of this cycle, which can only lag, so it may stay high
-    // one cycle too long but never drops early.
+    // one cycle too long but never drops early. Both outcomes are compared
+    // ahead of the late push, which only selects.
     always @(posedge write_clock) begin
         if (write_reset) begin
             write_full <= 1'b0;
         end else begin
-            write_full <= (write_binary_after - read_binary_synced) == {1'b1, {ADDR_WIDTH{1'b0}}};
+            write_full <= write_accept ? full_after_push : full_after_hold;
         end
     end
 

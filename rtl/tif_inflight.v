@@ -115,9 +115,8 @@ module tif_inflight (
     wire        announce_load;
     wire [3:0]  announce_pick;
     wire        grant_load;
-    wire [3:0]  grant_pick;
     reg         grant_busy;
-    reg  [3:0]  grant_entry;
+    reg  [ENTRIES-1:0] grant_select;
     wire [63:0] grant_bit;
 
     // ------------------------------------------------------------------------
@@ -171,7 +170,7 @@ module tif_inflight (
             wire       legs_done    = announcing & (pending_next == 4'd0);
 
             // Waiting cores
-            wire [63:0] waiting_clear = (grant_load & (grant_pick == index)) ? grant_bit : 64'd0;
+            wire [63:0] waiting_clear = (grant_load & grant_select[e]) ? grant_bit : 64'd0;
             wire [63:0] waiting_add   = (command & cmd_add_core) ? core_bit : 64'd0;
             wire        held          = rd_match[e] | tgt_match[e];
 
@@ -358,9 +357,9 @@ module tif_inflight (
             if (announce_entry == i[3:0]) begin
                 announce_live_pending = entry_pending[i*4 +: 4];
             end
-            if (grant_entry == i[3:0]) begin
-                grant_waiting  = entry_waiting[i*64 +: 64];
-                grant_pick_key = entry_key[i*32 +: 32];
+            if (grant_select[i]) begin
+                grant_waiting  = grant_waiting | entry_waiting[i*64 +: 64];
+                grant_pick_key = grant_pick_key | entry_key[i*32 +: 32];
             end
         end
     end
@@ -455,16 +454,28 @@ module tif_inflight (
     // FILL_GRANT
     // ------------------------------------------------------------------------
 
-    // The entry being granted is held in a register, so that the core search
-    // starts from a registered select rather than from the entry search.
+    // The entry being granted is held in a one-hot register, so that the core
+    // search starts from a registered select rather than from the entry
+    // search or an index decode.
     reg  [5:0]  grant_index;
+    reg  [63:0] grant_below;
     integer     c;
+    integer     step;
 
-    wire        grant_current = grant_busy & wants_grant[grant_entry];
+    wire        grant_current = grant_busy & ((wants_grant & grant_select) != {ENTRIES{1'b0}});
 
-    assign grant_bit  = grant_waiting & ~(grant_waiting - 64'd1);
+    // Lowest waiting core, from a prefix OR of log depth
+    always @(*) begin
+        grant_below = {grant_waiting[62:0], 1'b0};
+        for (step = 1; step < 64; step = step * 2) begin
+            for (c = 63; c >= step; c = c - 1) begin
+                grant_below[c] = grant_below[c] | grant_below[c-step];
+            end
+        end
+    end
+
+    assign grant_bit  = grant_waiting & ~grant_below;
     assign grant_load = grant_current & (~grant_valid | grant_ready);
-    assign grant_pick = grant_entry;
 
     always @(*) begin
         grant_index = 6'd0;
@@ -485,7 +496,7 @@ module tif_inflight (
 
     always @(posedge clk) begin
         if (!grant_current) begin
-            grant_entry <= grant_first;
+            grant_select <= {{(ENTRIES-1){1'b0}}, 1'b1} << grant_first;
         end
     end
 
@@ -503,7 +514,7 @@ module tif_inflight (
         if (grant_load) begin
             grant_core   <= grant_index;
             grant_key    <= grant_pick_key;
-            grant_status <= entry_error[grant_entry];
+            grant_status <= ((entry_error & grant_select) != {ENTRIES{1'b0}});
         end
     end
 

@@ -341,11 +341,23 @@ module tif_tracker #(
     reg  [1:0]    stage_epoch;
     reg           stage_clean;
 
+    // The staged entry is also kept one-hot, so that its write enables and
+    // the free search start from flops rather than from an index decode
+    // that drives every field of the entry.
+    reg  [N-1:0] stage_onehot;
+    // Only the bits of real entries are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0]  free_below  = below_any({{(PAD-1){1'b0}}, ~taken_vec});
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [N-1:0] free_lowest = ~taken_vec & ~free_below[N-1:0];
+
     always @(posedge clk) begin
         if (reset) begin
-            stage_valid <= 1'b0;
+            stage_valid  <= 1'b0;
+            stage_onehot <= {N{1'b0}};
         end else begin
-            stage_valid <= alloc_fire;
+            stage_valid  <= alloc_fire;
+            stage_onehot <= alloc_fire ? free_lowest : {N{1'b0}};
         end
     end
 
@@ -365,11 +377,7 @@ module tif_tracker #(
         stage_clean      <= trk_alloc_clean;
     end
 
-    generate
-        for (bit_index = 0; bit_index < N; bit_index = bit_index + 1) begin : g_stage_decode
-            assign stage_vec[bit_index] = stage_valid & (stage_index == bit_index);
-        end
-    endgenerate
+    assign stage_vec = stage_onehot;
 
     wire stage_tlbi  = (stage_kind == KIND_TLBI);
     wire stage_rinv  = (stage_kind == KIND_RINV);
@@ -893,7 +901,14 @@ module tif_tracker #(
 
     // The outputs count this cycle's allocation but not this cycle's
     // retirements, so the lookup never sees an entry that is already taken.
-    wire [6:0] used_count = population({{PAD{1'b0}}, taken_vec});
+    // The valid count is taken from the previous cycle, with the entry
+    // staged then and the one staged now added, so the adder tree has a
+    // cycle of its own. An entry retired in the last cycle then still counts
+    // as used, which only delays a lookup.
+    reg  [6:0] valid_count_q;
+    reg        stage_valid_q;
+    wire [6:0] valid_count = population({{PAD{1'b0}}, valid_vec});
+    wire [6:0] used_count  = valid_count_q + {6'd0, stage_valid_q} + {6'd0, stage_valid};
     wire [3:0] rinv_any;
     wire [3:0] rinv_many;
 
@@ -935,9 +950,13 @@ module tif_tracker #(
             trk_avail_general <= 7'd0;
             trk_avail_die     <= 4'd0;
             tracker_used      <= 8'd0;
+            valid_count_q     <= 7'd0;
+            stage_valid_q     <= 1'b0;
         end else begin
             {trk_avail_general, trk_avail_die} <= alloc_fire ? avail_alloc : avail_idle;
-            tracker_used                       <= {1'b0, used_count} + {7'd0, alloc_fire};
+            tracker_used                       <= {1'b0, valid_count} + {7'd0, stage_valid} + {7'd0, alloc_fire};
+            valid_count_q                      <= valid_count;
+            stage_valid_q                      <= stage_valid;
         end
     end
 

@@ -146,12 +146,6 @@ package tif_ref_pkg;
     return key[10:0] ^ key[21:11] ^ {1'b0, key[31:22]};
   endfunction
 
-  function automatic bit [7:0] set_of(bit [31:0] key);
-    bit [10:0] bucket;
-    bucket = bucket_of(key);
-    return bucket[7:0];
-  endfunction
-
   // Key with a chosen bucket, the upper fields taken from salt
   function automatic bit [31:0] key_in_bucket(bit [10:0] bucket, bit [20:0] salt);
     bit [9:0]  high;
@@ -253,11 +247,13 @@ package tif_ref_pkg;
     realtime       invalidated [2048];
     bit [10:0]     rack_bucket [int];
     bit [10:0]     ack_bucket [int];
+    bit [31:0]     ack_key [int];
 
     // answers to the filter, and messages toward it
     remote_pending_t pending [$];
     link_msg_t     outbox [2][$];
     bit            auto_answer;
+    bit            racks_wait;
     remote_pending_t held_answers [$];
 
     // traffic settings
@@ -268,10 +264,6 @@ package tif_ref_pkg;
     int            rack_error_percent;
     bit [31:0]     pool [$];
 
-    // counters
-    int            received [8];
-    int            rinv_count;
-    int            announce_count;
 
     function new(int id, tif_ref model, longint seed);
       this.id = id;
@@ -285,15 +277,12 @@ package tif_ref_pkg;
       filtering = 1;
       next_tag = 0;
       auto_answer = 1;
+      racks_wait = 0;
       announce_permille = 0;
       rinv_permille = 0;
       answer_delay_min = 2;
       answer_delay_max = 20;
       rack_error_percent = 0;
-      rinv_count = 0;
-      announce_count = 0;
-      foreach (received[i])
-        received[i] = 0;
       foreach (summary[i])
         summary[i] = 1;
       foreach (announced[i])
@@ -357,7 +346,6 @@ package tif_ref_pkg;
       announcing[tag] = key;
       msg = link_message(LINK_ANNOUNCE, id, 4'b1111, tag[7:0], key);
       send(msg);
-      announce_count++;
       announced[bucket_of(key)] = $realtime;
       reported_clean[bucket_of(key)] = 0;
       return 1;
@@ -380,7 +368,6 @@ package tif_ref_pkg;
       rinv_open[tag] = leg;
       msg = link_message(LINK_RINV, id, 4'b1111, tag[7:0], key);
       send(msg);
-      rinv_count++;
       return tag;
     endfunction
 
@@ -416,6 +403,8 @@ package tif_ref_pkg;
     // Drop every leg and all work for the filter
     function void forget_filter();
       rack_bucket.delete();
+      ack_key.delete();
+      model.forget_announces(id);
       rinv_open.delete();
       announcing.delete();
       pending.delete();
@@ -446,6 +435,7 @@ package tif_ref_pkg;
 
     function void mute();
       muted = 1;
+      model.forget_announces(id);
       held.delete();
       forget_filter();
       foreach (summary[i])
@@ -474,7 +464,6 @@ package tif_ref_pkg;
     function void receive(link_msg_t msg, longint now);
       link_msg_t answer;
       bit [10:0] bucket;
-      received[msg.kind]++;
       bucket = bucket_of(msg.key);
 
       // link notices
@@ -519,6 +508,7 @@ package tif_ref_pkg;
             if (bucket_of(rinv_open[tag].key) == bucket)
               rinv_open[tag].overtaken = 1;
           answer = link_message(LINK_ANNOUNCE_ACK, id, 4'b0001 << model.cfg_die, msg.tag, 0);
+          ack_key[msg.tag] = msg.key;
           schedule(answer, now, bucket);
         end
         LINK_RACK: begin
@@ -547,14 +537,16 @@ package tif_ref_pkg;
       endcase
     endfunction
 
-    // Answers that fall due, and spontaneous traffic
+    // Answers that fall due, and spontaneous traffic. A die whose own
+    // tracker is full answers a RINV only after its own RINVs are answered,
+    // which racks_wait stands for.
     function void step(longint now);
       int count;
       count = pending.size();
       for (int i = 0; i < count; i++) begin
         remote_pending_t entry;
         entry = pending.pop_front();
-        if (entry.due > now) begin
+        if (entry.due > now || (racks_wait && entry.msg.kind == LINK_RACK && rinv_open.size() > 0)) begin
           pending.push_back(entry);
           continue;
         end
@@ -579,6 +571,10 @@ package tif_ref_pkg;
       if (msg.kind == LINK_ANNOUNCE_ACK && ack_bucket.exists(msg.tag)) begin
         summary[ack_bucket[msg.tag]] = 1;
         ack_bucket.delete(msg.tag);
+        if (ack_key.exists(msg.tag)) begin
+          model.announce_acked(id, ack_key[msg.tag], msg.tag);
+          ack_key.delete(msg.tag);
+        end
       end
       if (msg.kind == LINK_RACK && msg.status)
         model.disturb($sformatf("die %0d RACK with error", id));
@@ -627,7 +623,6 @@ package tif_ref_pkg;
     bit [7:0]  address;
     bit [31:0] data;
     bit [1:0]  status;
-    bit [31:0] mask;
     bit [7:0]  register;
     realtime   since;
   } cfg_expect_t;
@@ -662,7 +657,6 @@ package tif_ref_pkg;
     bit            cfg_filter;
     bit [1:0]      cfg_die;
     bit [3:0]      cfg_present;
-    bit [31:0]     error_reg;
     realtime       filter_changed;
     realtime       last_error_read;
     realtime       present_changed;
@@ -671,7 +665,6 @@ package tif_ref_pkg;
 
     // cores of this die
     realtime       installed [64][bit [31:0]];
-    longint        installed_seq [64][bit [31:0]];
     fill_t         fills [64][bit [31:0]];
     bit            ever_filled [64][bit [31:0]];
     sync_t         syncs [64];
@@ -695,6 +688,11 @@ package tif_ref_pkg;
     // dies that must receive no RINV or ANNOUNCE
     bit [3:0]      quiet_dies;
 
+    // when the filter last announced each key, and the dies yet to answer
+    realtime       dut_announced [bit [31:0]];
+    bit [3:0]      announce_wait [bit [31:0]];
+    bit [7:0]      announce_tag [bit [31:0]];
+
     // logs for directed checks
     inv_record_t   inv_log [$];
     link_record_t  link_log [$];
@@ -706,7 +704,7 @@ package tif_ref_pkg;
     int            syncs_done;
     int            syncs_failed;
     int            invs;
-    int            tlbis_sent;
+    int            precision_checks;
 
     function new(longint seed);
       rng = new(seed);
@@ -720,7 +718,7 @@ package tif_ref_pkg;
       syncs_done = 0;
       syncs_failed = 0;
       invs = 0;
-      tlbis_sent = 0;
+      precision_checks = 0;
       quiet_dies = 0;
       disturbed_until = 0;
       core_reset();
@@ -735,12 +733,10 @@ package tif_ref_pkg;
         $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
     endfunction
 
-    function void note(string text);
-      $display("[%0d] %s", cycle, text);
-    endfunction
-
     function void disturb(string why);
       realtime limit;
+      if (why == "link reset" || why == "presence change")
+        forget_announces(-1);
       limit = $realtime + disturb_slack;
       if (limit > disturbed_until)
         disturbed_until = limit;
@@ -761,10 +757,10 @@ package tif_ref_pkg;
     // Requests in the mesh stop are lost, so their TLBIs cover nothing
     function void core_reset();
       tlbis.delete();
+      announce_wait.delete();
       cfg_filter = 0;
       cfg_die = 0;
       cfg_present = 0;
-      error_reg = 0;
       precise = 0;
       last_error_read = $realtime;
       filter_changed = $realtime;
@@ -786,10 +782,8 @@ package tif_ref_pkg;
     endfunction
 
     function void flush_cores();
-      for (int c = 0; c < 64; c++) begin
+      for (int c = 0; c < 64; c++)
         installed[c].delete();
-        installed_seq[c].delete();
-      end
     endfunction
 
     function bit [3:0] remote_mask();
@@ -826,7 +820,6 @@ package tif_ref_pkg;
           entry.seq = request_seq;
           entry.sent = $realtime;
           tlbis[m.key].push_back(entry);
-          tlbis_sent++;
         end
         OP_SYNC: begin
           syncs[m.core].seq = request_seq;
@@ -845,7 +838,6 @@ package tif_ref_pkg;
       e.address = m.address;
       e.data = 0;
       e.status = 0;
-      e.mask = 32'hffff_ffff;
       e.register = m.address;
       e.since = last_error_read;
       if (m.address == REG_ERROR && m.opcode == OP_CFG_READ)
@@ -920,10 +912,8 @@ package tif_ref_pkg;
       inv_log.push_back(record);
 
       // the core drops the key, and an outstanding fill is cancelled
-      if (installed[m.core].exists(m.key)) begin
+      if (installed[m.core].exists(m.key))
         installed[m.core].delete(m.key);
-        installed_seq[m.core].delete(m.key);
-      end
       if (fills[m.core].exists(m.key))
         fills[m.core][m.key].cancelled = 1;
     endfunction
@@ -968,6 +958,8 @@ package tif_ref_pkg;
       end
       fill = fills[m.core][m.key];
       fills[m.core].delete(m.key);
+      if (announce_wait.exists(m.key))
+        announce_wait.delete(m.key);
       if (m.status != 0) begin
         fills_failed++;
         if (!error_excused(fill.sent))
@@ -979,7 +971,6 @@ package tif_ref_pkg;
       if (fill.cancelled)
         return;
       installed[m.core][m.key] = $realtime;
-      installed_seq[m.core][m.key] = fill.seq;
     endfunction
 
     // Every remote die that may later invalidate the key must have the bit
@@ -1037,6 +1028,19 @@ package tif_ref_pkg;
     // A walk starts only after its grant, so a grant that reaches the core
     // after the TLBI was sent may be judged fresh. A failed remote leg is reported once to every core, so the dies are
     // judged only for TLBIs after the core's last SYNC_DONE with error.
+    function void announce_acked(int die, bit [31:0] key, bit [7:0] tag);
+      if (announce_wait.exists(key) && announce_tag[key] == tag)
+        announce_wait[key][die] = 0;
+    endfunction
+
+    function void forget_announces(int die);
+      foreach (announce_wait[key])
+        if (die < 0)
+          announce_wait[key] = 0;
+        else
+          announce_wait[key][die] = 0;
+    endfunction
+
     function void check_ownership(longint sync_seq, bit remote_too, int sync_core);
       tlbi_t t;
       bit [3:0] remote;
@@ -1093,17 +1097,12 @@ package tif_ref_pkg;
         fail($sformatf("CFG_READ of address %h returned %h, expected %h", e.address, m.data, expect_data));
     endfunction
 
-    // Dynamic fields are judged by the bench where they are fixed
-    bit        status_exact;
-    bit [31:0] status_expect;
-
+    // Dynamic fields are judged exactly by the bench where they are fixed
     function void check_status(bit [31:0] value);
       if (value[0] != 1)
         fail($sformatf("STATUS %h: table walk not done", value));
       if (value[3:1] != 0 || value[31:21] != 0)
         fail($sformatf("STATUS %h: unused bits set", value));
-      if (status_exact && value != status_expect)
-        fail($sformatf("STATUS %h, expected %h", value, status_expect));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1119,6 +1118,8 @@ package tif_ref_pkg;
     // Once a clean RACK has cleared a die's bit, only its next ANNOUNCE of the
     // bucket sets it again. The margin covers RINVs of lookups made before.
     function void check_rinv_precision(int die, bit [31:0] key, realtime clean);
+      if (clean != 0)
+        precision_checks++;
       if (clean == 0 || !cfg_filter || filter_changed > clean - 2000.0)
         return;
       if ($realtime - clean < 1500.0)
@@ -1151,12 +1152,29 @@ package tif_ref_pkg;
               fail($sformatf("RACK to die %0d with bucket_clean while core %0d holds key %h of the bucket",
                              die, c, other));
         end
+
+        // a fill whose ANNOUNCE_ACKs are still missing was in flight at the lookup
+        foreach (announce_wait[other])
+          if (bucket_of(other) == bucket && announce_wait[other] != 0 && dut_announced[other] < delivered
+              && !error_excused(dut_announced[other]))
+            fail($sformatf("RACK to die %0d with bucket_clean while the fill of key %h of the bucket waits for ANNOUNCE_ACKs",
+                           die, other));
       end
     endfunction
 
     // Ownership of keys by the remote dies is judged at SYNC_DONE
     function void link_sent(link_msg_t msg);
       link_record_t record;
+      if (msg.kind == LINK_ANNOUNCE) begin
+        bit [3:0] waiting;
+        dut_announced[msg.key] = $realtime;
+        waiting = 0;
+        for (int d = 0; d < 4; d++)
+          if (msg.dest[d] && dies[d].active())
+            waiting[d] = 1;
+        announce_wait[msg.key] = waiting;
+        announce_tag[msg.key] = msg.tag;
+      end
       record.msg = msg;
       record.cycle = cycle;
       link_log.push_back(record);

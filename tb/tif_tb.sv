@@ -170,8 +170,6 @@ module tif_tb;
   longint   tx_returns [2][$];
   bit       link_in_reset;
   int       link_reset_cycles;
-  longint   link_reset_released;
-  longint   last_rinv_delivered;
   longint   last_delivery_cycle;
 
   bit       core_reset_seen;
@@ -379,8 +377,10 @@ module tif_tb;
     end
   endfunction
 
-  // The bench acts a little after each rising edge, so that every input is
-  // stable for the next edge whatever the order of events in the netlist.
+  // Inputs change a little after each rising edge, so that they are stable
+  // for the next edge whatever the order of events in a netlist. Outputs are
+  // sampled later in the cycle, so that a design clocked on the wrong edge
+  // shows up as a shorter latency.
   always @(posedge clk_core) begin
     #(core_period * 0.1);
     core_cycle++;
@@ -407,13 +407,17 @@ module tif_tb;
         core_reset_released = core_cycle;
         core_reset_cycles = 0;
       end
+      core_drive();
+    end
+
+    #(core_period * 0.5);
+    if (rst_core_n && !core_in_reset) begin
       req_credit_in = 0;
       ack_credit_in = 0;
       if (outputs_judged())
         core_sample();
       if (traffic_on)
         traffic_step();
-      core_drive();
 
       // a credit seen in this cycle is spent from the next one
       req_credits += req_credit_in;
@@ -573,8 +577,6 @@ module tif_tb;
         d2d_rx_data = link_pack(slot.msg);
         rx_credits[c]--;
         sent = 1;
-        if (slot.msg.kind == LINK_RINV)
-          last_rinv_delivered = core_cycle;
         last_delivery_cycle = core_cycle;
         if (trace)
           $display("[%0d] die %0d sends %s tag %0d key %h clean %0d", core_cycle, slot.msg.source, link_name(slot.msg.kind),
@@ -623,15 +625,18 @@ module tif_tb;
       if (link_in_reset) begin
         link_in_reset = 0;
         link_reset_cycles = 0;
-        link_reset_released = link_cycle;
         for (int d = 0; d < 4; d++)
           model.dies[d].link_restart();
       end
+      link_drive();
+    end
+
+    #(link_period * 0.5);
+    if (rst_d2d_n && !link_in_reset) begin
       rx_credit_in[0] = 0;
       rx_credit_in[1] = 0;
       if (outputs_judged())
         link_sample();
-      link_drive();
       rx_credits[0] += rx_credit_in[0];
       rx_credits[1] += rx_credit_in[1];
     end
@@ -678,9 +683,9 @@ module tif_tb;
 
   function automatic void finish();
     finished = 1;
-    $display("RESULT test=%s errors=%0d checks=%0d invs=%0d grants=%0d/%0d syncs=%0d/%0d cycles=%0d",
+    $display("RESULT test=%s errors=%0d checks=%0d invs=%0d grants=%0d/%0d syncs=%0d/%0d clean=%0d cycles=%0d",
              test_name, model.errors, model.checks, model.invs, model.fills_granted, model.fills_failed,
-             model.syncs_done, model.syncs_failed, core_cycle);
+             model.syncs_done, model.syncs_failed, model.precision_checks, core_cycle);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -762,11 +767,6 @@ module tif_tb;
   task automatic fill_wait(int core, bit [31:0] key);
     void'(fill_request(core, key));
     wait_grant(core, key);
-  endtask
-
-  task automatic sync_wait(int core, int expected = -1);
-    void'(sync_request(core, expected));
-    wait_sync(core);
   endtask
 
   task automatic cfg_wait(int core, bit write, bit [7:0] address, bit [31:0] data);
@@ -989,7 +989,7 @@ module tif_tb;
     int count;
     count = 0;
     for (int i = from; i < model.link_log.size(); i++)
-      if (model.link_log[i].msg.kind == kind && (kind > LINK_ANNOUNCE || model.link_log[i].msg.key == key))
+      if (model.link_log[i].msg.kind == kind && (kind > LINK_ANNOUNCE || key == 0 || model.link_log[i].msg.key == key))
         count++;
     return count;
   endfunction
@@ -1148,6 +1148,19 @@ module tif_tb;
     cfg_read_exact(0, REG_STATUS, 32'h0000_0001 | (32'(up) << 4));
   endtask
 
+  // The remote dies in order, skipping the filter's own number
+  function automatic int remote_die(int index);
+    int count;
+    count = 0;
+    for (int d = 0; d < 4; d++)
+      if (d != dut_die) begin
+        if (count == index)
+          return d;
+        count++;
+      end
+    return -1;
+  endfunction
+
   task automatic check_reset_values();
     cfg_read_exact(0, REG_CTRL, 0);
     cfg_read_exact(0, REG_DIE_ID, 0);
@@ -1155,25 +1168,11 @@ module tif_tb;
     cfg_read_exact(0, REG_ERROR, 0);
   endtask
 
-  function automatic bit [3:0] up_dies();
-    bit [3:0] mask;
-    mask = 0;
-    for (int d = 0; d < 4; d++)
-      if (model.dies[d].exists && model.dies[d].core_up)
-        mask[d] = 1;
-    return mask;
-  endfunction
-
   task automatic sync_all(int expected = -1);
     for (int c = 0; c < 64; c++)
       void'(sync_request(c, expected));
     for (int c = 0; c < 64; c++)
       wait_sync(c);
-  endtask
-
-  task automatic tlbi_all_pool(int core);
-    foreach (pool[i])
-      tlbi_request(core, pool[i]);
   endtask
 
   function automatic bit [31:0] fresh_key(bit [10:0] bucket);
@@ -1339,8 +1338,8 @@ module tif_tb;
     bit [3:0] others;
 
     max_cycles = 40000;
-    start(0, 4'b1111, 1);
-    others = 4'b1110;
+    start(2, 4'b1111, 1);
+    others = 4'b1011;
 
     // FILL then FILL, gaps of one to four cycles
     phase("FILL then FILL");
@@ -1382,17 +1381,18 @@ module tif_tb;
 
     // last ANNOUNCE_ACK in each cycle around a joining FILL
     phase("last ANNOUNCE_ACK around a joining FILL");
-    link_delay_min = 1;
-    link_delay_max = 1;
-    for (int offset = -6; offset <= 10; offset++) begin
+    for (int pass = 0; pass < 3; pass++)
+    for (int offset = -6; offset <= 12; offset++) begin
       int last_die;
-      key = fresh_key(11'h030 + offset + 6);
+      link_delay_min = 1 + pass;
+      link_delay_max = 1 + pass;
+      key = fresh_key(11'h030 + offset + 6 + pass * 20);
       link_from = model.link_log.size();
       hold_answers(others);
       void'(fill_request(5, key));
-      for (int d = 1; d < 4; d++)
-        wait_held(d, 1);
-      last_die = 1 + (offset + 6) % 3;
+      for (int r = 0; r < 3; r++)
+        wait_held(remote_die(r), 1);
+      last_die = remote_die((offset + 6 + pass) % 3);
       release_answers(others & ~(4'b0001 << last_die));
       cycles(20);
       if (offset < 0) begin
@@ -1584,6 +1584,92 @@ module tif_tb;
       wait_quiet();
     end
 
+    // each die announces into one summary word, and a TLBI follows its ack at once
+    phase("announce then TLBI");
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] keys [4];
+      bit [10:0] buckets [4];
+      int from;
+      for (int d = 1; d < 4; d++) begin
+        buckets[d] = {8'(8'h30 + round), 3'(d + round)};
+        tlbi_request(1, fresh_key(buckets[d]));
+      end
+      void'(sync_request(1, 0));
+      wait_sync(1);
+      wait_quiet();
+      cycles(40);
+      from = model.link_log.size();
+      for (int d = 1; d < 4; d++) begin
+        keys[d] = fresh_key(buckets[d]);
+        void'(model.dies[d].announce(keys[d]));
+      end
+      for (int d = 1; d < 4; d++) begin
+        int waited;
+        waited = 0;
+        while (!model.dies[d].held.exists(keys[d])) begin
+          cycles(1);
+          waited++;
+          if (waited > 2000) begin
+            model.fail("no ANNOUNCE_ACK in one summary word");
+            finish();
+          end
+        end
+        tlbi_request(2 + d, keys[d]);
+      end
+      for (int d = 1; d < 4; d++)
+        void'(sync_request(2 + d, 0));
+      for (int d = 1; d < 4; d++)
+        wait_sync(2 + d);
+      for (int d = 1; d < 4; d++)
+        expect_equal(rinv_dest(keys[d], from), 4'b0001 << d, "RINV destinations right after ANNOUNCE_ACKs");
+      wait_quiet();
+    end
+
+    // a RINV meets a fill in flight of its key: the entry stays, so the bucket is not clean
+    phase("RINV during a fill");
+    for (int round = 0; round < 2; round++) begin
+      int from;
+      key = fresh_key(11'h170 + round);
+      if (round == 1) begin
+        fill_wait(5, key);
+        wait_quiet();
+      end
+      hold_answers(others);
+      if (round == 1) begin
+        tlbi_request(9, key);
+        wait_sent();
+        cycles(1);
+      end
+      void'(fill_request(12, key));
+      for (int d = 1; d < 4; d++)
+        wait_held(d, round == 1 ? 2 : 1);
+      from = model.link_log.size();
+      tag = model.dies[1].invalidate(key);
+      begin
+        int waited;
+        waited = 0;
+        while (model.dies[1].rinv_open.exists(tag)) begin
+          cycles(1);
+          waited++;
+          if (waited > 3000) begin
+            model.fail("no RACK for a RINV during a fill");
+            finish();
+          end
+        end
+      end
+      for (int i = from; i < model.link_log.size(); i++)
+        if (model.link_log[i].msg.kind == LINK_RACK && model.link_log[i].msg.tag == tag)
+          expect_equal(model.link_log[i].msg.clean, 0, "bucket_clean of a RACK while a fill of the key is in flight");
+      release_answers(others);
+      wait_grant(12, key);
+      fill_wait(12, key);
+      wait_quiet();
+      tlbi_request(9, key);
+      void'(sync_request(9, 0));
+      wait_sync(9);
+      wait_quiet();
+    end
+
     // RINV after a local TLBI removed the sharers: the RACK waits for core 5
     phase("RINV after a local TLBI");
     key = fresh_key(11'h160);
@@ -1653,7 +1739,7 @@ module tif_tb;
     int worst;
 
     max_cycles = 60000;
-    start(0, 4'b1111, 0);
+    start(1, 4'b1111, 0);
     for (int d = 0; d < 4; d++)
       model.dies[d].filtering = 0;
 
@@ -1662,14 +1748,33 @@ module tif_tb;
     ack_delay_min = 2;
     ack_delay_max = 30;
     remote_traffic(0, 0);
+    for (int r = 0; r < 3; r++) begin
+      int d;
+      d = remote_die(r);
+      foreach (pool[i])
+        void'(model.dies[d].announce(pool[i]));
+      model.dies[d].answer_delay_min = 4 * (r + 1);
+      model.dies[d].answer_delay_max = 12 * (r + 1);
+    end
+    wait_quiet();
+    for (int r = 0; r < 3; r++)
+      model.dies[remote_die(r)].racks_wait = 1;
     for (int i = 0; i < 48; i++)
       tlbi_request(i, pool[i % pool.size()]);
-    for (int d = 1; d < 4; d++)
+    for (int r = 0; r < 3; r++)
       for (int i = 0; i < 8; i++)
-        void'(model.dies[d].invalidate(pool[(i + d) % pool.size()]));
+        void'(model.dies[remote_die(r)].invalidate(pool[(i + r) % pool.size()]));
     for (int i = 48; i < 64; i++)
       void'(sync_request(i, 0));
     wait_quiet(40000);
+    for (int r = 0; r < 3; r++) begin
+      int d;
+      d = remote_die(r);
+      model.dies[d].racks_wait = 0;
+      expect_equal(model.dies[d].held.num(), 0, $sformatf("keys die %0d holds after the bursts", d));
+      model.dies[d].answer_delay_min = 2;
+      model.dies[d].answer_delay_max = 20;
+    end
     remote_traffic(20, 2);
     traffic(3000, 4, 8);
     remote_traffic(0, 0);
@@ -1698,7 +1803,7 @@ module tif_tb;
         void'(fill_request(1 + (i % 60), hits[(i / 60 + round) % 8]));
       cycles(40);
       inv_from = model.inv_log.size();
-      die = 1 + round % 3;
+      die = remote_die(round % 3);
       tag = model.dies[die].invalidate(key);
       while (model.dies[die].rinv_open.exists(tag) && model.dies[die].rinv_open[tag].delivered == 0)
         cycles(1);
@@ -2113,27 +2218,34 @@ module tif_tb;
       link_from = model.link_log.size();
       for (int k = 0; k < 12; k++)
         void'(model.dies[1 + k % 3].announce(fresh_key(11'h016 + k)));
-      cycles(400);
-      acks = 0;
-      for (int i = link_from; i < model.link_log.size(); i++)
-        if (model.link_log[i].msg.kind == LINK_ANNOUNCE_ACK)
-          acks++;
-      expect_equal(acks, tx_credit_count[CLASS_RSP], "ANNOUNCE_ACKs sent from the credits returned after reset");
+      for (int k = 0; k < 24; k++)
+        void'(model.dies[1 + k % 3].invalidate(fresh_key(11'h056 + k)));
+      cycles(600);
+      acks = count_links(LINK_ANNOUNCE_ACK, 0, link_from) + count_links(LINK_RACK, 0, link_from);
+      expect_equal(acks, tx_credit_count[CLASS_RSP], "responses sent from the link credits returned after reset");
       tx_paused[CLASS_RSP] = 0;
       wait_quiet();
+      expect_equal(count_links(LINK_ANNOUNCE_ACK, 0, link_from), 12, "ANNOUNCE_ACKs after a full transmit queue");
+      expect_equal(count_links(LINK_RACK, 0, link_from), 24, "RACKs after a full transmit queue");
       link_cycles(10);
       tx_paused[CLASS_REQ] = 1;
       link_from = model.link_log.size();
-      for (int k = 0; k < 12; k++)
+      for (int k = 0; k < 8; k++)
         void'(fill_request(20 + k, fresh_key(11'h030 + k)));
-      cycles(400);
+      for (int k = 0; k < 20; k++)
+        tlbi_request(30 + k, fresh_key(11'h070 + k));
+      cycles(600);
       acks = 0;
       for (int i = link_from; i < model.link_log.size(); i++)
-        if (model.link_log[i].msg.kind == LINK_ANNOUNCE)
+        if (model.link_log[i].msg.kind == LINK_ANNOUNCE || model.link_log[i].msg.kind == LINK_RINV)
           acks++;
-      expect_equal(acks, tx_credit_count[CLASS_REQ], "ANNOUNCEs sent from the credits returned after reset");
+      expect_equal(acks, tx_credit_count[CLASS_REQ], "requests sent from the link credits returned after reset");
       tx_paused[CLASS_REQ] = 0;
+      for (int k = 0; k < 20; k++)
+        void'(sync_request(30 + k, 0));
       wait_quiet();
+      expect_equal(count_links(LINK_ANNOUNCE, 0, link_from), 8, "ANNOUNCEs after a full transmit queue");
+      expect_equal(count_links(LINK_RINV, 0, link_from), 20, "RINVs after a full transmit queue");
       expect_equal(rx_credits[CLASS_REQ], LINK_CREDITS, "request class credits when idle");
       expect_equal(rx_credits[CLASS_RSP], LINK_CREDITS, "response class credits when idle");
     end
@@ -2158,6 +2270,7 @@ module tif_tb;
     int link_from;
     int down_seen;
     int up_seen;
+    longint reset_cycle;
     longint released;
     link_msg_t raw;
 
@@ -2184,6 +2297,7 @@ module tif_tb;
       // reset alone, with messages arriving meanwhile
       link_from = model.link_log.size();
       rst_core_n = 0;
+      reset_cycle = core_cycle;
       cycles(10);
       raw = link_message(LINK_ANNOUNCE, 1, 4'b0001, 8'h55, fresh_key(11'h720));
       to_dut[0].push_back('{msg: raw, due: 0});
@@ -2202,8 +2316,10 @@ module tif_tb;
       expect_equal(core_cycle - released >= WALK_CYCLES - 8, 1, "request credit only after the walk");
       down_seen = count_links(LINK_DOWN, 0, link_from);
       expect_equal(down_seen, 2, "DOWN notices for one core reset");
+      // a message already in the port's output stage may leave before the reset reaches it
       for (int i = link_from; i < model.link_log.size(); i++)
-        if (model.link_log[i].msg.kind != LINK_DOWN && model.link_log[i].msg.kind != LINK_UP)
+        if (model.link_log[i].msg.kind != LINK_DOWN && model.link_log[i].msg.kind != LINK_UP
+            && model.link_log[i].cycle > reset_cycle + 6)
           model.fail($sformatf("%s sent during the core reset", link_name(model.link_log[i].msg.kind)));
 
       // a request in the first cycle that has credit
@@ -2228,23 +2344,25 @@ module tif_tb;
 
     // a leg opened between DOWN and UP ends at once with error
     phase("leg to a down die");
-    model.dies[2].go_down();
-    cycles(100);
-    model.quiet_dies[2] = 1;
-    key = fresh_key(11'h740);
-    void'(fill_request(33, key));
-    wait_grant(33, key);
-    expect_equal(last_status(OP_FILL_GRANT, 33, key), 1, "fill while die 2 is down");
-    tlbi_request(34, fresh_key(11'h741));
-    wait_sent();
-    cycles(100);
-    cfg_read_exact(35, REG_ERROR, 1);
-    cfg_read_exact(35, REG_STATUS, 32'h0000_0001 | (32'(4'b1010) << 4));
-    model.quiet_dies[2] = 0;
-    model.dies[2].go_up();
-    wait_dies_up(4'b0100);
-    sync_all(1);
-    sync_all(0);
+    for (int down = 2; down < 4; down++) begin
+      model.dies[down].go_down();
+      cycles(100);
+      model.quiet_dies[down] = 1;
+      key = fresh_key(11'h740 + down);
+      void'(fill_request(33, key));
+      wait_grant(33, key);
+      expect_equal(last_status(OP_FILL_GRANT, 33, key), 1, $sformatf("fill while die %0d is down", down));
+      tlbi_request(34, fresh_key(11'h748 + down));
+      wait_sent();
+      cycles(100);
+      cfg_read_exact(35, REG_ERROR, 1);
+      cfg_read_exact(35, REG_STATUS, 32'h0000_0001 | (32'(4'b1110 & ~(4'b0001 << down)) << 4));
+      model.quiet_dies[down] = 0;
+      model.dies[down].go_up();
+      wait_dies_up(4'b0001 << down);
+      sync_all(1);
+      sync_all(0);
+    end
     remote_traffic(30, 10);
     traffic(1500, 50, 6);
     remote_traffic(0, 0);
@@ -2555,7 +2673,11 @@ module tif_tb;
         end
         default: begin
           ack_delay_max = 80;
+          for (int d = 0; d < 4; d++)
+            model.dies[d].rack_error_percent = 5;
           cycles(300);
+          for (int d = 0; d < 4; d++)
+            model.dies[d].rack_error_percent = 0;
           ack_delay_max = 12;
         end
       endcase
@@ -2644,11 +2766,9 @@ module tif_tb;
     core_reset_released = 0;
     link_in_reset = 0;
     link_reset_cycles = 0;
-    link_reset_released = 0;
     last_request_cycle = 0;
     last_inv_cycle = 0;
     last_ack_cycle = 0;
-    last_rinv_delivered = 0;
     last_delivery_cycle = 0;
     core_reset_seen = 0;
     link_reset_seen = 0;
