@@ -1,0 +1,34 @@
+.. ============================================================================
+.. runs.rst  Table of layout and sign-off runs
+.. ============================================================================
+
+========
+TIF Runs
+========
+
+1 Run Table
+===========
+
+Each run that decided something is listed in the table below with the
+commit of its RTL and scripts, the last stage it reached and its main
+figures. Slack is the worst over both clocks in ps, from the flow's own
+timer at the stage named unless the stage is a sign-off run. Overflow is
+the global router's, DRC is the router's count of violations, and area is
+the standard-cell area in um2 without macros.
+
+===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
+Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area     Record
+===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
+01   4e8d34e  synthesis         -219    .        .       .         .    6,866    r01_tracker_depth
+02   cd34ee9  placement         -161.8  -15,142  .       0         .    7,847    r02_first_placement
+03   5759ae8  sign-off timing   -174.8  -101.6k  -12.8   .         0    .        r03_first_route
+04   b207022  sign-off, whole   +27.1   0        +13.2   0         0    8,664    r04_first_signoff
+===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
+
+Run 01 is synthesis alone at five tracker depths, and its line gives depth
+30 with the area of synthesis. Run 02 placed the first full netlist without
+scan stitching, and its area is that of the scan-size cells at the
+floorplan. Run 03 timed a routed
+block with the sign-off timing group alone, so it gives no area. Its worst
+setup figure is in the shift mode, where the reset ports reached every
+register, and its functional setup and hold passed at every corner.
