@@ -36,8 +36,15 @@ bench:
 signoff-early: place
 	signoff run signoff/tif.toml --early $(TIF_RESULTS)/3_place.def
 
-signoff:
-	signoff run signoff/tif.toml
+# The whole sign-off, then the project's own checks of what it does not
+# measure. Every step runs, and the target fails if any of them failed.
+signoff: final
+	status=0; \
+	signoff run signoff/tif.toml -j 6 || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) SCAN_STAGE=6_final scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run
