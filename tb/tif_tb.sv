@@ -1416,6 +1416,46 @@ module tif_tb;
     link_delay_max = 6;
     wait_quiet();
 
+    // a FILL joins a fill whose leg fails, and a TLBI follows two cycles behind
+    phase("join to a failing fill");
+    for (int offset = -12; offset <= 4; offset += 2) begin
+      int down;
+      down = remote_die((offset + 12) / 2 % 3);
+      key = fresh_key(11'h060 + offset + 12);
+      hold_answers(4'b0001 << down);
+      void'(fill_request(5, key));
+      wait_held(down, 1);
+      if (offset < 0) begin
+        model.dies[down].go_down();
+        cycles(-offset);
+        fill_spaced(9, key, 1);
+      end else begin
+        fill_spaced(9, key, 1);
+        cycles(offset);
+        model.dies[down].go_down();
+      end
+      send_spaced(mesh_request(OP_TLBI, 11, key, 0, 0), 2);
+      release_answers(4'b0001 << down);
+      cycles(100);
+      model.dies[down].go_up();
+      wait_dies_up(4'b0001 << down);
+      wait_grant(5, key);
+      wait_grant(9, key);
+      void'(sync_request(11, -1));
+      wait_sync(11);
+      wait_quiet();
+
+      // whatever the grants, the table must still cover every core that holds the key
+      fill_wait(9, key);
+      tlbi_request(11, key);
+      void'(sync_request(11, -1));
+      wait_sync(11);
+      expect_equal(model.holders(key), 0, "holders after a TLBI behind a failing fill");
+      wait_quiet();
+    end
+    sync_all();
+    sync_all(0);
+
     // INV overtakes FILL_GRANT, and the core cancels its fill
     phase("INV overtakes FILL_GRANT");
     key = fresh_key(11'h044);
