@@ -13,7 +13,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second review of the plan added cases
 S1 to S6. Each finding is listed in the table below with its severity, the
 fix taken into the plan and the specification, and the model run, bench run
-or layout run that covers it. Bench runs are named by their plusargs.
+or layout run that covers it. Bench runs are named by their plusargs. Every
+case held for the plan as written, and every listed run passes on commit
+f97c669. The layout runs are recorded under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +61,8 @@ or layout run that covers it. Bench runs are named by their plusargs.
      - medium
      - Summary updates use the summary macro's odd cycles; mesh requests
        win, and a RINV that lost two slots takes the next.
-     - figure ``request_to_invalidate_cycles`` with remote traffic; slot-wait
-       assertion in the bench
+     - figure ``request_to_invalidate_cycles`` with remote traffic in bench
+       run ``test=workload``; the slot-wait bound in ``test=saturate``
    * - R6
      - A core reset of one die leaves other dies waiting for its RACK or
        ANNOUNCE_ACK forever.
