@@ -174,7 +174,8 @@ Bits     Field         Use
 117:110  tag           RINV, RACK: tracker entry; ANNOUNCE, ANNOUNCE_ACK:
                        in-flight entry, both of the origin die
 109      bucket_clean  RACK only
-108      status        RACK only: 1 when the remote die could not complete
+108      status        RACK only: always sent as 0; a received 1 ends the leg
+                       with error
 107:32   .             reserved, zero
 31:0     key           RINV and ANNOUNCE: ``{VMID, ASID}``
 =======  ============  =======================================================
@@ -250,7 +251,8 @@ STATUS      20:16  in-flight entries in use
 ERROR       0      some remote leg has completed with error since last read
 ==========  =====  ==========================================================
 
-Reading ERROR clears it.
+Reading ERROR clears it. The tracker count follows an INV_ACK or a RACK
+within 8 cycles of clk_core.
 
 7 Operation
 ===========
@@ -330,7 +332,9 @@ sends ANNOUNCE_ACK. A bit is cleared only by a RACK from D with
 bucket_clean = 1. Each open RINV leg keeps one bit for every remote die,
 which is set when an ANNOUNCE from that die for the leg's bucket passes the
 summary, and bucket_clean of a RACK is ignored when the bit of its sender is
-set. This covers an ANNOUNCE that overtakes a clearing RACK.
+set. This covers an ANNOUNCE that overtakes a clearing RACK. The clears of
+one TLBI are applied together, in one update of the summary word, once
+every leg of that TLBI has ended.
 
 7.6 Errors
 ----------
@@ -378,12 +382,19 @@ die-to-die port sends UP on both classes and forwards arriving messages
 again.
 
 A die that receives DOWN from die D, on either class, completes every open
-leg to D with error, completes its own work for D without sending an answer,
-and drops further messages of that class from D until UP. A RACK or
-ANNOUNCE_ACK from D that arrives after that finds no open leg and is
-dropped. Work completed without an answer still waits for its own INV_ACKs
-before its tracker entry is reused. D counts as up again once UP
-has arrived on both classes after the latest DOWN on either class. Clearing
+leg to D with error and drops further messages of that class from D until
+UP. A RACK or ANNOUNCE_ACK from D that arrives after that finds no open leg
+and is dropped. D counts as up when the latest notice on each class is UP
+and both classes have carried the same number of DOWN notices since the
+link reset, so a DOWN on one class and the next DOWN on the other belong to
+one reset of D.
+
+Work that D sent before a reset (a RINV or ANNOUNCE being handled) is
+completed without an answer when the first DOWN of that reset arrives.
+Work that D sent after its request-class UP is answered, even when the late
+response-class DOWN of the same reset arrives afterwards. Work completed
+without an answer still waits for its own INV_ACKs before its tracker entry
+is reused. Clearing
 D's PRESENT bit ends the legs to D with error but does not silence the work
 done for D, which still answers.
 
@@ -406,7 +417,10 @@ wait for their own INV_ACKs.
 
 After rst_d2d_n ends, every die counts as down until its first UP, and the
 port sends its own state on both classes: DOWN while rst_core_n is asserted
-or the table walk runs, else UP.
+or the table walk runs, else UP. This first notice counts no DOWN for the
+rule of section 8.1, and it must arrive on each class before any later core
+reset of the sender, which holds because both classes receive their credits
+as soon as the link reset ends.
 
 8.3 Transfers at Reset
 ----------------------
