@@ -23,6 +23,7 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 02   cd34ee9  placement         -161.8  -15,142  .       0         .    7,847    r02_first_placement
 03   5759ae8  sign-off timing   -174.8  -101.6k  -12.8   .         0    .        r03_first_route
 04   b207022  sign-off, whole   +27.1   0        +13.2   0         0    8,664    r04_first_signoff
+05   0b4b886  RTL freeze        .       .        .       .         .    .        r05_rtl_freeze
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
