@@ -42,9 +42,26 @@ set mesh_outputs [get_ports {mesh_req_credit mesh_ack_credit mesh_inv_valid mesh
                              mesh_rsp_valid mesh_rsp_data[*]}]
 set d2d_inputs   [get_ports {d2d_rx_valid d2d_rx_data[*] d2d_tx_credit[*]}]
 set d2d_outputs  [get_ports {d2d_rx_credit[*] d2d_tx_valid d2d_tx_data[*]}]
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
 set resets       [get_ports {rst_core_n rst_d2d_n}]
+
+# Scan chains
+# The stitch puts the clk_d2d flops on the three highest-numbered chains and
+# the clk_core flops on the rest, so each scan port is timed on the clock of
+# its own chain.
+set scan_count   [llength [get_ports {scan_in[*]}]]
+set core_chains  {}
+set link_chains  {}
+for {set index 0} {$index < $scan_count} {incr index} {
+    if {$index < $scan_count - 3} {
+        lappend core_chains $index
+    } else {
+        lappend link_chains $index
+    }
+}
+set core_scan_inputs  [get_ports [lmap index $core_chains {string cat "scan_in\[$index\]"}]]
+set core_scan_outputs [get_ports [lmap index $core_chains {string cat "scan_out\[$index\]"}]]
+set link_scan_inputs  [get_ports [lmap index $link_chains {string cat "scan_in\[$index\]"}]]
+set link_scan_outputs [get_ports [lmap index $link_chains {string cat "scan_out\[$index\]"}]]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -53,7 +70,7 @@ set resets       [get_ports {rst_core_n rst_d2d_n}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 $mesh_outputs
 set_load 5  $d2d_outputs
-set_load 10 $scan_outputs
+set_load 10 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 
@@ -68,16 +85,15 @@ set_input_delay  {*}$core_outside -min 0   $mesh_inputs
 set_output_delay {*}$core_outside -max 440 $mesh_outputs
 set_output_delay {*}$core_outside -min 0   $mesh_outputs
 
-set_input_delay  {*}$core_outside -max 440 $scan_inputs
-set_input_delay  {*}$core_outside -min 0   $scan_inputs
-set_output_delay {*}$core_outside -max 440 $scan_outputs
-set_output_delay {*}$core_outside -min 0   $scan_outputs
+set_input_delay  {*}$core_outside -max 440 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
+set_output_delay {*}$core_outside -max 440 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
 # With scan_en held low every scan flop takes its D input, so nothing that
 # arrives at an SI pin is captured in this mode, and the shift mode times the
 # chains. The SI pins keep a loose bound of two clk_core periods in place of
-# their clock checks, because a chain of clk_d2d flops starts at a scan_in
-# port timed against clk_core.
+# their clock checks.
 set_max_delay 1777.8 -ignore_clock_latency -to [get_pins */SI]
 set_false_path -hold -to [get_pins */SI]
 
@@ -85,11 +101,15 @@ set_input_delay  {*}$core_outside -max 440 [get_ports rst_core_n]
 set_input_delay  {*}$core_outside -min 0   [get_ports rst_core_n]
 
 # scan_clk only reaches the clock muxes, which case analysis holds on the
-# functional clocks, so its budget constrains nothing in this mode. It counts
-# from the clock edge, because a reference pin behind the muxes would close a
-# loop through them.
-set_input_delay -clock clk_core -max 440 [get_ports scan_clk]
-set_input_delay -clock clk_core -min 0   [get_ports scan_clk]
+# functional clocks, so its budget constrains nothing in this mode. A
+# reference pin behind the muxes would close a loop through them, so the
+# budget is shifted by the mean register arrival as a number. With several
+# corners loaded, as in the layout flow, there is no single mean and the
+# budget counts from the clock edge.
+set core_mean 0.0
+catch {set core_mean [mean_clock_arrival clk_core]}
+set_input_delay -clock clk_core -max [expr {440 + $core_mean}] [get_ports scan_clk]
+set_input_delay -clock clk_core -min $core_mean                [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # clk_d2d interfaces
@@ -104,6 +124,11 @@ set_output_delay {*}$d2d_outside -min 0   $d2d_outputs
 
 set_input_delay  {*}$d2d_outside -max 400 [get_ports rst_d2d_n]
 set_input_delay  {*}$d2d_outside -min 0   [get_ports rst_d2d_n]
+
+set_input_delay  {*}$d2d_outside -max 440 $link_scan_inputs
+set_input_delay  {*}$d2d_outside -min 0   $link_scan_inputs
+set_output_delay {*}$d2d_outside -max 440 $link_scan_outputs
+set_output_delay {*}$d2d_outside -min 0   $link_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -64,11 +64,15 @@ set_input_delay  {*}$scan_outside -max 4000 $resets
 set_input_delay  {*}$scan_outside -min 0    $resets
 
 # The functional clocks only reach the clock muxes, which case analysis holds
-# on scan_clk, so their budget constrains nothing in this mode. They count
-# from the clock edge, because a reference pin behind the muxes would close a
-# loop through them.
-set_input_delay -clock scan_clk -max 4000 [get_ports {clk_core clk_d2d}]
-set_input_delay -clock scan_clk -min 0    [get_ports {clk_core clk_d2d}]
+# on scan_clk, so their budget constrains nothing in this mode. A reference
+# pin behind the muxes would close a loop through them, so the budget is
+# shifted by the mean register arrival as a number. With several corners
+# loaded, as in the layout flow, there is no single mean and the budget
+# counts from the clock edge.
+set scan_mean 0.0
+catch {set scan_mean [mean_clock_arrival scan_clk]}
+set_input_delay -clock scan_clk -max [expr {4000 + $scan_mean}] [get_ports {clk_core clk_d2d}]
+set_input_delay -clock scan_clk -min $scan_mean                 [get_ports {clk_core clk_d2d}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

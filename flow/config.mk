@@ -88,7 +88,10 @@ export CAP_MARGIN            = 20
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export TIF_SRAM_CLOCK_LEVELS  = 2
-export TIF_SRAM_CLOCK_BUFFER  = BUFx6f_ASAP7_75t_L
+# A BUFx6f here clocked the SRAMs 52 ps ahead of the earliest register at SS
+# and left 80.7 ps of skew. BUFx3 takes about 17 ps (SS) and 5 ps (FF) off
+# that advance, which the RD cycle and the FF SRAM input hold can spare.
+export TIF_SRAM_CLOCK_BUFFER  = BUFx3_ASAP7_75t_L
 export TIF_CLOCK_PORT_BUFFER  = BUFx12f_ASAP7_75t_L
 export TIF_PORT_BUFFER        = BUFx4_ASAP7_75t_L
 export TIF_SDC                = $(SDC_FILE)

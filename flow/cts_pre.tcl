@@ -35,24 +35,4 @@ foreach port {clk_core clk_d2d scan_clk} {
 }
 
 # Scan output buffers
-# The chains are stitched after placement has buffered the ports, so a scan
-# output can be left driven straight from its last flop. Each such port gets
-# a buffer of its own.
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set driver ""
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            set driver [$pin getInst]
-        }
-    }
-    if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} continue
-    set box  [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDefUnits]}]
-    set y [expr {double([$core yMin]) / [$block getDefUnits] + 1}]
-    set name [string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -net [$net getName] -buffer_cell $::env(TIF_PORT_BUFFER) \
-        -location [list $x $y] -buffer_name buf_port_$name -net_name ${name}_port
-}
+source $::env(TIF_ROOT)/flow/port_buffers.tcl

@@ -15,7 +15,7 @@ TIF_FLOW_SDC := flow/tif_flow.sdc
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl
 TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl
-TIF_CTS_SCRIPTS       := flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
+TIF_CTS_SCRIPTS       := flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. Scan and gating cells are placed by their own steps, and DFFHQx4 has
@@ -30,7 +30,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(LAYOUT_VARS)
 
-.PHONY: synth floorplan place cts route final check-floorplan test-floorplan-check
+.PHONY: synth floorplan place cts route final views eco check-floorplan test-floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -118,6 +118,97 @@ $(TIF_BUILD)/final/tif.def: $(TIF_RESULTS)/6_final.odb
 $(TIF_BUILD)/final/tif.gds: $(TIF_RESULTS)/6_final.odb
 	mkdir -p $(TIF_BUILD)/final
 	cp $(TIF_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+
+# The ECO repairs the final database against the parasitics that sign-off
+# extracted from it, then the flow's final report and GDS merge run on the
+# result as a flow variant of its own.
+TIF_ECO           := $(TIF_BUILD)/eco
+TIF_ECO_RESULTS   := $(TIF_BUILD)/results/asap7/tif/eco
+ECO_PARASITICS    ?= build/signoff/closure/parasitics
+
+eco: $(TIF_ECO)/tif.def $(TIF_ECO)/tif.gds
+
+$(TIF_ECO_RESULTS)/6_1_fill.odb: $(TIF_RESULTS)/6_final.odb flow/eco.tcl flow/port_buffers.tcl \
+		$(foreach corner,SS TT FF,$(ECO_PARASITICS)/$(corner).spef)
+	mkdir -p $(@D) $(TIF_ECO)
+	@for corner in SS TT FF; do \
+		if [ $(ECO_PARASITICS)/$$corner.spef -ot $< ]; then \
+			echo "$(ECO_PARASITICS)/$$corner.spef is older than $<: run sign-off on this database first"; \
+			exit 1; \
+		fi; \
+	done
+	ECO_DATABASE=$< ECO_RESULTS=$(@D) ECO_PARASITICS=$(ECO_PARASITICS) ECO_SDC=$(TIF_FLOW_SDC) \
+		ECO_LIBERTY_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM TIF_ROOT=$(CURDIR) \
+		TIF_PORT_BUFFER=BUFx4_ASAP7_75t_L \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco.tcl \
+		> $(TIF_ECO)/eco.log 2>&1 || { tail -20 $(TIF_ECO)/eco.log; exit 1; }
+
+$(TIF_ECO_RESULTS)/6_final.odb: $(TIF_ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+$(TIF_ECO)/tif.def: $(TIF_ECO_RESULTS)/6_final.odb
+	cp $< $(TIF_ECO)/tif.odb
+	DEF_DATABASE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+$(TIF_ECO)/tif.gds: $(TIF_ECO_RESULTS)/6_final.odb
+	cp $(TIF_ECO_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views come from the final database, or from the ECO's with
+# VIEWS_FROM=eco.
+TIF_VIEWS        := $(TIF_BUILD)/views
+TIF_VIEW_CORNERS := SS TT FF
+TIF_PLATFORM     := $(FLOW_HOME)/platforms/asap7
+
+ifeq ($(VIEWS_FROM),eco)
+VIEWS_DATABASE := $(TIF_BUILD)/eco/tif.odb
+VIEWS_DEF      := $(TIF_BUILD)/eco/tif.def
+VIEWS_GDS      := $(TIF_BUILD)/eco/tif.gds
+else
+VIEWS_DATABASE := $(TIF_RESULTS)/6_final.odb
+VIEWS_DEF      := $(TIF_BUILD)/final/tif.def
+VIEWS_GDS      := $(TIF_BUILD)/final/tif.gds
+endif
+
+views: $(TIF_VIEWS)/tif.gds $(TIF_VIEWS)/tif.lef $(TIF_VIEWS)/pins_north.txt \
+	$(TIF_VIEWS)/tif_func.sdc $(TIF_VIEWS)/tif_shift.sdc \
+	$(foreach corner,$(TIF_VIEW_CORNERS),$(TIF_VIEWS)/tif_$(corner).lib $(TIF_VIEWS)/tif_$(corner).spef)
+
+$(TIF_VIEWS)/tif.gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# One session writes the abstract, the netlist with scan and the parasitics.
+$(TIF_VIEWS)/tif.lef: $(VIEWS_DATABASE) flow/views_layout.tcl
+	mkdir -p $(@D)
+	VIEWS_DATABASE=$< VIEWS_DIR=$(@D) VIEWS_RULES=$(TIF_PLATFORM)/rcx_patterns.rules \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views_layout.tcl \
+		> $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }
+
+$(TIF_VIEWS)/tif_%.spef: $(TIF_VIEWS)/tif.lef
+	cp $(TIF_VIEWS)/tif.spef $@
+
+# Each corner's model is written in a session of its own, since a session
+# with several corners gives every model the slow clock-to-output.
+$(TIF_VIEWS)/tif_%.lib: $(TIF_VIEWS)/tif.lef flow/views_timing.tcl $(TIF_SDC)
+	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(@D) VIEWS_CORNER=$* VIEWS_SDC=$(TIF_SDC) \
+		VIEWS_LIBERTY_DIR=$(TIF_PLATFORM)/lib/NLDM \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views_timing.tcl \
+		> $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
+$(TIF_VIEWS)/tif_%.sdc: constraints/tif_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TIF_VIEWS)/pins_north.txt: $(VIEWS_DEF) flow/pin_order.py
+	python3 flow/pin_order.py $< --out $(@D)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

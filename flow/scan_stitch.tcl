@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 
-set chain_target 350
 set chain_limit  400
 set band_height  [ord::microns_to_dbu 2.0]
 
@@ -35,35 +34,19 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
 
 set core_flops [llength $domain_flops(clk_core)]
 set d2d_flops  [llength $domain_flops(clk_d2d)]
-set needed [expr {($core_flops + $chain_target - 1) / $chain_target + ($d2d_flops + $chain_target - 1) / $chain_target}]
 
-# The link chains take the split that keeps the longest chain shortest.
-set best_length -1
-for {set d2d_chains [expr {$d2d_flops > 0}]} {$d2d_chains <= $chain_count} {incr d2d_chains} {
-    set core_chains [expr {$chain_count - $d2d_chains}]
-    if {$core_chains == 0 && $core_flops > 0} {
-        break
-    }
-    set length 0
-    if {$core_chains > 0} {
-        set length [expr {($core_flops + $core_chains - 1) / $core_chains}]
-    }
-    if {$d2d_chains > 0} {
-        set length [expr {max($length, ($d2d_flops + $d2d_chains - 1) / $d2d_chains)}]
-    }
-    if {$best_length < 0 || $length < $best_length} {
-        set best_length $length
-        array set chains_of [list clk_core $core_chains clk_d2d $d2d_chains]
-    }
-    if {$d2d_flops == 0} {
-        break
-    }
-}
+# The link flops always take the three highest-numbered chains, because
+# tif_func.sdc times those scan ports against clk_d2d by their numbers.
+set link_chains 3
+array set chains_of [list clk_core [expr {$chain_count - $link_chains}] clk_d2d $link_chains]
+set best_length [expr {max(($core_flops + $chains_of(clk_core) - 1) / $chains_of(clk_core),
+                           ($d2d_flops + $link_chains - 1) / $link_chains)}]
 
-puts "scan_stitch: $core_flops clk_core and $d2d_flops clk_d2d flops on $chain_count chains,\
-      longest $best_length, SCAN_CHAINS of $needed would give about $chain_target"
-if {$best_length < 0 || $best_length > $chain_limit} {
-    error "scan_stitch: chains would exceed $chain_limit flops; set SCAN_CHAINS to at least $needed"
+puts "scan_stitch: $core_flops clk_core flops on $chains_of(clk_core) chains and $d2d_flops clk_d2d\
+      flops on $link_chains chains, longest $best_length"
+if {$d2d_flops == 0 || $best_length > $chain_limit} {
+    error "scan_stitch: $link_chains link chains and $chains_of(clk_core) core chains cannot hold\
+           $d2d_flops and $core_flops flops within $chain_limit"
 }
 
 # ----------------------------------------------------------------------------
@@ -206,8 +189,7 @@ proc scan_port_x {name} {
     return 0
 }
 
-# Link chains take the highest port numbers, so that constraints can name
-# them. Within a domain, chains and ports pair off in order of x.
+# Within a domain, chains and ports pair off in order of x.
 set core_ports {}
 set d2d_ports  {}
 for {set index 0} {$index < $chain_count} {incr index} {

@@ -1,0 +1,44 @@
+# ============================================================================
+# views_timing.tcl  Liberty timing model of the block at one corner
+# ============================================================================
+
+set corner  $::env(VIEWS_CORNER)
+set views   $::env(VIEWS_DIR)
+set library $::env(VIEWS_LIBERTY_DIR)
+
+# Libraries of the corner
+# The fakeram views are typical only and stand in every corner.
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach flavor {LVT RVT SLVT} {
+    foreach {group release} $releases {
+        read_liberty $library/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
+    }
+}
+foreach macro {fakeram7_256x34 fakeram_256x64 fakeram7_256x32} {
+    read_liberty $library/$macro.lib
+}
+
+read_db $::env(VIEWS_DATABASE)
+
+# Functional constraints without drivers
+# The model must not hold the slow library's input driver, which would add
+# its delay to every arc. The port delays count from the mean clock arrival,
+# so the parasitics are read ahead of the constraints and again after them.
+set source [open $::env(VIEWS_SDC)]
+set model_sdc [open $views/tif_model_$corner.sdc w]
+foreach text [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $text]]} {
+        puts $model_sdc $text
+    }
+}
+close $source
+close $model_sdc
+
+read_spef $views/tif.spef
+set ::clock_tree_built 1
+read_sdc $views/tif_model_$corner.sdc
+set_propagated_clock [all_clocks]
+read_spef $views/tif.spef
+
+write_timing_model -library_name tif_$corner $views/tif_$corner.lib
+file delete $views/tif_model_$corner.sdc
