@@ -24,12 +24,17 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 03   5759ae8  sign-off timing   -174.8  -101.6k  -12.8   .         0    .        r03_first_route
 04   b207022  sign-off, whole   +27.1   0        +13.2   0         0    8,664    r04_first_signoff
 05   0b4b886  RTL freeze        .       .        .       .         .    .        r05_rtl_freeze
+10   f11a207  sign-off timing   +25.5   0        +13.6   36 edges  0    8,848    r10_closure_fixes
+11   f11a207  ECO               +23.9   0        +13.1   .         0    8,848    r11_first_eco
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
 30 with the area of synthesis. Run 02 placed the first full netlist without
 scan stitching, and its area is that of the scan-size cells at the
-floorplan. Run 03 timed a routed
+floorplan. Run 10's overflow counts the global-route edges over their adjusted
+capacity after repair, each with free tracks left, and its detailed route
+had no violations. Run 11 was the ECO stage on run 10's database, and its
+slack is the ECO's own timer on the extracted parasitics. Run 03 timed a routed
 block with the sign-off timing group alone, so it gives no area. Its worst
 setup figure is in the shift mode, where the reset ports reached every
 register, and its functional setup and hold passed at every corner.
