@@ -454,7 +454,7 @@ TLBI of one core, then SYNC of another     order is free: the SYNC waits for it 
                                            TLBI was accepted first
 Mesh request and RINV for one read slot    the mesh request wins; a RINV that has lost two slots
                                            takes the next; a replayed FILL goes before both
-Two responses for one core                 sent in the order they complete; order is free
+Responses of different kinds waiting       taken in turn by kind, section 10
 ANNOUNCE and RACK for one summary word     applied one at a time, each over two write slots, a
                                            waiting clear before a waiting ANNOUNCE; the later
                                            write sees the earlier
@@ -470,3 +470,9 @@ one INV a cycle, oldest entry first. A mesh request that is valid at the pins
 in cycle 0 and meets no older waiting request or die-to-die message for its
 read slot and no older INV waiting to issue puts its first INV on the pins in
 cycle 5, or in cycle 6 when it waits one cycle for the read slot.
+
+The response port takes the three kinds of response in turn. When more than
+one kind is waiting, it sends the first waiting kind after the kind that it
+sent last, in the order FILL_GRANT, SYNC_DONE, CFG_RSP and then FILL_GRANT
+again. After rst_core_n the kind sent last counts as CFG_RSP. The order
+within one kind is free.
