@@ -7,9 +7,9 @@ EQUIV_EXE    ?= $(shell command -v eqcheck)
 LAYOUT_EXE   ?= $(shell command -v laypnr)
 FLOW_HOME    ?= /opt/orfs/flow
 
-SCAN_RESULTS ?= build/tif/results/asap7/tif/base
+SCAN_RESULTS ?= $(TIF_BUILD)/results/asap7/tif/base
 SCAN_STAGE   ?= 3_place
-SCAN_BUILD   ?= build/tif/scan
+SCAN_BUILD   ?= $(TIF_BUILD)/scan
 SCAN_THREADS ?= 3
 SCAN_WORK    := $(SCAN_BUILD)/$(SCAN_STAGE)
 

@@ -4,8 +4,8 @@
 
 SIM_EXE        ?= $(shell command -v poppy)
 FLOW_HOME      ?= /opt/orfs/flow
-XCHECK_BUILD   ?= build/tif/xcheck
-XCHECK_NETLIST ?= build/tif/synth/tif.v
+XCHECK_BUILD   ?= $(TIF_BUILD)/xcheck
+XCHECK_NETLIST ?= $(TIF_BUILD)/synth/tif.v
 XCHECK_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_MACROS  := $(wildcard tb/macros/*.v)
 XCHECK_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
