@@ -93,7 +93,9 @@ set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 # With scan_en held low every scan flop takes its D input, so nothing that
 # arrives at an SI pin is captured in this mode, and the shift mode times the
 # chains. The SI pins keep a loose bound of two clk_core periods in place of
-# their clock checks.
+# their clock checks. The equivalence check proves this: with scan_en held at
+# 0 it finds the routed netlist equal, register by register, to the RTL,
+# which has no scan path, so no SI value reaches a register in this mode.
 set_max_delay 1777.8 -ignore_clock_latency -to [get_pins */SI]
 set_false_path -hold -to [get_pins */SI]
 

@@ -161,17 +161,19 @@ $(TIF_ECO)/tif.gds: $(TIF_ECO_RESULTS)/6_final.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views come from the final database, or from the ECO's with
-# VIEWS_FROM=eco.
-TIF_VIEWS        := $(TIF_BUILD)/views
+# The views come from the final database, or with VIEWS_FROM=eco from the
+# ECO's, into a folder of their own so that neither set is taken for the
+# other.
 TIF_VIEW_CORNERS := SS TT FF
 TIF_PLATFORM     := $(FLOW_HOME)/platforms/asap7
 
 ifeq ($(VIEWS_FROM),eco)
-VIEWS_DATABASE := $(TIF_BUILD)/eco/tif.odb
+TIF_VIEWS      := $(TIF_BUILD)/eco/views
+VIEWS_DATABASE := $(TIF_ECO_RESULTS)/6_final.odb
 VIEWS_DEF      := $(TIF_BUILD)/eco/tif.def
 VIEWS_GDS      := $(TIF_BUILD)/eco/tif.gds
 else
+TIF_VIEWS      := $(TIF_BUILD)/views
 VIEWS_DATABASE := $(TIF_RESULTS)/6_final.odb
 VIEWS_DEF      := $(TIF_BUILD)/final/tif.def
 VIEWS_GDS      := $(TIF_BUILD)/final/tif.gds

@@ -83,16 +83,36 @@ longest scan chain               334             336
 electrical                       FAIL            PASS, 13 of 13
 crossings                        FAIL            PASS, 8 of 8
 slack                            PASS, 42 of 42  PASS, 42 of 42
+clocks                           PASS            PASS, 13 of 13
 router violations                0               0
 ===============================  ==============  ==============
+
+Sign-off's clocks check gave 11.0 ps of port-register skew on clk_core at
+SS (limit 44.4 ps) and 35.0 ps of clock-pin slew at TT (limit 60 ps). Its
+unjudged clock_skew_ns figure rose from 94.6 to 122.9 ps. It appears to
+take scan_clk over both trees in shift mode, where the clk_d2d tree is now
+about 110 ps shorter than the clk_core tree at SS (50 ps in run 04). Shift
+hold across the two trees is repaired by the flow and passes.
 
 The shift hold of -2.3 ps at TT in the target checks of run 04 came from a
 snapshot taken before the flow repaired hold in shift mode. The target
 checks of run 10 pass at every corner. Hold buffers rose from 2,184 to
 2,771 cells with the new RTL, far under the 8% limit.
 
-4. Not Checked
+4. Whole Sign-off
+=================
+
+A whole sign-off of the same database (identical DEF) passed every check
+but mutants, which judges the testbench, so its verdict was OPEN. Its sdc
+check passed the scan_clk budget in func mode and the clock-port budgets
+in shift mode, which run 04 had failed. It gave 59.9 mW, 0.68% IR drop,
+56.9% utilization and no router violation, and its exceptions note still
+asks for a proof of the false hold path to the SI pins in func mode.
+
+5. Not Checked
 ==============
 
-The sign-off checks sdc, constrained and exceptions, which judge the
-changed port budgets, were not part of this run.
+The tap of the SRAM clock buffers is chosen by tree levels, and the new
+synthesis moved it from the root net to a level-2 net. Another change of
+the tree can move the SRAM clocks by tens of picoseconds, so the skew and
+the SRAM input hold must be read again after every new synthesis.
