@@ -168,23 +168,22 @@ because every register but the reset synchronizers resets synchronously.
 
 The insertion delay of each tree must stay at or below 350 ps at every
 corner, so that it matches the mesh stop's tree, and the skew within 80 ps.
-The figures measured by the project's own clock check on the 05:28 routed
-block of the run 04 flow are given in the table below. The insertion delay
+The figures measured by the project's own clock check on the routed block
+of run 12 are given in the table below. The insertion delay
 is that of the latest sink.
 
 ========  ======  ==============  =========  =====
 Clock     Corner  Insertion (ps)  Skew (ps)  Sinks
 ========  ======  ==============  =========  =====
-clk_core  SS      261.0           80.7       9,565
-clk_core  TT      199.2           63.5       9,565
-clk_core  FF      166.2           54.8       9,565
-clk_d2d   SS      212.2           3.8        747
-clk_d2d   TT      160.7           4.1        747
-clk_d2d   FF      131.4           4.4        747
+clk_core  SS      272.7           62.7       9,729
+clk_core  TT      202.3           48.3       9,729
+clk_core  FF      163.9           41.4       9,729
+clk_d2d   SS      162.3           2.8        747
+clk_d2d   TT      118.5           2.6        747
+clk_d2d   FF      94.1            2.7        747
 ========  ======  ==============  =========  =====
 
-The clk_core skew at SS is 0.7 ps over its limit, and it is listed among the
-open items. The SRAM clock pins are taken early from the tree on purpose
+The SRAM clock pins are taken early from the tree on purpose
 (the TIF Design Plan, section 5.5). The sign-off of run 04 measured a mean
 clock arrival at the registers at SS of 265.8 ps on clk_core and 201.1 ps on
 clk_d2d in functional mode, and 316.7 ps on scan_clk in shift mode. The port
@@ -443,9 +442,5 @@ The limits that the parent must allow for are these.
 - The IR drop was computed with ideal supplies at the M7 pins and with the
   per-macro powers of section 3, not with the SRAM views' own power.
 - The views have not yet been written from a signed-off database.
-- The block is not signed off. The clk_core skew at SS is 80.7 ps of 80 ps
-  on the project's own check, and the other open items are listed with the
-  block's status.
-- The clock budgets of scan_clk in functional mode and of the functional
-  clocks in shift mode count from the clock edge, so they are short by the
-  mean latency. They constrain nothing that is captured in either mode.
+- The block is not signed off. Its one open item, the mutant draw of the
+  testbench, is listed with the block's status.
