@@ -23,8 +23,11 @@ model-mutants: $(MODEL_MUTANTS:%=$(MODEL_BUILD)/%.caught)
 # Models as written must find no error
 # ----------------------------------------------------------------------------
 
+# Rumur comes from Debian's rumur package, installed here when missing.
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
+	@command -v $(RUMUR) > /dev/null || \
+	  { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur; }
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
