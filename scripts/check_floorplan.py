@@ -115,8 +115,10 @@ def read_def(path):
                      "y": float(place.group(3)) / units if place else None})
 
     blockages = []
+    # Soft blockages are the placer's halos around the macros, which keep
+    # only global placement off and let legalization use the rows.
     for item in section("BLOCKAGES"):
-        if "PLACEMENT" in item:
+        if "PLACEMENT" in item and "SOFT" not in item:
             for box in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
                 blockages.append([float(value) / units for value in box])
 
