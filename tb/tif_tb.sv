@@ -119,6 +119,7 @@ module tif_tb;
   int       ack_delay_min;
   int       ack_delay_max;
   bit       acks_paused;
+  bit [63:0] acks_held;
   bit       requests_paused;
 
   // settings of the adapter
@@ -178,6 +179,7 @@ module tif_tb;
   int       ack_credit_in;
   int       rx_credit_in [2];
   bit       rsp_paused;
+  int       rsp_single;
   bit       inv_paused;
   bit       tx_paused [2];
   int       credit_start;
@@ -193,6 +195,7 @@ module tif_tb;
   int       mix_sync;
   int       mix_cfg;
   bit [31:0] pool [$];
+  int       bucket_cursor;
 
   // figures
   bit       measure_latency;
@@ -223,6 +226,7 @@ module tif_tb;
     rsp_held = 0;
     rsp_initial = rsp_credit_count;
     rsp_paused = 0;
+    rsp_single = 0;
     inv_paused = 0;
     core_credit_wait = credit_start;
     rsp_returns.delete();
@@ -330,7 +334,7 @@ module tif_tb;
     for (int i = 0; i < count; i++) begin
       ack_t ack;
       ack = ack_pending.pop_front();
-      if (ack.due <= core_cycle && !acks_paused) begin
+      if (ack.due <= core_cycle && !acks_paused && !acks_held[ack.core]) begin
         m = mesh_request(OP_INV_ACK, ack.core, 0, 0, 0);
         m.tag = ack.tag;
         ack_queue.push_back(m);
@@ -370,8 +374,10 @@ module tif_tb;
       rsp_initial--;
       rsp_held++;
       mesh_rsp_credit = 1;
-    end else if (rsp_returns.size() > 0 && rsp_returns[0] <= core_cycle && !rsp_paused) begin
+    end else if (rsp_returns.size() > 0 && rsp_returns[0] <= core_cycle && (!rsp_paused || rsp_single > 0)) begin
       void'(rsp_returns.pop_front());
+      if (rsp_paused)
+        rsp_single--;
       rsp_held++;
       mesh_rsp_credit = 1;
     end
@@ -1179,6 +1185,60 @@ module tif_tb;
     return key_in_bucket(bucket, model.rng.next());
   endfunction
 
+  // A key of a bucket that no remote die has been sent a RINV of, so its
+  // summary bits are all still set from the table walk or an ANNOUNCE
+  function automatic bit [31:0] dirty_key();
+    for (int i = 0; i < 2048; i++) begin
+      bit [10:0] bucket;
+      bit dirty;
+      bucket = 11'(bucket_cursor * 397 + 1029);
+      bucket_cursor++;
+      dirty = 1;
+      for (int d = 0; d < 4; d++)
+        if (model.dies[d].exists && d != dut_die && model.dies[d].invalidated[bucket] != 0)
+          dirty = 0;
+      if (dirty)
+        return fresh_key(bucket);
+    end
+    model.fail("no bucket left with every summary bit set");
+    return 0;
+  endfunction
+
+  task automatic wait_invs(int count, int from, int limit = 1000);
+    int waited;
+    waited = 0;
+    while (model.inv_log.size() - from < count) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("%0d INVs after %0d cycles, expected %0d", model.inv_log.size() - from, limit, count));
+        finish();
+      end
+    end
+  endtask
+
+  // Messages of one class that have passed the filter's transmit FIFO
+  function automatic int fifo_words(int cls, int from);
+    if (cls == CLASS_REQ)
+      return count_links(LINK_RINV, 0, from) + count_links(LINK_ANNOUNCE, 0, from);
+    return count_links(LINK_RACK, 0, from) + count_links(LINK_ANNOUNCE_ACK, 0, from);
+  endfunction
+
+  // Keep the filter's transmit credits of one class once all have come back
+  task automatic pause_link(int cls);
+    while (tx_returns[cls].size() > 0 || tx_initial[cls] > 0)
+      cycles(1);
+    tx_paused[cls] = 1;
+  endtask
+
+  // One message of a class: a TLBI of a dirty bucket, or a RINV from a die
+  function automatic void link_word(int cls, int index);
+    if (cls == CLASS_REQ)
+      tlbi_request(index % 64, dirty_key());
+    else
+      void'(model.dies[remote_die(index % 3)].invalidate(model.rng.next()));
+  endfunction
+
   // ==========================================================================
   // workload: sustained mix and figures
   // ==========================================================================
@@ -1864,6 +1924,32 @@ module tif_tb;
     end
     $display("[%0d] worst RINV delivery to INV under saturation: %0d cycles", core_cycle, worst);
     sync_all(0);
+
+    // Local TLBIs fill every general entry and wait for all three dies. A
+    // die that answers only after its own RINVs are answered must still get
+    // its reserved entries, or neither side moves.
+    phase("reserved entries");
+    for (int r = 0; r < 3; r++) begin
+      int die;
+      int tags [2];
+      die = remote_die(r);
+      hold_answers(4'b1111);
+      for (int i = 0; i < 30; i++)
+        tlbi_request(i, dirty_key());
+      cycles(300);
+      for (int i = 0; i < 2; i++)
+        tags[i] = model.dies[die].invalidate(model.rng.next());
+      model.dies[die].racks_wait = 1;
+      release_answers(4'b0001 << die);
+      cycles(400);
+      for (int i = 0; i < 2; i++)
+        expect_equal(model.dies[die].rinv_open.exists(tags[i]), 0, $sformatf("RINV of die %0d open while local TLBIs fill the tracker", die));
+      model.dies[die].racks_wait = 0;
+      release_answers(4'b1111);
+      void'(sync_request(40, 0));
+      wait_sync(40);
+      wait_quiet();
+    end
   endtask
 
   // ==========================================================================
@@ -2117,7 +2203,7 @@ module tif_tb;
     bit [31:0] status;
     link_msg_t raw;
 
-    max_cycles = 30000;
+    max_cycles = 120000;
     set_dies(0, 4'b1111);
     reset_all(40);
     wait_walk();
@@ -2147,10 +2233,93 @@ module tif_tb;
       cycles(200);
       expect_equal(model.inv_log.size() - inv_from, inv_credit_count, "INVs sent from the credits returned after reset");
       inv_paused = 0;
+      cycles(20);
       wait_quiet();
       expect_equal(ack_credits, MESH_CREDITS, "acknowledgment credits when idle");
       expect_equal(req_credits, MESH_CREDITS, "request credits when idle");
     end
+
+    // With no remote die present, TLBIs can take every tracker entry. The
+    // entries below one TLBI are freed and taken by SYNCs, which must then
+    // wait for that older TLBI in a higher entry.
+    phase("tracker order");
+    enable_filter();
+    begin
+      bit [31:0] keys [30];
+      int tags [30];
+      for (int k = 0; k < 30; k++)
+        keys[k] = fresh_key(11'h480 + 11'(k));
+      for (int last = 1; last < 30; last++) begin
+        int inv_from;
+        for (int k = 0; k < 30; k++)
+          void'(fill_request(k, keys[k]));
+        for (int k = 0; k < 30; k++)
+          wait_grant(k, keys[k]);
+        wait_quiet();
+        acks_held = 64'h0000_0000_3fff_ffff;
+        inv_from = model.inv_log.size();
+        for (int k = 0; k < 30; k++)
+          tlbi_request(30, keys[k]);
+        wait_invs(30, inv_from);
+        for (int i = inv_from; i < inv_from + 30; i++)
+          tags[model.inv_log[i].core] = model.inv_log[i].tag;
+        for (int k = 0; k < 30; k++)
+          if (tags[k] < last)
+            acks_held[k] = 0;
+        cycles(60);
+        for (int c = 0; c < last; c++)
+          void'(sync_request(32 + c, 0));
+        wait_sent();
+        cycles(60);
+        for (int k = 0; k < 30; k++)
+          if (tags[k] > last)
+            acks_held[k] = 0;
+        cycles(100);
+        for (int c = 0; c < last; c++)
+          expect_equal(model.syncs[32 + c].open, 1, $sformatf("SYNC open while the TLBI in entry %0d awaits its INV_ACK", last));
+        acks_held = 0;
+        for (int c = 0; c < last; c++)
+          wait_sync(32 + c);
+      end
+    end
+
+    // TLBIs of keys held by two neighboring cores, queued behind a long one
+    phase("two-core vectors");
+    begin
+      bit [31:0] wide;
+      bit [31:0] pairs [63];
+      for (int c = 0; c < 63; c++)
+        pairs[c] = fresh_key(11'h4a0 + 11'(c));
+      for (int batch = 0; batch < 3; batch++) begin
+        int inv_from;
+        wide = fresh_key(11'h4f0 + 11'(batch));
+        for (int c = 0; c < 20; c++)
+          void'(fill_request(c, wide));
+        for (int c = 21 * batch; c < 21 * batch + 21; c++) begin
+          void'(fill_request(c, pairs[c]));
+          void'(fill_request(c + 1, pairs[c]));
+        end
+        wait_quiet();
+        while (inv_returns.size() > 0 || inv_initial > 0)
+          cycles(1);
+        inv_paused = 1;
+        inv_from = model.inv_log.size();
+        tlbi_request(63, wide);
+        for (int c = 21 * batch; c < 21 * batch + 21; c++)
+          tlbi_request(63, pairs[c]);
+        wait_sent();
+        cycles(80);
+        inv_paused = 0;
+        void'(sync_request(63, 0));
+        wait_sync(63);
+        expect_equal(count_invs(wide, inv_from), 20, "INVs of the long TLBI");
+        for (int c = 21 * batch; c < 21 * batch + 21; c++)
+          expect_equal(count_invs(pairs[c], inv_from), 2, $sformatf("INVs of the key held by cores %0d and %0d", c, c + 1));
+        wait_quiet();
+      end
+    end
+    disable_filter();
+    model.precise = 0;
 
     // every register, written and read back
     cfg_wait(4, 1, REG_CTRL, 32'hffff_ffff);
@@ -2188,6 +2357,31 @@ module tif_tb;
     wait_quiet();
     cfg_read_exact(7, REG_STATUS, status);
 
+    // A die that went down is up again only after UP on both classes, even
+    // when other dies' notices arrive in between
+    phase("peer view");
+    for (int round = 0; round < 6; round++) begin
+      int down;
+      int other;
+      link_msg_t notice;
+      down = 1 + round % 3;
+      other = 1 + (round + 1) % 3;
+      model.dies[down].go_down();
+      cycles(100);
+      model.dies[other].go_down();
+      cycles(100);
+      model.dies[other].go_up();
+      wait_dies_up(4'b0001 << other);
+      notice = link_message(LINK_UP, down, 4'b1111, 0, 0);
+      notice.cls = (round < 3) ? CLASS_RSP : CLASS_REQ;
+      to_dut[notice.cls].push_back('{msg: notice, due: 0});
+      cycles(100);
+      cfg_read_exact(7, REG_STATUS, status & ~(32'h0000_0010 << down));
+      model.dies[down].go_up();
+      wait_dies_up(4'b0001 << down);
+      cfg_read_exact(7, REG_STATUS, status);
+    end
+
     // illegal addresses and read-only registers
     phase("illegal accesses");
     for (int a = 5; a < 260; a += 37) begin
@@ -2215,6 +2409,49 @@ module tif_tb;
     wait_sync(12);
     expect_equal(count_invs(key, inv_from), 64, "INVs of a TLBI right behind the filter disable");
     wait_quiet();
+
+    // Waiting grants, SYNC_DONEs and CFG_RSPs go out in turn, each kind
+    // after the one sent last. Three rounds: all kinds, no grants, no SYNCs.
+    phase("response order");
+    begin
+      int sent;
+      int from;
+      int core;
+      int counts [3][3];
+      string turns [3];
+      pause_responses(sent);
+      counts = '{'{3, 3, 2}, '{0, 3, 2}, '{3, 0, 2}};
+      turns[0] = "GSCGSCGS";
+      turns[1] = "CSCSS";
+      turns[2] = "CGCGG";
+      core = 20;
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < counts[round][0]; i++)
+          void'(fill_request(core++, fresh_key(11'h018 + 11'(i + 3 * round))));
+        for (int i = 0; i < counts[round][1]; i++)
+          void'(sync_request(core++, 0));
+        for (int i = 0; i < counts[round][2]; i++)
+          cfg_request(core++, 0, REG_CTRL, 0);
+        cycles(400);
+        from = model.rsp_log.size();
+        for (int i = 0; i < turns[round].len(); i++) begin
+          rsp_single = 1;
+          cycles(25);
+        end
+        expect_equal(model.rsp_log.size() - from, turns[round].len(), "responses for one credit each");
+        for (int i = 0; i < turns[round].len() && from + i < model.rsp_log.size(); i++) begin
+          bit [3:0] opcode;
+          case (turns[round][i])
+            "G":     opcode = OP_FILL_GRANT;
+            "S":     opcode = OP_SYNC_DONE;
+            default: opcode = OP_CFG_RSP;
+          endcase
+          expect_equal(model.rsp_log[from + i].opcode, opcode, $sformatf("opcode of response %0d of turn round %0d", i, round));
+        end
+      end
+      resume_responses();
+      wait_quiet();
+    end
 
     // unknown opcodes are discarded and their credits returned
     phase("unknown opcodes");
@@ -2288,6 +2525,73 @@ module tif_tb;
       expect_equal(count_links(LINK_RINV, 0, link_from), 20, "RINVs after a full transmit queue");
       expect_equal(rx_credits[CLASS_REQ], LINK_CREDITS, "request class credits when idle");
       expect_equal(rx_credits[CLASS_RSP], LINK_CREDITS, "response class credits when idle");
+    end
+
+    // Each transmit FIFO is stalled full at every value of its pointers,
+    // and every word must still leave once credits return. The response
+    // class fills in a burst: its RINVs share a bucket with one whose
+    // INV_ACK is held, so all their RACKs become due in the same cycle.
+    phase("transmit FIFO pointers");
+    enable_filter();
+    for (int cls = 0; cls < 2; cls++)
+      for (int pointer = 0; pointer < 16; pointer++) begin
+        int link_from;
+        int filler;
+        bit [31:0] held;
+        if (cls == CLASS_RSP) begin
+          held = fresh_key(11'h5c0 + 11'(pointer));
+          fill_wait(0, held);
+        end
+        void'(sync_request(0, -1));
+        wait_quiet();
+        filler = (pointer - fifo_words(cls, 0) - tx_credit_count[cls] - 1) % 16;
+        if (filler < 0)
+          filler += 16;
+        for (int i = 0; i < filler; i++)
+          link_word(cls, i);
+        void'(sync_request(0, -1));
+        wait_quiet();
+        link_cycles(10);
+        pause_link(cls);
+        link_from = model.link_log.size();
+        if (cls == CLASS_RSP) begin
+          acks_held[0] = 1;
+          void'(model.dies[1].invalidate(held));
+          while (count_invs(held, 0) == 0)
+            cycles(1);
+          for (int i = 1; i < 20; i++)
+            void'(model.dies[remote_die(i % 3)].invalidate(key_in_bucket(bucket_of(held), model.rng.next())));
+          cycles(250);
+          acks_held[0] = 0;
+        end else begin
+          for (int i = 0; i < 20; i++)
+            link_word(cls, i);
+        end
+        cycles(250);
+        expect_equal(fifo_words(cls, link_from), tx_credit_count[cls], $sformatf("class %0d words sent from the credits held", cls));
+        tx_paused[cls] = 0;
+        void'(sync_request(0, -1));
+        wait_quiet();
+        expect_equal(fifo_words(cls, link_from), 20, $sformatf("class %0d words after a full FIFO at pointer %0d", cls, pointer));
+      end
+
+    // every remote in-flight entry held while the response FIFO is full
+    phase("remote in-flight entries");
+    begin
+      int link_from;
+      pause_link(CLASS_RSP);
+      link_from = model.link_log.size();
+      for (int i = 0; i < 20; i++)
+        link_word(CLASS_RSP, i);
+      cycles(200);
+      for (int i = 0; i < 9; i++) begin
+        void'(model.dies[1 + i % 3].announce(model.rng.next()));
+        link_cycles(3);
+      end
+      cycles(300);
+      tx_paused[CLASS_RSP] = 0;
+      wait_quiet();
+      expect_equal(count_links(LINK_ANNOUNCE_ACK, 0, link_from), 9, "ANNOUNCE_ACKs after every remote entry was held");
     end
 
     // the filter still works
@@ -2793,7 +3097,9 @@ module tif_tb;
     ack_delay_min = 1;
     ack_delay_max = 12;
     acks_paused = 0;
+    acks_held = 0;
     requests_paused = 0;
+    bucket_cursor = 0;
     tx_credit_count[0] = 8;
     tx_credit_count[1] = 8;
     link_delay_min = 1;
