@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk  Equivalence of the RTL and the placed netlist
+# equivalence.mk  Equivalence of the RTL and the placed netlist
 # ============================================================================
 
 EQUIV_EXE     ?= $(shell command -v eqcheck)
