@@ -16,6 +16,7 @@ include flow/flow.mk
 -include tools/equivalence.mk
 -include scripts/ci.mk
 -include scripts/targets.mk
+-include scripts/picture.mk
 
 # ----------------------------------------------------------------------------
 # RTL
