@@ -36,9 +36,10 @@ export LAYER_PARASITICS_FILE = $(TIF_ROOT)/flow/parasitics.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export TIF_UTILIZATION    = 0.52
-export TIF_ASPECT         = 5.0
-export TIF_CORE_MARGIN    = 2.16
+# The outline was fixed at RTL freeze (plan, section 6.1): a 5:1 core at 52%
+# of the scan-size cells and macros, 2.16 um inside the die.
+export DIE_AREA           = 0 0 350.622 73.44
+export CORE_AREA          = 2.16 2.16 348.462 71.28
 export PRE_FLOORPLAN_TCL  = $(TIF_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TIF_ROOT)/flow/scan_swap.tcl
 
@@ -46,7 +47,11 @@ export POST_FLOORPLAN_TCL = $(TIF_ROOT)/flow/scan_swap.tcl
 export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 export TIF_PIN_LAYER      = M5
-export TIF_PIN_INSET      = 2.0
+# Pins stand on fixed M5 tracks, with clk_core and clk_d2d at x = 175.308.
+export TIF_SOUTH_PIN_FIRST = 9.708
+export TIF_SOUTH_PIN_PITCH = 0.720
+export TIF_NORTH_PIN_FIRST = 130.956
+export TIF_NORTH_PIN_PITCH = 0.336
 export FOOTPRINT_TCL      = $(TIF_ROOT)/flow/pins.tcl
 
 # Macros

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Core outline sized from the synthesized area
+# floorplan.tcl  Utilization of the netlist in the fixed outline
 # ============================================================================
 
 set db    [ord::get_db]
@@ -8,7 +8,7 @@ set dbu   [$block getDefUnits]
 
 # Scan-inserted area
 # Every DFFHQN is swapped for the SDFH of the same drive after the floorplan,
-# so the outline is sized for the scan flop.
+# so the area is counted at the scan flop.
 set cell_area  0.0
 set macro_area 0.0
 set swapped    0
@@ -29,23 +29,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline
-# The core is a 5:1 strip at the starting utilization, on whole rows and
-# sites, with the die a fixed margin outside it.
-set utilization $::env(TIF_UTILIZATION)
-set aspect      $::env(TIF_ASPECT)
-set margin      $::env(TIF_CORE_MARGIN)
-set row_height  0.270
-set site_width  0.054
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
-
-set ::env(CORE_AREA) [list $margin $margin \
-                          [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(DIE_AREA)  [list 0 0 \
-                          [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+# Fixed outline
+# DIE_AREA and CORE_AREA are frozen with the RTL. A netlist that no longer
+# fits the band of the floorplan check shows here first.
+lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 puts [format "tif floorplan: cells %.1f um2 (%d flops at scan size), macros %.1f um2" \

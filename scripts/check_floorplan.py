@@ -13,10 +13,15 @@ TAP_PREFIX = "TAPCELL"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # Targets
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
+# The outline and the pin rows were fixed at RTL freeze. The band lets the
+# netlist grow or shrink by about 4% of its area before the outline must be
+# derived again.
+DIE = (0.0, 0.0, 350.622, 73.44)
+CORE = (2.16, 2.16, 348.462, 71.28)
+UTILIZATION_BAND = (0.50, 0.54)
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.05
+PIN_ROWS = {"south": (9.708, 0.720, 461), "north": (130.956, 0.336, 264)}
 TOP_LAYER = "M7"
 CHANNEL = (7.0, 9.0)
 GAP = 85.0
@@ -153,11 +158,27 @@ def core_of(design):
 # Checks
 # ----------------------------------------------------------------------------
 
+def numbers(text):
+    try:
+        return [float(value) for value in (text or "").split()]
+    except ValueError:
+        return []
+
+
+def same(first, second):
+    return len(first) == len(second) and all(abs(a - b) < 1e-4 for a, b in zip(first, second))
+
+
 def check_settings(report, settings):
-    report.check(abs(float(settings.get("TIF_UTILIZATION", 0)) - UTILIZATION) < 1e-6,
-                 "floorplan utilization setting is %s" % settings.get("TIF_UTILIZATION"))
-    report.check(abs(float(settings.get("TIF_ASPECT", 0)) - ASPECT) < 1e-6,
-                 "outline aspect setting is %s" % settings.get("TIF_ASPECT"))
+    report.check(same(numbers(settings.get("DIE_AREA")), DIE),
+                 "die setting is %s" % settings.get("DIE_AREA"))
+    report.check(same(numbers(settings.get("CORE_AREA")), CORE),
+                 "core setting is %s" % settings.get("CORE_AREA"))
+    for edge, row in sorted(PIN_ROWS.items()):
+        key = "TIF_%s_PIN_" % edge.upper()
+        found = numbers(" ".join([settings.get(key + "FIRST", ""), settings.get(key + "PITCH", "")]))
+        report.check(same(found, row[:2]), "%s pin row setting starts at %s, pitch %s"
+                     % (edge, settings.get(key + "FIRST"), settings.get(key + "PITCH")))
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     report.check(low in LAYERS and high in LAYERS and LAYERS.index(low) <= LAYERS.index(high)
                  and high == TOP_LAYER,
@@ -168,10 +189,14 @@ def check_settings(report, settings):
 
 
 def check_floorplan(report, design, masters):
+    report.check(same(design["die"], DIE), "die %.3f x %.3f um at (%.3f %.3f)"
+                 % (design["die"][2] - design["die"][0], design["die"][3] - design["die"][1],
+                    design["die"][0], design["die"][1]))
     core = core_of(design)
     width, height = core[2] - core[0], core[3] - core[1]
-    report.check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 "core %.1f x %.1f um, aspect %.2f" % (width, height, width / height))
+    report.check(same(core, CORE) and abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+                 "core %.3f x %.3f um at (%.3f %.3f), aspect %.2f"
+                 % (width, height, core[0], core[1], width / height))
     cells = macros = 0.0
     for component in design["components"]:
         master = masters[component["master"]]
@@ -181,9 +206,9 @@ def check_floorplan(report, design, masters):
         elif not component["master"].startswith(TAP_PREFIX):
             cells += area
     utilization = (cells + macros) / (width * height)
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "utilization at floorplan %.1f%% (cells %.0f um2, macros %.0f um2)"
-                 % (100 * utilization, cells, macros))
+    report.check(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
+                 "utilization at floorplan %.1f%%, band %.0f%% to %.0f%% (cells %.0f um2, macros %.0f um2)"
+                 % (100 * utilization, 100 * UTILIZATION_BAND[0], 100 * UTILIZATION_BAND[1], cells, macros))
 
 
 def check_macros(report, design, masters):
@@ -280,6 +305,15 @@ def check_pins(report, design):
             misplaced.append(pin["name"] + " above " + TOP_LAYER)
     report.check(not misplaced, "signal pins on their edges (%d misplaced%s)"
                  % (len(misplaced), ": " + ", ".join(misplaced[:5]) if misplaced else ""))
+    for edge, (first, pitch, count) in sorted(PIN_ROWS.items()):
+        y = die[1] if edge == "south" else die[3]
+        row = sorted((pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")
+                      and pin["y"] is not None and abs(pin["y"] - y) < 1.0), key=lambda pin: pin["x"])
+        moved = [pin["name"] for order, pin in enumerate(row)
+                 if abs(pin["x"] - (first + order * pitch)) > 0.0005]
+        report.check(len(row) == count and not moved,
+                     "%s pins at their fixed positions (%d of %d pins, %d moved%s)"
+                     % (edge, len(row), count, len(moved), ": " + ", ".join(moved[:3]) if moved else ""))
     for clock in ("clk_core", "clk_d2d"):
         pin = next((pin for pin in design["pins"] if pin["name"] == clock), None)
         report.check(pin is not None and pin["x"] is not None and abs(pin["x"] - middle) <= CLOCK_OFFSET * width,
