@@ -15,6 +15,10 @@ module fakeram7_256x32 (
     parameter WORD_DEPTH = 256;
     parameter ADDR_WIDTH = 8;
 
+    // 0 holds rd_out while ce_in is low. 1 drives it unknown after an idle
+    // cycle or a write, as a production macro may, and 2 also after a read.
+    parameter READ_UNKNOWN = 0;
+
     output reg  [BITS-1:0]       rd_out;
     input  wire [ADDR_WIDTH-1:0] addr_in;
     input  wire                  we_in;
@@ -28,10 +32,16 @@ module fakeram7_256x32 (
     // would. Read data holds while ce_in is low.
     always @(posedge clk) begin
         if (ce_in) begin
-            rd_out <= mem[addr_in];
+            if (READ_UNKNOWN == 2 || (READ_UNKNOWN == 1 && we_in)) begin
+                rd_out <= {BITS{1'bx}};
+            end else begin
+                rd_out <= mem[addr_in];
+            end
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
+        end else if (READ_UNKNOWN != 0) begin
+            rd_out <= {BITS{1'bx}};
         end
     end
 
