@@ -13,6 +13,7 @@ include flow/flow.mk
 -include model/model.mk
 -include tools/scan_shift.mk
 -include tools/xcheck.mk
+-include tools/sram_idle.mk
 -include tools/equivalence.mk
 -include scripts/ci.mk
 -include scripts/targets.mk
