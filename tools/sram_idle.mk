@@ -33,8 +33,12 @@ endef
 # ----------------------------------------------------------------------------
 
 # Each run goes twice with the same seed: with read data held (mode 0) and
-# unknown when idle or after a write (mode 1). The second must pass its bench
-# and its own checks, and leave no register unknown that the first loads.
+# unknown when idle or after a write (mode 1). Both must pass the bench. In
+# mode 1 no qualified read and no valid output may be unknown, and no
+# register or output may be unknown that is known in mode 0. Data registers
+# without reset and unwritten queue slots are unknown in both modes, which
+# the simulator's own line reports as SRAM-IDLE FAIL, so that line is not
+# the verdict here.
 sram-idle: $(SRAM_IDLE_PROBES) $(SRAM_IDLE_RTL) $(SRAM_IDLE_MACROS) $(SRAM_IDLE_BENCH) tests/sram_idle_tb.sv
 	rm -rf $(SRAM_IDLE_BUILD)/runs
 	mkdir -p $(SRAM_IDLE_BUILD)/runs
@@ -49,7 +53,14 @@ sram-idle: $(SRAM_IDLE_PROBES) $(SRAM_IDLE_RTL) $(SRAM_IDLE_MACROS) $(SRAM_IDLE_
 	      test "$$(cat $$base.$$mode.log.status)" = 0 || verdict=fail; \
 	      grep -q '^BENCH PASS' $$base.$$mode.log || verdict=fail; \
 	    done; \
-	    grep -q '^SRAM-IDLE PASS' $$base.idle.log || verdict=fail; \
+	    grep -q '^READ UNKNOWN' $$base.idle.log && verdict=fail; \
+	    grep -qE '^PORT UNKNOWN \S+ valid high [1-9]' $$base.idle.log && verdict=fail; \
+	    for kind in 'REGISTER TOOK X' 'PORT UNKNOWN'; do \
+	      grep "^$$kind " $$base.hold.log | cut -d' ' -f1-4 | sort > $$base.hold.kind; \
+	      grep "^$$kind " $$base.idle.log | cut -d' ' -f1-4 | sort > $$base.idle.kind; \
+	      comm -13 $$base.hold.kind $$base.idle.kind >> $$base.only_idle_taken; \
+	    done; \
+	    test -s $$base.only_idle_taken && verdict=fail; \
 	    grep '^REGISTER X UNTIL LOADED' $$base.hold.log | sort > $$base.hold.unloaded; \
 	    grep '^REGISTER X UNTIL LOADED' $$base.idle.log | sort > $$base.idle.unloaded; \
 	    comm -13 $$base.hold.unloaded $$base.idle.unloaded > $$base.only_idle; \
@@ -61,7 +72,7 @@ sram-idle: $(SRAM_IDLE_PROBES) $(SRAM_IDLE_RTL) $(SRAM_IDLE_MACROS) $(SRAM_IDLE_
 	done; \
 	cat $(SRAM_IDLE_BUILD)/runs/*.idle.log | grep -E '^(PORT|REGISTER TOOK|READ) ' \
 	  | sed -E 's/ [0-9]+ samples.*| valid high.*//' | sort | uniq -c; \
-	cat $(SRAM_IDLE_BUILD)/runs/*.only_idle; \
+	cat $(SRAM_IDLE_BUILD)/runs/*.only_idle $(SRAM_IDLE_BUILD)/runs/*.only_idle_taken; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
