@@ -90,3 +90,12 @@ max    = 1.0
 [[goal]]
 figure = "bench_max_request_to_invalidate_cycles"
 max    = 6
+
+# --------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 5:1 core at 52% starting utilization
+# --------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 25700
+max    = 25750
