@@ -41,7 +41,8 @@ targets_run = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 	exit $$status
 
 .PHONY: targets targets-bad targets-stage-database $(addprefix targets-,$(TARGETS_CHECKS)) \
-	targets-bad-hold-buffers targets-bad-late-sram targets-bad-slvt targets-bad-scan targets-bad-unreadable
+	targets-bad-hold-buffers targets-bad-late-sram targets-bad-slvt targets-bad-scan targets-bad-unreadable \
+	exception-report exception-report-bad
 
 # ----------------------------------------------------------------------------
 # Layout and parasitics
@@ -185,3 +186,37 @@ targets-bad-unreadable:
 	@$(call targets_expect,python3 scripts/targets/timing_limits.py hold \
 		--reports tests/cases/targets_unreadable --modes func --corners TT, \
 		$(TARGETS_BAD)/unreadable_report.out,targets_unreadable report,is incomplete)
+
+# ----------------------------------------------------------------------------
+# Exception coverage
+# ----------------------------------------------------------------------------
+
+# Endpoints under each exception of each mode, and their sum over both
+# modes. No parasitics are read, since which paths an exception matches does
+# not depend on delays.
+EXCEPTIONS_BUILD  ?= $(TIF_BUILD)/exceptions
+EXCEPTIONS_DEF    ?= $(TARGETS_DEF)
+EXCEPTIONS_REPORTS := $(foreach mode,$(TARGETS_MODES),$(EXCEPTIONS_BUILD)/exceptions_$(mode).rpt)
+
+$(EXCEPTIONS_BUILD)/exceptions_%.rpt: $(EXCEPTIONS_DEF) scripts/exception_report.tcl \
+		scripts/targets/design.tcl constraints/tif_%.sdc
+	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(EXCEPTIONS_DEF) EXCEPTION_MODE=$* \
+		EXCEPTION_SDC=constraints/tif_$*.sdc EXCEPTION_REPORT=$@ \
+		$(TARGETS_OPENROAD) scripts/exception_report.tcl,$(@:.rpt=.log))
+
+exception-report: $(EXCEPTIONS_REPORTS)
+	@grep -h -E '^(exception|total) ' $^
+	@awk '/^total .* path exceptions/ { sum += $$11; distinct += $$NF } \
+		/^total .* timed/ { timed += $$NF } \
+		END { printf "both modes: endpoints under exceptions %d, distinct %d, timed %d\n", sum, distinct, timed }' $^
+
+# An exception inside a loop is not seen at the top level of the file and
+# must stop the report.
+exception-report-bad: $(EXCEPTIONS_DEF)
+	@mkdir -p $(EXCEPTIONS_BUILD)/bad
+	@sed 's/^set_false_path -hold -from \$$resets$$/foreach reset $$resets { set_false_path -hold -from $$reset }/' \
+		constraints/tif_func.sdc > $(EXCEPTIONS_BUILD)/bad/tif_func.sdc
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$(EXCEPTIONS_DEF) EXCEPTION_MODE=func \
+		EXCEPTION_SDC=$(EXCEPTIONS_BUILD)/bad/tif_func.sdc EXCEPTION_REPORT=$(EXCEPTIONS_BUILD)/bad/exceptions.rpt \
+		$(TARGETS_OPENROAD) scripts/exception_report.tcl,$(EXCEPTIONS_BUILD)/bad/exceptions.out, \
+		exception_report nested,of which 9 stand at the top level)
