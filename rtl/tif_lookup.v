@@ -455,6 +455,13 @@ module tif_lookup (
             tgt_retrigger     <= rd_retrigger | event_rd;
             tgt_filter        <= rd_filter;
             tgt_present       <= rd_present;
+        end
+    end
+
+    // A SYNC reads no way, and the macros may return unknown data after an
+    // idle cycle, so the way results load only after a read.
+    always @(posedge clk) begin
+        if (rd_valid && rd_op != OP_SYNC) begin
             tgt_hit           <= way_hit;
             tgt_entry_valid   <= way_valid;
             tgt_locked        <= way_locked;

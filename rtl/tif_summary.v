@@ -241,8 +241,22 @@ module tif_summary (
 
     wire [31:0] lookup_word = forward_q ? new_word : read_word;
 
+    // The macro may return unknown data after an idle cycle, so the mask
+    // loads only in the cycle after a lookup's read.
+    reg         read_q;
+
     always @(posedge clk) begin
-        lookup_mask <= lookup_word[{select_q, 2'b00} +: 4];
+        if (reset) begin
+            read_q <= 1'b0;
+        end else begin
+            read_q <= lookup_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_q) begin
+            lookup_mask <= lookup_word[{select_q, 2'b00} +: 4];
+        end
     end
 
     // ------------------------------------------------------------------------
