@@ -85,6 +85,9 @@ set_input_delay  {*}$core_outside -min 0   $mesh_inputs
 set_output_delay {*}$core_outside -max 440 $mesh_outputs
 set_output_delay {*}$core_outside -min 0   $mesh_outputs
 
+# The scan ports keep the mesh budget here, not the tester's 4 ns, which
+# holds only while the tester clocks the chains. They stand among the mesh
+# ports on the south edge and cross the same channel to the mesh stop.
 set_input_delay  {*}$core_outside -max 440 $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
 set_output_delay {*}$core_outside -max 440 $core_scan_outputs
