@@ -403,6 +403,48 @@ cycles of scan_clk (3.34 us). In shift mode the reset synchronizers pass their p
 the tester must hold rst_core_n and rst_d2d_n high while it shifts. In
 functional mode scan_mode and scan_en must be held at 0.
 
+The block is timed in functional and shift mode only. Capture, with
+scan_mode at 1, scan_en at 0 and one pulse of scan_clk, has no mode of its
+own. Its clocks are those of shift mode, with scan_clk on both trees, and at
+SS the clk_d2d tree reaches its registers about 110 ps before the clk_core
+tree. The setup and hold checks of the scan flop's D input do not depend on
+scan_en, so shift mode also times every capture path from register to
+register at the scan_clk rate, the paths between the two trees included.
+With scan_mode at 1 the reset synchronizers are bypassed, so no
+synchronizer path crosses the trees in capture, and the crossings are those
+given in the table below. Their slacks come from a timing session of the
+routed block of run 13 with the shift constraints and scan_en at 0, and are
+an unofficial estimate. Shift mode gives the same figures at SS, and the
+setup slack of every crossing is above 9.3 ns.
+
+=======================================  ===========  =========  ========  ========
+Capture endpoints                        Launch tree  Endpoints  Hold, SS  Hold, FF
+=======================================  ===========  =========  ========  ========
+pointer synchronizers, first stage       clk_core     16         +149.6    +78.3
+walk_done synchronizer, first stage      clk_core     1          +129.5    +75.0
+u_tx_req_fifo and u_tx_rsp_fifo output   clk_core     58         +181.3    +93.2
+registers
+pointer synchronizers, first stage       clk_d2d      16         +203.8    +74.5
+u_rx_req_fifo and u_rx_rsp_fifo output   clk_d2d      60         +118.0    +46.4
+registers
+=======================================  ===========  =========  ========  ========
+
+The pattern set must keep to the limits below.
+
+- Capture is on scan_clk at 100 MHz or slower. At that rate the 151
+  endpoints above need no mask, and both domains can capture in one
+  pattern.
+- No mode times capture at speed on clk_core and clk_d2d. A pattern that
+  captures on the functional clocks must mask the 151 endpoints above or
+  capture one domain only, because the two clocks are asynchronous and
+  their crossings are bounded with no hold check.
+- scan_en is held constant in both modes, so its change between shift and
+  capture is timed in neither. It must change within the budget of the
+  other scan ports, between 0 and 4 ns after a rising edge of scan_clk,
+  counted as in section 6.2. An unofficial session with that budget on
+  scan_en gives 4.89 ns of setup slack at SS and 216 ps of hold slack at FF
+  over the 10,459 SE pins.
+
 8 Hand-off Views
 ================
 
