@@ -11,3 +11,7 @@ SYNTH_CMD    = $(SYNTH_EXE) $(SYNTH_TCL)
 
 # The stock flow runs on the layout tool, which takes OpenROAD's commands.
 LAYOUT_VARS  = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# The repair settings of the layout tool are sourced by the flow's own
+# hooks ahead of each timing repair.
+LAYOUT_VARS += TIF_REPAIR_TCL=$(abspath tools/repair.tcl)
