@@ -15,8 +15,10 @@ include flow/flow.mk
 -include tools/xcheck.mk
 -include tools/sram_idle.mk
 -include tools/equivalence.mk
+-include tools/mutant_equivalence.mk
 -include scripts/ci.mk
 -include scripts/targets.mk
+-include scripts/mutant_proof.mk
 -include scripts/picture.mk
 
 # ----------------------------------------------------------------------------
