@@ -92,10 +92,11 @@ export CAP_MARGIN            = 20
 # to 40 ps, which leaves room in the 80 ps budget for the early SRAM clocks.
 export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export TIF_SRAM_CLOCK_LEVELS  = 2
-# A BUFx6f here clocked the SRAMs 52 ps ahead of the earliest register at SS
-# and left 80.7 ps of skew. BUFx3 takes about 17 ps (SS) and 5 ps (FF) off
-# that advance, which the RD cycle and the FF SRAM input hold can spare.
+# The SRAM clocks are tapped from the tree by arrival, 50 ps ahead of the
+# earliest register at the slow corner, with the latest register at most
+# 70 ps after them, which leaves 10 ps of the skew target to routing.
+export TIF_SRAM_CLOCK_OFFSET  = 50
+export TIF_SRAM_CLOCK_SKEW    = 70
 export TIF_SRAM_CLOCK_BUFFER  = BUFx3_ASAP7_75t_L
 export TIF_CLOCK_PORT_BUFFER  = BUFx12f_ASAP7_75t_L
 export TIF_PORT_BUFFER        = BUFx4_ASAP7_75t_L
@@ -107,7 +108,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 15 ps, since the crossings between the two trees that
 # scan shift times came out of routing up to 5 ps worse than estimated.
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired to 30 ps. The tracker's long paths between the two
+# halves of the clk_core tree met by 9 ps after global routing and missed
+# by 2 ps at sign-off, whose 5% derates spread the two halves further.
+export SETUP_SLACK_MARGIN     = 30
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -54,11 +54,73 @@ proc root_of {net} {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
-# net TIF_SRAM_CLOCK_LEVELS + 1 levels above the leaf net nearest the pin.
-# That leaf clocks the registers of the pin channel, so the SRAM is clocked
-# TIF_SRAM_CLOCK_LEVELS buffers ahead of them. Hanging the 25 fF clock pins on
-# tree nets directly slowed the channel registers by over 100 ps.
+# Returns the mean of the early and late arrival of the rising clk_core edge
+# at a pin at the slow corner, in ps, or "" where no clock reaches it.
+proc slow_arrival {pin} {
+    set times {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow \S+ clk_core \^ \(clock prop} [$path tag]]} {
+                dict lappend times $side [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![dict exists $times min] || ![dict exists $times max]} {
+        return ""
+    }
+    set early [tcl::mathfunc::min {*}[dict get $times min]]
+    set late  [tcl::mathfunc::max {*}[dict get $times max]]
+    sta::time_sta_ui [expr {($early + $late) / 2}]
+}
+
+# Returns the tree nets from a leaf up to the root, leaf first.
+proc tree_path {net} {
+    set nets [list $net]
+    for {set level 0} {$level < 32} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match clk* [$driver getName]]} break
+        set input ""
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"
+                && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+                set input [$pin getNet]
+            }
+        }
+        if {$input eq ""} break
+        set net $input
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Returns the earliest and latest arrival over the clk_core registers. The
+# timer counts the SRAMs as registers too, so they are left out.
+set ::register_clock_pins {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend ::register_clock_pins $pin
+    }
+}
+
+proc register_span {} {
+    set early 1e30
+    set late -1e30
+    foreach pin $::register_clock_pins {
+        set time [slow_arrival $pin]
+        if {$time eq ""} continue
+        set early [expr {min($early, $time)}]
+        set late  [expr {max($late, $time)}]
+    }
+    list $early $late
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, first on the tree
+# two levels above the leaf net nearest the pin. Hanging the 25 fF clock pins on tree nets directly
+# slowed the channel registers by over 100 ps.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -70,6 +132,7 @@ foreach net [$block getNets] {
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(TIF_SRAM_CLOCK_BUFFER)]
+set srams {}
 set index 0
 foreach entry $::tif_sram_clocks {
     lassign $entry name root_name
@@ -91,32 +154,122 @@ foreach entry $::tif_sram_clocks {
     if {$best eq ""} {
         utl::error FLW 13 "no tree leaf of $root_name for $name"
     }
-    set target [lindex $best 0]
-    for {set level 0} {$level <= $::env(TIF_SRAM_CLOCK_LEVELS)} {incr level} {
-        set driver [driver_of $target]
-        if {$driver eq "NULL" || ![string match clk* [$driver getName]]} break
-        foreach driver_pin [$driver getITerms] {
-            if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"
-                && [[$driver_pin getNet] getSigType] ni {POWER GROUND}} {
-                set target [$driver_pin getNet]
-            }
-        }
-    }
+    set taps [tree_path [lindex $best 0]]
+    set first [lindex $taps [expr {min(2, [llength $taps] - 1)}]]
 
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     set net    [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $target
+    [$buffer findITerm A] connect $first
     [$buffer findITerm Y] connect $net
     $pin connect $net
     set box [$inst getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
     $buffer setLocation [expr {$pin_x + $side * round(1.5 * $dbu)}] $pin_y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 12 "$name clocked through [$buffer getName] from [$target getName]"
+    lappend srams [list $name $buffer $taps $first]
     incr index
 }
 global_connect
+estimate_parasitics -placement
+
+# Tap by arrival
+# The candidate taps of an SRAM are the nets of the tree's own buffers from
+# its leaf up to the root. All SRAMs are tried at one level a round, since
+# the wire from a higher net to the buffer adds delay that only a
+# measurement shows. Each keeps the net that clocks it closest to
+# TIF_SRAM_CLOCK_OFFSET ahead of the earliest register, with the latest
+# register within TIF_SRAM_CLOCK_SKEW of it (plan, section 5.5). A later
+# change of the tree then moves the tap, not the offset.
+set target   $::env(TIF_SRAM_CLOCK_OFFSET)
+set skew_cap $::env(TIF_SRAM_CLOCK_SKEW)
+
+proc candidates {taps} {
+    set nets {}
+    foreach tap [lrange $taps 1 end] {
+        set driver [driver_of $tap]
+        if {$driver ne "NULL" && [string match clkbuf_* [$driver getName]]
+            && ![string match clkbuf_port_* [$driver getName]]} {
+            lappend nets $tap
+        }
+    }
+    return $nets
+}
+
+# Hangs each SRAM's buffer on the given net, and returns the error of each
+# against the target, or 1e30 where the skew cap is broken.
+proc try_taps {srams nets} {
+    foreach sram $srams net $nets {
+        set pin [[lindex $sram 1] findITerm A]
+        $pin disconnect
+        $pin connect $net
+    }
+    estimate_parasitics -placement
+    lassign [register_span] early late
+    set errors {}
+    foreach sram $srams {
+        set arrival [slow_arrival [sta::find_pin [lindex $sram 0]/clk]]
+        if {$arrival eq "" || $late - $arrival > $::env(TIF_SRAM_CLOCK_SKEW)} {
+            lappend errors 1e30
+        } else {
+            lappend errors [expr {abs($early - $arrival - $::env(TIF_SRAM_CLOCK_OFFSET))}]
+        }
+    }
+    return $errors
+}
+
+set choices {}
+set depth 0
+foreach sram $srams {
+    set nets [candidates [lindex $sram 2]]
+    lappend choices $nets
+    set depth [expr {max($depth, [llength $nets])}]
+}
+set best_nets   [lmap nets $choices {lindex $nets 0}]
+set best_errors [lmap nets $choices {expr 1e30}]
+for {set level 0} {$level < $depth} {incr level} {
+    set trial [lmap nets $choices {lindex $nets [expr {min($level, [llength $nets] - 1)}]}]
+    foreach net $trial error [try_taps $srams $trial] index [lsearch -all $srams *] {
+        if {$error < [lindex $best_errors $index]} {
+            lset best_nets $index $net
+            lset best_errors $index $error
+        }
+    }
+}
+
+# Trim
+# The chosen taps load the tree differently from the rounds, so each SRAM
+# that lands over 10 ps off is tried one level nearer its target.
+set errors [try_taps $srams $best_nets]
+set early_late [register_span]
+set trial $best_nets
+foreach sram $srams nets $choices net $best_nets error $errors index [lsearch -all $srams *] {
+    if {$error <= 10} continue
+    set arrival [slow_arrival [sta::find_pin [lindex $sram 0]/clk]]
+    set step [expr {[lindex $early_late 0] - $arrival > $target ? -1 : 1}]
+    set position [expr {[lsearch -exact $nets $net] + $step}]
+    if {$position >= 0 && $position < [llength $nets]} {
+        lset trial $index [lindex $nets $position]
+    }
+}
+set trial_errors [try_taps $srams $trial]
+set chosen_taps {}
+foreach net $best_nets error $errors other $trial other_error $trial_errors {
+    lappend chosen_taps [expr {$other_error < $error ? $other : $net}]
+}
+try_taps $srams $chosen_taps
+
+lassign [register_span] register_early register_late
+utl::info FLW 15 [format "clk_core registers at the slow corner: %.1f to %.1f ps" \
+                      $register_early $register_late]
+foreach sram $srams chosen $chosen_taps {
+    lassign $sram name buffer taps
+    set arrival [slow_arrival [sta::find_pin $name/clk]]
+    utl::info FLW 16 [format "%s clocked through %s from %s, level %d of %d, at %.1f ps,\
+                              %.1f ps ahead of the earliest register" \
+                          $name [$buffer getName] [$chosen getName] [lsearch -exact $taps $chosen] \
+                          [expr {[llength $taps] - 1}] $arrival [expr {$register_early - $arrival}]]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets and repair

@@ -15,7 +15,7 @@ TIF_FLOW_SDC := flow/tif_flow.sdc
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl
 TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl
-TIF_CTS_SCRIPTS       := flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
+TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. Scan and gating cells are placed by their own steps, and DFFHQx4 has

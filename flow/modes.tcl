@@ -6,6 +6,9 @@
 # The first named mode takes over the scenes of the flow's corners and drops
 # the constraints that came with the database, so they are read again.
 set ::clock_tree_built 1
+if {[info exists ::env(TIF_REPAIR_TCL)]} {
+    source $::env(TIF_REPAIR_TCL)
+}
 set_mode func
 read_sdc $::env(TIF_SDC)
 source $::env(LAYER_PARASITICS_FILE)
