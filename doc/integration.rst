@@ -463,14 +463,32 @@ tif.v                           netlist with scan, without fill, decap and
 tif_SS.spef, tif_TT.spef,       parasitics of the routed block
 tif_FF.spef
 tif_SS.lib, tif_TT.lib,         timing model of each corner, made with the
-tif_FF.lib                      functional constraints
-tif_func.sdc, tif_shift.sdc     the constraints of section 6
-pins_north.txt, pins_south.txt  order and position of every pin on the edge
+tif_FF.lib                      functional constraints of that corner
+tif_func_SS.sdc to              standalone constraints of section 6, one
+tif_shift_FF.sdc                file for each mode and corner
+pins_north.txt, pins_south.txt  order, layer and position of every pin on
+                                the edge
 ==============================  ===========================================
 
 ASAP7 has one set of extraction rules, so the three parasitics files are
-one extraction. The timing models are made without the constraints'
-driving cells, so the parent's own drivers set the input transitions.
+one extraction. Each timing model is written in a session that has only its
+own corner loaded, and without the constraints' driving cells, so the
+parent's own drivers set the input transitions.
+
+The committed constraints count the port budgets from the mean clock
+arrival at the block's registers, which only the sign-off helper computes.
+The standalone files hold the same constraints with every such budget
+resolved to a number, and with each exception under its reason. Because
+the mean arrival differs between corners, there is one file for each mode
+and corner. Each file is read with the committed file of its mode in one
+timing session on the final database, and ``make views`` stops unless both
+set the same port delays, loads, drivers and exceptions and give the same
+worst setup and hold slack for each clock.
+
+The pin lists are committed in ``doc/pins``, since the outline and the pins
+are fixed. Sign-off compares them with the lists rebuilt from the routed
+DEF, so a moved or renamed pin fails sign-off until the lists are
+regenerated.
 
 9 Known Limits
 ==============

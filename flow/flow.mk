@@ -30,7 +30,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(LAYOUT_VARS)
 
-.PHONY: synth floorplan place cts route final views eco check-floorplan test-floorplan-check
+.PHONY: synth floorplan place cts route final views pins eco check-floorplan test-floorplan-check \
+	test-views-sdc-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -179,9 +180,15 @@ VIEWS_DEF      := $(TIF_BUILD)/final/tif.def
 VIEWS_GDS      := $(TIF_BUILD)/final/tif.gds
 endif
 
-views: $(TIF_VIEWS)/tif.gds $(TIF_VIEWS)/tif.lef $(TIF_VIEWS)/pins_north.txt \
-	$(TIF_VIEWS)/tif_func.sdc $(TIF_VIEWS)/tif_shift.sdc \
+TIF_VIEW_MODES := func shift
+TIF_VIEW_SDCS  := $(foreach mode,$(TIF_VIEW_MODES),$(foreach corner,$(TIF_VIEW_CORNERS),tif_$(mode)_$(corner)))
+VIEWS_SESSION   = VIEWS_PLATFORM=$(TIF_PLATFORM) VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(TIF_VIEWS)/tif.spef
+
+views: $(TIF_VIEWS)/tif.gds $(TIF_VIEWS)/tif.lef pins \
+	$(foreach name,$(TIF_VIEW_SDCS),$(TIF_VIEWS)/$(name).sdc $(TIF_VIEWS)/$(name).check) \
 	$(foreach corner,$(TIF_VIEW_CORNERS),$(TIF_VIEWS)/tif_$(corner).lib $(TIF_VIEWS)/tif_$(corner).spef)
+
+pins: $(TIF_VIEWS)/pins_north.txt $(TIF_VIEWS)/pins_south.txt
 
 $(TIF_VIEWS)/tif.gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
@@ -194,23 +201,62 @@ $(TIF_VIEWS)/tif.lef: $(VIEWS_DATABASE) flow/views_layout.tcl
 		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views_layout.tcl \
 		> $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }
 
-$(TIF_VIEWS)/tif_%.spef: $(TIF_VIEWS)/tif.lef
-	cp $(TIF_VIEWS)/tif.spef $@
+$(TIF_VIEWS)/tif.spef: $(TIF_VIEWS)/tif.lef
+
+$(TIF_VIEWS)/tif_%.spef: $(TIF_VIEWS)/tif.spef
+	cp $< $@
+
+# Standalone constraints, one file a mode and corner, since the mean clock
+# arrival that the port budgets count from differs between corners. The
+# timer session runs in OpenROAD, which evaluates the sign-off helper as
+# sign-off does; the layout tool mistakes the scan clock's data arrival at
+# the register clock pins for clock latency there.
+$(TIF_VIEWS)/tif_%.sdc: $(TIF_VIEWS)/tif.spef $(VIEWS_DEF) flow/views_sdc.tcl flow/views_session.tcl \
+		constraints/tif_func.sdc constraints/tif_shift.sdc
+	$(VIEWS_SESSION) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
+		VIEWS_SDC=constraints/tif_$(firstword $(subst _, ,$*)).sdc VIEWS_STANDALONE=$@ \
+		openroad -exit -no_init -threads $(FLOW_CORES) flow/views_sdc.tcl \
+		> $(@:.sdc=.log) 2>&1 || { tail -20 $(@:.sdc=.log); rm -f $@; exit 1; }
+
+# Each standalone file is read with the committed one of its mode, and must
+# set the same port delays, loads, drivers and exceptions, and give the same
+# worst slacks.
+$(TIF_VIEWS)/tif_%.check: $(TIF_VIEWS)/tif_%.sdc flow/views_sdc_check.tcl
+	$(VIEWS_SESSION) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
+		VIEWS_SDC=constraints/tif_$(firstword $(subst _, ,$*)).sdc VIEWS_STANDALONE=$< \
+		openroad -exit -no_init -threads $(FLOW_CORES) flow/views_sdc_check.tcl \
+		> $@.log 2>&1 || { grep -v '^\[' $@.log | tail -40; exit 1; }
+	sed -n '/^constraint /,$$p' $@.log > $@
 
 # Each corner's model is written in a session of its own, since a session
 # with several corners gives every model the slow clock-to-output.
-$(TIF_VIEWS)/tif_%.lib: $(TIF_VIEWS)/tif.lef flow/views_timing.tcl $(TIF_SDC)
-	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(@D) VIEWS_CORNER=$* VIEWS_SDC=$(TIF_SDC) \
+$(TIF_VIEWS)/tif_%.lib: $(TIF_VIEWS)/tif_func_%.sdc $(TIF_VIEWS)/tif_func_%.check flow/views_timing.tcl
+	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(@D) VIEWS_CORNER=$* VIEWS_SDC=$< \
 		VIEWS_LIBERTY_DIR=$(TIF_PLATFORM)/lib/NLDM \
 		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views_timing.tcl \
 		> $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
 
-$(TIF_VIEWS)/tif_%.sdc: constraints/tif_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
 $(TIF_VIEWS)/pins_north.txt: $(VIEWS_DEF) flow/pin_order.py
 	python3 flow/pin_order.py $< --out $(@D)
+
+$(TIF_VIEWS)/pins_south.txt: $(TIF_VIEWS)/pins_north.txt
+
+# The bad case moves the late input delay of one mesh port by 1 ps, which
+# the check must report.
+test-views-sdc-check: $(TIF_VIEWS)/tif_func_SS.sdc
+	mkdir -p $(TIF_VIEWS)/bad
+	cp $< $(TIF_VIEWS)/bad/tif_func_SS.sdc
+	late=$$(sed -n 's/^set_input_delay -clock clk_core -max \([0-9.]*\) .*/\1/p' $< | head -1); \
+	echo "set_input_delay -clock clk_core -max $$(echo "$$late + 1" | bc) [get_ports mesh_req_valid]" \
+		>> $(TIF_VIEWS)/bad/tif_func_SS.sdc
+	! cmp -s $< $(TIF_VIEWS)/bad/tif_func_SS.sdc
+	! $(VIEWS_SESSION) VIEWS_CORNER=SS VIEWS_SDC=constraints/tif_func.sdc \
+		VIEWS_STANDALONE=$(TIF_VIEWS)/bad/tif_func_SS.sdc \
+		openroad -exit -no_init -threads $(FLOW_CORES) flow/views_sdc_check.tcl \
+		> $(TIF_VIEWS)/bad/check.log 2>&1
+	grep -q '^FAIL' $(TIF_VIEWS)/bad/check.log
+	sed -n '/^constraint /,$$p' $(TIF_VIEWS)/bad/check.log
+	@echo "constraints check rejects the bad case"
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -22,23 +22,31 @@ read_db $::env(VIEWS_DATABASE)
 
 # Functional constraints without drivers
 # The model must not hold the slow library's input driver, which would add
-# its delay to every arc. The port delays count from the mean clock arrival,
-# so the parasitics are read ahead of the constraints and again after them.
+# its delay to every arc. The constraints are this corner's standalone file,
+# whose port budgets are numbers already.
 set source [open $::env(VIEWS_SDC)]
 set model_sdc [open $views/tif_model_$corner.sdc w]
-foreach text [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $text]]} {
-        puts $model_sdc $text
+set text ""
+foreach line [split [read $source] \n] {
+    append text $line \n
+    if {![info complete $text]} {
+        continue
     }
+    if {![string match set_driving_cell* [string trim $text]]} {
+        puts -nonewline $model_sdc $text
+    }
+    set text ""
 }
 close $source
 close $model_sdc
 
+# A load set after the parasitics is timed wrongly until they are read again.
 read_spef $views/tif.spef
-set ::clock_tree_built 1
 read_sdc $views/tif_model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/tif.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 write_timing_model -library_name tif_$corner $views/tif_$corner.lib
 file delete $views/tif_model_$corner.sdc
