@@ -41,8 +41,10 @@ signoff-early: place
 	signoff run signoff/tif.toml --early $(TIF_RESULTS)/3_place.def
 
 # The whole sign-off, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed.
-signoff: final
+# measure. Every step runs, and the target fails if any of them failed. The
+# pin lists are built first, since sign-off compares them with the committed
+# ones and builds nothing itself.
+signoff: final pins
 	status=0; \
 	signoff run signoff/tif.toml -j 6 || status=1; \
 	$(MAKE) targets || status=1; \
