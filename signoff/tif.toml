@@ -213,3 +213,15 @@ scheme = "static"
 from   = ["scan_clk"]
 modes  = ["func"]
 reason = "scan_clk is stopped in functional mode and both tree-root clock muxes deselect it while scan_mode is 0"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "doc/pins/pins_north.txt"
+built     = "$build/views/pins_north.txt"
+
+[[rebuilt]]
+committed = "doc/pins/pins_south.txt"
+built     = "$build/views/pins_south.txt"
