@@ -44,6 +44,12 @@ close $model_sdc
 read_spef $views/tif.spef
 read_sdc $views/tif_model_$corner.sdc
 set_propagated_clock [all_clocks]
+
+# The layout timer infers a clock-gating check where scan_clk meets clk_core
+# in the clock mux, which would put scan_clk arcs against clk_core into the
+# functional model. scan_clk is held still in functional mode, and the
+# sign-off timer infers no such check, as in flow/tif_flow.sdc.
+set_false_path -from [get_ports scan_clk]
 read_spef $views/tif.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
