@@ -50,6 +50,8 @@ signoff: final pins
 	$(MAKE) targets || status=1; \
 	$(MAKE) SCAN_STAGE=6_final scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) sram-idle || status=1; \
+	$(MAKE) mutant-proof || status=1; \
 	exit $$status
 
 ci:
