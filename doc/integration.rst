@@ -10,41 +10,66 @@ TIF Integration Notes
 ===========
 
 TIF is the TLB-invalidation filter of one compute die. It is delivered as
-one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and about
-50,000 standard cells. It runs on clk_core at 1.125 GHz and on clk_d2d at
-1.0 GHz. The die-to-die adapter abuts its north edge, and the mesh stop
-column stands across a channel from its south edge. The behavior at the
-ports and registers is given in the TIF Interface Specification, and the
-pipeline, floorplan and budgets in the TIF Design Plan.
+one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and 64,089
+standard cells after routing, taps and fill not counted. It runs on
+clk_core at 1.125 GHz and on clk_d2d at 1.0 GHz. The die-to-die adapter
+abuts its north edge, and the mesh stop column stands across a channel from
+its south edge. The behavior at the ports and registers is given in the TIF
+Interface Specification, and the pipeline, floorplan and budgets in the TIF
+Design Plan.
 
-The block is not yet signed off. Every figure below names the run that gave
-it, and the runs are those of the block's run table.
+The block is signed off. The released database is the routed block of run
+14, which passed a whole run of the sign-off command (SIGNOFF PASS), and
+every measured figure below names the run and the tool that gave it. The
+release run, run 15, rebuilds the block from a clean checkout with the same
+deterministic flow and is expected to give the same figures.
+
+The RTL was frozen at commit 0b4b886 and changed once after that, in commit
+fca0b49. The way results and the summary mask now load only after a read,
+because the idle read data runs (``make sram-idle``) showed registers taking
+the unknown data that an idle SRAM may drive. The change moved neither the
+outline nor a pin.
 
 1.1 Outline
 -----------
 
-The outline of run 04 is given in the table below. The die is the block's
-boundary, and the core lies 2.16 um inside it on every side.
+The outline is given in the table below. The die is the block's boundary,
+and the core lies 2.16 um inside it on every side. The die, the core and
+both pin rows are fixed values of the flow's settings from RTL freeze on,
+so a change of the netlist or an ECO moves neither the die edge nor a pin.
 
 ===============================  =============================
-Quantity                         Run 04
+Quantity                         Value
 ===============================  =============================
-die                              350.514 x 73.44 um
-die area                         25,742 um2
-core                             346.194 x 69.12 um
-utilization after routing        56.1%
-routing layers used              M2 to M7
+die                              350.622 x 73.440 um
+die area                         25,749.7 um2
+core                             346.302 x 69.120 um at
+                                 (2.160, 2.160) um
+core area                        23,936.4 um2
+core aspect                      5:1
+utilization at the floorplan     52.1% (run 14)
+utilization after routing        57.0% (run 14)
+standard-cell area               8,889.6 um2 (run 14)
+macro area                       4,660.3 um2
+signal routing layers            M2 to M7, clocks M4 to M7
 pin layer                        M5
 supply pin layer                 M7
 ===============================  =============================
 
-The core is sized for 52% utilization at the floorplan, and the floorplan
-of the last full flow run on the RTL of 07:00 measured 52.0%. The block uses
-every layer up to M7, and the abstract marks each layer that it uses as
-occupied over the outline, so the parent can route over the block on M8 and
-M9 only. The nine macros stand in one row along the north core edge,
-with a gap of 90 um in the middle of the row under the die-to-die pins
-(the TIF Design Plan, section 6.2).
+Utilization is the area of the standard cells and the macros over the core
+area. At the floorplan it counts the synthesized netlist with flops at
+scan size, and the flow's floorplan step of run 14 measured 52.1%. The
+floorplan check holds that figure to a band of 50% to 54%, and outside the
+band the outline would have to be derived again (the TIF Design Plan,
+section 6.1). The utilization after routing and the standard-cell area are
+those of the sign-off of run 14. The first counts every cell but fill, taps
+included, and the second leaves taps and fill out.
+
+The abstract marks every layer up to M7 as occupied over the whole outline,
+so the parent can route over the block on M8 and M9 only. The nine macros
+stand in one row along the north core edge, with a gap of 90 um in the
+middle of the row under the die-to-die pins (the TIF Design Plan, section
+6.2).
 
 2 Pins
 ======
@@ -53,92 +78,130 @@ with a gap of 90 um in the middle of the row under the die-to-die pins
 ---------------------
 
 Signal pins are placed on M5 on the north and south edges only, and the
-east and west edges carry none. Each pin is 0.024 um wide and 0.084 um deep.
-The groups are placed by the flow's pin script from west to east in the
-order of the tables below, and the routed DEF of run 04 holds them in that
-order. The exact order and position of every pin on each edge is written by
-the flow's views target (section 8), and that list is the one given to each
-neighbor.
+east and west edges carry none. Each pin is 0.024 um wide and 0.084 um deep
+and stands on an M5 track. Each row has a fixed first position and pitch,
+given in the table below.
+
+=====  ====  ============  ====================  ===================  ========
+Edge   Pins  First x (um)  Pitch (um)            x range (um)         y (um)
+=====  ====  ============  ====================  ===================  ========
+south  461   9.708         0.720 (15 M5 tracks)  9.708 to 340.908     0.042
+north  264   130.956       0.336 (7 M5 tracks)   130.956 to 219.324   73.398
+=====  ====  ============  ====================  ===================  ========
+
+Every pin is listed with its name, direction, layer, position and side,
+from west to east, in two generated files committed with the design.
+``doc/pins/pins_south.txt`` is the list for the mesh stop and
+``doc/pins/pins_north.txt`` the list for the die-to-die adapter, and these
+lists are the reference for each neighbor. The sign-off command compares
+them with the lists rebuilt from the routed block, so a moved or renamed
+pin fails sign-off.
 
 The south edge carries the mesh ports, the scan ports, clk_core and
-rst_core_n. Its 461 pins are spread evenly from 2.0 um inside the west die
-corner to 2.0 um inside the east corner, at a pitch of 0.753 um in run 04.
-The groups are given in the table below.
+rst_core_n. Its groups are given in the table below, with the x range of
+each group taken from the list.
 
 ====  ================================================  ====  ==================
-Step  Group, west to east                               Pins  x in run 04 (um)
+Step  Group, west to east                               Pins  x (um)
 ====  ================================================  ====  ==================
-1     scan_in[0], scan_out[0] to scan_in[15],           32    1.98 to 25.36
+1     scan_in[0], scan_out[0] to scan_in[15],           32    9.708 to 32.028
       scan_out[15], in pairs
-2     mesh_ack_valid, mesh_ack_data[0] to [95],         98    26.12 to 99.18
+2     mesh_ack_valid, mesh_ack_data[0] to [95],         98    32.748 to 102.588
       mesh_ack_credit
-3     mesh_req_valid, mesh_req_data[0] to [95],         98    99.95 to 173.00
+3     mesh_req_valid, mesh_req_data[0] to [95],         98    103.308 to 173.148
       mesh_req_credit
-4     rst_core_n, scan_mode, clk_core, scan_en,         5     173.77 to 176.75
+4     rst_core_n, scan_mode, clk_core, scan_en,         5     173.868 to 176.748
       scan_clk
-5     mesh_inv_valid, mesh_inv_data[0] to [95],         98    177.52 to 250.57
+5     mesh_inv_valid, mesh_inv_data[0] to [95],         98    177.468 to 247.308
       mesh_inv_credit
-6     mesh_rsp_valid, mesh_rsp_data[0] to [95],         98    251.34 to 324.40
+6     mesh_rsp_valid, mesh_rsp_data[0] to [95],         98    248.028 to 317.868
       mesh_rsp_credit
-7     scan_in[16], scan_out[16] to scan_in[31],         32    325.16 to 348.49
+7     scan_in[16], scan_out[16] to scan_in[31],         32    318.588 to 340.908
       scan_out[31], in pairs
 ====  ================================================  ====  ==================
 
-The row is symmetric, so clk_core is pin 231 of 461 and stands exactly at
-the middle of the edge (x = 175.26 um). The ingress ports lie west of it
-and the egress ports east of it.
+The row is symmetric about clk_core, which is pin 231 of 461 and stands at
+x = 175.308 um, the M5 track nearest the middle of the die. The ingress
+ports lie west of it and the egress ports east of it, each above the logic
+that it feeds.
 
-The north edge carries the die-to-die port, clk_d2d and rst_d2d_n. Its 264
-pins are spread evenly over 86 um centred on the middle of the edge, which
-keeps them within the middle third and over the central macro gap, at a
-pitch of 0.327 um. The groups are given in the table below.
+The north edge carries the die-to-die port, clk_d2d and rst_d2d_n. Its
+groups are given in the table below.
 
 ====  ================================================  ====  ==================
-Step  Group, west to east                               Pins  x in run 04 (um)
+Step  Group, west to east                               Pins  x (um)
 ====  ================================================  ====  ==================
-1     d2d_rx_valid, d2d_rx_data[0] to [127],            131   132.25 to 174.78
+1     d2d_rx_valid, d2d_rx_data[0] to [127],            131   130.956 to 174.636
       d2d_rx_credit[0] and [1]
-2     rst_d2d_n, clk_d2d                                2     175.12 to 175.40
-3     d2d_tx_valid, d2d_tx_data[0] to [127],            131   175.74 to 218.27
+2     rst_d2d_n, clk_d2d                                2     174.972 to 175.308
+3     d2d_tx_valid, d2d_tx_data[0] to [127],            131   175.644 to 219.324
       d2d_tx_credit[0] and [1]
 ====  ================================================  ====  ==================
 
-The positions depend on the die width, so a change of the outline moves
-every pin. The views target writes the list again from each routed block.
+clk_d2d stands at the same x as clk_core. The row lies inside the central
+macro gap, which spans 130.473 to 220.473 um, and inside the middle third
+of the edge.
 
 2.2 Supply Pins
 ---------------
 
-VDD and VSS are pins on the M7 straps of the block's power grid, listed in
-the table below for run 04. The straps run north to south over the full
-core height.
+VDD and VSS are pins on the M7 straps of the block's power grid, in the DEF
+and in the abstract. They are given in the table below for run 14. The
+straps run north to south over the full core height, from y = 2.151 um to
+y = 71.289 um.
 
-=====  =======  ==========  ==========  ==================  ==============
-Net    Straps   Width (um)  Pitch (um)  Centres, x (um)     Length (um)
-=====  =======  ==========  ==========  ==================  ==============
-VDD    32       0.544       10.800      5.152 to 339.952    69.138
-VSS    32       0.544       10.800      4.160 to 338.960    69.138
-=====  =======  ==========  ==========  ==================  ==============
+=====  ======  ==========  ==========  ==================  ===========
+Net    Straps  Width (um)  Pitch (um)  Centres, x (um)     Length (um)
+=====  ======  ==========  ==========  ==================  ===========
+VDD    32      0.544       10.800      5.152 to 339.952    69.138
+VSS    32      0.544       10.800      4.160 to 338.960    69.138
+=====  ======  ==========  ==========  ==================  ===========
 
 Every VSS strap stands 0.992 um west of its VDD strap. The parent must
 connect its M8 grid to all 64 straps, because the block's IR drop was
-computed with every strap as an ideal source. The grid from the M1 rails to M7, with its layers,
-widths and pitches, is given in the TIF Design Plan, section 6.5.
+computed with every strap as an ideal source (section 3). The grid from the
+M1 rails to M7, with its layers, widths and pitches, is given in the TIF
+Design Plan, section 6.5.
 
 3 Power
 =======
 
-The block has one supply domain at 0.70 V nominal. The power of run 04 at
-the testbench's workload activity was 60.0 mW, of which 37.6 mW is given by
-the SRAM views. The SRAM views are typical only, so that share is an
-estimate.
+The block has one supply domain at 0.70 V nominal. The sign-off of run 14
+gave 60.35 mW in functional mode at TT, with the activity of the testbench's
+workload run. The power by group is given in the table below.
 
-The static IR drop of run 04 was 0.78% (5.5 mV) of the supply, computed with
-the M7 pins as ideal sources and the macro powers that the specification's
-limits assume (1.2 mW for each 256x64 macro, 0.9 mW for each 256x34 and
-0.7 mW for the 256x32). The drop of the parent's grid down to the M7 pins
-adds to the block's own, so the parent must hold its share within the
-die's IR-drop limit less the block's 0.78%.
+==================  ==========
+Group               Power (mW)
+==================  ==========
+SRAM macros         37.61
+registers           14.14
+clock trees         6.31
+combinational       2.30
+total               60.35
+==================  ==========
+
+The SRAM views are typical only, and the macro power is what those views
+and the specification's macro powers give, so the macro share is an
+estimate. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The static IR drop of run 14, computed by the sign-off command, is given in
+the table below against the limit of 3% of the supply (21 mV). Each rail is
+fed by ideal sources at its 32 M7 pin shapes, and the macros draw the
+powers that the specification's limits assume (1.2 mW for each 256x64
+macro, 0.9 mW for each 256x34 and 0.7 mW for the 256x32), so both figures
+are estimates.
+
+=====  ========  =========  ====================================
+Rail   Drop      Drop (mV)  Worst point
+=====  ========  =========  ====================================
+VDD    0.77%     5.38       clkbuf_sram_8 at (274.43, 71.01) um
+VSS    0.82%     5.73       clkbuf_sram_8 at (274.43, 71.28) um
+=====  ========  =========  ====================================
+
+The drop of the parent's grid down to the M7 pins adds to the block's own,
+so the parent must hold its share within the die's IR-drop limit less the
+block's 0.82%.
 
 4 Clocks
 ========
@@ -150,13 +213,13 @@ The block takes three clocks, listed in the table below. clk_core and
 clk_d2d are asynchronous to each other, and every signal between them
 passes a Gray-pointer FIFO or a two-stage synchronizer inside the block.
 
-========  ==================  =========  ========  ============  ================================
-Clock     Source              Frequency  Period    Pin           Trees driven
-========  ==================  =========  ========  ============  ================================
-clk_core  die fabric          1.125 GHz  888.9 ps  south middle  core domain
-clk_d2d   die-to-die adapter  1.0 GHz    1000 ps   north middle  link side of the die-to-die port
-scan_clk  test controller     100 MHz    10 ns     south         both trees, in shift mode
-========  ==================  =========  ========  ============  ================================
+========  ==================  =========  ========  =====================  ================================
+Clock     Source              Frequency  Period    Pin                    Trees driven
+========  ==================  =========  ========  =====================  ================================
+clk_core  die fabric          1.125 GHz  888.9 ps  south, x = 175.308 um  core domain
+clk_d2d   die-to-die adapter  1.0 GHz    1000 ps   north, x = 175.308 um  link side of the die-to-die port
+scan_clk  test controller     100 MHz    10 ns     south, x = 176.748 um  both trees, in shift mode
+========  ==================  =========  ========  =====================  ================================
 
 The root of each tree is a clock multiplexer that selects scan_clk while
 scan_mode is 1. The block has no clock gates, so both trees run whenever
@@ -168,28 +231,73 @@ because every register but the reset synchronizers resets synchronously.
 
 The insertion delay of each tree must stay at or below 350 ps at every
 corner, so that it matches the mesh stop's tree, and the skew within 80 ps.
-The figures measured by the project's own clock check on the routed block
-of run 12 are given in the table below. The insertion delay
-is that of the latest sink.
+The SRAM clock pins are tapped early from the clk_core tree on purpose, to
+give the SRAM inputs their hold without buffers, and that offset counts
+inside the 80 ps (the TIF Design Plan, section 5.5). The clock arrivals
+measured by the project's own timing check (``make targets``) on the routed
+block of run 14 are given in the table below, counted from the clock pin.
+The skew counts the SRAMs as sinks, and the insertion delay is that of the
+latest sink.
 
-========  ======  ==============  =========  =====
-Clock     Corner  Insertion (ps)  Skew (ps)  Sinks
-========  ======  ==============  =========  =====
-clk_core  SS      272.7           62.7       9,729
-clk_core  TT      202.3           48.3       9,729
-clk_core  FF      163.9           41.4       9,729
-clk_d2d   SS      162.3           2.8        747
-clk_d2d   TT      118.5           2.6        747
-clk_d2d   FF      94.1            2.7        747
-========  ======  ==============  =========  =====
+========  ======  =================  ===============  =========  ==============
+Clock     Corner  Registers (ps)     SRAMs (ps)       Skew (ps)  Insertion (ps)
+========  ======  =================  ===============  =========  ==============
+clk_core  SS      245.6 to 264.4     204.4 to 217.1   60.0       264.4
+clk_core  TT      179.6 to 195.1     148.1 to 159.1   47.0       195.1
+clk_core  FF      143.0 to 156.8     116.8 to 126.5   40.0       156.8
+clk_d2d   SS      157.5 to 161.7     .                4.1        161.7
+clk_d2d   TT      114.6 to 118.8     .                4.2        118.8
+clk_d2d   FF      90.5 to 95.0       .                4.5        95.0
+========  ======  =================  ===============  =========  ==============
 
-The SRAM clock pins are taken early from the tree on purpose
-(the TIF Design Plan, section 5.5). The sign-off of run 04 measured a mean
-clock arrival at the registers at SS of 265.8 ps on clk_core and 201.1 ps on
-clk_d2d in functional mode, and 316.7 ps on scan_clk in shift mode. The port
-budgets of section 6
-count from the mean arrival, so the neighbor's launch and capture clocks
-should arrive at its port flops with a like delay from the clock source.
+clk_core reaches 9,721 registers and the 9 SRAMs, and clk_d2d reaches 747
+registers. The SRAMs are clocked 28.5 to 41.2 ps ahead of the earliest
+register at SS and 16.4 to 26.2 ps ahead at FF.
+
+In shift mode scan_clk drives both trees through their multiplexers, and
+the same check measures the arrivals in the table below. The clk_d2d tree
+is the shorter one, so its registers take the early end of the range. The
+80 ps limit applies to each functional tree, and shift mode is timed with
+this spread, hold included (section 6.5).
+
+========  ======  =================  ===============
+Clock     Corner  Registers (ps)     SRAMs (ps)
+========  ======  =================  ===============
+scan_clk  SS      216.0 to 322.6     262.6 to 275.2
+scan_clk  TT      153.4 to 233.4     186.5 to 197.4
+scan_clk  FF      118.5 to 184.3     144.3 to 154.1
+========  ======  =================  ===============
+
+4.3 Mean Arrival
+----------------
+
+The port budgets of section 6.2 count from the mean clock arrival at the
+block's registers. The sign-off helper computes that mean over the
+registers of each clock, without the macros, each taken midway between its
+early and late arrival. The means of run 14, as the sign-off command
+reports them, are given in the table below in ps.
+
+========  =====  =====  =====  =====
+Clock     Mode   SS     TT     FF
+========  =====  =====  =====  =====
+clk_core  func   261.2  194.7  157.8
+clk_d2d   func   162.5  119.9  96.0
+scan_clk  shift  312.6  228.0  181.1
+========  =====  =====  =====  =====
+
+The committed constraints name, for each clock, the register whose arrival
+lies nearest that mean at every corner (``at_mean_arrival`` of the sign-off
+helper), and count each port budget from its arrival. The standalone
+constraints of section 8 hold the same budgets as numbers for each corner.
+In the functional file at SS, for example, clk_core reaches its reference
+register 234.0 ps early and 285.1 ps late, so the late input delay of a
+mesh input stands there as 725.1 ps and the early one as 234.0 ps.
+
+The registers on port paths lie close to the mean. The sign-off of run 14
+found them within 8.3 ps of it on clk_core and within 2.2 ps on clk_d2d at
+SS, against limits of 44.4 ps and 50 ps, and within 93.0 ps on scan_clk in
+shift mode. The neighbor's launch and capture clocks should therefore
+arrive at its port flops with a like delay from the clock source.
 
 5 Resets and Bring-up
 =====================
@@ -253,7 +361,8 @@ block can take requests, so the mesh stop needs no other ready signal.
 ---------
 
 The block is timed in two modes, each with its own constraint file, listed
-in the table below. Both files are given with the views (section 8).
+in the table below. Their standalone forms, one file for each mode and
+corner, are given with the views (section 8).
 
 =====  =================  =========  =======  ============================================
 Mode   File               scan_mode  scan_en  Clocks
@@ -265,15 +374,15 @@ shift  tif_shift.sdc      1          1        scan_clk 10 ns on both trees
 In both modes the setup uncertainty is 27 ps on clk_core and 30 ps on
 clk_d2d and scan_clk, the hold uncertainty is 8 ps, and the on-chip
 variation is a 5% derate on cells and wires. The SRAM arcs carry a 10%
-derate because their views are typical only. Setup is signed off at SS
-(0.63 V, 100 C) and hold at SS, TT and FF.
+derate because their views are typical only. Sign-off times setup and hold
+in both modes at SS (0.63 V, 100 C), TT and FF.
 
 6.2 Port Budgets
 ----------------
 
 The external delays of the functional mode are given in the table below.
-Each counts from the mean arrival of its clock at the block's port
-registers, and each minimum delay is 0 ps.
+Each counts from the mean arrival of its clock at the block's registers
+(section 4.3), and each minimum delay is 0 ps.
 
 ======================================  ========  ===========  ==========================
 Ports                                   Clock     External     Driver or load
@@ -290,15 +399,81 @@ scan ports of chains 0 to 28            clk_core  440 ps       BUFx2_ASAP7_75t_R
 scan ports of chains 29 to 31           clk_d2d   440 ps       BUFx2_ASAP7_75t_R, 10 fF
 ======================================  ========  ===========  ==========================
 
-In shift mode every data port, reset and scan port has an external delay of
-4 ns of the 10 ns scan_clk period. The paths from the resets are bounded to
-one clk_core period in functional mode and to one scan_clk period in shift
-mode, and their hold is not checked, because the synchronizers absorb the
-release. The crossings between clk_core and clk_d2d are bounded to one
-clk_core period without clock latency, and hold between the two clocks is
-not checked.
+The scan ports have two budgets. In functional mode they stand among the
+mesh ports on the south edge and cross the same channel to the mesh stop,
+so they keep the mesh budget of 440 ps, and the sign-off limits hold them
+to it. The 4 ns of shift mode is the tester's budget and applies only while
+the tester clocks the chains (the TIF Design Plan, section 7.2).
 
-6.3 Use in the Parent
+In shift mode every data port, reset and scan port has an external delay of
+4 ns of the 10 ns scan_clk period, with the same drivers and a load of 10 fF
+on every output. The resets carry these budgets, but the bound of section
+6.3 takes their place, so they are timed by that bound alone. The clock
+pins that a mode does not use (scan_clk in functional mode, clk_core and
+clk_d2d in shift mode) carry a budget that constrains nothing, because the
+multiplexers deselect them.
+
+6.3 Timing Exceptions
+---------------------
+
+The two files hold 14 exceptions, ten in functional mode and four in shift
+mode, and each carries its reason as a comment beside it. They are given in
+the table below with the endpoints that each one covers in the routed block
+of run 14, as ``make exception-report`` counts them. A path exception is
+counted for the check that it applies to. A case analysis matches no path,
+and the count in parentheses gives the SE pins that it holds.
+
+=====  ========================================  ===========================================  =========
+Mode   Exception                                 Covers                                       Endpoints
+=====  ========================================  ===========================================  =========
+func   case analysis, scan_mode at 0             the clock multiplexers and the synchronizer  0
+                                                 bypass gates
+func   case analysis, scan_en at 0               the SE pin of every scan flop                (10,460)
+func   max delay 1,777.8 ps to the SI pins       the SI pin of every scan flop                10,460
+func   no hold to the SI pins                    as the max delay                             10,460
+func   max delay 888.9 ps from the resets        the set pins of the eight synchronizer       10
+                                                 flops and two bypass gate inputs
+func   no hold from the resets                   the set pins of the eight synchronizer       8
+                                                 flops
+func   max delay 888.9 ps, clk_core to clk_d2d   16 pointer synchronizer first stages, 58     77
+                                                 tx FIFO output bits, the walk_done
+                                                 synchronizer and 2 synchronizer set pins
+func   max delay 888.9 ps, clk_d2d to clk_core   16 pointer synchronizer first stages, 60     78
+                                                 rx FIFO output bits and 2 synchronizer set
+                                                 pins
+func   no hold between the two clocks, each way  as the max delay of the same direction       77 and 78
+shift  case analysis, scan_mode at 1             the clock multiplexers and the synchronizer  0
+                                                 bypass gates
+shift  case analysis, scan_en at 1               the SE pin of every scan flop                (10,460)
+shift  max delay 10 ns from the resets           2,924 register D pins, 81 SRAM address and   3,013
+                                                 enable pins through the bypass, and 8 set
+                                                 pins
+shift  no hold from the resets                   as the max delay                             3,013
+=====  ========================================  ===========================================  =========
+
+The path exceptions cover 21,248 endpoints in functional mode and 6,026 in
+shift mode, 27,274 in all, of which 13,634 are distinct, and both modes
+together time 43,324 endpoints, as the sign-off command of run 14 counts
+too. The sign-off command counts 27,276 excepted endpoints, 2 more than
+the report, and the TIF Design Plan, section 7.4, accounts for that
+difference.
+
+No functional path hides under them. In functional mode scan_en is held at
+0, so no value at an SI pin reaches a register, and the equivalence check,
+run with scan_en at 0, finds the routed netlist equal to the RTL. That
+check stands in for a proof of the hold false path to the SI pins, which
+lies inside one clock and which the sign-off command does not prove. The
+reset bounds keep each release within one cycle of the pin, and the
+synchronizer absorbs it, so its hold is not checked. In shift mode the
+tester holds scan_clk still while a reset is released. Only the Gray
+pointers, walk_done and the FIFO words cross between the clocks. A FIFO
+word is read only after its write pointer has crossed, so it has been
+stable for at least two cycles of the reading clock, and the bound of one
+clk_core period keeps the pointer bits and the words within one capture
+cycle of each other. The case analysis selects the mode, and the SE pins
+that it holds are timed in neither mode (section 7.4).
+
+6.4 Use in the Parent
 ---------------------
 
 The port budgets are the block's half of each interface. The parent's half
@@ -316,12 +491,61 @@ The parent can time the block in one of two ways.
   scan_mode and scan_en. The models are made in functional mode, so shift
   mode is timed with the netlist.
 - With the netlist and parasitics, timed flat, the parent must apply the
-  block's exceptions to the block instance: the bounds on the crossings
-  between clk_core and clk_d2d, the bounds on the reset paths, and the
-  bound on the scan inputs of the flops in functional mode. The port
-  delays, drivers and loads are then replaced by the real neighbors.
+  block's exceptions of section 6.3 to the block instance. The standalone
+  constraints of section 8 hold them with their reasons. The port delays,
+  drivers and loads are then replaced by the real neighbors.
 
-Every exception in the two files carries its reason as a comment.
+6.5 Timing Results
+------------------
+
+The worst slack of each mode and corner of run 14 is given in the table
+below, in ps. Setup comes from the sign-off command. Hold comes from the
+sign-off command and from the project's own timing check (``make
+targets``), each on the same routed block with its own extraction.
+
+=====  ======  ===============  ==============  ==================
+Mode   Corner  Setup, sign-off  Hold, sign-off  Hold, own check
+=====  ======  ===============  ==============  ==================
+func   SS      +61.6            +47.1           +46.2
+func   TT      +199.3           +31.6           +31.8
+func   FF      +248.0           +19.8           +19.7
+shift  SS      +4,834.0         +28.4           +27.8
+shift  TT      +5,168.3         +17.7           +19.2
+shift  FF      +5,345.8         +3.7            +5.2
+=====  ======  ===============  ==============  ==================
+
+The worst setup path at SS lies in the tracker. The worst hold path ends at
+the same flop for both tools in every mode and corner. In functional mode
+and in shift mode at SS it runs from a mesh_ack_data input to the ingress
+pin register. In shift mode at TT and FF it runs from scan_in[7] to the SI
+pin of the first flop of its chain (u_ingress.pin_ack_opcode[0]). Both are
+port paths, timed with the minimum external delay of 0 ps.
+
+The two tools agree within 0.9 ps in functional mode and differ by 1.5 ps
+in shift mode at TT and FF. The difference is the extraction. The sign-off
+command extracts its own parasitics from the routed database with its own
+via resistances, and the project's check extracts them with OpenROAD from
+the DEF with the kit's rules alone. Timed by one OpenROAD script with the
+same constraints, the sign-off's parasitics give +3.7 ps and the project's
++5.2 ps on the shift path at FF, the figures of the two tools, so the
+extraction accounts for the whole difference there. With the sign-off's
+parasitics the capture flop's clock arrives 9.2 ps later, and the register
+that the port budget counts from, which each extraction picks for itself,
+7.4 ps later.
+
+The hold buffers of the same block, counted by the project's own check, are
+given in the table below. Hold buffers are the cells that the hold repair
+inserted, and the share is taken of the standard-cell area without taps and
+fill.
+
+============================  ==================
+Figure                        Own check, run 14
+============================  ==================
+hold buffers                  3,055
+hold-buffer area              252.4 um2
+standard-cell area            8,889.6 um2
+share of standard-cell area   2.84% (under 8%)
+============================  ==================
 
 7 Software and Neighbors
 ========================
@@ -388,44 +612,46 @@ SYNCs outstanding.
 7.4 Test
 --------
 
-The block has 32 scan chains, whose domains are given in the table below.
-Chains never mix the two clock domains.
+The block has 32 scan chains, whose domains are given in the table below
+with the flop counts of run 14. Chains never mix the two clock domains.
 
-=========  ==========  ================================
-Chains     Domain      Scan ports
-=========  ==========  ================================
-0 to 28    clk_core    scan_in[0:28], scan_out[0:28]
-29 to 31   clk_d2d     scan_in[29:31], scan_out[29:31]
-=========  ==========  ================================
+=========  ==========  ===========  ================================
+Chains     Domain      Scan flops   Scan ports
+=========  ==========  ===========  ================================
+0 to 28    clk_core    9,717        scan_in[0:28], scan_out[0:28]
+29 to 31   clk_d2d     743          scan_in[29:31], scan_out[29:31]
+=========  ==========  ===========  ================================
 
-The longest chain of run 04 holds 334 flops, so a pattern shifts in 334
-cycles of scan_clk (3.34 us). In shift mode the reset synchronizers pass their pins straight through, so
-the tester must hold rst_core_n and rst_d2d_n high while it shifts. In
-functional mode scan_mode and scan_en must be held at 0.
+The longest chain of run 14 holds 336 flops, so a pattern shifts in 336
+cycles of scan_clk (3.36 us). In shift mode the reset synchronizers pass
+their pins straight through, so the tester must hold rst_core_n and
+rst_d2d_n high while it shifts. In functional mode scan_mode and scan_en
+must be held at 0.
 
 The block is timed in functional and shift mode only. Capture, with
 scan_mode at 1, scan_en at 0 and one pulse of scan_clk, has no mode of its
 own. Its clocks are those of shift mode, with scan_clk on both trees, and at
-SS the clk_d2d tree reaches its registers about 110 ps before the clk_core
+SS the clk_d2d tree reaches its registers about 100 ps before the clk_core
 tree. The setup and hold checks of the scan flop's D input do not depend on
 scan_en, so shift mode also times every capture path from register to
 register at the scan_clk rate, the paths between the two trees included.
 With scan_mode at 1 the reset synchronizers are bypassed, so no
 synchronizer path crosses the trees in capture, and the crossings are those
-given in the table below. Their slacks come from a timing session of the
-routed block of run 13 with the shift constraints and scan_en at 0, and are
-an unofficial estimate. Shift mode gives the same figures at SS, and the
-setup slack of every crossing is above 9.3 ns.
+given in the table below. Their slacks, in ps, come from an OpenROAD
+session of the routed block of run 14 with the parasitics that sign-off
+extracted, the shift constraints and scan_en at 0, and are an unofficial
+estimate. Shift mode gives the same figures at SS, and the setup slack of
+every crossing is above 9.4 ns.
 
 =======================================  ===========  =========  ========  ========
 Capture endpoints                        Launch tree  Endpoints  Hold, SS  Hold, FF
 =======================================  ===========  =========  ========  ========
-pointer synchronizers, first stage       clk_core     16         +149.6    +78.3
-walk_done synchronizer, first stage      clk_core     1          +129.5    +75.0
-u_tx_req_fifo and u_tx_rsp_fifo output   clk_core     58         +181.3    +93.2
+pointer synchronizers, first stage       clk_core     16         +138.0    +71.3
+walk_done synchronizer, first stage      clk_core     1          +180.6    +96.3
+u_tx_req_fifo and u_tx_rsp_fifo output   clk_core     58         +156.7    +79.2
 registers
-pointer synchronizers, first stage       clk_d2d      16         +203.8    +74.5
-u_rx_req_fifo and u_rx_rsp_fifo output   clk_d2d      60         +118.0    +46.4
+pointer synchronizers, first stage       clk_d2d      16         +213.0    +77.3
+u_rx_req_fifo and u_rx_rsp_fifo output   clk_d2d      60         +147.0    +42.4
 registers
 =======================================  ===========  =========  ========  ========
 
@@ -441,42 +667,72 @@ The pattern set must keep to the limits below.
 - scan_en is held constant in both modes, so its change between shift and
   capture is timed in neither. It must change within the budget of the
   other scan ports, between 0 and 4 ns after a rising edge of scan_clk,
-  counted as in section 6.2. An unofficial session with that budget on
-  scan_en gives 4.89 ns of setup slack at SS and 216 ps of hold slack at FF
-  over the 10,459 SE pins.
+  counted as in section 6.2. An unofficial session of run 14 with that
+  budget on scan_en gives 4.88 ns of setup slack at SS and 154 ps of hold
+  slack at FF over the 10,460 SE pins.
 
 8 Hand-off Views
 ================
 
 ``make views`` writes the hand-off views of the final routed block into
 ``build/tif/views``, and ``make views VIEWS_FROM=eco`` writes them from the
-ECO's database. The files are given in the table below.
+ECO's database into ``build/tif/eco/views``. The files are given in the
+table below.
 
 ==============================  ===========================================
 File                            Content
 ==============================  ===========================================
 tif.gds                         layout of the routed block
-tif.lef                         abstract, pins and supply straps, M1 to M7
-                                occupied
+tif.lef                         abstract, with the signal pins, the supply
+                                straps and M1 to M7 occupied
 tif.v                           netlist with scan, without fill, decap and
                                 tap cells
 tif_SS.spef, tif_TT.spef,       parasitics of the routed block
 tif_FF.spef
 tif_SS.lib, tif_TT.lib,         timing model of each corner, made with the
-tif_FF.lib                      functional constraints of that corner
+tif_FF.lib                      standalone functional constraints of that
+                                corner
 tif_func_SS.sdc to              standalone constraints of section 6, one
 tif_shift_FF.sdc                file for each mode and corner
-pins_north.txt, pins_south.txt  order, layer and position of every pin on
-                                the edge
+tif_func_SS.check to            result of the comparison of each standalone
+tif_shift_FF.check              file with the committed file of its mode
+pins_north.txt, pins_south.txt  order, direction, layer, position and side
+                                of every pin on the edge
 ==============================  ===========================================
 
 ASAP7 has one set of extraction rules, so the three parasitics files are
-one extraction. Each timing model is written in a session that has only its
-own corner loaded, and without the constraints' driving cells, so the
-parent's own drivers set the input transitions.
+one extraction, made by the layout tool from the final database with the
+kit's rules. It is neither the sign-off command's extraction nor that of
+the project's own check, so the slacks timed with it differ a little from
+section 6.5. The comparison sessions of run 14 give the worst slacks in the
+table below, in ps, with the views' parasitics.
 
-The committed constraints count the port budgets from the mean clock
-arrival at the block's registers, which only the sign-off helper computes.
+=====  ======  ======  ======
+Mode   Corner  Setup   Hold
+=====  ======  ======  ======
+func   SS      +54.1   +40.9
+func   TT      +200.7  +26.0
+func   FF      +249.5  +15.7
+shift  SS      +4,823  +22.3
+shift  TT      +5,161  +13.8
+shift  FF      +5,342  +6.6
+=====  ======  ======  ======
+
+Each timing model is written in a session that has only its own corner
+loaded, and without the constraints' driving cells, so the parent's own
+drivers set the input transitions. The layout tool infers a clock-gating
+check where scan_clk meets clk_core in the tree-root multiplexer, which
+would put scan_clk arcs into a functional model. A false path from scan_clk
+keeps them out, since scan_clk is held still in functional mode and the
+sign-off timer infers no such check, and the models of run 14 have no arc
+related to scan_clk. The model writer leaves out path exceptions that name
+their endpoints (``-to``), so the bound and the hold false path to the SI
+pins are missing from the models, and their scan_in arcs are timed as
+ordinary single-cycle paths, hold included, which is tighter than the
+constraints.
+
+The committed constraints count the port budgets from the register nearest
+the mean clock arrival, which only the sign-off helper finds (section 4.3).
 The standalone files hold the same constraints with every such budget
 resolved to a number, and with each exception under its reason. Because
 the mean arrival differs between corners, there is one file for each mode
@@ -497,10 +753,41 @@ The limits that the parent must allow for are these.
 
 - The SRAM views are typical only. Every timing figure on a path through a
   macro, in the block and in its timing models, is an estimate, and the
-  macro arcs carry a doubled derate to cover it. The macro share of the
-  power is an estimate for the same reason.
-- The IR drop was computed with ideal supplies at the M7 pins and with the
-  per-macro powers of section 3, not with the SRAM views' own power.
-- The views have not yet been written from a signed-off database.
-- The block is not signed off. Its one open item, the mutant draw of the
-  testbench, is listed with the block's status.
+  macro arcs carry a doubled derate to cover it. The macro power of
+  section 3 is an estimate for the same reason.
+- The IR drop was computed with ideal sources at the 32 M7 pin shapes of
+  each rail and with the per-macro powers of section 3, not with power
+  that the SRAM views model.
+- ASAP7 has one set of extraction rules, so the slow and fast corners use
+  the same wire parasitics, and only the cells change between corners.
+- The block has no clock gates. Both trees toggle in every cycle, and the
+  clock trees take 6.31 mW of the 60.35 mW of run 14.
+- The tracker holds more cells than its planned share (33,415 placed
+  against 22,000 planned, the TIF Design Plan, section 1.1), and it holds
+  the worst setup path of run 14.
+- The timing models are made in functional mode only. Shift mode, and
+  every path that the scan ports take in it, must be timed with the
+  netlist and parasitics.
+- Capture has no timing mode of its own, and scan_en is timed in neither
+  mode. The limits of section 7.4 bind the pattern set.
+- The hold margins at FF are smallest on input port paths, and they
+  depend on the driver. With the constraints' BUFx2_ASAP7_75t_R, sign-off
+  gives +19.8 ps from mesh_ack_data in functional mode and +3.7 ps from
+  scan_in[7] in shift mode. Without a driving cell, as in the sessions that
+  write the models, an OpenROAD session with the views' parasitics gives
+  +3.0 ps at FF on the mesh_ack_data path. Every input must therefore keep
+  the minimum external delay of 0 ps against the mean arrival of its clock
+  with the parent's real driver.
+- Sign-off compares the netlists with each other and with the RTL with
+  scan_en and scan_mode at 0, and leaves the scan outputs out. The routed
+  netlist is proven equal to the synthesized one. Against the RTL, the
+  next states of 10,460 of the 10,468 registers are proven, and the other
+  eight (tracker_used bits of the tracker among them) rest on 64 random
+  runs of 20,000 cycles without a difference. The project's own check
+  traced all 32 chains of run 14 with no flop left out, and the shift
+  simulation of the chains (``make scan-shift``) runs with the release.
+- The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's
+  metal and vias to the cells' pins without extracting devices and checked
+  no antenna rule. It ran the DRC deck on 58 of the die's 288 windows and
+  did not judge 25,350 markers in 14 rules that stock blocks break too.
+  The macros are black boxes in these checks, taken as their LEF pins.
