@@ -93,9 +93,10 @@ f97c669. The layout runs are recorded under runs/.
      - A late SRAM clock makes hold at the SRAM inputs fail by 63 ps.
      - high
      - The SRAM clock pins are taken from a higher tree level, about 25 ps
-       early at FF, with no delay cells.
+       early at FF, with no delay cells. The level is chosen from the
+       measured arrival of each tap.
      - clock tree run: hold slack at the SRAM pins by corner, hold-buffer
-       count and area
+       count and area (run 14: +21.5 ps at FF, 2.84%)
    * - R11
      - The central gap cannot hold its units (105% density).
      - high
