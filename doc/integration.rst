@@ -18,11 +18,13 @@ its south edge. The behavior at the ports and registers is given in the TIF
 Interface Specification, and the pipeline, floorplan and budgets in the TIF
 Design Plan.
 
-The block is signed off. The released database is the routed block of run
-14, which passed a whole run of the sign-off command (SIGNOFF PASS), and
-every measured figure below names the run and the tool that gave it. The
-release run, run 15, rebuilds the block from a clean checkout with the same
-deterministic flow and is expected to give the same figures.
+The block is signed off as release 1.0, commit 6294d84. Its release run,
+run 15, rebuilt the block from a clean checkout of that commit and gave
+SIGNOFF PASS, and the project's own checks passed on the same database.
+The routed DEF of run 15 is byte for byte that of run 14, a whole sign-off
+of the same flow, so the figures below, which name run 14 and the tool that
+gave each, hold for the released block. The hand-off views were built from
+run 15.
 
 The RTL was frozen at commit 0b4b886 and changed once after that, in commit
 fca0b49. The way results and the summary mask now load only after a read,
@@ -704,7 +706,7 @@ ASAP7 has one set of extraction rules, so the three parasitics files are
 one extraction, made by the layout tool from the final database with the
 kit's rules. It is neither the sign-off command's extraction nor that of
 the project's own check, so the slacks timed with it differ a little from
-section 6.5. The comparison sessions of run 14 give the worst slacks in the
+section 6.5. The comparison sessions of run 15 give the worst slacks in the
 table below, in ps, with the views' parasitics.
 
 =====  ======  ======  ======
@@ -724,7 +726,7 @@ drivers set the input transitions. The layout tool infers a clock-gating
 check where scan_clk meets clk_core in the tree-root multiplexer, which
 would put scan_clk arcs into a functional model. A false path from scan_clk
 keeps them out, since scan_clk is held still in functional mode and the
-sign-off timer infers no such check, and the models of run 14 have no arc
+sign-off timer infers no such check, and the models of run 15 have no arc
 related to scan_clk. The model writer leaves out path exceptions that name
 their endpoints (``-to``), so the bound and the hold false path to the SI
 pins are missing from the models, and their scan_in arcs are timed as

@@ -1,0 +1,110 @@
+.. ============================================================================
+.. release_notes.rst  TIF release 1.0 contents, estimates and weaknesses
+.. ============================================================================
+
+========================
+TIF Release Notes
+========================
+
+1 Release 1.0
+=============
+
+Release 1.0 is the first hand-off of TIF to chip integration. It is the
+commit that the README names, signed off by ``make signoff`` from a clean
+checkout of it (run 15), with the hand-off views built from the same run.
+
+1.1 Contents
+------------
+
+The release contains the items in the table below.
+
+===========================  ================================================================
+Item                         Where
+===========================  ================================================================
+RTL                          rtl/, one module per file, with the SRAM, clock mux,
+                             synchronizer and FIFO wrappers
+testbench                    tb/, 12 self-checking runs against a reference model, with
+                             the macro models
+constraints                  constraints/tif_func.sdc and tif_shift.sdc, and standalone
+                             ones for each mode and corner in the views
+flow                         flow/ (floorplan, pins, macros, power grid, scan, clock tree
+                             and repair hooks, ECO and views), tools/ (synthesis and the
+                             layout tool's settings)
+sign-off configuration       signoff/tif.toml with the specification's limits
+documents                    the Interface Specification, the Design Plan, the Integration
+                             Notes, the design review and the protocol models
+pin lists                    doc/pins/pins_north.txt and pins_south.txt
+hand-off views               built by ``make views``: GDS, LEF, scan-inserted netlist,
+                             SPEF, Liberty for SS, TT and FF, standalone constraints
+===========================  ================================================================
+
+1.2 Changes Since the Sign-off of Run 13
+----------------------------------------
+
+The outline and pin rows became fixed settings, and the pins moved onto
+fixed M5 track pitches. The SRAM clocks are tapped from the tree by measured
+arrival. The way results and the summary mask load only after a read, so
+that unknown read data of an idle macro reaches no register. Timing repair
+prices area lower and repairs setup to a 30 ps margin. The Liberty models no
+longer carry scan clock arcs from the clock mux.
+
+2 Estimates
+===========
+
+The figures in the table below rest on an abstract or typical-only model and
+are estimates.
+
+====================================  ============================================================
+Figure                                Why it is an estimate
+====================================  ============================================================
+every slack on a path through an      the fakeram timing views are typical only, with a derate of
+SRAM, the SRAM input hold, the        10% standing in for the corners
+SRAM clock offset
+power (60.4 mW), of which 37.6 mW     the macro powers are the specification's, and the SRAM
+in the macros                         views are typical only
+IR drop (0.82%)                       the 32 M7 straps of each rail are ideal sources, without the
+                                      parent's grid and bumps, and the macro currents are the
+                                      specification's
+LVS                                   the kit has no LVS deck, so the metal was traced to the
+                                      cells' pins and no device was extracted
+DRC                                   the stock deck ran on a sample of windows, and 25,350
+                                      markers in 14 rules that stock blocks break too are not
+                                      judged
+====================================  ============================================================
+
+3 Known Weaknesses
+==================
+
+The weaknesses found so far are listed below. None fails a target.
+
+1. Hold in shift mode at FF is +3.7 ps at sign-off, on the path from the
+   scan_in[7] port to the first flop of its chain. It counts from the 0 ns
+   early budget of the scan ports, so a tester with any hold margin of its
+   own adds to it.
+2. The tracker takes about 36,000 of the placed cells, far over its planned
+   22,000, because every stored bit costs a flop, an inverter and a hold
+   mux. The block total is near plan.
+3. The block has no clock gates, so the clock power (6.3 mW) is not reduced.
+4. The SRAM clock taps come in steps of 25 to 40 ps, so the offsets land at
+   28 to 41 ps at SS against a target of 50 ps.
+5. Capture at speed is not timed. Capture on scan_clk is covered by the
+   shift mode's timing of every D pin (Integration Notes, section 7.4).
+6. The Liberty models are of the functional mode only, and no model covers
+   the shift mode.
+7. The data outputs mesh_inv_data, mesh_rsp_data and d2d_tx_data are
+   unknown in four-state simulation from reset until their first message,
+   while their valid is low, because the data registers have no reset.
+   Unwritten queue slots and a few other data registers without reset are
+   unknown in the same way.
+8. Two mutants of the draw survive the bench. Each is proven to change no
+   output by a k-induction proof, since the equivalence tool gave no answer
+   for them (Design Plan, section 8.3).
+9. The protocol models are cut down to run within five minutes; the
+   protocol model notes list what they leave out.
+10. Sign-off's own clock_skew_ns figure reads 111 ps. It is not judged, and
+    it spans scan_clk over both trees in shift mode, where the clk_d2d tree
+    is about 100 ps shorter than the clk_core tree.
+11. The ECO stage, run on the release database, found no setup or hold
+    miss and added one buffer for a slew above the flow's own repair limit
+    of 250 ps, which the library's limit of 320 ps does not need. The ECO
+    database was not signed off and is not part of the release (run 15).
