@@ -32,6 +32,13 @@ because the idle read data runs (``make sram-idle``) showed registers taking
 the unknown data that an idle SRAM may drive. The change moved neither the
 outline nor a pin.
 
+The block uses the read data of an SRAM only in the cycle after an enabled
+read, and never after an idle cycle or a write. A memory, or a memory
+model in a parent's simulation, may therefore drive its read data unknown
+in those cycles, as the kit's behavioral model does. The TIF Design Plan,
+section 3, states the rule, and the idle read data runs hold the design to
+it.
+
 1.1 Outline
 -----------
 
