@@ -27,8 +27,12 @@ include flow/flow.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# The clock gate wrapper holds a kit cell, whose model is read as a library.
+CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module tif $(RTL_FILES) tb/macros/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		--top-module tif scripts/lint.vlt $(RTL_FILES) tb/macros/*.v -v $(CELL_MODEL)
 
 bench:
 	signoff run signoff/tif.toml --only lock,design,bench --out build/signoff/bench

@@ -4,6 +4,7 @@
     "rtl/tif_sync.v",
     "rtl/tif_reset_sync.v",
     "rtl/tif_clock_mux.v",
+    "rtl/tif_clock_gate.v",
     "rtl/tif_async_fifo.v",
     "rtl/tif_sram_256x34.v",
     "rtl/tif_sram_256x64.v",

@@ -38,9 +38,9 @@ module tif #(
     // Scan
     input  wire                   scan_clk,
     input  wire                   scan_mode,
+    input  wire                   scan_en,
     // The scan inputs are connected when the chains are inserted.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire                   scan_en,
     input  wire [SCAN_CHAINS-1:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [SCAN_CHAINS-1:0] scan_out
@@ -292,6 +292,7 @@ module tif #(
     tif_mesh_ingress u_ingress (
         .clk               (core_clock),
         .reset             (reset),
+        .test_enable       (scan_en),
         .mesh_req_valid    (mesh_req_valid),
         .mesh_req_data     (mesh_req_data),
         .mesh_req_credit   (mesh_req_credit),
@@ -329,6 +330,7 @@ module tif #(
     tif_lookup u_lookup (
         .clk                     (core_clock),
         .reset                   (reset),
+        .test_enable             (scan_en),
         .cfg_filter_enable       (cfg_filter_enable),
         .cfg_present             (cfg_present),
         .peer_up                 (peer_up),
@@ -429,6 +431,7 @@ module tif #(
     tif_sharer_way u_way0 (
         .clk                 (core_clock),
         .reset               (reset),
+        .test_enable         (scan_en),
         .read_enable         (way_read_enable),
         .read_set            (way_read_set),
         .lookup_key          (way_key),
@@ -453,6 +456,7 @@ module tif #(
     tif_sharer_way u_way1 (
         .clk                 (core_clock),
         .reset               (reset),
+        .test_enable         (scan_en),
         .read_enable         (way_read_enable),
         .read_set            (way_read_set),
         .lookup_key          (way_key),
@@ -477,6 +481,7 @@ module tif #(
     tif_sharer_way u_way2 (
         .clk                 (core_clock),
         .reset               (reset),
+        .test_enable         (scan_en),
         .read_enable         (way_read_enable),
         .read_set            (way_read_set),
         .lookup_key          (way_key),
@@ -501,6 +506,7 @@ module tif #(
     tif_sharer_way u_way3 (
         .clk                 (core_clock),
         .reset               (reset),
+        .test_enable         (scan_en),
         .read_enable         (way_read_enable),
         .read_set            (way_read_set),
         .lookup_key          (way_key),
@@ -529,6 +535,7 @@ module tif #(
     tif_summary u_summary (
         .clk           (core_clock),
         .reset         (reset),
+        .test_enable   (scan_en),
         .read_slot     (read_slot),
         .walk_write    (walk_write),
         .walk_word     (walk_word),
@@ -565,6 +572,7 @@ module tif #(
     tif_inflight u_inflight (
         .clk              (core_clock),
         .reset            (reset),
+        .test_enable      (scan_en),
         .cfg_present      (cfg_present),
         .peer_up          (peer_up),
         .link_reset       (link_reset),
@@ -631,6 +639,7 @@ module tif #(
     ) u_tracker (
         .clk                  (core_clock),
         .reset                (reset),
+        .test_enable          (scan_en),
         .trk_avail_general    (trk_avail_general),
         .trk_avail_die        (trk_avail_die),
         .trk_alloc_valid      (trk_alloc_valid),
@@ -700,6 +709,7 @@ module tif #(
     tif_mesh_egress u_egress (
         .clk             (core_clock),
         .reset           (reset),
+        .test_enable     (scan_en),
         .mesh_inv_valid  (mesh_inv_valid),
         .mesh_inv_data   (mesh_inv_data),
         .mesh_inv_credit (mesh_inv_credit),
@@ -739,6 +749,7 @@ module tif #(
         .clk_d2d         (d2d_clock),
         .core_reset_d2d  (core_reset_d2d),
         .link_reset_d2d  (link_reset_d2d),
+        .test_enable     (scan_en),
         .walk_done       (walk_done),
         .d2d_rx_valid    (d2d_rx_valid),
         .d2d_rx_data     (d2d_rx_data),

@@ -13,6 +13,9 @@ module tif_d2d (
     input  wire         core_reset_d2d,
     input  wire         link_reset_d2d,
 
+    // Clock gate test enable
+    input  wire         test_enable,
+
     input  wire         walk_done,
 
     // Die-to-die pins

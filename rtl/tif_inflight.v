@@ -5,6 +5,7 @@
 module tif_inflight (
     input  wire         clk,
     input  wire         reset,
+    input  wire         test_enable,
 
     // Configuration and peer state
     input  wire [3:0]   cfg_present,

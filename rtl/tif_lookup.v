@@ -5,6 +5,7 @@
 module tif_lookup (
     input  wire         clk,
     input  wire         reset,
+    input  wire         test_enable,
 
     // Configuration and peer state
     input  wire         cfg_filter_enable,

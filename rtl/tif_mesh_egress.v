@@ -5,6 +5,7 @@
 module tif_mesh_egress (
     input  wire        clk,
     input  wire        reset,
+    input  wire        test_enable,
 
     // Mesh ports
     output reg         mesh_inv_valid,

@@ -5,6 +5,7 @@
 module tif_mesh_ingress (
     input  wire        clk,
     input  wire        reset,
+    input  wire        test_enable,
 
     // Mesh ports
     // Fields that a message does not use are ignored on receipt.

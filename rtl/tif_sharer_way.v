@@ -5,6 +5,7 @@
 module tif_sharer_way (
     input  wire        clk,
     input  wire        reset,
+    input  wire        test_enable,
 
     // Lookup read, IN stage
     input  wire        read_enable,

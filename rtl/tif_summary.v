@@ -5,6 +5,7 @@
 module tif_summary (
     input  wire        clk,
     input  wire        reset,
+    input  wire        test_enable,
 
     // Slot and table walk
     input  wire        read_slot,

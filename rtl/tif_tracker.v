@@ -7,6 +7,7 @@ module tif_tracker #(
 ) (
     input  wire         clk,
     input  wire         reset,
+    input  wire         test_enable,
 
     // Allocation from the lookup
     input  wire         trk_alloc_valid,
