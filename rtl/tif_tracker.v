@@ -269,9 +269,32 @@ module tif_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        ack_q_core    <= ack_core;
-        ack_q_tag     <= ack_tag;
+    // Acknowledgment fields
+    wire ack_clock;
+
+    tif_clock_gate u_ack_gate (
+        .clock       (clk),
+        .enable      (ack_valid),
+        .test_enable (test_enable),
+        .gated_clock (ack_clock)
+    );
+
+    always @(posedge ack_clock) begin
+        ack_q_core <= ack_core;
+        ack_q_tag  <= ack_tag;
+    end
+
+    // Remote response fields
+    wire rack_clock;
+
+    tif_clock_gate u_rack_gate (
+        .clock       (clk),
+        .enable      (rx_rsp_valid),
+        .test_enable (test_enable),
+        .gated_clock (rack_clock)
+    );
+
+    always @(posedge rack_clock) begin
         rack_q_src    <= rx_rsp_src;
         rack_q_tag    <= rx_rsp_tag;
         rack_q_clean  <= rx_rsp_clean;
@@ -362,7 +385,19 @@ module tif_tracker #(
         end
     end
 
-    always @(posedge clk) begin
+    // Staged request fields
+    // They are read only while stage_valid is set, so they load with every
+    // allocation request, taken or not.
+    wire stage_clock;
+
+    tif_clock_gate u_stage_gate (
+        .clock       (clk),
+        .enable      (trk_alloc_valid),
+        .test_enable (test_enable),
+        .gated_clock (stage_clock)
+    );
+
+    always @(posedge stage_clock) begin
         stage_index      <= alloc_index;
         stage_kind       <= trk_alloc_kind;
         stage_core       <= trk_alloc_core;
@@ -526,26 +561,56 @@ module tif_tracker #(
                 end
             end
 
+            // Fields written only at allocation
+            wire fields_clock;
+
+            tif_clock_gate u_fields_gate (
+                .clock       (clk),
+                .enable      (allocate),
+                .test_enable (test_enable),
+                .gated_clock (fields_clock)
+            );
+
+            always @(posedge fields_clock) begin
+                kind   <= stage_kind;
+                info   <= stage_info;
+                key    <= stage_key;
+                bucket <= stage_bucket;
+                clean  <= stage_clean;
+                single <= stage_single;
+                epoch  <= stage_epoch;
+            end
+
+            // Cores still to acknowledge
+            wire awaited_clock;
+
+            tif_clock_gate u_awaited_gate (
+                .clock       (clk),
+                .enable      (allocate | ack_entry[entry]),
+                .test_enable (test_enable),
+                .gated_clock (awaited_clock)
+            );
+
+            always @(posedge awaited_clock) begin
+                if (allocate) begin
+                    awaited <= stage_cores;
+                end else begin
+                    awaited <= awaited & ~ack_clear;
+                end
+            end
+
+            // Entry state
             always @(posedge clk) begin
                 if (allocate) begin
                     done          <= 1'b0;
-                    kind          <= stage_kind;
-                    info          <= stage_info;
-                    key           <= stage_key;
-                    bucket        <= stage_bucket;
-                    awaited       <= stage_cores;
                     legs          <= stage_legs;
                     overtaken     <= 4'd0;
                     clear_pending <= 4'd0;
                     error         <= stage_error;
                     silent        <= stage_silent;
-                    clean         <= stage_clean;
                     rinv_queued   <= rinv_push;
-                    single        <= stage_single;
-                    epoch         <= stage_epoch;
                 end else begin
                     done          <= done | complete;
-                    awaited       <= awaited & ~ack_clear;
                     legs          <= legs_left & die_ok;
                     overtaken     <= overtaken | seen_mask;
                     clear_pending <= (clear_pending | clear_new) & ~seen_mask & ~clear_taken;
@@ -664,27 +729,56 @@ module tif_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (cur_advance) begin
-            if (issue_head_staged) begin
-                cur_index   <= issue_head;
-                cur_key     <= stage_key;
-                cur_pending <= stage_cores;
-                cur_last    <= stage_single;
-            end else if (issue_head_valid) begin
-                cur_index   <= issue_head;
-                cur_key     <= key_flat[issue_head*32 +: 32];
-                cur_pending <= awaited_flat[issue_head*64 +: 64];
-                cur_last    <= single_vec[issue_head];
-            end else begin
-                cur_index   <= alloc_index;
-                cur_key     <= trk_alloc_key;
-                cur_pending <= trk_alloc_cores;
-                cur_last    <= at_most_one(trk_alloc_cores);
-            end
-        end else if (inv_fire) begin
+    // The issue registers are read only while cur_valid is set, so they
+    // load at an advance only when a head or an allocation request is there.
+    wire cur_load = cur_advance & (issue_head_valid | trk_alloc_valid);
+
+    // Entry being issued
+    wire cur_entry_clock;
+
+    tif_clock_gate u_cur_entry_gate (
+        .clock       (clk),
+        .enable      (cur_load),
+        .test_enable (test_enable),
+        .gated_clock (cur_entry_clock)
+    );
+
+    always @(posedge cur_entry_clock) begin
+        if (issue_head_staged) begin
+            cur_index <= issue_head;
+            cur_key   <= stage_key;
+        end else if (issue_head_valid) begin
+            cur_index <= issue_head;
+            cur_key   <= key_flat[issue_head*32 +: 32];
+        end else begin
+            cur_index <= alloc_index;
+            cur_key   <= trk_alloc_key;
+        end
+    end
+
+    // Cores still to send
+    wire cur_pending_clock;
+
+    tif_clock_gate u_cur_pending_gate (
+        .clock       (clk),
+        .enable      (cur_load | inv_fire),
+        .test_enable (test_enable),
+        .gated_clock (cur_pending_clock)
+    );
+
+    always @(posedge cur_pending_clock) begin
+        if (!cur_advance) begin
             cur_pending <= cur_rest;
             cur_last    <= at_most_one(cur_rest);
+        end else if (issue_head_staged) begin
+            cur_pending <= stage_cores;
+            cur_last    <= stage_single;
+        end else if (issue_head_valid) begin
+            cur_pending <= awaited_flat[issue_head*64 +: 64];
+            cur_last    <= single_vec[issue_head];
+        end else begin
+            cur_pending <= trk_alloc_cores;
+            cur_last    <= at_most_one(trk_alloc_cores);
         end
     end
 
@@ -751,12 +845,19 @@ module tif_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (rack_load) begin
-            {rack_out_dest, rack_out_tag} <= info_flat[rack_pick*10 +: 10];
-            rack_out_clean                <= clean_vec[rack_pick[IW-1:0]];
-            rack_out_epoch                <= epoch_flat[rack_pick*2 +: 2];
-        end
+    wire rack_out_clock;
+
+    tif_clock_gate u_rack_out_gate (
+        .clock       (clk),
+        .enable      (rack_load),
+        .test_enable (test_enable),
+        .gated_clock (rack_out_clock)
+    );
+
+    always @(posedge rack_out_clock) begin
+        {rack_out_dest, rack_out_tag} <= info_flat[rack_pick*10 +: 10];
+        rack_out_clean                <= clean_vec[rack_pick[IW-1:0]];
+        rack_out_epoch                <= epoch_flat[rack_pick*2 +: 2];
     end
 
     // ------------------------------------------------------------------------
@@ -807,10 +908,17 @@ module tif_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (evict_load) begin
-            {evict_done_way, evict_done_set} <= info_flat[evict_pick*10 +: 10];
-        end
+    wire evict_clock;
+
+    tif_clock_gate u_evict_gate (
+        .clock       (clk),
+        .enable      (evict_load),
+        .test_enable (test_enable),
+        .gated_clock (evict_clock)
+    );
+
+    always @(posedge evict_clock) begin
+        {evict_done_way, evict_done_set} <= info_flat[evict_pick*10 +: 10];
     end
 
     // ------------------------------------------------------------------------
@@ -851,11 +959,23 @@ module tif_tracker #(
 
     always @(posedge clk) begin
         if (clear_load) begin
-            clear_out_dies   <= clear_pick_dies & ~clear_pick_cancel;
-            clear_out_bucket <= bucket_flat[clear_pick*11 +: 11];
+            clear_out_dies <= clear_pick_dies & ~clear_pick_cancel;
         end else begin
-            clear_out_dies   <= clear_out_live;
+            clear_out_dies <= clear_out_live;
         end
+    end
+
+    wire clear_bucket_clock;
+
+    tif_clock_gate u_clear_bucket_gate (
+        .clock       (clk),
+        .enable      (clear_load),
+        .test_enable (test_enable),
+        .gated_clock (clear_bucket_clock)
+    );
+
+    always @(posedge clear_bucket_clock) begin
+        clear_out_bucket <= bucket_flat[clear_pick*11 +: 11];
     end
 
     // ------------------------------------------------------------------------
@@ -880,7 +1000,19 @@ module tif_tracker #(
     wire [63:0] sync_core_select = 64'd1 << stage_core;
     wire [63:0] sticky_clear     = (stage_valid & stage_sync) ? sync_core_select : 64'd0;
 
-    always @(posedge clk) begin
+    // The sticky bits change only with a SYNC staged or a TLBI entry in
+    // error, which is a register-only superset of sticky_set.
+    wire sticky_clock;
+    wire sticky_enable = reset | (stage_valid & stage_sync) | ((valid_vec & tlbi_vec & error_vec) != {N{1'b0}});
+
+    tif_clock_gate u_sticky_gate (
+        .clock       (clk),
+        .enable      (sticky_enable),
+        .test_enable (test_enable),
+        .gated_clock (sticky_clock)
+    );
+
+    always @(posedge sticky_clock) begin
         if (reset) begin
             sticky <= 64'd0;
         end else begin
