@@ -96,6 +96,9 @@ module xcheck_tb;
         end
     end
 
+    // Every clock gate's output, from a list built from the netlist
+    `include "xcheck_gates.svh"
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -112,9 +115,10 @@ module xcheck_tb;
         @(negedge clk_core);
 
         if (unknowns != 0) begin
-            $error("XCHECK FAIL: %0d unknown control outputs after reset", unknowns);
+            $error("XCHECK FAIL: %0d unknown control outputs or gated clocks after reset", unknowns);
         end else begin
-            $display("XCHECK PASS: control outputs known for %0d cycles after reset", IDLE_CORE);
+            $display("XCHECK PASS: control outputs and %0d gated clocks known for %0d cycles after reset",
+                     GATES, IDLE_CORE);
         end
         $finish;
     end
