@@ -48,9 +48,12 @@ signoff-early: place
 # measure. Every step runs, and the target fails if any of them failed. The
 # pin lists are built first, since sign-off compares them with the committed
 # ones and builds nothing itself.
+# RELEASE=1 applies the release bars, under which nothing may be open.
+SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release)
+
 signoff: final pins
 	status=0; \
-	signoff run signoff/tif.toml -j 6 || status=1; \
+	signoff run signoff/tif.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) SCAN_STAGE=6_final scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \

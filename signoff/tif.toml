@@ -15,6 +15,22 @@ def   = "$build/final/tif.def"
 gds   = "$build/final/tif.gds"
 
 # ----------------------------------------------------------------------------
+# Power and area of release 1.1
+# ----------------------------------------------------------------------------
+
+# Standard-cell power at the testbench workload: the whole less the SRAM
+# macros, whose figure rests on their typical-only views.
+[[goal]]
+figure = "stdcell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 16.0
+
+# Below the 8,889.6 um2 of standard cells of release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max    = 8889.5
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
