@@ -125,6 +125,7 @@ module tif_inflight (
     // ------------------------------------------------------------------------
 
     wire [ENTRIES-1:0]    is_free;
+    wire [ENTRIES-1:0]    is_announcing;
     wire [ENTRIES-1:0]    wants_replay;
     wire [ENTRIES-1:0]    wants_clean;
     wire [ENTRIES-1:0]    wants_announce;
@@ -225,11 +226,22 @@ module tif_inflight (
                 end
             end
 
+            // Key and set
+            wire key_clock;
+
+            tif_clock_gate u_key_gate (
+                .clock       (clk),
+                .enable      (update & cmd_new),
+                .test_enable (test_enable),
+                .gated_clock (key_clock)
+            );
+
+            always @(posedge key_clock) begin
+                key_q <= cmd_key;
+                set_q <= cmd_set;
+            end
+
             always @(posedge clk) begin
-                if (update && cmd_new) begin
-                    key_q <= cmd_key;
-                    set_q <= cmd_set;
-                end
                 if (update) begin
                     way_q      <= cmd_way;
                     own_q      <= (cmd_outcome == OUTCOME_EVICTING);
@@ -241,6 +253,21 @@ module tif_inflight (
                     announce_q <= announce_q & ~(announce_load & (announce_pick == index)) & (pending_next != 4'd0);
                     error_q    <= error_next;
                 end
+            end
+
+            // The vector is clocked on every command to the entry and while
+            // the grant selects it, which covers each change and keeps the
+            // grant search off the enable.
+            wire waiting_clock;
+
+            tif_clock_gate u_waiting_gate (
+                .clock       (clk),
+                .enable      (command | (grant_busy & grant_select[e])),
+                .test_enable (test_enable),
+                .gated_clock (waiting_clock)
+            );
+
+            always @(posedge waiting_clock) begin
                 if (update && cmd_new) begin
                     waiting_q <= waiting_add;
                 end else begin
@@ -254,6 +281,7 @@ module tif_inflight (
             wire visible = (state_q != STATE_FREE) & (state_q != STATE_GRANT);
 
             assign is_free[e]        = (state_q == STATE_FREE);
+            assign is_announcing[e]  = announcing;
             assign wants_replay[e]   = (state_q == STATE_REPLAY_REQ);
             assign wants_clean[e]    = (state_q == STATE_CLEAN_REQ);
             assign wants_announce[e] = announcing & announce_q & (pending_q != 4'd0);
@@ -382,7 +410,19 @@ module tif_inflight (
         end
     end
 
-    always @(posedge clk) begin
+    // The set is read only behind complete_valid, so it is clocked while
+    // any entry is announcing. That covers every success and keeps the leg
+    // merge off the enable.
+    wire complete_clock;
+
+    tif_clock_gate u_complete_gate (
+        .clock       (clk),
+        .enable      (|is_announcing),
+        .test_enable (test_enable),
+        .gated_clock (complete_clock)
+    );
+
+    always @(posedge complete_clock) begin
         complete_set <= success_set;
     end
 
@@ -403,14 +443,21 @@ module tif_inflight (
         end
     end
 
-    always @(posedge clk) begin
-        if (replay_load) begin
-            replay_entry   <= replay_first;
-            replay_key     <= replay_pick_key;
-            replay_clean   <= wants_clean[replay_first];
-            replay_own     <= entry_own[replay_first] & wants_replay[replay_first];
-            replay_own_way <= replay_pick_way;
-        end
+    wire replay_clock;
+
+    tif_clock_gate u_replay_gate (
+        .clock       (clk),
+        .enable      (replay_load),
+        .test_enable (test_enable),
+        .gated_clock (replay_clock)
+    );
+
+    always @(posedge replay_clock) begin
+        replay_entry   <= replay_first;
+        replay_key     <= replay_pick_key;
+        replay_clean   <= wants_clean[replay_first];
+        replay_own     <= entry_own[replay_first] & wants_replay[replay_first];
+        replay_own_way <= replay_pick_way;
     end
 
     // ------------------------------------------------------------------------
@@ -443,12 +490,19 @@ module tif_inflight (
         end
     end
 
-    always @(posedge clk) begin
-        if (announce_load) begin
-            announce_entry <= announce_first;
-            announce_dest  <= announce_pick_pending;
-            announce_key   <= announce_pick_key;
-        end
+    wire announce_clock;
+
+    tif_clock_gate u_announce_gate (
+        .clock       (clk),
+        .enable      (announce_load),
+        .test_enable (test_enable),
+        .gated_clock (announce_clock)
+    );
+
+    always @(posedge announce_clock) begin
+        announce_entry <= announce_first;
+        announce_dest  <= announce_pick_pending;
+        announce_key   <= announce_pick_key;
     end
 
     // ------------------------------------------------------------------------
@@ -511,12 +565,19 @@ module tif_inflight (
         end
     end
 
-    always @(posedge clk) begin
-        if (grant_load) begin
-            grant_core   <= grant_index;
-            grant_key    <= grant_pick_key;
-            grant_status <= ((entry_error & grant_select) != {ENTRIES{1'b0}});
-        end
+    wire grant_clock;
+
+    tif_clock_gate u_grant_gate (
+        .clock       (clk),
+        .enable      (grant_load),
+        .test_enable (test_enable),
+        .gated_clock (grant_clock)
+    );
+
+    always @(posedge grant_clock) begin
+        grant_core   <= grant_index;
+        grant_key    <= grant_pick_key;
+        grant_status <= ((entry_error & grant_select) != {ENTRIES{1'b0}});
     end
 
 endmodule
