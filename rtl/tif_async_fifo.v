@@ -6,6 +6,8 @@ module tif_async_fifo #(
     parameter WIDTH      = 8,
     parameter ADDR_WIDTH = 3
 ) (
+    input  wire                  test_enable,
+
     input  wire                  write_clock,
     input  wire                  write_reset,
     input  wire                  write_push,
@@ -22,7 +24,10 @@ module tif_async_fifo #(
 
     localparam DEPTH = 1 << ADDR_WIDTH;
 
+    // Each word is written from its own gated block
+    /* verilator lint_off MULTIDRIVEN */
     reg  [WIDTH-1:0]    memory [0:DEPTH-1];
+    /* verilator lint_on MULTIDRIVEN */
 
     reg  [ADDR_WIDTH:0] write_binary;
     reg  [ADDR_WIDTH:0] write_gray;
@@ -47,11 +52,26 @@ module tif_async_fifo #(
     assign write_binary_next = write_binary + 1'b1;
     assign write_accept      = write_push & ~write_full;
 
-    always @(posedge write_clock) begin
-        if (write_accept) begin
-            memory[write_binary[ADDR_WIDTH-1:0]] <= write_data;
+    // One gate per word
+    genvar word;
+    generate
+        for (word = 0; word < DEPTH; word = word + 1) begin : gen_word
+            wire [ADDR_WIDTH-1:0] index      = word;
+            wire                  word_push  = write_accept & (write_binary[ADDR_WIDTH-1:0] == index);
+            wire                  word_clock;
+
+            tif_clock_gate u_word_gate (
+                .clock       (write_clock),
+                .enable      (word_push),
+                .test_enable (test_enable),
+                .gated_clock (word_clock)
+            );
+
+            always @(posedge word_clock) begin
+                memory[word] <= write_data;
+            end
         end
-    end
+    endgenerate
 
     always @(posedge write_clock) begin
         if (write_reset) begin
@@ -138,10 +158,17 @@ module tif_async_fifo #(
         end
     end
 
-    always @(posedge read_clock) begin
-        if (read_load) begin
-            read_data <= memory[read_binary[ADDR_WIDTH-1:0]];
-        end
+    wire read_data_clock;
+
+    tif_clock_gate u_read_data_gate (
+        .clock       (read_clock),
+        .enable      (read_load),
+        .test_enable (test_enable),
+        .gated_clock (read_data_clock)
+    );
+
+    always @(posedge read_data_clock) begin
+        read_data <= memory[read_binary[ADDR_WIDTH-1:0]];
     end
 
 endmodule

@@ -139,10 +139,25 @@ module tif_d2d (
         end
     end
 
+    // The header loads in every cycle, because it feeds the decode and the
+    // FIFO push, which must not see x before the first message.
     always @(posedge clk_d2d) begin
         rx_pin_class  <= d2d_rx_data[127];
         rx_pin_type   <= d2d_rx_data[126:124];
         rx_pin_source <= d2d_rx_data[123:122];
+    end
+
+    // The payload is read only behind rx_pin_valid
+    wire rx_pin_clock;
+
+    tif_clock_gate u_rx_pin_gate (
+        .clock       (clk_d2d),
+        .enable      (d2d_rx_valid),
+        .test_enable (test_enable),
+        .gated_clock (rx_pin_clock)
+    );
+
+    always @(posedge rx_pin_clock) begin
         rx_pin_tag    <= d2d_rx_data[117:110];
         rx_pin_clean  <= d2d_rx_data[109];
         rx_pin_status <= d2d_rx_data[108];
@@ -215,6 +230,7 @@ module tif_d2d (
     tif_async_fifo #(
         .WIDTH (RX_REQ_WIDTH)
     ) u_rx_req_fifo (
+        .test_enable (test_enable),
         .write_clock (clk_d2d),
         .write_reset (link_reset_d2d),
         .write_push  (rx_req_push),
@@ -231,6 +247,7 @@ module tif_d2d (
     tif_async_fifo #(
         .WIDTH (RX_RSP_WIDTH)
     ) u_rx_rsp_fifo (
+        .test_enable (test_enable),
         .write_clock (clk_d2d),
         .write_reset (link_reset_d2d),
         .write_push  (rx_rsp_push),
@@ -301,6 +318,7 @@ module tif_d2d (
     tif_async_fifo #(
         .WIDTH (TX_REQ_WIDTH)
     ) u_tx_req_fifo (
+        .test_enable (test_enable),
         .write_clock (clk_core),
         .write_reset (link_reset_core),
         .write_push  (tx_req_fifo_push),
@@ -317,6 +335,7 @@ module tif_d2d (
     tif_async_fifo #(
         .WIDTH (TX_RSP_WIDTH)
     ) u_tx_rsp_fifo (
+        .test_enable (test_enable),
         .write_clock (clk_core),
         .write_reset (link_reset_core),
         .write_push  (tx_rsp_fifo_push),
@@ -451,8 +470,17 @@ module tif_d2d (
         end
     end
 
+    wire tx_pin_clock;
+
+    tif_clock_gate u_tx_pin_gate (
+        .clock       (clk_d2d),
+        .enable      (tx_pick_req | tx_pick_rsp),
+        .test_enable (test_enable),
+        .gated_clock (tx_pin_clock)
+    );
+
     // Notices go to every die, and the adapter skips the sender
-    always @(posedge clk_d2d) begin
+    always @(posedge tx_pin_clock) begin
         if (tx_pick_req) begin
             tx_pin_class <= 1'b0;
             if (notice_due[0]) begin
@@ -468,7 +496,7 @@ module tif_d2d (
             end
             tx_pin_clean  <= 1'b0;
             tx_pin_status <= 1'b0;
-        end else if (tx_pick_rsp) begin
+        end else begin
             tx_pin_class <= 1'b1;
             if (notice_due[1]) begin
                 tx_pin_type        <= notice_up[1] ? TYPE_UP : TYPE_DOWN;
