@@ -95,12 +95,19 @@ module tif_mesh_egress (
         end
     end
 
-    always @(posedge clk) begin
-        if (inv_send) begin
-            inv_core_q <= inv_core;
-            inv_tag_q  <= inv_tag;
-            inv_key_q  <= inv_key;
-        end
+    wire inv_clock;
+
+    tif_clock_gate u_inv_gate (
+        .clock       (clk),
+        .enable      (inv_send),
+        .test_enable (test_enable),
+        .gated_clock (inv_clock)
+    );
+
+    always @(posedge inv_clock) begin
+        inv_core_q <= inv_core;
+        inv_tag_q  <= inv_tag;
+        inv_key_q  <= inv_key;
     end
 
     // Opcode 9 (INV) while valid
@@ -167,15 +174,22 @@ module tif_mesh_egress (
         end
     end
 
+    wire rsp_clock;
+
+    tif_clock_gate u_rsp_gate (
+        .clock       (clk),
+        .enable      (rsp_send),
+        .test_enable (test_enable),
+        .gated_clock (rsp_clock)
+    );
+
     // Unused fields go out as zero
-    always @(posedge clk) begin
-        if (rsp_send) begin
-            rsp_core_q     <= pick_grant ? grant_core : (pick_sdone ? sdone_core : cfg_rsp_core);
-            rsp_status_q   <= pick_grant ? grant_status : (pick_sdone ? sdone_status : cfg_rsp_status);
-            rsp_address_q  <= pick_cfg ? cfg_rsp_address : 8'd0;
-            rsp_key_q      <= pick_grant ? grant_key : 32'd0;
-            rsp_data_q     <= pick_cfg ? cfg_rsp_data : 32'd0;
-        end
+    always @(posedge rsp_clock) begin
+        rsp_core_q     <= pick_grant ? grant_core : (pick_sdone ? sdone_core : cfg_rsp_core);
+        rsp_status_q   <= pick_grant ? grant_status : (pick_sdone ? sdone_status : cfg_rsp_status);
+        rsp_address_q  <= pick_cfg ? cfg_rsp_address : 8'd0;
+        rsp_key_q      <= pick_grant ? grant_key : 32'd0;
+        rsp_data_q     <= pick_cfg ? cfg_rsp_data : 32'd0;
     end
 
     // Opcodes 12 (FILL_GRANT), 13 (SYNC_DONE) and 14 (CFG_RSP) while valid

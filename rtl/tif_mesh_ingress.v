@@ -98,12 +98,35 @@ module tif_mesh_ingress (
         end
     end
 
-    always @(posedge clk) begin
+    // Pin data loads only with its valid. While no request is held, req_core
+    // shows the last request's core, and only the lookups that ignore it
+    // (RINV, replay, clean) take it.
+    wire pin_req_clock;
+    wire pin_ack_clock;
+
+    tif_clock_gate u_pin_req_gate (
+        .clock       (clk),
+        .enable      (mesh_req_valid),
+        .test_enable (test_enable),
+        .gated_clock (pin_req_clock)
+    );
+
+    tif_clock_gate u_pin_ack_gate (
+        .clock       (clk),
+        .enable      (mesh_ack_valid),
+        .test_enable (test_enable),
+        .gated_clock (pin_ack_clock)
+    );
+
+    always @(posedge pin_req_clock) begin
         pin_req_opcode  <= mesh_req_data[95:92];
         pin_req_core    <= mesh_req_data[91:86];
         pin_req_address <= mesh_req_data[71:64];
         pin_req_key     <= mesh_req_data[63:32];
         pin_req_data    <= mesh_req_data[31:0];
+    end
+
+    always @(posedge pin_ack_clock) begin
         pin_ack_opcode  <= mesh_ack_data[95:92];
         pin_ack_core    <= mesh_ack_data[91:86];
         pin_ack_tag     <= mesh_ack_data[79:72];
@@ -124,10 +147,13 @@ module tif_mesh_ingress (
     reg [7:0]  head_address;
     reg [31:0] head_payload;
 
+    // Each entry has its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     reg [3:0]  body_opcode  [0:BODY_DEPTH-1];
     reg [5:0]  body_core    [0:BODY_DEPTH-1];
     reg [7:0]  body_address [0:BODY_DEPTH-1];
     reg [31:0] body_payload [0:BODY_DEPTH-1];
+    /* verilator lint_on MULTIDRIVEN */
     reg [2:0]  body_read;
     reg [2:0]  body_write;
     reg [2:0]  body_count;
@@ -202,14 +228,29 @@ module tif_mesh_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (body_push) begin
-            body_opcode[body_write]  <= pin_req_opcode;
-            body_core[body_write]    <= pin_req_core;
-            body_address[body_write] <= pin_req_address;
-            body_payload[body_write] <= pin_payload;
+    // Body entries
+    // An entry also loads when the pin request passes straight to the head.
+    // The body is empty then, so the entry is free and nothing reads it.
+    genvar entry;
+    generate
+        for (entry = 0; entry < BODY_DEPTH; entry = entry + 1) begin : g_body
+            wire entry_clock;
+
+            tif_clock_gate u_gate (
+                .clock       (clk),
+                .enable      (pin_req_valid & head_valid & (body_write == entry)),
+                .test_enable (test_enable),
+                .gated_clock (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                body_opcode[entry]  <= pin_req_opcode;
+                body_core[entry]    <= pin_req_core;
+                body_address[entry] <= pin_req_address;
+                body_payload[entry] <= pin_payload;
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin
@@ -353,13 +394,20 @@ module tif_mesh_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (cfg_execute) begin
-            cfg_rsp_core    <= out_core;
-            cfg_rsp_status  <= cfg_error;
-            cfg_rsp_address <= out_address;
-            cfg_rsp_value   <= (cfg_write | cfg_error) ? 21'd0 : read_value;
-        end
+    wire cfg_rsp_clock;
+
+    tif_clock_gate u_cfg_rsp_gate (
+        .clock       (clk),
+        .enable      (cfg_execute),
+        .test_enable (test_enable),
+        .gated_clock (cfg_rsp_clock)
+    );
+
+    always @(posedge cfg_rsp_clock) begin
+        cfg_rsp_core    <= out_core;
+        cfg_rsp_status  <= cfg_error;
+        cfg_rsp_address <= out_address;
+        cfg_rsp_value   <= (cfg_write | cfg_error) ? 21'd0 : read_value;
     end
 
     // Register bits above 20 always read as zero
