@@ -191,10 +191,17 @@ module tif_lookup (
         end
     end
 
-    always @(posedge clk) begin
-        if (walk_load) begin
-            walk_word <= walk_count[7:0];
-        end
+    wire walk_clock;
+
+    tif_clock_gate u_walk_gate (
+        .clock       (clk),
+        .enable      (walk_load),
+        .test_enable (test_enable),
+        .gated_clock (walk_clock)
+    );
+
+    always @(posedge walk_clock) begin
+        walk_word <= walk_count[7:0];
     end
 
     // ------------------------------------------------------------------------
@@ -398,24 +405,34 @@ module tif_lookup (
         end
     end
 
-    always @(posedge clk) begin
-        if (in_fire) begin
-            rd_op         <= in_op;
-            rd_core       <= req_core;
-            rd_key        <= in_key;
-            rd_bucket     <= in_bucket;
-            rd_origin     <= rx_req_src;
-            rd_origin_tag <= rx_req_tag;
-            rd_epoch      <= peer_epoch[2*rx_req_src +: 2];
-            rd_entry      <= replay_entry;
-            rd_own        <= pick_replay & replay_own;
-            rd_own_way    <= replay_own_way;
-            rd_reserved   <= in_reserved;
-            rd_victim     <= in_victim;
-            rd_retrigger  <= event_in;
-            rd_filter     <= cfg_filter_enable;
-            rd_present    <= cfg_present;
-        end
+    // The RD registers load in every lookup slot with a request waiting,
+    // because in_fire itself is too late for a clock gate. A load without
+    // in_fire leaves rd_valid low, so nothing reads it.
+    wire rd_clock;
+
+    tif_clock_gate u_rd_gate (
+        .clock       (clk),
+        .enable      (lookup_slot & (req_valid | rx_req_valid | replay_valid)),
+        .test_enable (test_enable),
+        .gated_clock (rd_clock)
+    );
+
+    always @(posedge rd_clock) begin
+        rd_op         <= in_op;
+        rd_core       <= req_core;
+        rd_key        <= in_key;
+        rd_bucket     <= in_bucket;
+        rd_origin     <= rx_req_src;
+        rd_origin_tag <= rx_req_tag;
+        rd_epoch      <= peer_epoch[2*rx_req_src +: 2];
+        rd_entry      <= replay_entry;
+        rd_own        <= pick_replay & replay_own;
+        rd_own_way    <= replay_own_way;
+        rd_reserved   <= in_reserved;
+        rd_victim     <= in_victim;
+        rd_retrigger  <= event_in;
+        rd_filter     <= cfg_filter_enable;
+        rd_present    <= cfg_present;
     end
 
     // ------------------------------------------------------------------------
@@ -439,38 +456,53 @@ module tif_lookup (
         end
     end
 
-    always @(posedge clk) begin
-        if (rd_valid) begin
-            tgt_op            <= rd_op;
-            tgt_core          <= rd_core;
-            tgt_key           <= rd_key;
-            tgt_bucket        <= rd_bucket;
-            tgt_origin        <= rd_origin;
-            tgt_origin_tag    <= rd_origin_tag;
-            tgt_epoch         <= rd_epoch;
-            tgt_entry         <= rd_entry;
-            tgt_own           <= rd_own;
-            tgt_own_way       <= rd_own_way;
-            tgt_reserved      <= rd_reserved;
-            tgt_victim        <= rd_victim;
-            tgt_retrigger     <= rd_retrigger | event_rd;
-            tgt_filter        <= rd_filter;
-            tgt_present       <= rd_present;
-        end
+    // TGT stage
+    wire tgt_clock;
+
+    tif_clock_gate u_tgt_gate (
+        .clock       (clk),
+        .enable      (rd_valid),
+        .test_enable (test_enable),
+        .gated_clock (tgt_clock)
+    );
+
+    always @(posedge tgt_clock) begin
+        tgt_op            <= rd_op;
+        tgt_core          <= rd_core;
+        tgt_key           <= rd_key;
+        tgt_bucket        <= rd_bucket;
+        tgt_origin        <= rd_origin;
+        tgt_origin_tag    <= rd_origin_tag;
+        tgt_epoch         <= rd_epoch;
+        tgt_entry         <= rd_entry;
+        tgt_own           <= rd_own;
+        tgt_own_way       <= rd_own_way;
+        tgt_reserved      <= rd_reserved;
+        tgt_victim        <= rd_victim;
+        tgt_retrigger     <= rd_retrigger | event_rd;
+        tgt_filter        <= rd_filter;
+        tgt_present       <= rd_present;
     end
 
     // A SYNC reads no way, and the macros may return unknown data after an
     // idle cycle, so the way results load only after a read.
-    always @(posedge clk) begin
-        if (rd_valid && rd_op != OP_SYNC) begin
-            tgt_hit           <= way_hit;
-            tgt_entry_valid   <= way_valid;
-            tgt_locked        <= way_locked;
-            tgt_same_bucket   <= way_same_bucket;
-            tgt_hit_vector    <= merged_hit_vector;
-            tgt_victim_vector <= merged_victim_vector;
-            tgt_victim_key    <= merged_victim_key;
-        end
+    wire result_clock;
+
+    tif_clock_gate u_result_gate (
+        .clock       (clk),
+        .enable      (rd_valid & (rd_op != OP_SYNC)),
+        .test_enable (test_enable),
+        .gated_clock (result_clock)
+    );
+
+    always @(posedge result_clock) begin
+        tgt_hit           <= way_hit;
+        tgt_entry_valid   <= way_valid;
+        tgt_locked        <= way_locked;
+        tgt_same_bucket   <= way_same_bucket;
+        tgt_hit_vector    <= merged_hit_vector;
+        tgt_victim_vector <= merged_victim_vector;
+        tgt_victim_key    <= merged_victim_key;
     end
 
     // ------------------------------------------------------------------------

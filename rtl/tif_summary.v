@@ -66,9 +66,12 @@ module tif_summary (
     // until its ANNOUNCE_ACK has been handed to the port.
     reg  [SLOTS-1:0] slot_valid;
     reg  [SLOTS-1:0] slot_written;
+    // Each entry has its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     reg  [1:0]       slot_die [0:SLOTS-1];
     reg  [7:0]       slot_tag [0:SLOTS-1];
     reg  [1:0]       slot_epoch [0:SLOTS-1];
+    /* verilator lint_on MULTIDRIVEN */
     reg  [SLOTS-1:0] slot_stale;
 
     reg  [2:0]       free_slot;
@@ -148,13 +151,23 @@ module tif_summary (
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            op_announce <= take_announce;
-            op_dies     <= take_clear ? clr_dies : (4'b0001 << rx_req_src);
-            op_bucket   <= take_bucket;
-            op_slot     <= free_slot;
-        end
+    // A clear's valid comes too late for a clock gate, so the operation loads
+    // in every cycle that the engine is free. It is read only in the two
+    // cycles after a take, and the engine is busy then.
+    wire op_clock;
+
+    tif_clock_gate u_op_gate (
+        .clock       (clk),
+        .enable      (engine_free),
+        .test_enable (test_enable),
+        .gated_clock (op_clock)
+    );
+
+    always @(posedge op_clock) begin
+        op_announce <= take_announce;
+        op_dies     <= take_clear ? clr_dies : (4'b0001 << rx_req_src);
+        op_bucket   <= take_bucket;
+        op_slot     <= free_slot;
     end
 
     always @(posedge clk) begin
@@ -165,11 +178,20 @@ module tif_summary (
         end
     end
 
-    always @(posedge clk) begin
-        if (take_announce) begin
-            seen_die    <= rx_req_src;
-            seen_bucket <= announce_bucket;
-        end
+    // Loads with any ANNOUNCE waiting for a free engine. The tracker reads
+    // the fields only with seen_valid, which follows a take.
+    wire seen_clock;
+
+    tif_clock_gate u_seen_gate (
+        .clock       (clk),
+        .enable      (engine_free & announce_head),
+        .test_enable (test_enable),
+        .gated_clock (seen_clock)
+    );
+
+    always @(posedge seen_clock) begin
+        seen_die    <= rx_req_src;
+        seen_bucket <= announce_bucket;
     end
 
     // ------------------------------------------------------------------------
@@ -180,11 +202,18 @@ module tif_summary (
     wire        engine_write = (engine_state == ENGINE_WRITE);
     wire [31:0] op_bits      = {28'd0, op_dies} << {op_bucket[2:0], 2'b00};
 
+    wire modify_clock;
+
+    tif_clock_gate u_modify_gate (
+        .clock       (clk),
+        .enable      (engine_state == ENGINE_MODIFY),
+        .test_enable (test_enable),
+        .gated_clock (modify_clock)
+    );
+
     // A clear can take several dies of one bucket at once
-    always @(posedge clk) begin
-        if (engine_state == ENGINE_MODIFY) begin
-            new_word <= op_announce ? (read_word | op_bits) : (read_word & ~op_bits);
-        end
+    always @(posedge modify_clock) begin
+        new_word <= op_announce ? (read_word | op_bits) : (read_word & ~op_bits);
     end
 
     // ------------------------------------------------------------------------
@@ -285,15 +314,28 @@ module tif_summary (
         end
     end
 
-    always @(posedge clk) begin
-        for (s = 0; s < SLOTS; s = s + 1) begin
-            if (take_announce && free_slot == s[2:0]) begin
-                slot_die[s]   <= rx_req_src;
-                slot_tag[s]   <= rx_req_tag;
-                slot_epoch[s] <= peer_epoch[2*rx_req_src +: 2];
+    // Entry fields
+    // The first free entry loads with any ANNOUNCE waiting for a free engine,
+    // taken or not. An entry that stays free is never read.
+    genvar slot;
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
+            wire slot_clock;
+
+            tif_clock_gate u_gate (
+                .clock       (clk),
+                .enable      (engine_free & announce_head & ~slot_valid[slot] & (free_slot == slot)),
+                .test_enable (test_enable),
+                .gated_clock (slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                slot_die[slot]   <= rx_req_src;
+                slot_tag[slot]   <= rx_req_tag;
+                slot_epoch[slot] <= peer_epoch[2*rx_req_src +: 2];
             end
         end
-    end
+    endgenerate
 
     assign aack_valid = ack_slot_found & ~link_reset;
     assign aack_dest  = slot_die[ack_slot];
