@@ -49,11 +49,12 @@ module tif_sharer_way (
     reg  [33:0] write_tag_data_q;
     reg  [63:0] write_vector_data_q;
 
+    // The key and bucket load in every cycle without a gate, because only the
+    // cycle after a read compares them. The read enable ends the block's
+    // latest path and is too late for a clock gate.
     always @(posedge clk) begin
-        if (read_enable) begin
-            key_q    <= lookup_key;
-            bucket_q <= lookup_bucket;
-        end
+        key_q    <= lookup_key;
+        bucket_q <= lookup_bucket;
     end
 
     always @(posedge clk) begin
@@ -72,16 +73,13 @@ module tif_sharer_way (
         end
     end
 
+    // The write registers load in every cycle as well. The macro and the
+    // forward read them only in the cycle after their enable, and the write
+    // enables come too late in TGT for a clock gate.
     always @(posedge clk) begin
-        if (write_tag_enable | write_vector_enable) begin
-            write_set_q <= write_set;
-        end
-        if (write_tag_enable) begin
-            write_tag_data_q <= write_tag;
-        end
-        if (write_vector_enable) begin
-            write_vector_data_q <= write_vector;
-        end
+        write_set_q         <= write_set;
+        write_tag_data_q    <= write_tag;
+        write_vector_data_q <= write_vector;
     end
 
     // ------------------------------------------------------------------------
