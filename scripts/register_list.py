@@ -14,9 +14,10 @@ FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce",
          "$aldff", "$aldffe", "$dffsr", "$dffsre", "$dlatch"}
 
 
-def read_design(top, rtl, libraries, json_path):
-    script = "read_verilog -sv {}; read_verilog -lib {}; hierarchy -top {}; proc; memory -nomap; " \
-             "opt_clean; write_json {}".format(" ".join(rtl), " ".join(libraries), top, json_path)
+def read_design(top, rtl, libraries, liberty, json_path):
+    cells = "".join("read_liberty -lib {}; ".format(path) for path in liberty)
+    script = "{}read_verilog -sv {}; read_verilog -lib {}; hierarchy -top {}; proc; memory -nomap; " \
+             "opt_clean; write_json {}".format(cells, " ".join(rtl), " ".join(libraries), top, json_path)
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit("register_list: synthesis front end failed\n" + result.stdout + result.stderr)
@@ -159,10 +160,11 @@ def main():
     parser.add_argument("--scope", required=True, help="hierarchical name of the design instance")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lib", nargs="+", default=[], help="models read as black boxes")
+    parser.add_argument("--liberty", nargs="+", default=[], help="cell libraries read as black boxes")
     parser.add_argument("rtl", nargs="+")
     arguments = parser.parse_args()
 
-    design = read_design(arguments.top, arguments.rtl, arguments.lib, arguments.out + ".json")
+    design = read_design(arguments.top, arguments.rtl, arguments.lib, arguments.liberty, arguments.out + ".json")
     found = []
     walk(design, arguments.top, "", found)
     if not found:
