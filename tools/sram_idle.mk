@@ -12,18 +12,20 @@ SRAM_IDLE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(o
 SRAM_IDLE_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SRAM_IDLE_MACROS  := $(wildcard tb/macros/*.v)
 SRAM_IDLE_PROBES  := $(SRAM_IDLE_BUILD)/registers.svh
+SRAM_IDLE_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SRAM_IDLE_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 
 .PHONY: sram-idle sram-idle-broken
 
 $(SRAM_IDLE_PROBES): $(SRAM_IDLE_RTL) scripts/register_list.py
 	mkdir -p $(SRAM_IDLE_BUILD)
 	python3 scripts/register_list.py --top tif --scope bench.dut --out $@ \
-		--lib $(SRAM_IDLE_MACROS) -- $(SRAM_IDLE_RTL)
+		--lib $(SRAM_IDLE_MACROS) --liberty $(SRAM_IDLE_LIBERTY) -- $(SRAM_IDLE_RTL)
 
 # $(1): log, $(2): macro mode, $(3): bench run, $(4): seed
 define sram_idle_run
 	$(SIM_EXE) sim --threads $(SRAM_IDLE_THREADS) +incdir+$(SRAM_IDLE_BUILD) \
-		$(SRAM_IDLE_RTL) $(SRAM_IDLE_MACROS) $(SRAM_IDLE_BENCH) tests/sram_idle_tb.sv \
+		$(SRAM_IDLE_RTL) -v $(SRAM_IDLE_CELLS) $(SRAM_IDLE_MACROS) $(SRAM_IDLE_BENCH) tests/sram_idle_tb.sv \
 		--top sram_idle_tb -G READ_UNKNOWN=$(2) --seed $(4) +test=$(3) +seed=$(4) \
 		> $(1) 2>&1; echo $$? > $(1).status
 endef
