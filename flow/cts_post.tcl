@@ -259,6 +259,14 @@ foreach net $best_nets error $errors other $trial other_error $trial_errors {
 }
 try_taps $srams $chosen_taps
 
+# A tap behind a clock gate would stop the SRAM's clock whenever the gate
+# closes. The candidates come from ungated paths only, and this holds it.
+foreach sram $srams net $chosen_taps entry $::tif_sram_clocks {
+    if {[root_of $net] ne [lindex $entry 1]} {
+        utl::error FLW 19 "[lindex $sram 0] tapped from [$net getName], which a clock gate or another root drives"
+    }
+}
+
 lassign [register_span] register_early register_late
 utl::info FLW 15 [format "clk_core registers at the slow corner: %.1f to %.1f ps" \
                       $register_early $register_late]

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl  SRAM clock pins set aside before the tree
+# cts_pre.tcl  SRAM clock pins and clock gates before the tree
 # ============================================================================
 
 # The SRAM clock pins leave the clock net while the register tree is built,
@@ -18,6 +18,46 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 utl::info FLW 11 "[llength $::tif_sram_clocks] SRAM clock pins set aside for the tree"
+
+# Clock gates
+# Each gate is moved to the center of the registers it clocks, so that the
+# tree builder starts its subtree inside the group, and placement then
+# legalizes the moved gates.
+set gate_count 0
+set gate_moved 0.0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 17 "clock gate [$inst getName] drives nothing"
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    if {$sinks == 0} {
+        utl::error FLW 17 "clock gate [$inst getName] drives nothing"
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    set gate_moved [expr {$gate_moved + abs($x - $old_x) + abs($y - $old_y)}]
+    $inst setLocation $x $y
+    incr gate_count
+}
+if {$gate_count > 0} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    utl::info FLW 18 [format "%d clock gates moved to their registers, by %.1f um on average" \
+        $gate_count [expr {$gate_moved / $gate_count / [$block getDefUnits]}]]
+}
 
 # Clock port buffers
 # The port buffering of placement passes over clock inputs, so each clock
