@@ -13,12 +13,14 @@ TAP_PREFIX = "TAPCELL"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # Targets
-# The outline and the pin rows were fixed at RTL freeze. The band lets the
-# netlist grow or shrink by about 4% of its area before the outline must be
-# derived again.
+# The outline and the pin rows were fixed at RTL freeze, at 52% of the
+# netlist of release 1.0. The clock gates of release 1.1 took the hold
+# multiplexers out, and the same outline then holds the netlist at 49%. The
+# band is centred there and lets the netlist grow or shrink by about 4% of its
+# area before the outline must be derived again.
 DIE = (0.0, 0.0, 350.622, 73.44)
 CORE = (2.16, 2.16, 348.462, 71.28)
-UTILIZATION_BAND = (0.50, 0.54)
+UTILIZATION_BAND = (0.47, 0.51)
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.05
 PIN_ROWS = {"south": (9.708, 0.720, 461), "north": (130.956, 0.336, 264)}
