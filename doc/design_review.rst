@@ -150,3 +150,102 @@ f97c669. The layout runs are recorded under runs/.
      - Each core has a sticky error bit, set by any TLBI that completes with
        error and taken by the core's next SYNC.
      - bench run ``test=reset_link``
+
+2 Clock Gating Review
+=====================
+
+The clock gating of release 1.1 (plan, section 4.7) changed the architecture,
+so the changed plan was reviewed in the same way by one reviewer who had no
+part in it and was given only the requirements and the plan. The reviewer
+worked enable timing at SS, hold at FF, scan shift and capture through the
+gates, the reset of each domain and the FIFO storage of each clock. The
+findings are listed in the table below with the fix taken and the run or
+check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A way's write data register gated on the TGT valid keeps an
+       evicting tag across a core reset, and the table walk then writes that
+       locked tag into every set.
+     - high
+     - The way registers are not gated. They load in every cycle, so the
+       walk's invalid tags reach the SRAMs (plan, section 4.7).
+     - bench runs ``test=reset_core`` and ``test=reset_both``; idle read data
+       runs (``make sram-idle``). The locked bench has no run whose last TGT
+       before a reset is an eviction.
+   * - G2
+     - An SRAM clock tap chosen behind a clock gate stops the SRAM clock
+       whenever the gate closes.
+     - high
+     - Taps are searched only on buffer nets whose path to the root has no
+       gate, the flow stops (FLW-19) if a chosen tap has another root, and
+       gate clock pins are not counted as registers in the offset or skew.
+     - clock-tree stage of every layout run (FLW-16 lines); ``make targets``
+       skew
+   * - G3
+     - If the one-hot allocation register held its bit, the entry's gates
+       would reopen in every cycle and reload awaited over its INV_ACKs.
+     - high
+     - The one-hot register has a reset, is cleared in every cycle without
+       an allocation and is not gated (plan, section 2.7).
+     - every bench run; bench run ``test=saturate``
+   * - G4
+     - Enables taken from the TGT outcome (the allocation valid, the
+       in-flight open) miss the gate's earlier clock at SS.
+     - medium
+     - The in-flight, ingress, lookup and summary enables use registered
+       supersets where the exact condition is late. The enable paths are
+       timed by the clock-gating checks at SS and FF in every run.
+     - clock-gating slack at SS and FF in the run record of release 1.1
+   * - G5
+     - The field "single" was not defined, and a status bit loaded only at
+       allocation would miss a link reset.
+     - low
+     - single is defined in the tracker's field table; the entry state bits,
+       silent among them, are not gated (plan, sections 2.7 and 4.7).
+     - bench run ``test=reset_link``
+   * - G6
+     - As written, a vector that loses one bit per acknowledgment could not
+       be gated without a hold multiplexer.
+     - low
+     - A group's registers may take a function of their own value when the
+       gate opens; only an unassigned branch is a hold (plan, section 4.7).
+     - synthesis cell count of release 1.1
+   * - G7
+     - Hold at the gate rests on the enable being launched after the gate's
+       clock, which the skew budget does not give.
+     - low
+     - Clock-gating hold is timed at SS, TT and FF by sign-off and reported
+       in the run record.
+     - sign-off slack check, every mode and corner
+   * - G8
+     - The exception table did not cover the gates, and the reason given for
+       holding the test enables in the flow's shift analysis was wrong.
+     - low
+     - The plan states the layout timer's behaviour as the reason, and the
+       exception table is brought to release 1.1 (plan, sections 4.7 and
+       7.4).
+     - exception report of release 1.1
+   * - G9
+     - The four-state check did not look at gated clocks.
+     - low
+     - Every gate output is checked in the high phase of its clock after
+       reset; a bad case with an unreset enable fails on that gate.
+     - ``make xcheck``, ``make xcheck-broken-gate``
+   * - G10
+     - The plan gave no figures of release 1.1 for cells, area,
+       utilization, insertion delay or power, and the utilization could fall
+       below the floorplan check's band.
+     - low
+     - The figures of the first synthesis and the layout runs of 1.1 are in
+       the plan, and the floorplan check's band is derived again (plan,
+       sections 1.1 and 6.1).
+     - floorplan check; runs of release 1.1
