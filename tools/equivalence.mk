@@ -25,6 +25,9 @@ EQUIV_LIBS       := $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7
                       AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                       OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                       SEQ_$(vt)_SS_nldm_220123.lib)) $(EQUIV_MACRO_LIBS)
+# The clock gate wrapper holds a kit cell, which the reference takes from
+# its library.
+EQUIV_GATE_LIB   := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 equiv_space      := $(subst ,, )
 equiv_comma      := ,
 
@@ -48,7 +51,7 @@ equiv-inputs: $(TIF_RESULTS)/$(EQUIV_STAGE).odb $(TIF_SYNTH)/tif.v tools/eqcheck
 		$(EQUIV_WORK)/netlist.v > $(EQUIV_WORK)/in/netlist.v
 	grep -Eq '^\s*wire(\s+\[[^]]*\])?\s+$(EQUIV_SCAN_OUT);' $(EQUIV_WORK)/in/netlist.v
 
-	$(SYNTH_EXE) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_MACRO_LIBS)) \
+	$(SYNTH_EXE) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_GATE_LIB) $(EQUIV_MACRO_LIBS)) \
 		--remove-port $(EQUIV_SCAN_OUT) --findings $(EQUIV_WORK)/in/ref.findings \
 		-o $(EQUIV_WORK)/in/ref.v $(TIF_RTL) > $(EQUIV_WORK)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_WORK)/ref.log; exit 1; }
