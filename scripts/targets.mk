@@ -220,3 +220,43 @@ exception-report-bad: $(EXCEPTIONS_DEF)
 		EXCEPTION_SDC=$(EXCEPTIONS_BUILD)/bad/tif_func.sdc EXCEPTION_REPORT=$(EXCEPTIONS_BUILD)/bad/exceptions.rpt \
 		$(TARGETS_OPENROAD) scripts/exception_report.tcl,$(EXCEPTIONS_BUILD)/bad/exceptions.out, \
 		exception_report nested,of which 9 stand at the top level)
+
+# ----------------------------------------------------------------------------
+# Shift endpoints of the flow against sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's shift analysis holds the clock gates' test enables at 0, so that
+# the timer passes scan_clk through them. The endpoints it times for hold are
+# listed from the final layout and compared with the hold endpoints of a
+# sign-off run's shift mode at SS (ENDPOINTS_SIGNOFF, its output folder).
+ENDPOINTS_BUILD    ?= $(TIF_BUILD)/endpoints
+ENDPOINTS_SIGNOFF  ?= build/signoff/tif
+ENDPOINTS_SDC      ?= flow/tif_flow_shift.sdc
+
+.PHONY: shift-endpoints shift-endpoints-bad
+
+shift-endpoints: $(TIF_BUILD)/final/tif.def scripts/shift_endpoints.tcl $(ENDPOINTS_SDC)
+	@mkdir -p $(ENDPOINTS_BUILD)
+	@test -f $(ENDPOINTS_SIGNOFF)/timing/shift/SS/sta.tsv || \
+		{ echo "no sign-off timing of shift at SS in $(ENDPOINTS_SIGNOFF)"; exit 1; }
+	@$(call targets_run,$(TARGETS_ENV) TIF_ROOT=$(CURDIR) TARGETS_DEF=$(TIF_BUILD)/final/tif.def \
+		ENDPOINTS_SDC=$(ENDPOINTS_SDC) ENDPOINTS_LIST=$(ENDPOINTS_BUILD)/flow.txt \
+		$(TARGETS_OPENROAD) scripts/shift_endpoints.tcl,$(ENDPOINTS_BUILD)/flow.log)
+	@awk -F'\t' '$$1 == "slack" && $$3 == "hold" { print $$6 }' $(ENDPOINTS_SIGNOFF)/timing/shift/SS/sta.tsv \
+		| sort -u > $(ENDPOINTS_BUILD)/signoff.txt
+	@sort -u $(ENDPOINTS_BUILD)/flow.txt > $(ENDPOINTS_BUILD)/flow.sorted
+	@echo "flow shift hold endpoints $$(wc -l < $(ENDPOINTS_BUILD)/flow.sorted)," \
+		"sign-off shift hold endpoints $$(wc -l < $(ENDPOINTS_BUILD)/signoff.txt)"
+	@comm -3 $(ENDPOINTS_BUILD)/flow.sorted $(ENDPOINTS_BUILD)/signoff.txt > $(ENDPOINTS_BUILD)/differ.txt
+	@if [ -s $(ENDPOINTS_BUILD)/differ.txt ]; then \
+		echo "FAIL: $$(wc -l < $(ENDPOINTS_BUILD)/differ.txt) endpoints differ, the first:"; \
+		head -5 $(ENDPOINTS_BUILD)/differ.txt; exit 1; \
+	fi
+	@echo "PASS: the flow and sign-off time the same shift endpoints"
+
+# The mode's own constraints, read by the flow's timer with scan_en held at 1
+# by case analysis, lose every register behind a gate and must fail.
+shift-endpoints-bad:
+	! $(MAKE) --no-print-directory shift-endpoints ENDPOINTS_SDC=constraints/tif_shift.sdc \
+		ENDPOINTS_BUILD=$(ENDPOINTS_BUILD)/bad
+	@echo "the comparison rejects the mode's constraints as the flow's timer reads them"
