@@ -57,5 +57,9 @@ for module, parameters, instance, connections, ports in blocks:
 lines.append("    reg start = 1'b1;")
 lines.append("    always @(posedge core_clock) start <= 1'b0;")
 lines.append("    always @(*) if (start) assume (reset);")
+
+# Functional mode keeps every clock gate under its own enable
+if 'scan_en' in read - driven:
+    lines.append("    always @(*) assume (!scan_en);")
 lines.append("endmodule")
 open(out_file, 'w').write("\n".join(lines) + "\n")

@@ -10,11 +10,19 @@ depth 6
 smtbmc yices
 
 [script]
-read_verilog -formal tif_lookup.v tif_inflight.v harness.v
+read_verilog -formal clock_gate_cell.v tif_clock_gate.v tif_lookup.v tif_inflight.v harness.v
 prep -top harness
+flatten
+# Every gated clock must end up as an enable on the core clock
+formalff -declockgate
+opt_clean
+select -assert-none t:$dlatch
+select -assert-none t:$*ff* w:core_clock %co:+[CLK] %d
 setundef -zero
 
 [files]
+clock_gate_cell.v
+rtl/tif_clock_gate.v
 rtl/tif_lookup.v
 rtl/tif_inflight.v
 harness.v
