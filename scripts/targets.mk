@@ -28,7 +28,7 @@ TARGETS_MODES    := func shift
 TARGETS_CORNERS  := SS TT FF
 TARGETS_TIMING   := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),\
 	$(TARGETS_RUN)/timing_$(mode)_$(corner).rpt))
-TARGETS_CHECKS   := hold-buffers hold clock slvt scan sram
+TARGETS_CHECKS   := hold-buffers hold clock slvt scan sram gating
 
 TARGETS_ENV = TARGETS_LEFS="$(TARGETS_LEFS)" TARGETS_MACROS="$(TARGETS_MACROS)" \
 	TARGETS_LIBERTY_DIR=$(TARGETS_PLATFORM)/lib/NLDM
@@ -114,6 +114,10 @@ targets-scan: $(TARGETS_DEF)
 targets-sram: $(TARGETS_TIMING)
 	@$(call targets_run,python3 scripts/targets/timing_limits.py sram --reports $(TARGETS_RUN),\
 		$(TARGETS_RUN)/sram.log)
+
+targets-gating: $(TARGETS_TIMING)
+	@$(call targets_run,python3 scripts/targets/timing_limits.py gating --reports $(TARGETS_RUN),\
+		$(TARGETS_RUN)/gating.log)
 
 # ----------------------------------------------------------------------------
 # Bad cases

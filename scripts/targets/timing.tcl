@@ -256,6 +256,35 @@ foreach clock [all_clocks] {
     puts $report [latency_line $clock macros $macros]
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each line: gating CHECK WORST_PS ENDPOINT STARTPOINT GATES, for the setup
+# and hold checks at the enable pins of the integrated clock gates.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] \
+                      -filter "lib_pin_name == ENA"]
+foreach {check delay} {setup max hold min} {
+    set worst [find_timing_paths -path_delay $delay -to $gate_enables -group_path_count 1 \
+                   -endpoint_path_count 1]
+    set slack 1e30
+    set endpoint -
+    set startpoint -
+    foreach path $worst {
+        if {[get_property $path slack] < $slack} {
+            set slack [get_property $path slack]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            set startpoint [get_full_name [get_property $path startpoint]]
+        }
+    }
+    if {[llength $gate_enables] && [finite $slack]} {
+        puts $report [format "gating  %-6s %9.2f  %s  %s  %d" $check $slack $endpoint $startpoint \
+                          [llength $gate_enables]]
+    } else {
+        puts $report [format "gating  %-6s none  -  -  %d" $check [llength $gate_enables]]
+    }
+}
+
 puts $report "complete"
 close $report
 file rename -force $::env(TARGETS_REPORT).part $::env(TARGETS_REPORT)

@@ -30,7 +30,7 @@ def read_report(folder, mode, corner):
         lines = path.read_text().splitlines()
     except OSError as error:
         raise ReportError(f"cannot read {path}: {error.strerror}")
-    report = {"hold": {}, "sram": {}, "latency": {}, "path": path}
+    report = {"hold": {}, "sram": {}, "latency": {}, "gating": {}, "path": path}
     header = {}
     complete = False
     for number, text in enumerate(lines, 1):
@@ -54,6 +54,10 @@ def read_report(folder, mode, corner):
                 if int(fields[3]) > 0:
                     clock.append((float(fields[4]), fields[5], float(fields[6]), fields[7],
                                   int(fields[3])))
+            elif kind == "gating":
+                report["gating"][fields[1]] = {
+                    "slack": None if fields[2] == "none" else float(fields[2]),
+                    "endpoint": fields[3], "startpoint": fields[4], "gates": int(fields[5])}
             elif kind == "complete":
                 complete = True
             else:
@@ -137,7 +141,24 @@ def check_sram(reports, failures):
             failures.append(f"{mode} {corner}: {untimed} SRAM inputs have no hold check")
 
 
-CHECKS = {"hold": check_hold, "clock": check_clock, "sram": check_sram}
+# The setup and hold checks at the clock gates' enables are judged by the
+# sign-off command with every other check. They are printed here for the run
+# records, and a functional report without them fails.
+def check_gating(reports, failures):
+    for (mode, corner), report in reports.items():
+        gating = report["gating"]
+        for check in ("setup", "hold"):
+            result = gating.get(check)
+            if result is None or result["slack"] is None:
+                if mode == "func":
+                    failures.append(f"{mode} {corner}: no {check} check at a clock gate enable")
+                continue
+            figure(f"gating_{check}_slack_{mode}_{corner}_ps", f"{result['slack']:.1f}")
+            print(f"  {mode} {corner} {check}: {result['startpoint']} to {result['endpoint']},"
+                  f" {result['gates']} gates")
+
+
+CHECKS = {"hold": check_hold, "clock": check_clock, "sram": check_sram, "gating": check_gating}
 
 # ----------------------------------------------------------------------------
 # Main
