@@ -40,6 +40,18 @@ if {![file readable $sdc] || [catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# The timer passes no edge through an integrated clock gate whose test
+# enable is held at 1, so in shift it would leave every register behind a
+# gate untimed. Such test enables are held at 0 here, as in the layout
+# flow's shift analysis, so that the counts are those of sign-off's timer.
+set gate_tests [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] \
+                    -filter "lib_pin_name == SE"]
+set held_tests [lsearch -all -inline -exact [lmap pin $gate_tests {sta::pin_sim_logic_value $pin}] 1]
+if {[llength $held_tests]} {
+    set_case_analysis 0 $gate_tests
+    puts "gates      $mode  test enables of [llength $gate_tests] clock gates held at 0 for the count"
+}
+
 # Exceptions are found as whole commands at the top level of the file and
 # their arguments are substituted in the global scope, where read_sdc left
 # the SDC's variables. One inside a loop or a proc would be missed, so the
