@@ -279,6 +279,6 @@ test-floorplan-check:
 	grep -q 'FAIL  die setting is 0 0 296.298' $(TIF_BUILD)/floorplan_bad.log
 	grep -q 'FAIL  south pin row setting starts at 2.000' $(TIF_BUILD)/floorplan_bad.log
 	grep -q 'FAIL  die 296.298 x 62.910' $(TIF_BUILD)/floorplan_bad.log
-	grep -q 'FAIL  utilization at floorplan 27.2%, band 50% to 54%' $(TIF_BUILD)/floorplan_bad.log
+	grep -q 'FAIL  utilization at floorplan 27.2%, band 47% to 51%' $(TIF_BUILD)/floorplan_bad.log
 	grep -q 'FAIL  south pins at their fixed positions' $(TIF_BUILD)/floorplan_bad.log
 	@echo "floorplan check rejects the bad case"
