@@ -44,11 +44,23 @@ if {![file readable $::env(TARGETS_SPEF)]} {
     stop "cannot read $::env(TARGETS_SPEF)"
 }
 read_spef $::env(TARGETS_SPEF)
+# The timer passes no edge through an integrated clock gate whose test
+# enable is held at 1, so in shift it would leave every register behind a
+# gate untimed, and the mean register arrival that the port budgets count
+# from would leave them out. The gates' test enables are held at 0 before
+# the constraints are read, as in the layout flow's shift analysis, so that
+# every register is timed as sign-off times it. In func they are 0 anyway.
+set gate_tests [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] \
+                    -filter "lib_pin_name == SE"]
+if {[llength $gate_tests]} {
+    set_case_analysis 0 $gate_tests
+}
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(TARGETS_SDC)} message]} {
     stop "cannot read $::env(TARGETS_SDC): $message"
 }
 set_propagated_clock [all_clocks]
+
 read_spef $::env(TARGETS_SPEF)
 
 # A driver without parasitics is a fault of the inputs only where its net
