@@ -160,7 +160,8 @@ part in it and was given only the requirements and the plan. The reviewer
 worked enable timing at SS, hold at FF, scan shift and capture through the
 gates, the reset of each domain and the FIFO storage of each clock. The
 findings are listed in the table below with the fix taken and the run or
-check that covers each.
+check that covers each. Every listed run and check passes on the release
+commit of 1.1, 1909d6c, except where the table says what is missing.
 
 .. list-table::
    :header-rows: 1

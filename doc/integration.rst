@@ -10,27 +10,39 @@ TIF Integration Notes
 ===========
 
 TIF is the TLB-invalidation filter of one compute die. It is delivered as
-one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and 64,089
+one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and 56,712
 standard cells after routing, taps and fill not counted. It runs on
-clk_core at 1.125 GHz and on clk_d2d at 1.0 GHz. The die-to-die adapter
-abuts its north edge, and the mesh stop column stands across a channel from
-its south edge. The behavior at the ports and registers is given in the TIF
-Interface Specification, and the pipeline, floorplan and budgets in the TIF
-Design Plan.
+clk_core at 1.125 GHz and on clk_d2d at 1.0 GHz, and register groups that
+load under one condition are clocked through integrated clock gates
+(section 4.1). The die-to-die adapter abuts its north edge, and the mesh
+stop column stands across a channel from its south edge. The behavior at
+the ports and registers is given in the TIF Interface Specification, and
+the pipeline, floorplan and budgets in the TIF Design Plan.
 
-The block is signed off as release 1.0, commit 6294d84. Its release run,
-run 15, rebuilt the block from a clean checkout of that commit and gave
-SIGNOFF PASS, and the project's own checks passed on the same database.
-The routed DEF of run 15 is byte for byte that of run 14, a whole sign-off
-of the same flow, so the figures below, which name run 14 and the tool that
-gave each, hold for the released block. The hand-off views were built from
-run 15.
+The block is signed off as release 1.1, commit 1909d6c. Its release
+run, run 17, rebuilt the block from a clean checkout of that commit and gave
+SIGNOFF PASS, and the project's own checks passed on the same database. The
+routed DEF of run 17 is byte for byte that of run 16, a whole sign-off of
+the same RTL and flow that gave SIGNOFF PASS with 29 checks passed, so the
+figures below, which name run 16 and the tool that gave each, hold for the
+released block. The hand-off views were built from run 17. Release 1.0,
+commit 6294d84, was signed off from run 15, and the figures of 1.0 quoted
+below for comparison are those of run 15 unless another run is named.
 
-The RTL was frozen at commit 0b4b886 and changed once after that, in commit
-fca0b49. The way results and the summary mask now load only after a read,
-because the idle read data runs (``make sram-idle``) showed registers taking
-the unknown data that an idle SRAM may drive. The change moved neither the
-outline nor a pin.
+Function, ports and TRACKER_DEPTH 30 are those of release 1.0. The RTL was
+frozen at commit 0b4b886 and changed once after that for release 1.0, in
+commit fca0b49. The way results and the summary mask now load only after a
+read, because the idle read data runs (``make sram-idle``) showed registers
+taking the unknown data that an idle SRAM may drive.
+
+The RTL was changed again for release 1.1, for power. The sign-off power
+report of run 15 gave 22.75 mW in the standard cells at the testbench's
+workload, of which the registers took 14.14 mW and the clock trees
+6.31 mW, and the 5,899 tracker flops alone 8.0 mW, although most registers
+hold their value in most cycles. Every register with an enable held it
+through a multiplexer and was clocked in every cycle. In release 1.1 such
+groups of registers are clocked through clock gates instead (the TIF Design
+Plan, section 4.7). Neither change moved the outline or a pin.
 
 The block uses the read data of an SRAM only in the cycle after an enabled
 read, and never after an idle cycle or a write. A memory, or a memory
@@ -56,9 +68,9 @@ core                             346.302 x 69.120 um at
                                  (2.160, 2.160) um
 core area                        23,936.4 um2
 core aspect                      5:1
-utilization at the floorplan     52.1% (run 14)
-utilization after routing        57.0% (run 14)
-standard-cell area               8,889.6 um2 (run 14)
+utilization at the floorplan     49.0% (run 16)
+utilization after routing        54.8% (run 16)
+standard-cell area               8,364.9 um2 (run 16)
 macro area                       4,660.3 um2
 signal routing layers            M2 to M7, clocks M4 to M7
 pin layer                        M5
@@ -67,12 +79,17 @@ supply pin layer                 M7
 
 Utilization is the area of the standard cells and the macros over the core
 area. At the floorplan it counts the synthesized netlist with flops at
-scan size, and the flow's floorplan step of run 14 measured 52.1%. The
-floorplan check holds that figure to a band of 50% to 54%, and outside the
-band the outline would have to be derived again (the TIF Design Plan,
-section 6.1). The utilization after routing and the standard-cell area are
-those of the sign-off of run 14. The first counts every cell but fill, taps
-included, and the second leaves taps and fill out.
+scan size, and the flow's floorplan step of run 16 measured 49.0%, with
+7,080.0 um2 of standard cells. The outline was derived at 52% for the
+netlist of release 1.0 and is kept for release 1.1, because the parent's
+floorplan and both neighbors' pin lists hold it. The clock gates took out
+the hold multiplexers, so the gated netlist starts lower in the same core
+(49.1% for the first synthesis of release 1.1, the TIF Design Plan, section
+6.1). The floorplan check holds the figure to a band of 47% to 51%, centred
+on the gated netlist, and outside the band the outline would have to be
+derived again. The utilization after routing and the standard-cell area
+are those of the sign-off of run 16. The first counts every cell but fill,
+taps included, and the second leaves taps and fill out.
 
 The abstract marks every layer up to M7 as occupied over the whole outline,
 so the parent can route over the block on M8 and M9 only. The nine macros
@@ -155,7 +172,7 @@ of the edge.
 ---------------
 
 VDD and VSS are pins on the M7 straps of the block's power grid, in the DEF
-and in the abstract. They are given in the table below for run 14. The
+and in the abstract. They are given in the table below for run 16. The
 straps run north to south over the full core height, from y = 2.151 um to
 y = 71.289 um.
 
@@ -175,42 +192,47 @@ Design Plan, section 6.5.
 3 Power
 =======
 
-The block has one supply domain at 0.70 V nominal. The sign-off of run 14
-gave 60.35 mW in functional mode at TT, with the activity of the testbench's
-workload run. The power by group is given in the table below.
+The block has one supply domain at 0.70 V nominal. The sign-off of run 16
+gave 47.85 mW in functional mode at TT, with the activity of the
+testbench's workload run, against 60.35 mW for release 1.0. The power by
+group is given in the table below for both runs.
 
-==================  ==========
-Group               Power (mW)
-==================  ==========
-SRAM macros         37.61
-registers           14.14
-clock trees         6.31
-combinational       2.30
-total               60.35
-==================  ==========
+=====================  ===========  ===========
+Group                  Run 16 (mW)  Run 15 (mW)
+=====================  ===========  ===========
+SRAM macros, estimate  37.61        37.61
+registers              5.06         14.14
+clock trees            3.10         6.31
+combinational          2.08         2.30
+standard cells         10.24        22.75
+total                  47.85        60.35
+=====================  ===========  ===========
 
-The SRAM views are typical only, and the macro power is what those views
-and the specification's macro powers give, so the macro share is an
-estimate. The activity comes from a simulation without cell delays, so
-glitch power is left out.
+The standard cells are the registers, the clock trees and the combinational
+logic together. The clock gates account for the fall in the registers and
+the clock trees. The SRAM clocks are not gated, so the macro power is the
+same in both runs. The SRAM views are typical only, and the macro power is
+what those views and the specification's macro powers give, so the macro
+share is an estimate. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
-The static IR drop of run 14, computed by the sign-off command, is given in
+The static IR drop of run 16, computed by the sign-off command, is given in
 the table below against the limit of 3% of the supply (21 mV). Each rail is
-fed by ideal sources at its 32 M7 pin shapes, and the macros draw the
-powers that the specification's limits assume (1.2 mW for each 256x64
-macro, 0.9 mW for each 256x34 and 0.7 mW for the 256x32), so both figures
-are estimates.
+fed by ideal sources at its 32 M7 pin shapes. Each macro draws the power
+of the table above, which is its power from the views plus the power that
+the specification's limits assume (1.2 mW for each 256x64 macro, 0.9 mW
+for each 256x34 and 0.7 mW for the 256x32), so both figures are estimates.
 
 =====  ========  =========  ====================================
 Rail   Drop      Drop (mV)  Worst point
 =====  ========  =========  ====================================
-VDD    0.77%     5.38       clkbuf_sram_8 at (274.43, 71.01) um
-VSS    0.82%     5.73       clkbuf_sram_8 at (274.43, 71.28) um
+VDD    0.74%     5.16       clkbuf_sram_8 at (274.70, 70.47) um
+VSS    0.68%     4.75       clkbuf_sram_2 at (76.30, 71.28) um
 =====  ========  =========  ====================================
 
 The drop of the parent's grid down to the M7 pins adds to the block's own,
 so the parent must hold its share within the die's IR-drop limit less the
-block's 0.82%.
+block's 0.74%.
 
 4 Clocks
 ========
@@ -231,9 +253,25 @@ scan_clk  test controller     100 MHz    10 ns     south, x = 176.748 um  both t
 ========  ==================  =========  ========  =====================  ================================
 
 The root of each tree is a clock multiplexer that selects scan_clk while
-scan_mode is 1. The block has no clock gates, so both trees run whenever
-their clock runs. Both functional clocks must run while a reset is asserted,
-because every register but the reset synchronizers resets synchronously.
+scan_mode is 1. Below the root, each group of registers that loads under
+one condition is clocked through its own integrated clock gate
+(ICGx2_ASAP7_75t_R), which stands at the head of the group's subtree. The
+routed block holds 156 gates, and 7,487 of its 10,468 registers (71.5%)
+stand behind them. A gate's enable is the load condition of its group, and
+its test enable is scan_en, so every gate is open in scan shift (section
+7.4). The SRAM clocks, the synchronizers, the reset synchronizers and the
+Gray pointers are not gated.
+
+Both functional clocks must run while a reset is asserted, because every
+register but the reset synchronizers resets synchronously, and a gated
+register with a reset takes it through the enable of its gate, which opens
+during the reset. The four-state check (``make xcheck``) passed on the RTL
+and database of run 16, with no gated clock unknown after reset.
+
+Two gates take their enable straight from an input port. mesh_req_valid
+and mesh_ack_valid open the gates of the ingress pin registers, so these
+two inputs meet the setup and hold of a gate enable as well as those of a
+flop (section 6.5).
 
 4.2 Insertion Delay and Skew
 ----------------------------
@@ -242,39 +280,50 @@ The insertion delay of each tree must stay at or below 350 ps at every
 corner, so that it matches the mesh stop's tree, and the skew within 80 ps.
 The SRAM clock pins are tapped early from the clk_core tree on purpose, to
 give the SRAM inputs their hold without buffers, and that offset counts
-inside the 80 ps (the TIF Design Plan, section 5.5). The clock arrivals
-measured by the project's own timing check (``make targets``) on the routed
-block of run 14 are given in the table below, counted from the clock pin.
-The skew counts the SRAMs as sinks, and the insertion delay is that of the
-latest sink.
+inside the 80 ps (the TIF Design Plan, section 5.5). The taps are taken
+only from tree nets with no gate between them and the root. The clock
+arrivals measured by the project's own timing check (``make targets``) on
+the routed block of run 16 are given in the table below, counted from the
+clock pin. The skew counts the SRAMs as sinks and the clock pins of the
+gates as none, and the insertion delay is that of the latest sink.
 
 ========  ======  =================  ===============  =========  ==============
 Clock     Corner  Registers (ps)     SRAMs (ps)       Skew (ps)  Insertion (ps)
 ========  ======  =================  ===============  =========  ==============
-clk_core  SS      245.6 to 264.4     204.4 to 217.1   60.0       264.4
-clk_core  TT      179.6 to 195.1     148.1 to 159.1   47.0       195.1
-clk_core  FF      143.0 to 156.8     116.8 to 126.5   40.0       156.8
-clk_d2d   SS      157.5 to 161.7     .                4.1        161.7
-clk_d2d   TT      114.6 to 118.8     .                4.2        118.8
-clk_d2d   FF      90.5 to 95.0       .                4.5        95.0
+clk_core  SS      280.9 to 323.6     260.3 to 277.9   63.3       323.6
+clk_core  TT      205.7 to 239.2     192.2 to 201.6   46.9       239.2
+clk_core  FF      162.5 to 191.9     154.2 to 159.1   37.8       191.9
+clk_d2d   SS      208.0 to 213.9     .                5.9        213.9
+clk_d2d   TT      152.4 to 157.3     .                4.8        157.3
+clk_d2d   FF      119.4 to 125.9     .                6.5        125.9
 ========  ======  =================  ===============  =========  ==============
 
 clk_core reaches 9,721 registers and the 9 SRAMs, and clk_d2d reaches 747
-registers. The SRAMs are clocked 28.5 to 41.2 ps ahead of the earliest
-register at SS and 16.4 to 26.2 ps ahead at FF.
+registers. Each gate adds its own delay and a subtree below it, and the
+tree is balanced to the gated branches, so the insertion delay at SS rose
+from 264.4 ps in release 1.0 to 323.6 ps. The SRAM taps stand at most
+70 ps before the latest register, so the later registers pulled them up as
+well. The SRAMs are clocked 3.0 to 20.6 ps ahead of the earliest register
+at SS and 3.4 to 8.3 ps ahead at FF, against 28.5 to 41.2 ps at SS in
+release 1.0, and hold repair keeps every SRAM input at +15.3 ps or more at
+FF.
 
 In shift mode scan_clk drives both trees through their multiplexers, and
-the same check measures the arrivals in the table below. The clk_d2d tree
-is the shorter one, so its registers take the early end of the range. The
-80 ps limit applies to each functional tree, and shift mode is timed with
-this spread, hold included (section 6.5).
+every gate is open. The same check measures the arrivals in the table
+below. The layout timer passes no clock through a gate whose test enable is
+held at 1, so the check holds the gates' test enables at 0 before it reads
+the shift constraints, as the layout flow does, and reaches all 10,468
+registers, as sign-off does. The clk_d2d tree is the shorter one, so its
+registers take the early end of the range. The 80 ps limit applies to each
+functional tree, and shift mode is timed with this spread, hold included
+(section 6.5).
 
 ========  ======  =================  ===============
 Clock     Corner  Registers (ps)     SRAMs (ps)
 ========  ======  =================  ===============
-scan_clk  SS      216.0 to 322.6     262.6 to 275.2
-scan_clk  TT      153.4 to 233.4     186.5 to 197.4
-scan_clk  FF      118.5 to 184.3     144.3 to 154.1
+scan_clk  SS      268.3 to 379.0     315.7 to 333.4
+scan_clk  TT      193.4 to 275.3     228.4 to 237.8
+scan_clk  FF      150.1 to 217.6     179.8 to 184.7
 ========  ======  =================  ===============
 
 4.3 Mean Arrival
@@ -282,29 +331,30 @@ scan_clk  FF      118.5 to 184.3     144.3 to 154.1
 
 The port budgets of section 6.2 count from the mean clock arrival at the
 block's registers. The sign-off helper computes that mean over the
-registers of each clock, without the macros, each taken midway between its
-early and late arrival. The means of run 14, as the sign-off command
-reports them, are given in the table below in ps.
+registers of each clock, without the macros and the clock gates, each taken
+midway between its early and late arrival. The means of run 16, as the
+sign-off command reports them, are given in the table below in ps.
 
 ========  =====  =====  =====  =====
 Clock     Mode   SS     TT     FF
 ========  =====  =====  =====  =====
-clk_core  func   261.2  194.7  157.8
-clk_d2d   func   162.5  119.9  96.0
-scan_clk  shift  312.6  228.0  181.1
+clk_core  func   306.3  226.4  181.8
+clk_d2d   func   214.7  159.2  128.3
+scan_clk  shift  355.7  258.3  204.2
 ========  =====  =====  =====  =====
 
 The committed constraints name, for each clock, the register whose arrival
 lies nearest that mean at every corner (``at_mean_arrival`` of the sign-off
 helper), and count each port budget from its arrival. The standalone
 constraints of section 8 hold the same budgets as numbers for each corner.
-In the functional file at SS, for example, clk_core reaches its reference
-register 234.0 ps early and 285.1 ps late, so the late input delay of a
-mesh input stands there as 725.1 ps and the early one as 234.0 ps.
+In the functional timing of run 16 at SS, for example, the reference
+register of clk_core is u_tracker.g_entry[11].awaited[30], a gated flop,
+which its clock reaches 335.9 ps late, so the late input delay of a mesh
+input stands there at 775.9 ps.
 
-The registers on port paths lie close to the mean. The sign-off of run 14
-found them within 8.3 ps of it on clk_core and within 2.2 ps on clk_d2d at
-SS, against limits of 44.4 ps and 50 ps, and within 93.0 ps on scan_clk in
+The registers on port paths lie close to the mean. The sign-off of run 16
+found them within 11.3 ps of it on clk_core and within 1.9 ps on clk_d2d at
+SS, against limits of 44.4 ps and 50 ps, and within 82.1 ps on scan_clk in
 shift mode. The neighbor's launch and capture clocks should therefore
 arrive at its port flops with a like delay from the clock source.
 
@@ -428,20 +478,24 @@ multiplexers deselect them.
 The two files hold 14 exceptions, ten in functional mode and four in shift
 mode, and each carries its reason as a comment beside it. They are given in
 the table below with the endpoints that each one covers in the routed block
-of run 14, as ``make exception-report`` counts them. A path exception is
+of run 16, as ``make exception-report`` counts them. A path exception is
 counted for the check that it applies to. A case analysis matches no path,
-and the count in parentheses gives the SE pins that it holds.
+and the count in parentheses gives the pins that it holds. In shift mode
+the report holds the test enables of the 156 clock gates at 0 for its
+count, as the flow's shift analysis does (section 7.4), so that the
+registers behind the gates are timed as the sign-off command times them.
 
 =====  ========================================  ===========================================  =========
 Mode   Exception                                 Covers                                       Endpoints
 =====  ========================================  ===========================================  =========
 func   case analysis, scan_mode at 0             the clock multiplexers and the synchronizer  0
                                                  bypass gates
-func   case analysis, scan_en at 0               the SE pin of every scan flop                (10,460)
+func   case analysis, scan_en at 0               the SE pin of every scan flop and the test   (10,617)
+                                                 enables of the clock gates
 func   max delay 1,777.8 ps to the SI pins       the SI pin of every scan flop                10,460
 func   no hold to the SI pins                    as the max delay                             10,460
-func   max delay 888.9 ps from the resets        the set pins of the eight synchronizer       10
-                                                 flops and two bypass gate inputs
+func   max delay 888.9 ps from the resets        the set pins of the eight synchronizer       12
+                                                 flops and four bypass gate inputs
 func   no hold from the resets                   the set pins of the eight synchronizer       8
                                                  flops
 func   max delay 888.9 ps, clk_core to clk_d2d   16 pointer synchronizer first stages, 58     77
@@ -453,19 +507,22 @@ func   max delay 888.9 ps, clk_d2d to clk_core   16 pointer synchronizer first s
 func   no hold between the two clocks, each way  as the max delay of the same direction       77 and 78
 shift  case analysis, scan_mode at 1             the clock multiplexers and the synchronizer  0
                                                  bypass gates
-shift  case analysis, scan_en at 1               the SE pin of every scan flop                (10,460)
-shift  max delay 10 ns from the resets           2,924 register D pins, 81 SRAM address and   3,013
-                                                 enable pins through the bypass, and 8 set
-                                                 pins
-shift  no hold from the resets                   as the max delay                             3,013
+shift  case analysis, scan_en at 1               the SE pin of every scan flop                (10,472)
+shift  max delay 10 ns from the resets           1,734 register D pins, 49 clock gate         1,872
+                                                 enables, 81 SRAM address and enable pins
+                                                 through the bypass, and 8 set pins
+shift  no hold from the resets                   as the max delay                             1,872
 =====  ========================================  ===========================================  =========
 
-The path exceptions cover 21,248 endpoints in functional mode and 6,026 in
-shift mode, 27,274 in all, of which 13,634 are distinct, and both modes
-together time 43,324 endpoints, as the sign-off command of run 14 counts
-too. The sign-off command counts 27,276 excepted endpoints, 2 more than
-the report, and the TIF Design Plan, section 7.4, accounts for that
-difference.
+The path exceptions cover 21,250 endpoints in functional mode and 3,744 in
+shift mode, 24,994 in all, of which 12,495 are distinct, and both modes
+together time 43,546 endpoints, as the sign-off command of run 16 counts
+too. The sign-off command counts 24,998 excepted endpoints, 4 more than the
+report, because the four bypass gate inputs have a setup path only and it
+counts them under the hold false path from the resets as well. In shift
+mode the resets reach 1,190 fewer D pins than in release 1.0, because the
+load conditions that carried a reset into hold multiplexers now reach the
+49 gate enables instead.
 
 No functional path hides under them. In functional mode scan_en is held at
 0, so no value at an SI pin reaches a register, and the equivalence check,
@@ -480,7 +537,8 @@ word is read only after its write pointer has crossed, so it has been
 stable for at least two cycles of the reading clock, and the bound of one
 clk_core period keeps the pointer bits and the words within one capture
 cycle of each other. The case analysis selects the mode, and the SE pins
-that it holds are timed in neither mode (section 7.4).
+and gate test enables that it holds are timed in neither mode (section
+7.4).
 
 6.4 Use in the Parent
 ---------------------
@@ -502,12 +560,15 @@ The parent can time the block in one of two ways.
 - With the netlist and parasitics, timed flat, the parent must apply the
   block's exceptions of section 6.3 to the block instance. The standalone
   constraints of section 8 hold them with their reasons. The port delays,
-  drivers and loads are then replaced by the real neighbors.
+  drivers and loads are then replaced by the real neighbors. In shift mode
+  a timer that, like the layout tool's, passes no clock through a gate
+  whose test enable is held at 1 must hold the test enables of the gates
+  at 0 (section 7.4).
 
 6.5 Timing Results
 ------------------
 
-The worst slack of each mode and corner of run 14 is given in the table
+The worst slack of each mode and corner of run 16 is given in the table
 below, in ps. Setup comes from the sign-off command. Hold comes from the
 sign-off command and from the project's own timing check (``make
 targets``), each on the same routed block with its own extraction.
@@ -515,32 +576,43 @@ targets``), each on the same routed block with its own extraction.
 =====  ======  ===============  ==============  ==================
 Mode   Corner  Setup, sign-off  Hold, sign-off  Hold, own check
 =====  ======  ===============  ==============  ==================
-func   SS      +61.6            +47.1           +46.2
-func   TT      +199.3           +31.6           +31.8
-func   FF      +248.0           +19.8           +19.7
-shift  SS      +4,834.0         +28.4           +27.8
-shift  TT      +5,168.3         +17.7           +19.2
-shift  FF      +5,345.8         +3.7            +5.2
+func   SS      +58.1            +51.3           +51.9
+func   TT      +159.6           +34.7           +33.0
+func   FF      +215.5           +15.7           +15.3
+shift  SS      +4,895.6         +34.4           +33.7
+shift  TT      +5,218.3         +17.1           +20.6
+shift  FF      +5,377.5         +3.1            +5.6
 =====  ======  ===============  ==============  ==================
 
-The worst setup path at SS lies in the tracker. The worst hold path ends at
-the same flop for both tools in every mode and corner. In functional mode
-and in shift mode at SS it runs from a mesh_ack_data input to the ingress
-pin register. In shift mode at TT and FF it runs from scan_in[7] to the SI
-pin of the first flop of its chain (u_ingress.pin_ack_opcode[0]). Both are
-port paths, timed with the minimum external delay of 0 ps.
+The worst setup path of functional mode, at every corner, is the bound of
+one clk_core period from rst_core_n to one of the four bypass gate inputs
+of section 6.3. The worst setup path between registers at SS, with
++66.1 ps, runs from the read pointer of u_rx_req_fifo to its read data
+register.
 
-The two tools agree within 0.9 ps in functional mode and differ by 1.5 ps
-in shift mode at TT and FF. The difference is the extraction. The sign-off
-command extracts its own parasitics from the routed database with its own
-via resistances, and the project's check extracts them with OpenROAD from
-the DEF with the kit's rules alone. Timed by one OpenROAD script with the
-same constraints, the sign-off's parasitics give +3.7 ps and the project's
-+5.2 ps on the shift path at FF, the figures of the two tools, so the
-extraction accounts for the whole difference there. With the sign-off's
-parasitics the capture flop's clock arrives 9.2 ps later, and the register
-that the port budget counts from, which each extraction picks for itself,
-7.4 ps later.
+In functional mode the worst hold path at SS runs from the ingress pin
+register to the request queue, and at FF from a write data register of way
+0 to its vector SRAM, and both tools find the same endpoint there. At TT
+sign-off finds u_lookup.tgt_filter and the project's check
+u_lookup.rd_origin_tag[5]. In shift mode at TT and FF the worst path of
+sign-off runs from scan_in[9] to the SI pin of the first flop of its chain
+(u_tracker.g_pair_row[8].g_pair[28].same_bucket), a port path timed with
+the minimum external delay of 0 ps, and at SS it ends at the SI pin of a
+gated flop of the in-flight table. The project's check finds the same
+endpoint at TT and FF, and at SS the SI pin of u_inflight.replay_entry[1].
+
+The two tools agree within 1.7 ps in functional mode and within 3.5 ps in
+shift mode, where the project's check gives the larger slack. For release
+1.0 the extraction accounted for the whole difference of 1.5 ps on the
+shift path at FF. The difference of run 16 was not analysed further. The
+shift figures of the project's check are from its version of commit
+1909d6c, which holds the gates' test enables at 0 (section 4.2).
+
+The project's check also times the enables of the 156 clock gates. Their
+worst setup slack is +122.8 ps at SS, from u_lookup.tgt_present[0] to the
+gate of u_tracker.u_cur_pending_gate, and their worst hold slack is
++44.5 ps at FF, from the mesh_ack_valid port to the gate of the ingress
+acknowledgment pin register.
 
 The hold buffers of the same block, counted by the project's own check, are
 given in the table below. Hold buffers are the cells that the hold repair
@@ -548,13 +620,21 @@ inserted, and the share is taken of the standard-cell area without taps and
 fill.
 
 ============================  ==================
-Figure                        Own check, run 14
+Figure                        Own check, run 16
 ============================  ==================
-hold buffers                  3,055
-hold-buffer area              252.4 um2
-standard-cell area            8,889.6 um2
-share of standard-cell area   2.84% (under 8%)
+hold buffers                  6,899
+hold-buffer area              550.8 um2
+standard-cell area            8,364.9 um2
+share of standard-cell area   6.58% (under 8%)
 ============================  ==================
+
+Hold repair inserted more than twice the 3,055 buffers of release 1.0, and
+most of them sit on the scan inputs of gated flops. In release 1.0
+neighboring flops shared a leaf buffer, so a scan path between them had
+almost no skew. The scan stitch runs after global placement and orders the
+flops by position, so it now joins flops behind different gates, whose
+subtrees differ by up to about 20 ps, and a scan path has no logic to
+absorb that skew.
 
 7 Software and Neighbors
 ========================
@@ -622,7 +702,7 @@ SYNCs outstanding.
 --------
 
 The block has 32 scan chains, whose domains are given in the table below
-with the flop counts of run 14. Chains never mix the two clock domains.
+with the flop counts of run 16. Chains never mix the two clock domains.
 
 =========  ==========  ===========  ================================
 Chains     Domain      Scan flops   Scan ports
@@ -631,26 +711,47 @@ Chains     Domain      Scan flops   Scan ports
 29 to 31   clk_d2d     743          scan_in[29:31], scan_out[29:31]
 =========  ==========  ===========  ================================
 
-The longest chain of run 14 holds 336 flops, so a pattern shifts in 336
+The longest chain of run 16 holds 336 flops, so a pattern shifts in 336
 cycles of scan_clk (3.36 us). In shift mode the reset synchronizers pass
 their pins straight through, so the tester must hold rst_core_n and
-rst_d2d_n high while it shifts. In functional mode scan_mode and scan_en
-must be held at 0.
+rst_d2d_n high while it shifts.
+
+scan_en is also the test enable of every clock gate. While it is 1, in
+shift, every gate is open and every flop shifts. In capture, with scan_en
+at 0, each gate follows its functional enable, so a flop behind a gate
+captures only in a cycle in which its group would load, and holds its
+value otherwise. The pattern generator must model the gates for this. In
+functional mode scan_mode and scan_en must be held at 0, because scan_en
+at 1 would select the SI pins and hold every gate open.
+
+The layout timer passes no clock through a gate whose test enable is held
+at 1, although the gate's output then follows its clock. With the shift
+constraints alone it would leave every gated flop unclocked and without
+hold repair, so the flow's shift analysis holds the test enables of the
+gates at 0, while the scan flops still see scan_en at 1. ``make
+shift-endpoints`` found the flow's shift analysis of run 16 timing exactly
+the hold endpoints of sign-off's shift mode at SS, 21,542 of them, and the
+comparison fails with the mode's own constraints (``make
+shift-endpoints-bad``). The sign-off command reaches every register in
+shift mode with the committed constraints.
 
 The block is timed in functional and shift mode only. Capture, with
 scan_mode at 1, scan_en at 0 and one pulse of scan_clk, has no mode of its
-own. Its clocks are those of shift mode, with scan_clk on both trees, and at
-SS the clk_d2d tree reaches its registers about 100 ps before the clk_core
-tree. The setup and hold checks of the scan flop's D input do not depend on
-scan_en, so shift mode also times every capture path from register to
-register at the scan_clk rate, the paths between the two trees included.
-With scan_mode at 1 the reset synchronizers are bypassed, so no
-synchronizer path crosses the trees in capture, and the crossings are those
-given in the table below. Their slacks, in ps, come from an OpenROAD
-session of the routed block of run 14 with the parasitics that sign-off
-extracted, the shift constraints and scan_en at 0, and are an unofficial
-estimate. Shift mode gives the same figures at SS, and the setup slack of
-every crossing is above 9.4 ns.
+own. Its clocks are those of shift mode, with scan_clk on both trees, and
+the clk_d2d tree is the shorter one (section 4.2). A gate passes the clock
+with the same delay whichever of its enables opens it, and a flop behind a
+closed gate holds its value. The setup and hold checks of the scan flop's
+D input do not depend on scan_en, so shift mode also times every capture
+path from register to register at the scan_clk rate, the paths between the
+two trees included. With scan_mode at 1 the reset synchronizers are
+bypassed, so no synchronizer path crosses the trees in capture, and the
+crossings are those given in the table below. Their slacks, in ps, come
+from an OpenROAD session of the routed block of run 14 with the parasitics
+that sign-off extracted, the shift constraints and scan_en at 0, and are
+an unofficial estimate for release 1.0. In that session shift mode gave
+the same figures at SS, and the setup slack of every crossing was above
+9.4 ns. The session was not repeated on run 16, whose clock gates moved
+the arrivals.
 
 =======================================  ===========  =========  ========  ========
 Capture endpoints                        Launch tree  Endpoints  Hold, SS  Hold, FF
@@ -674,11 +775,13 @@ The pattern set must keep to the limits below.
   capture one domain only, because the two clocks are asynchronous and
   their crossings are bounded with no hold check.
 - scan_en is held constant in both modes, so its change between shift and
-  capture is timed in neither. It must change within the budget of the
-  other scan ports, between 0 and 4 ns after a rising edge of scan_clk,
-  counted as in section 6.2. An unofficial session of run 14 with that
-  budget on scan_en gives 4.88 ns of setup slack at SS and 154 ps of hold
-  slack at FF over the 10,460 SE pins.
+  capture is timed in neither, at the SE pins or at the test enables of the
+  gates. It must change within the budget of the other scan ports, between
+  0 and 4 ns after a rising edge of scan_clk, counted as in section 6.2. An
+  unofficial session of run 14 with that budget on scan_en gave 4.88 ns of
+  setup slack at SS and 154 ps of hold slack at FF over the 10,460 SE pins.
+  It was not repeated on run 16, where scan_en also reaches the test
+  enables of the 156 gates.
 
 8 Hand-off Views
 ================
@@ -713,8 +816,10 @@ ASAP7 has one set of extraction rules, so the three parasitics files are
 one extraction, made by the layout tool from the final database with the
 kit's rules. It is neither the sign-off command's extraction nor that of
 the project's own check, so the slacks timed with it differ a little from
-section 6.5. The comparison sessions of run 15 give the worst slacks in the
-table below, in ps, with the views' parasitics.
+section 6.5. The comparison sessions give the worst slacks with the views'
+parasitics. Those of release 1.0 (run 15) are given in the table below, in
+ps. Those of the views of release 1.1 were not at hand for these notes and
+are not given.
 
 =====  ======  ======  ======
 Mode   Corner  Setup   Hold
@@ -733,7 +838,7 @@ drivers set the input transitions. The layout tool infers a clock-gating
 check where scan_clk meets clk_core in the tree-root multiplexer, which
 would put scan_clk arcs into a functional model. A false path from scan_clk
 keeps them out, since scan_clk is held still in functional mode and the
-sign-off timer infers no such check, and the models of run 15 have no arc
+sign-off timer infers no such check, and the models of run 15 had no arc
 related to scan_clk. The model writer leaves out path exceptions that name
 their endpoints (``-to``), so the bound and the hold false path to the SI
 pins are missing from the models, and their scan_in arcs are timed as
@@ -769,34 +874,39 @@ The limits that the parent must allow for are these.
   that the SRAM views model.
 - ASAP7 has one set of extraction rules, so the slow and fast corners use
   the same wire parasitics, and only the cells change between corners.
-- The block has no clock gates. Both trees toggle in every cycle, and the
-  clock trees take 6.31 mW of the 60.35 mW of run 14.
-- The tracker holds more cells than its planned share (33,415 placed
-  against 22,000 planned, the TIF Design Plan, section 1.1), and it holds
-  the worst setup path of run 14.
+- The SRAM clocks are not gated, and 2,981 registers stay ungated, among
+  them the key, bucket and write data registers of the four ways. The
+  clock trees take 3.10 mW of the 47.85 mW of run 16.
+- The tracker held more cells than its planned share at the first
+  placement (33,415 against 22,000 planned, the TIF Design Plan, section
+  1.1). The clock gates took the hold multiplexers out of its entries, and
+  its cell count in run 16 was not taken.
 - The timing models are made in functional mode only. Shift mode, and
   every path that the scan ports take in it, must be timed with the
   netlist and parasitics.
 - Capture has no timing mode of its own, and scan_en is timed in neither
   mode. The limits of section 7.4 bind the pattern set.
-- The hold margins at FF are smallest on input port paths, and they
-  depend on the driver. With the constraints' BUFx2_ASAP7_75t_R, sign-off
-  gives +19.8 ps from mesh_ack_data in functional mode and +3.7 ps from
-  scan_in[7] in shift mode. Without a driving cell, as in the sessions that
-  write the models, an OpenROAD session with the views' parasitics gives
-  +3.0 ps at FF on the mesh_ack_data path. Every input must therefore keep
-  the minimum external delay of 0 ps against the mean arrival of its clock
-  with the parent's real driver.
+- The hold margins at FF are small on input port paths, and they depend
+  on the driver. With the constraints' BUFx2_ASAP7_75t_R, sign-off of run
+  16 gives +25.2 ps from d2d_rx_valid in functional mode and +3.1 ps from
+  scan_in[9] in shift mode. Without a driving cell, as in the sessions that
+  write the models, an OpenROAD session with the views' parasitics gave
+  +3.0 ps at FF on a mesh_ack_data path of run 14, and it was not repeated
+  on run 16. Every input must therefore keep the minimum external delay of
+  0 ps against the mean arrival of its clock with the parent's real
+  driver.
 - Sign-off compares the netlists with each other and with the RTL with
   scan_en and scan_mode at 0, and leaves the scan outputs out. The routed
   netlist is proven equal to the synthesized one. Against the RTL, the
   next states of 10,460 of the 10,468 registers are proven, and the other
   eight (tracker_used bits of the tracker among them) rest on 64 random
-  runs of 20,000 cycles without a difference. The project's own check
-  traced all 32 chains of run 14 with no flop left out, and the shift
-  simulation of the chains (``make scan-shift``) runs with the release.
+  runs of 20,000 cycles without a difference. The clock of every register,
+  through its gate where it has one, is proven equal to the RTL. The
+  project's own check traced all 32 chains of run 16 with no flop left
+  out, and the shift simulation through all 32 chains (``make
+  scan-shift``) passed on the same database.
 - The kit has no LVS deck and no antenna rules. Sign-off traced the GDS's
   metal and vias to the cells' pins without extracting devices and checked
   no antenna rule. It ran the DRC deck on 58 of the die's 288 windows and
-  did not judge 25,350 markers in 14 rules that stock blocks break too.
+  did not judge 27,203 markers in 13 rules that stock blocks break too.
   The macros are black boxes in these checks, taken as their LEF pins.

@@ -1,19 +1,105 @@
 .. ============================================================================
-.. release_notes.rst  TIF release 1.0 contents, estimates and weaknesses
+.. release_notes.rst  TIF releases: contents, estimates and weaknesses
 .. ============================================================================
 
 ========================
 TIF Release Notes
 ========================
 
-1 Release 1.0
+1 Release 1.1
 =============
 
-Release 1.0 is the first hand-off of TIF to chip integration. It is the
-commit that the README names, signed off by ``make signoff`` from a clean
+Release 1.1 adds clock gating for power. It is the commit that the README
+names, signed off by ``make signoff RELEASE=1`` from a clean checkout of it
+(run 17), with the hand-off views built from the same run. Function, ports,
+TRACKER_DEPTH 30, the outline, both pin rows and the pin lists are those of
+release 1.0, and the bench is the locked bench of release 1.0.
+
+1.1 Changes
+-----------
+
+The changes of release 1.1 are given in the table below.
+
+=============================  =================================================================
+Change                         Effect (run 16 against run 15)
+=============================  =================================================================
+clock gates                    156 integrated clock gates behind one wrapper, tif_clock_gate,
+                               clock 7,487 of the 10,468 registers; the gates replace the hold
+                               multiplexers (Design Plan, section 4.7)
+way registers                  the key, bucket and write data registers of the ways load in
+                               every cycle, without a hold multiplexer and without a gate
+standard-cell power            10.24 mW against 22.75 mW at the workload; registers 5.06 mW,
+                               clock trees 3.10 mW, combinational logic 2.08 mW
+standard-cell area             8,364.9 um2 against 8,889.6 um2; 42,488 synthesized cells against
+                               50,809
+utilization at the floorplan   49.1% in the unchanged outline; the floorplan check's band moved
+                               to 47% to 51%
+flow                           each gate is moved to its registers before the tree; SRAM clock
+                               taps are kept off gated paths; the flow's shift analysis holds the
+                               gates' test enables at 0, so that it times the same 21,542 hold
+                               endpoints as sign-off
+checks                         the four-state check covers every gated clock; make targets
+                               reports the slack at the gate enables; the mutant proofs model the
+                               gate cell and cover five survivors
+=============================  =================================================================
+
+1.2 Figures That Moved the Wrong Way
+------------------------------------
+
+Every target of release 1.0 still holds, but the figures in the table below
+are worse than in 1.0. The causes are given in the run record of run 16.
+
+==========================  =========  =========  ============================================
+Figure                      1.0        1.1        Cause
+==========================  =========  =========  ============================================
+hold buffers                2.84%      6.58%      scan paths between neighbouring flops of
+                                                  different gates' subtrees
+insertion, clk_core at SS   264.4 ps   323.6 ps   each gate's delay and subtree
+SRAM clock offset at SS     28 to 41   3 to 21    the taps stay within 70 ps of the later
+                            ps         ps         gated registers
+SRAM input hold at FF       +21.5 ps   +15.3 ps   the smaller offset
+hold, shift, FF             +3.7 ps    +3.1 ps    a scan input port path; the port budget
+                                                  counts from the mean arrival, which the
+                                                  gated registers moved
+setup, func SS              +61.6 ps   +58.1 ps   a different netlist, same margin setting
+==========================  =========  =========  ============================================
+
+1.3 Estimates and Weaknesses of 1.1
+-----------------------------------
+
+The estimates of section 3 stand for 1.1 with the figures of run 16: power
+47.86 mW, of which 37.61 mW in the macros, and IR drop 0.74%. The SRAM clocks
+are not gated, so the macro power is that of 1.0. The weaknesses of section
+4 stand, but for items 1, 2, 3, 8 and 10, which 1.1 replaces as follows.
+
+- Hold in shift mode at FF is +3.1 ps at sign-off, on the path from the
+  scan_in[9] port to the first flop of its chain, for the reason of item 1.
+- The tracker is still the largest unit by far. Its hold multiplexers are
+  gone, but its pair matrices grow with the square of the depth.
+- Sign-off's own clock_skew_ns figure reads 113.5 ps, for the reason of
+  item 10. It is not judged.
+- The SRAM clocks are not gated, because the read or write decision comes
+  late in the IN cycle and the SRAM clocks are already taken early.
+- The way registers are not gated, because their load conditions are the
+  latest signals of their cycles.
+- The tracker's pair registers (870 flops) and queue slots (300 flops) stay
+  ungated, because each pair or slot loads under its own condition and
+  forms a group of two to five flops.
+- Five mutants of the draw survive the bench and are proven to change no
+  output by k-induction (Design Plan, section 8.3). Mutant 12, which leaves
+  one gate open in func, is proven for func only; in shift it would close
+  that gate.
+- The mutant proofs read a model of the kit's clock gate, which holds for
+  enables that meet their setup at the gate. Sign-off times those checks.
+
+2 Release 1.0
+=============
+
+Release 1.0 is the first hand-off of TIF to chip integration. It is commit
+6294d84, signed off by ``make signoff`` from a clean
 checkout of it (run 15), with the hand-off views built from the same run.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release contains the items in the table below.
@@ -38,7 +124,7 @@ hand-off views               built by ``make views``: GDS, LEF, scan-inserted ne
                              SPEF, Liberty for SS, TT and FF, standalone constraints
 ===========================  ================================================================
 
-1.2 Changes Since the Sign-off of Run 13
+2.2 Changes Since the Sign-off of Run 13
 ----------------------------------------
 
 The outline and pin rows became fixed settings, and the pins moved onto
@@ -48,7 +134,7 @@ that unknown read data of an idle macro reaches no register. Timing repair
 prices area lower and repairs setup to a 30 ps margin. The Liberty models no
 longer carry scan clock arcs from the clock mux.
 
-2 Estimates
+3 Estimates
 ===========
 
 The figures in the table below rest on an abstract or typical-only model and
@@ -72,7 +158,7 @@ DRC                                   the stock deck ran on a sample of windows,
                                       judged
 ====================================  ============================================================
 
-3 Known Weaknesses
+4 Known Weaknesses
 ==================
 
 The weaknesses found so far are listed below. None fails a target.

@@ -30,6 +30,7 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 13   24ea6e6  sign-off PASS     +25.5   0        +13.6   .         0    8,848    r13_signoff_pass
 14   e4a7e5a  sign-off PASS     +61.6   0        +3.7    .         0    8,890    r14_closure_fixed_outline
 15   6294d84  sign-off PASS     +61.6   0        +3.7    .         0    8,890    r15_release_1_0
+16   c492a24  sign-off PASS     +58.1   0        +3.1    .         0    8,365    r16_clock_gating
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
