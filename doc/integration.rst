@@ -817,19 +817,20 @@ one extraction, made by the layout tool from the final database with the
 kit's rules. It is neither the sign-off command's extraction nor that of
 the project's own check, so the slacks timed with it differ a little from
 section 6.5. The comparison sessions give the worst slacks with the views'
-parasitics. Those of release 1.0 (run 15) are given in the table below, in
-ps. Those of the views of release 1.1 were not at hand for these notes and
-are not given.
+parasitics. Those of the views of release 1.1, built from run 17, are given
+in the table below, in ps. The comparison sessions read the shift
+constraints as committed, so in shift the timer passes no clock through the
+gates and these figures leave out the gated registers (section 6.4).
 
 =====  ======  ======  ======
 Mode   Corner  Setup   Hold
 =====  ======  ======  ======
-func   SS      +54.1   +40.9
-func   TT      +200.7  +26.0
-func   FF      +249.5  +15.7
-shift  SS      +4,823  +22.3
-shift  TT      +5,161  +13.8
-shift  FF      +5,342  +6.6
+func   SS      +55.5   +51.9
+func   TT      +161.5  +33.7
+func   FF      +217.2  +17.8
+shift  SS      +4,885  +37.8
+shift  TT      +5,210  +23.1
+shift  FF      +5,370  +14.3
 =====  ======  ======  ======
 
 Each timing model is written in a session that has only its own corner
@@ -838,12 +839,12 @@ drivers set the input transitions. The layout tool infers a clock-gating
 check where scan_clk meets clk_core in the tree-root multiplexer, which
 would put scan_clk arcs into a functional model. A false path from scan_clk
 keeps them out, since scan_clk is held still in functional mode and the
-sign-off timer infers no such check, and the models of run 15 had no arc
-related to scan_clk. The model writer leaves out path exceptions that name
-their endpoints (``-to``), so the bound and the hold false path to the SI
-pins are missing from the models, and their scan_in arcs are timed as
-ordinary single-cycle paths, hold included, which is tighter than the
-constraints.
+sign-off timer infers no such check, and the models of run 17, as those of
+run 15, had no arc related to scan_clk. The model writer leaves out path
+exceptions that name their endpoints (``-to``), so the bound and the hold
+false path to the SI pins are missing from the models, and their scan_in
+arcs are timed as ordinary single-cycle paths, hold included, which is
+tighter than the constraints.
 
 The committed constraints count the port budgets from the register nearest
 the mean clock arrival, which only the sign-off helper finds (section 4.3).

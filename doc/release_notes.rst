@@ -70,7 +70,7 @@ setup, func SS              +61.6 ps   +58.1 ps   a different netlist, same marg
 The estimates of section 3 stand for 1.1 with the figures of run 16: power
 47.86 mW, of which 37.61 mW in the macros, and IR drop 0.74%. The SRAM clocks
 are not gated, so the macro power is that of 1.0. The weaknesses of section
-4 stand, but for items 1, 2, 3, 8 and 10, which 1.1 replaces as follows.
+4 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
 
 - Hold in shift mode at FF is +3.1 ps at sign-off, on the path from the
   scan_in[9] port to the first flop of its chain, for the reason of item 1.
@@ -91,6 +91,13 @@ are not gated, so the macro power is that of 1.0. The weaknesses of section
   that gate.
 - The mutant proofs read a model of the kit's clock gate, which holds for
   enables that meet their setup at the gate. Sign-off times those checks.
+- The ECO stage, run on the release database of 1.1 (run 17), found no
+  setup or hold miss and resized one cell for a slew above the flow's own
+  limit of 250 ps. The ECO database is not part of the release.
+- The flat timer of OpenROAD passes no clock through a gate whose test
+  enable is held at 1, so a parent that times shift with the committed or
+  standalone shift constraints must hold the gates' test enables at 0, as
+  the Integration Notes, section 6.4, say.
 
 2 Release 1.0
 =============

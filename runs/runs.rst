@@ -31,6 +31,7 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 14   e4a7e5a  sign-off PASS     +61.6   0        +3.7    .         0    8,890    r14_closure_fixed_outline
 15   6294d84  sign-off PASS     +61.6   0        +3.7    .         0    8,890    r15_release_1_0
 16   c492a24  sign-off PASS     +58.1   0        +3.1    .         0    8,365    r16_clock_gating
+17   1909d6c  sign-off PASS     +58.1   0        +3.1    .         0    8,365    r17_release_1_1
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
