@@ -250,3 +250,95 @@ commit of 1.1, 1909d6c, except where the table says what is missing.
        the plan, and the floorplan check's band is derived again (plan,
        sections 1.1 and 6.1).
      - floorplan check; runs of release 1.1
+
+3 Scan Order Review
+===================
+
+The scan order after the tree, the delay chain on scan_clk to the link tree
+and the flow's budget on scan_en of release 1.2 (plan, sections 4.1, 4.8,
+5.4 and 7.2) changed the clock and scan architecture, so the changed plan
+was reviewed in the same way by one reviewer who had no part in it and was
+given only the requirements, the plan and the integration notes. The
+reviewer worked shift, capture, the link chains, the chain list of the
+hand-off and the ECO stage against it on paper, from the arrivals of run
+16. The findings are listed in the table below with the fix taken and the
+run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The flow times scan_en on clk_core, which reaches the link flops'
+       enable pins only as a crossing, and the delay chain raises the link
+       tree in shift by about 48 ps at FF. The change of scan_en between
+       shift and capture then has no hold check at about 740 link enable
+       pins in any analysis.
+     - high
+     - The project's timing check sets scan_en free in shift on scan_clk,
+       with the budget of the other scan ports, and times every SE pin of
+       the scan flops and the clock gates at SS, TT and FF. It fails below
+       0 ps. The flow's shift analysis still holds scan_en at 1 (plan,
+       section 7.2).
+     - ``make targets`` (targets-scan-enable) on the release database;
+       ``make targets-bad-scan-enable``
+   * - S2
+     - Groups chosen by arrival alone can part at the tree root, where the
+       5% derate on the unshared clock paths costs about 17 ps at FF, so a
+       step with the clock in hand by a few ps still misses the repair
+       margin. The start rule adds one step against the clock in every
+       chain.
+     - medium
+     - The groups follow the tree depth first, so neighbors share the
+       longest clock path that the column allows, and the start rule is
+       kept because the scan input budget counts from the mean arrival
+       (plan, section 5.4).
+     - hold buffers by class (``make hold-classes``) and the scan port
+       hold slacks of ``make targets`` in the run records of release 1.2
+   * - S3
+     - One chain list cannot describe both the placed and the routed
+       netlist once the order changes after the tree, and the views had no
+       chain list.
+     - medium
+     - The flow writes the re-ordered list as a file of its own, each
+       stage's checks read the list of that stage, the scan check compares
+       every chain of the layout flop by flop with it, and the views carry
+       the final list (plan, section 5.4).
+     - ``make targets`` (targets-scan) on the final database; ``make
+       targets-bad-scan`` with two flops swapped; ``make views``
+   * - S4
+     - The plan did not say what the ECO stage does to the chain order and
+       the list.
+     - medium
+     - The ECO times func only, never re-orders a chain, and its buffers
+       keep the order, so the final list holds for the ECO database (plan,
+       section 5.4). A functional ECO that adds a register is out of scope.
+     - ``make eco`` on the release database
+   * - S5
+     - The integration notes gave the link tree as the earlier one in
+       shift, capture slacks of run 14 and the hold buffers of the stitch
+       order.
+     - low
+     - The clock, capture and hold sections of the integration notes give
+       the figures of release 1.2.
+     - run records of release 1.2
+   * - S6
+     - "Ends near the earliest flop" met the rule against ending on a
+       crossing flop, and the 6 ps band of arrival was not defined.
+     - low
+     - The chain ends on its last flop that takes no data from the other
+       domain, and the depth-first order has no band (plan, section 5.4).
+     - ``make targets`` (targets-scan)
+   * - S7
+     - The plan did not say whether the 350 ps insertion limit applies in
+       shift, where the link tree now rises to the core tree's delay.
+     - low
+     - The skew and insertion limits apply in func to clk_core and clk_d2d
+       from their pins, and scan_clk is reported without a limit (plan,
+       section 4.1).
+     - ``make targets`` (targets-clock)
