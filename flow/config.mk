@@ -100,6 +100,8 @@ export TIF_SRAM_CLOCK_SKEW    = 70
 export TIF_SRAM_CLOCK_BUFFER  = BUFx3_ASAP7_75t_L
 export TIF_CLOCK_PORT_BUFFER  = BUFx12f_ASAP7_75t_L
 export TIF_PORT_BUFFER        = BUFx4_ASAP7_75t_L
+# scan_clk is delayed to the link tree by a chain of these (scan_clock.tcl).
+export TIF_SCAN_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
 export TIF_SDC                = $(SDC_FILE)
 export TIF_SHIFT_SDC          = $(TIF_ROOT)/flow/tif_flow_shift.sdc
 export PRE_CTS_TCL            = $(TIF_ROOT)/flow/cts_pre.tcl
@@ -108,10 +110,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 15 ps, since the crossings between the two trees that
 # scan shift times came out of routing up to 5 ps worse than estimated.
 export HOLD_SLACK_MARGIN      = 15
-# Setup is repaired to 30 ps. The tracker's long paths between the two
+# Setup is repaired to 40 ps. The tracker's long paths between the two
 # halves of the clk_core tree met by 9 ps after global routing and missed
-# by 2 ps at sign-off, whose 5% derates spread the two halves further.
-export SETUP_SLACK_MARGIN     = 30
+# by 2 ps at sign-off, whose 5% derates spread the two halves further. With
+# the chains re-ordered after the tree, a margin of 30 ps left +50.9 ps at
+# sign-off against +58.1 ps before, and 40 ps gave +63.4 ps.
+export SETUP_SLACK_MARGIN     = 40
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -280,6 +280,12 @@ foreach sram $srams chosen $chosen_taps {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $::env(TIF_ROOT)/flow/scan_order.tcl
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
@@ -292,6 +298,8 @@ set_dont_touch [get_cells clkload*]
 # only once the tree is built, so the constraints are read again, with the
 # shift mode beside them.
 source $::env(TIF_ROOT)/flow/modes.tcl
+source $::env(TIF_ROOT)/flow/scan_clock.tcl
+source $::env(TIF_ROOT)/flow/hold_report.tcl
 
 repair_timing_helper
 unset_dont_touch [get_cells clkbuf*]

@@ -14,8 +14,8 @@ TIF_SDC     := constraints/tif_func.sdc
 TIF_FLOW_SDC := flow/tif_flow.sdc
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl
-TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl
-TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
+TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl
+TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. Scan and gating cells are placed by their own steps, and DFFHQx4 has
@@ -184,7 +184,7 @@ TIF_VIEW_MODES := func shift
 TIF_VIEW_SDCS  := $(foreach mode,$(TIF_VIEW_MODES),$(foreach corner,$(TIF_VIEW_CORNERS),tif_$(mode)_$(corner)))
 VIEWS_SESSION   = VIEWS_PLATFORM=$(TIF_PLATFORM) VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(TIF_VIEWS)/tif.spef
 
-views: $(TIF_VIEWS)/tif.gds $(TIF_VIEWS)/tif.lef pins \
+views: $(TIF_VIEWS)/tif.gds $(TIF_VIEWS)/tif.lef pins $(TIF_VIEWS)/tif_scan_chains.txt \
 	$(foreach name,$(TIF_VIEW_SDCS),$(TIF_VIEWS)/$(name).sdc $(TIF_VIEWS)/$(name).check) \
 	$(foreach corner,$(TIF_VIEW_CORNERS),$(TIF_VIEWS)/tif_$(corner).lib $(TIF_VIEWS)/tif_$(corner).spef)
 
@@ -235,6 +235,12 @@ $(TIF_VIEWS)/tif_%.lib: $(TIF_VIEWS)/tif_func_%.sdc $(TIF_VIEWS)/tif_func_%.chec
 		VIEWS_LIBERTY_DIR=$(TIF_PLATFORM)/lib/NLDM \
 		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views_timing.tcl \
 		> $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
+# The chain list in shift order, from scan_in to scan_out, as the flow
+# re-ordered it after the tree. The ECO keeps the order.
+$(TIF_VIEWS)/tif_scan_chains.txt: $(VIEWS_DEF)
+	mkdir -p $(@D)
+	cp $(TIF_RESULTS)/scan_chains_cts.txt $@
 
 $(TIF_VIEWS)/pins_north.txt: $(VIEWS_DEF) flow/pin_order.py
 	python3 flow/pin_order.py $< --out $(@D)

@@ -117,38 +117,7 @@ foreach domain {clk_core clk_d2d} {
 # Chain ends
 # ----------------------------------------------------------------------------
 
-# Returns the clock domains of the flops in the fan-in cone of a net.
-proc scan_cone_domains {net} {
-    set key [$net getId]
-    if {[info exists ::scan_cone_memo($key)]} {
-        return $::scan_cone_memo($key)
-    }
-    set ::scan_cone_memo($key) {}
-    set domains {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set property [odb::dbStringProperty_find $inst scan_domain]
-        if {$property ne "NULL"} {
-            lappend domains [$property getValue]
-            continue
-        }
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
-            continue
-        }
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend domains {*}[scan_cone_domains [$input getNet]]
-            }
-        }
-    }
-    set domains [lsort -unique $domains]
-    set ::scan_cone_memo($key) $domains
-    return $domains
-}
+source $::env(TIF_ROOT)/flow/scan_cone.tcl
 
 # A flop whose data comes from the other domain (a synchronizer's first
 # stage or a FIFO read register) never ends a chain, because crossings

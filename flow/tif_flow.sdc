@@ -19,6 +19,10 @@ set_max_transition 250 [current_design]
 # The flow leaves scan_en free, so that repair builds a buffer tree for it
 # and holds the slews at the scan flops within the library limit. Under case
 # analysis the net is a constant, which repair passes over. The sign-off
-# modes hold scan_en by case analysis.
+# modes hold scan_en by case analysis. Its delay counts from the mean
+# register arrival, as every other port's does. Counted from the clock
+# edge, it read 260 ps short of hold at every late flop, and repair spent
+# about 800 buffers on the enable tree for a transition that the tester
+# makes in the middle of the scan_clk cycle.
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk_core 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
