@@ -10,7 +10,9 @@ TARGETS_THREADS  ?= 4
 TARGETS_STAGE    ?= final
 TARGETS_BUILD    ?= $(TIF_BUILD)/targets
 TARGETS_RUN      := $(TARGETS_BUILD)/$(TARGETS_STAGE)
-TARGETS_CHAINS   ?= $(TIF_RESULTS)/scan_chains.txt
+# The chain list of placement is in shift order until the tree is built, and
+# the one re-ordered after the tree holds from then on.
+TARGETS_CHAINS   ?= $(TIF_RESULTS)/$(if $(filter 2_% 3_%,$(TARGETS_STAGE)),scan_chains.txt,scan_chains_cts.txt)
 
 ifeq ($(TARGETS_STAGE),final)
 TARGETS_DEF      ?= $(TIF_BUILD)/final/tif.def
@@ -28,7 +30,7 @@ TARGETS_MODES    := func shift
 TARGETS_CORNERS  := SS TT FF
 TARGETS_TIMING   := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),\
 	$(TARGETS_RUN)/timing_$(mode)_$(corner).rpt))
-TARGETS_CHECKS   := hold-buffers hold clock slvt scan sram gating
+TARGETS_CHECKS   := hold-buffers hold clock slvt scan sram gating scan-enable
 
 TARGETS_ENV = TARGETS_LEFS="$(TARGETS_LEFS)" TARGETS_MACROS="$(TARGETS_MACROS)" \
 	TARGETS_LIBERTY_DIR=$(TARGETS_PLATFORM)/lib/NLDM
@@ -41,7 +43,8 @@ targets_run = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 	exit $$status
 
 .PHONY: targets targets-bad targets-stage-database $(addprefix targets-,$(TARGETS_CHECKS)) \
-	targets-bad-hold-buffers targets-bad-late-sram targets-bad-slvt targets-bad-scan targets-bad-unreadable \
+	targets-bad-hold-buffers targets-bad-hold-goal targets-bad-late-sram targets-bad-slvt targets-bad-scan \
+	targets-bad-scan-enable targets-bad-unreadable \
 	exception-report exception-report-bad
 
 # ----------------------------------------------------------------------------
@@ -119,6 +122,10 @@ targets-gating: $(TARGETS_TIMING)
 	@$(call targets_run,python3 scripts/targets/timing_limits.py gating --reports $(TARGETS_RUN),\
 		$(TARGETS_RUN)/gating.log)
 
+targets-scan-enable: $(filter %_shift_SS.rpt %_shift_TT.rpt %_shift_FF.rpt,$(TARGETS_TIMING))
+	@$(call targets_run,python3 scripts/targets/timing_limits.py scan-enable --reports $(TARGETS_RUN) \
+		--modes shift,$(TARGETS_RUN)/scan_enable.log)
+
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
@@ -149,14 +156,22 @@ $(TARGETS_BAD)/chains_%.txt: tests/cases/targets_scan_chains/edit.py $(wildcard 
 
 TARGETS_LATE_SRAM = --reports $(TARGETS_BAD)/late_sram --modes func --corners TT
 
-targets-bad: targets-bad-hold-buffers targets-bad-late-sram targets-bad-slvt targets-bad-scan \
-		targets-bad-unreadable
+targets-bad: targets-bad-hold-buffers targets-bad-hold-goal targets-bad-late-sram targets-bad-slvt \
+		targets-bad-scan targets-bad-scan-enable targets-bad-unreadable
 	@echo "every bad case fails its check"
 
 targets-bad-hold-buffers: $(TARGETS_BAD)/hold_buffers.def
 	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$< \
 		$(TARGETS_OPENROAD) scripts/targets/hold_buffers.tcl,$(TARGETS_BAD)/hold_buffers.out, \
 		targets_hold_buffers,^hold buffers take .* not under 8%)
+
+targets-bad-hold-goal: $(TARGETS_BAD)/hold_goal.def
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$< \
+		$(TARGETS_OPENROAD) scripts/targets/hold_buffers.tcl,$(TARGETS_BAD)/hold_goal.out, \
+		targets_hold_goal,^hold buffers take .* over the goal of 3.5%)
+	@if grep -q 'not under 8%' $(TARGETS_BAD)/hold_goal.out; then \
+		echo "targets_hold_goal: the edit passed the limit as well, so it does not test the goal alone"; exit 1; \
+	fi
 
 targets-bad-late-sram: $(TARGETS_BAD)/late_sram/timing_func_TT.rpt
 	@$(call targets_expect,python3 scripts/targets/timing_limits.py hold $(TARGETS_LATE_SRAM), \
@@ -171,7 +186,8 @@ targets-bad-slvt: $(TARGETS_BAD)/slvt.def
 		$(TARGETS_OPENROAD) scripts/targets/slvt_share.tcl,$(TARGETS_BAD)/slvt.out, \
 		targets_slvt,^SLVT cells are .* over 28%)
 
-targets-bad-scan: $(TARGETS_BAD)/chains_long.txt $(TARGETS_BAD)/chains_mixed.txt $(TARGETS_DEF)
+targets-bad-scan: $(TARGETS_BAD)/chains_long.txt $(TARGETS_BAD)/chains_mixed.txt $(TARGETS_BAD)/chains_swapped.txt \
+		$(TARGETS_DEF)
 	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
 		TARGETS_CHAINS=$(TARGETS_BAD)/chains_long.txt \
 		$(TARGETS_OPENROAD) scripts/targets/scan_chains.tcl,$(TARGETS_BAD)/chains_long.out, \
@@ -180,6 +196,17 @@ targets-bad-scan: $(TARGETS_BAD)/chains_long.txt $(TARGETS_BAD)/chains_mixed.txt
 		TARGETS_CHAINS=$(TARGETS_BAD)/chains_mixed.txt \
 		$(TARGETS_OPENROAD) scripts/targets/scan_chains.tcl,$(TARGETS_BAD)/chains_mixed.out, \
 		targets_scan_chains mixed,^chain 0 mixes clock domains)
+	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
+		TARGETS_CHAINS=$(TARGETS_BAD)/chains_swapped.txt \
+		$(TARGETS_OPENROAD) scripts/targets/scan_chains.tcl,$(TARGETS_BAD)/chains_swapped.out, \
+		targets_scan_chains swapped,^chain 0 differs from the file at flop 2)
+
+# Shift reports whose scan_en hold misses at FF
+targets-bad-scan-enable:
+	@mkdir -p $(TARGETS_BAD)
+	@$(call targets_expect,python3 scripts/targets/timing_limits.py scan-enable \
+		--reports tests/cases/targets_scan_enable --modes shift, \
+		$(TARGETS_BAD)/scan_enable.out,targets_scan_enable,^shift FF: scan_en hold slack -)
 
 # A layout that names an unknown cell, and a timing report cut short
 targets-bad-unreadable:
@@ -264,3 +291,33 @@ shift-endpoints-bad:
 	! $(MAKE) --no-print-directory shift-endpoints ENDPOINTS_SDC=constraints/tif_shift.sdc \
 		ENDPOINTS_BUILD=$(ENDPOINTS_BUILD)/bad
 	@echo "the comparison rejects the mode's constraints as the flow's timer reads them"
+
+# ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+
+# Each hold buffer is put in a class by the worst path at FF into the pins
+# that it serves, in either mode, and the worst path of each class is
+# reported in full. The two modes run side by side.
+HOLD_RUN := $(TARGETS_RUN)/hold_classes
+HOLD_ENV  = $(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF=$(TARGETS_RUN)/tif.spef TARGETS_CORNER=FF
+
+.PHONY: hold-classes
+
+hold-classes: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/hold_paths.tcl scripts/hold_classes.py
+	@mkdir -p $(HOLD_RUN)
+	@for mode in func shift; do \
+		$(HOLD_ENV) TARGETS_MODE=$$mode TARGETS_SDC=constraints/tif_$$mode.sdc \
+			HOLD_PATHS=$(HOLD_RUN)/paths_$$mode.tsv $(TARGETS_OPENROAD) scripts/hold_paths.tcl \
+			> $(HOLD_RUN)/paths_$$mode.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(HOLD_RUN)/paths_*.log; exit 1; fi
+	@python3 scripts/hold_classes.py --func $(HOLD_RUN)/paths_func.tsv --shift $(HOLD_RUN)/paths_shift.tsv \
+		--report $(HOLD_RUN)/classes.rpt --worst $(HOLD_RUN)/worst
+	@for mode in func shift; do \
+		$(HOLD_ENV) TARGETS_MODE=$$mode TARGETS_SDC=constraints/tif_$$mode.sdc \
+			HOLD_REPORT_PATHS=$(HOLD_RUN)/worst_$$mode.txt HOLD_PATHS=$(HOLD_RUN)/worst_$$mode.rpt \
+			$(TARGETS_OPENROAD) scripts/hold_paths.tcl > $(HOLD_RUN)/worst_$$mode.log 2>&1 || exit 1; \
+	done
+	@echo "hold buffer classes in $(HOLD_RUN)/classes.rpt, worst paths in $(HOLD_RUN)/worst_*.rpt"

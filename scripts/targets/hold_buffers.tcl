@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] design.tcl]
 
-# The specification's limit, in percent of the standard-cell area
+# The specification's limit, in percent of the standard-cell area, and the
+# goal of release 1.2, which is reported beside it
 set share_limit 8.0
+set share_goal  3.5
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -50,8 +52,18 @@ foreach {name count} [lsort -stride 2 -index 0 $hold_masters] {
     puts [format "  %-28s %6d" $name $count]
 }
 
+puts [format "hold buffers take %.2f%% of the standard-cell area: limit under %.1f%%, goal at most %.1f%%" \
+          $share $share_limit $share_goal]
+set failed 0
 if {$share >= $share_limit} {
     puts [format "hold buffers take %.2f%% of the standard-cell area, not under %.0f%%" $share $share_limit]
+    set failed 1
+}
+if {$share > $share_goal} {
+    puts [format "hold buffers take %.2f%% of the standard-cell area, over the goal of %.1f%%" $share $share_goal]
+    set failed 1
+}
+if {$failed} {
     puts FAIL
     exit 1
 }

@@ -144,6 +144,26 @@ foreach clock [all_clocks] {
     puts $report [hold_line [get_name $clock]]
 }
 
+# Each line: scanport DIRECTION WORST_PS ENDPOINT, for the hold paths from
+# the scan inputs and to the scan outputs
+foreach {direction selection} [list input [list -from [get_ports {scan_in[*]}]] \
+                                   output [list -to [get_ports {scan_out[*]}]]] {
+    set worst [find_timing_paths -path_delay min {*}$selection -group_path_count 1 -endpoint_path_count 1]
+    set slack 1e30
+    set endpoint -
+    foreach path $worst {
+        if {[get_property $path slack] < $slack} {
+            set slack [get_property $path slack]
+            set endpoint [get_full_name [get_property $path endpoint]]
+        }
+    }
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        puts $report [format "scanport  %-6s %9.2f  %s" $direction $slack $endpoint]
+    } else {
+        puts $report [format "scanport  %-6s none  -" $direction]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Hold at the SRAM inputs
 # ----------------------------------------------------------------------------
@@ -294,6 +314,43 @@ foreach {check delay} {setup max hold min} {
                           [llength $gate_enables]]
     } else {
         puts $report [format "gating  %-6s none  -  -  %d" $check [llength $gate_enables]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable in shift
+# ----------------------------------------------------------------------------
+
+# Both sign-off modes hold scan_en constant, so its change between shift and
+# capture is timed here. It is set free, with the budget of the other scan
+# ports on scan_clk, and the gates' test enables follow it, so the gates
+# pass the clock as in capture. Each line: scanenable CHECK WORST_PS
+# ENDPOINT PINS, over the SE pins of the scan flops and the clock gates.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    if {[llength $gate_tests]} {
+        unset_case_analysis $gate_tests
+    }
+    set enable_budget [at_mean_arrival scan_clk]
+    set_input_delay {*}$enable_budget -max 4000 [get_ports scan_en]
+    set_input_delay {*}$enable_budget -min 0    [get_ports scan_en]
+    set enable_cells [concat [get_cells -filter "ref_name =~ SDF*"] [get_cells -quiet -filter "ref_name =~ ICG*"]]
+    set enable_pins [get_pins -of_objects $enable_cells -filter "lib_pin_name == SE"]
+    foreach {check delay} {setup max hold min} {
+        set slack 1e30
+        set endpoint -
+        foreach path [find_timing_paths -path_delay $delay -from [get_ports scan_en] -to $enable_pins \
+                          -group_path_count 1 -endpoint_path_count 1] {
+            if {[get_property $path slack] < $slack} {
+                set slack [get_property $path slack]
+                set endpoint [get_full_name [get_property $path endpoint]]
+            }
+        }
+        if {[finite $slack]} {
+            puts $report [format "scanenable  %-6s %9.2f  %s  %d" $check $slack $endpoint [llength $enable_pins]]
+        } else {
+            puts $report [format "scanenable  %-6s none  -  %d" $check [llength $enable_pins]]
+        }
     }
 }
 

@@ -30,7 +30,8 @@ def read_report(folder, mode, corner):
         lines = path.read_text().splitlines()
     except OSError as error:
         raise ReportError(f"cannot read {path}: {error.strerror}")
-    report = {"hold": {}, "sram": {}, "latency": {}, "gating": {}, "path": path}
+    report = {"hold": {}, "sram": {}, "latency": {}, "gating": {}, "scanport": {}, "scanenable": {},
+              "path": path}
     header = {}
     complete = False
     for number, text in enumerate(lines, 1):
@@ -58,6 +59,12 @@ def read_report(folder, mode, corner):
                 report["gating"][fields[1]] = {
                     "slack": None if fields[2] == "none" else float(fields[2]),
                     "endpoint": fields[3], "startpoint": fields[4], "gates": int(fields[5])}
+            elif kind == "scanport":
+                report["scanport"][fields[1]] = None if fields[2] == "none" else {
+                    "slack": float(fields[2]), "endpoint": fields[3]}
+            elif kind == "scanenable":
+                report["scanenable"][fields[1]] = None if fields[2] == "none" else {
+                    "slack": float(fields[2]), "endpoint": fields[3], "pins": int(fields[4])}
             elif kind == "complete":
                 complete = True
             else:
@@ -92,6 +99,15 @@ def check_hold(reports, failures):
             if clock != "all" and result is not None:
                 figure(f"hold_slack_{mode}_{corner}_{clock}_ps", f"{result['slack']:.1f}")
         figure(f"hold_failing_endpoints_{mode}_{corner}", worst["failing"])
+        # The scan port paths are printed for the hand-over. In shift they
+        # must be timed, in func the scan inputs reach only SI pins, which
+        # that mode does not time.
+        for direction in ("input", "output"):
+            result = report["scanport"].get(direction)
+            if result is not None:
+                figure(f"hold_slack_{mode}_{corner}_scan_{direction}_ps", f"{result['slack']:.1f}")
+            elif mode == "shift":
+                failures.append(f"{mode} {corner}: no hold path on a scan {direction} port")
         if corner == JUDGED_CORNER and worst["slack"] < 0:
             failures.append(f"{mode} {corner}: hold slack {worst['slack']:.1f} ps at {worst['endpoint']},"
                             f" {worst['failing']} endpoints fail, total {worst['total']:.1f} ps")
@@ -158,7 +174,25 @@ def check_gating(reports, failures):
                   f" {result['gates']} gates")
 
 
-CHECKS = {"hold": check_hold, "clock": check_clock, "sram": check_sram, "gating": check_gating}
+# The change of scan_en between shift and capture, which neither sign-off
+# mode times, must meet the budget of the scan ports at every corner.
+def check_scan_enable(reports, failures):
+    for (mode, corner), report in reports.items():
+        if mode != "shift":
+            continue
+        for check in ("setup", "hold"):
+            result = report["scanenable"].get(check)
+            if result is None:
+                failures.append(f"{mode} {corner}: no {check} check from scan_en")
+                continue
+            figure(f"scan_enable_{check}_slack_{corner}_ps", f"{result['slack']:.1f}")
+            if result["slack"] < 0:
+                failures.append(f"{mode} {corner}: scan_en {check} slack {result['slack']:.1f} ps"
+                                f" at {result['endpoint']}")
+
+
+CHECKS = {"hold": check_hold, "clock": check_clock, "sram": check_sram, "gating": check_gating,
+          "scan-enable": check_scan_enable}
 
 # ----------------------------------------------------------------------------
 # Main

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# edit.py  Tampered scan chain files from the stitched one
+# edit.py  Tampered scan chain files from the flow's one
 # ============================================================================
 
 import argparse
@@ -30,7 +30,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a bad scan chain file.")
     parser.add_argument("chains", help="chain file written by the stitch")
     parser.add_argument("output")
-    parser.add_argument("--fault", choices=["long", "mixed"], required=True)
+    parser.add_argument("--fault", choices=["long", "mixed", "swapped"], required=True)
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
@@ -44,6 +44,10 @@ def main():
         second = chains[1]
         while len(first["flops"]) < 401 and second["flops"]:
             first["flops"].append(second["flops"].pop())
+    elif arguments.fault == "swapped":
+        # Two neighbouring flops of the first chain trade places, as a list
+        # written before the chain was re-ordered would show.
+        first["flops"][1], first["flops"][2] = first["flops"][2], first["flops"][1]
     else:
         # The first chain trades its last flop for the last flop of a chain
         # of the other domain.
