@@ -15,20 +15,21 @@ def   = "$build/final/tif.def"
 gds   = "$build/final/tif.gds"
 
 # ----------------------------------------------------------------------------
-# Power and area of release 1.1
+# Power and area of release 1.2
 # ----------------------------------------------------------------------------
 
 # Standard-cell power at the testbench workload: the whole less the SRAM
-# macros, whose figure rests on their typical-only views.
+# macros, whose figure rests on their typical-only views. At most the
+# 10.24 mW of release 1.1.
 [[goal]]
 figure = "stdcell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 16.0
+max    = 10.24
 
-# Below the 8,889.6 um2 of standard cells of release 1.0
+# Below 8,200 um2 of standard cells (8,364.9 um2 in release 1.1)
 [[goal]]
 figure = "cell_area_um2"
-max    = 8889.5
+max    = 8199.9
 
 # ----------------------------------------------------------------------------
 # Modes
