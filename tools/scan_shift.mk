@@ -12,6 +12,7 @@ SCAN_STAGE   ?= 3_place
 SCAN_BUILD   ?= $(TIF_BUILD)/scan
 SCAN_THREADS ?= 3
 SCAN_WORK    := $(SCAN_BUILD)/$(SCAN_STAGE)
+SCAN_CHAINS  := $(SCAN_RESULTS)/$(if $(filter 2_% 3_%,$(SCAN_STAGE)),scan_chains.txt,scan_chains_cts.txt)
 
 SCAN_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS  := $(addprefix $(SCAN_CELLS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
@@ -29,7 +30,7 @@ SCAN_MACROS  := $(wildcard tb/macros/*.v)
 define scan_netlist
 	mkdir -p $(1)
 	SCAN_DATABASE=$(SCAN_RESULTS)/$(SCAN_STAGE).odb SCAN_NETLIST=$(1)/tif_scan.v \
-		SCAN_EDIT=$(2) SCAN_CHAINS_FILE=$(SCAN_RESULTS)/scan_chains.txt \
+		SCAN_EDIT=$(2) SCAN_CHAINS_FILE=$(SCAN_CHAINS) \
 		$(LAYOUT_EXE) -exit -no_init scripts/scan_netlist.tcl > $(1)/netlist.log 2>&1 \
 		|| { tail -20 $(1)/netlist.log; exit 1; }
 endef
@@ -40,8 +41,8 @@ define scan_sim_copy
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1)/tif_scan.v > $(1)/tif_scan_sim.v
 endef
 
-$(SCAN_BUILD)/scan_chains.svh: $(SCAN_RESULTS)/scan_chains.txt
-	mkdir -p $(SCAN_BUILD)
+$(SCAN_WORK)/scan_chains.svh: $(SCAN_CHAINS)
+	mkdir -p $(SCAN_WORK)
 	awk '/^chain/ { length_of[$$2] = $$4; count++ } \
 	     END { printf "localparam int CHAINS = %d;\nlocalparam int LENGTH [CHAINS] = '"'"'{", count; \
 	           for (i = 0; i < count; i++) printf "%s%d", (i ? ", " : ""), length_of[i]; print "};" }' $< > $@
@@ -59,12 +60,12 @@ $(SCAN_WORK)/broken/tif_scan.v: $(SCAN_RESULTS)/$(SCAN_STAGE).odb scripts/scan_n
 # $(1): folder holding the netlist
 define scan_shift_run
 	$(call scan_sim_copy,$(1))
-	cd $(1) && $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) -I $(abspath $(SCAN_BUILD)) \
+	cd $(1) && $(SIM_EXE) sim -nospecify --threads $(SCAN_THREADS) -I $(abspath $(SCAN_WORK)) \
 		tif_scan_sim.v $(abspath $(SCAN_MACROS)) $(SCAN_MODELS) $(abspath tests/scan_shift_tb.sv) \
 		--top scan_shift_tb --seed 1 > shift.log 2>&1; echo $$? > shift.status
 endef
 
-scan-shift: $(SCAN_WORK)/shift/tif_scan.v $(SCAN_BUILD)/scan_chains.svh tests/scan_shift_tb.sv
+scan-shift: $(SCAN_WORK)/shift/tif_scan.v $(SCAN_WORK)/scan_chains.svh tests/scan_shift_tb.sv
 	$(call scan_shift_run,$(SCAN_WORK)/shift)
 	grep -E '^chain|SCAN SHIFT' $(SCAN_WORK)/shift/shift.log
 	test "$$(cat $(SCAN_WORK)/shift/shift.status)" = 0
@@ -72,7 +73,7 @@ scan-shift: $(SCAN_WORK)/shift/tif_scan.v $(SCAN_BUILD)/scan_chains.svh tests/sc
 
 # The broken netlist skips one flop of chain 0, so that chain alone must
 # fail and every other chain must still pass.
-scan-shift-broken: $(SCAN_WORK)/broken/tif_scan.v $(SCAN_BUILD)/scan_chains.svh tests/scan_shift_tb.sv
+scan-shift-broken: $(SCAN_WORK)/broken/tif_scan.v $(SCAN_WORK)/scan_chains.svh tests/scan_shift_tb.sv
 	$(call scan_shift_run,$(SCAN_WORK)/broken)
 	grep -E 'SCAN SHIFT' $(SCAN_WORK)/broken/shift.log
 	test "$$(cat $(SCAN_WORK)/broken/shift.status)" != 0
