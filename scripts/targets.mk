@@ -321,3 +321,21 @@ hold-classes: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/hold_paths.tcl scri
 			$(TARGETS_OPENROAD) scripts/hold_paths.tcl > $(HOLD_RUN)/worst_$$mode.log 2>&1 || exit 1; \
 	done
 	@echo "hold buffer classes in $(HOLD_RUN)/classes.rpt, worst paths in $(HOLD_RUN)/worst_*.rpt"
+
+# ----------------------------------------------------------------------------
+# Capture between the two trees
+# ----------------------------------------------------------------------------
+
+# Hold and setup in capture of the paths between the link and core
+# registers, with scan_clk on both trees, at SS and FF. A report for the
+# integration notes, which passes or fails nothing but its own reading.
+.PHONY: capture-crossings
+
+capture-crossings: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/capture_crossings.tcl
+	@for corner in SS FF; do \
+		$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF=$(TARGETS_RUN)/tif.spef TARGETS_CORNER=$$corner \
+			CROSSINGS_REPORT=$(TARGETS_RUN)/crossings_$$corner.rpt \
+			$(TARGETS_OPENROAD) scripts/capture_crossings.tcl > $(TARGETS_RUN)/crossings_$$corner.log 2>&1 \
+			|| { tail -5 $(TARGETS_RUN)/crossings_$$corner.log; exit 1; }; \
+		cat $(TARGETS_RUN)/crossings_$$corner.rpt; \
+	done
