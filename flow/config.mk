@@ -110,12 +110,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 15 ps, since the crossings between the two trees that
 # scan shift times came out of routing up to 5 ps worse than estimated.
 export HOLD_SLACK_MARGIN      = 15
-# Setup is repaired to 40 ps. The tracker's long paths between the two
-# halves of the clk_core tree met by 9 ps after global routing and missed
-# by 2 ps at sign-off, whose 5% derates spread the two halves further. With
-# the chains re-ordered after the tree, a margin of 30 ps left +50.9 ps at
-# sign-off against +58.1 ps before, and 40 ps gave +63.4 ps.
-export SETUP_SLACK_MARGIN     = 40
+# Setup is repaired to 30 ps up to placement and to 40 ps after the tree
+# (modes.tcl). The tracker's long paths between the two halves of the
+# clk_core tree met by 9 ps after global routing and missed by 2 ps at
+# sign-off, whose 5% derates spread the two halves further. With the chains
+# re-ordered after the tree, 30 ps left +50.9 ps at sign-off against
+# +58.1 ps before, and 40 ps after the tree gave +63.4 ps. Placement reads
+# the margin too: at 40 ps it placed the block differently, and the tree
+# built on that placement took 195 more buffers and 0.17 mW more power.
+export SETUP_SLACK_MARGIN     = 30
+export TIF_REPAIR_SETUP_MARGIN = 40
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -6,6 +6,10 @@
 # The first named mode takes over the scenes of the flow's corners and drops
 # the constraints that came with the database, so they are read again.
 set ::clock_tree_built 1
+
+# Repair after the tree aims at a setup margin of its own (config.mk).
+set ::env(SETUP_SLACK_MARGIN) $::env(TIF_REPAIR_SETUP_MARGIN)
+
 if {[info exists ::env(TIF_REPAIR_TCL)]} {
     source $::env(TIF_REPAIR_TCL)
 }
