@@ -10,7 +10,7 @@ TIF Integration Notes
 ===========
 
 TIF is the TLB-invalidation filter of one compute die. It is delivered as
-one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and 56,712
+one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and 52,373
 standard cells after routing, taps and fill not counted. It runs on
 clk_core at 1.125 GHz and on clk_d2d at 1.0 GHz, and register groups that
 load under one condition are clocked through integrated clock gates
@@ -19,15 +19,13 @@ stop column stands across a channel from its south edge. The behavior at
 the ports and registers is given in the TIF Interface Specification, and
 the pipeline, floorplan and budgets in the TIF Design Plan.
 
-The block is signed off as release 1.1, commit 1909d6c. Its release
-run, run 17, rebuilt the block from a clean checkout of that commit and gave
-SIGNOFF PASS, and the project's own checks passed on the same database. The
-routed DEF of run 17 is byte for byte that of run 16, a whole sign-off of
-the same RTL and flow that gave SIGNOFF PASS with 29 checks passed, so the
-figures below, which name run 16 and the tool that gave each, hold for the
-released block. The hand-off views were built from run 17. Release 1.0,
-commit 6294d84, was signed off from run 15, and the figures of 1.0 quoted
-below for comparison are those of run 15 unless another run is named.
+Release 1.2 is built by the flow of commit a964a90, whose whole sign-off,
+run 20, gave SIGNOFF PASS, and the project's own checks passed on the same
+database. The figures below name run 20 and the tool that gave each.
+Release 1.1, commit 1909d6c, was signed off from run 17 with the figures
+of run 16, and release 1.0, commit 6294d84, from run 15. The figures of 1.1
+quoted below for comparison are those of run 16 unless another run is
+named.
 
 Function, ports and TRACKER_DEPTH 30 are those of release 1.0. The RTL was
 frozen at commit 0b4b886 and changed once after that for release 1.0, in
@@ -43,6 +41,13 @@ hold their value in most cycles. Every register with an enable held it
 through a multiplexer and was clocked in every cycle. In release 1.1 such
 groups of registers are clocked through clock gates instead (the TIF Design
 Plan, section 4.7). Neither change moved the outline or a pin.
+
+Release 1.2 changes the layout only. The scan chains are re-ordered after
+the clock tree, the link tree's scan_clk is delayed to meet the core tree
+in shift, and the flow repairs setup after the tree to a wider margin
+(the TIF Design Plan, sections 4.8 and 5.4). The RTL, the netlist of
+synthesis, the outline, the pins and the constraints are those of release
+1.1.
 
 The block uses the read data of an SRAM only in the cycle after an enabled
 read, and never after an idle cycle or a write. A memory, or a memory
@@ -277,54 +282,56 @@ flop (section 6.5).
 ----------------------------
 
 The insertion delay of each tree must stay at or below 350 ps at every
-corner, so that it matches the mesh stop's tree, and the skew within 80 ps.
-The SRAM clock pins are tapped early from the clk_core tree on purpose, to
-give the SRAM inputs their hold without buffers, and that offset counts
-inside the 80 ps (the TIF Design Plan, section 5.5). The taps are taken
-only from tree nets with no gate between them and the root. The clock
-arrivals measured by the project's own timing check (``make targets``) on
-the routed block of run 16 are given in the table below, counted from the
-clock pin. The skew counts the SRAMs as sinks and the clock pins of the
-gates as none, and the insertion delay is that of the latest sink.
+corner, so that it matches the mesh stop's tree, and the skew within 80 ps,
+both measured in functional mode from the clock pins. The SRAM clock pins
+are tapped early from the clk_core tree on purpose, to give the SRAM inputs
+part of their hold without buffers, and that offset counts inside the 80 ps
+(the TIF Design Plan, section 5.5). The taps are taken only from tree nets
+with no gate between them and the root. The clock arrivals measured by the
+project's own timing check (``make targets``) on the routed block of run 20
+are given in the table below, counted from the clock pin. The skew counts
+the SRAMs as sinks and the clock pins of the gates as none, and the
+insertion delay is that of the latest sink.
 
 ========  ======  =================  ===============  =========  ==============
 Clock     Corner  Registers (ps)     SRAMs (ps)       Skew (ps)  Insertion (ps)
 ========  ======  =================  ===============  =========  ==============
-clk_core  SS      280.9 to 323.6     260.3 to 277.9   63.3       323.6
-clk_core  TT      205.7 to 239.2     192.2 to 201.6   46.9       239.2
-clk_core  FF      162.5 to 191.9     154.2 to 159.1   37.8       191.9
-clk_d2d   SS      208.0 to 213.9     .                5.9        213.9
-clk_d2d   TT      152.4 to 157.3     .                4.8        157.3
-clk_d2d   FF      119.4 to 125.9     .                6.5        125.9
+clk_core  SS      279.8 to 321.0     258.5 to 276.2   62.5       321.0
+clk_core  TT      204.6 to 236.9     190.6 to 199.8   46.3       236.9
+clk_core  FF      160.9 to 189.7     152.6 to 157.2   37.2       189.7
+clk_d2d   SS      208.6 to 213.6     .                5.1        213.6
+clk_d2d   TT      153.3 to 157.7     .                4.4        157.7
+clk_d2d   FF      120.0 to 126.4     .                6.4        126.4
 ========  ======  =================  ===============  =========  ==============
 
 clk_core reaches 9,721 registers and the 9 SRAMs, and clk_d2d reaches 747
-registers. Each gate adds its own delay and a subtree below it, and the
-tree is balanced to the gated branches, so the insertion delay at SS rose
-from 264.4 ps in release 1.0 to 323.6 ps. The SRAM taps stand at most
-70 ps before the latest register, so the later registers pulled them up as
-well. The SRAMs are clocked 3.0 to 20.6 ps ahead of the earliest register
-at SS and 3.4 to 8.3 ps ahead at FF, against 28.5 to 41.2 ps at SS in
-release 1.0, and hold repair keeps every SRAM input at +15.3 ps or more at
-FF.
+registers. The SRAMs are clocked 3.6 to 21.4 ps ahead of the earliest
+register at SS and 3.7 to 8.3 ps ahead at FF. The target of 50 ps at SS is
+withdrawn, because the register spread leaves no room for it inside the
+80 ps, and hold repair keeps every SRAM input at +12.8 ps or more at FF.
 
 In shift mode scan_clk drives both trees through their multiplexers, and
-every gate is open. The same check measures the arrivals in the table
-below. The layout timer passes no clock through a gate whose test enable is
-held at 1, so the check holds the gates' test enables at 0 before it reads
-the shift constraints, as the layout flow does, and reaches all 10,468
-registers, as sign-off does. The clk_d2d tree is the shorter one, so its
-registers take the early end of the range. The 80 ps limit applies to each
-functional tree, and shift mode is timed with this spread, hold included
-(section 6.5).
+every gate is open. A chain of three buffers on the scan_clk branch to the
+link tree's multiplexer brings the link tree level with the core tree in
+shift, so that the capture paths between them need no hold buffers for the
+difference (the TIF Design Plan, section 4.8). The functional clocks do not
+pass it. The same check measures the arrivals in the table below. The
+layout timer passes no clock through a gate whose test enable is held at 1,
+so the check holds the gates' test enables at 0 before it reads the shift
+constraints, as the layout flow does, and reaches all 10,468 registers, as
+sign-off does. No limit applies to scan_clk, and shift mode is timed with
+this spread, hold included (section 6.5).
 
 ========  ======  =================  ===============
 Clock     Corner  Registers (ps)     SRAMs (ps)
 ========  ======  =================  ===============
-scan_clk  SS      268.3 to 379.0     315.7 to 333.4
-scan_clk  TT      193.4 to 275.3     228.4 to 237.8
-scan_clk  FF      150.1 to 217.6     179.8 to 184.7
+scan_clk  SS      330.1 to 371.2     308.8 to 326.5
+scan_clk  TT      237.4 to 269.7     223.4 to 232.7
+scan_clk  FF      184.3 to 213.1     176.0 to 180.6
 ========  ======  =================  ===============
+
+In release 1.1 (run 16) the shift spread at SS was 268.3 to 379.0 ps, with
+the link tree at the early end.
 
 4.3 Mean Arrival
 ----------------
@@ -332,16 +339,18 @@ scan_clk  FF      150.1 to 217.6     179.8 to 184.7
 The port budgets of section 6.2 count from the mean clock arrival at the
 block's registers. The sign-off helper computes that mean over the
 registers of each clock, without the macros and the clock gates, each taken
-midway between its early and late arrival. The means of run 16, as the
+midway between its early and late arrival. The means of run 20, as the
 sign-off command reports them, are given in the table below in ps.
 
 ========  =====  =====  =====  =====
 Clock     Mode   SS     TT     FF
 ========  =====  =====  =====  =====
-clk_core  func   306.3  226.4  181.8
-clk_d2d   func   214.7  159.2  128.3
-scan_clk  shift  355.7  258.3  204.2
+clk_core  func   304.5  224.9  180.4
+clk_d2d   func   214.8  159.6  128.8
+scan_clk  shift  354.3  257.5  203.6
 ========  =====  =====  =====  =====
+
+In run 16 (release 1.1) the scan_clk means were 355.7, 258.3 and 204.2 ps.
 
 The committed constraints name, for each clock, the register whose arrival
 lies nearest that mean at every corner (``at_mean_arrival`` of the sign-off
@@ -568,7 +577,7 @@ The parent can time the block in one of two ways.
 6.5 Timing Results
 ------------------
 
-The worst slack of each mode and corner of run 16 is given in the table
+The worst slack of each mode and corner of run 20 is given in the table
 below, in ps. Setup comes from the sign-off command. Hold comes from the
 sign-off command and from the project's own timing check (``make
 targets``), each on the same routed block with its own extraction.
@@ -576,65 +585,63 @@ targets``), each on the same routed block with its own extraction.
 =====  ======  ===============  ==============  ==================
 Mode   Corner  Setup, sign-off  Hold, sign-off  Hold, own check
 =====  ======  ===============  ==============  ==================
-func   SS      +58.1            +51.3           +51.9
-func   TT      +159.6           +34.7           +33.0
-func   FF      +215.5           +15.7           +15.3
-shift  SS      +4,895.6         +34.4           +33.7
-shift  TT      +5,218.3         +17.1           +20.6
-shift  FF      +5,377.5         +3.1            +5.6
+func   SS      +63.4            +56.0           +57.6
+func   TT      +168.5           +33.3           +34.7
+func   FF      +223.7           +13.3           +12.8
+shift  SS      +4,894.0         +32.0           +32.4
+shift  TT      +5,212.3         +21.3           +21.3
+shift  FF      +5,375.7         +13.3           +12.8
 =====  ======  ===============  ==============  ==================
 
-The worst setup path of functional mode, at every corner, is the bound of
-one clk_core period from rst_core_n to one of the four bypass gate inputs
-of section 6.3. The worst setup path between registers at SS, with
-+66.1 ps, runs from the read pointer of u_rx_req_fifo to its read data
-register.
+The worst setup path of functional mode at SS runs from
+u_tracker.g_entry[0].valid to the tracker's availability register
+u_tracker.trk_avail_general[4].
 
-In functional mode the worst hold path at SS runs from the ingress pin
-register to the request queue, and at FF from a write data register of way
-0 to its vector SRAM, and both tools find the same endpoint there. At TT
-sign-off finds u_lookup.tgt_filter and the project's check
-u_lookup.rd_origin_tag[5]. In shift mode at TT and FF the worst path of
-sign-off runs from scan_in[9] to the SI pin of the first flop of its chain
-(u_tracker.g_pair_row[8].g_pair[28].same_bucket), a port path timed with
-the minimum external delay of 0 ps, and at SS it ends at the SI pin of a
-gated flop of the in-flight table. The project's check finds the same
-endpoint at TT and FF, and at SS the SI pin of u_inflight.replay_entry[1].
-
-The two tools agree within 1.7 ps in functional mode and within 3.5 ps in
-shift mode, where the project's check gives the larger slack. For release
-1.0 the extraction accounted for the whole difference of 1.5 ps on the
-shift path at FF. The difference of run 16 was not analysed further. The
-shift figures of the project's check are from its version of commit
-1909d6c, which holds the gates' test enables at 0 (section 4.2).
+In functional mode the worst hold path at SS and TT runs from
+u_lookup.rd_core[5] to u_lookup.tgt_core[5], and at FF from a write data
+register of way 1 to its vector SRAM. In shift mode sign-off finds a scan
+step between two tracker entries' info fields at SS, a step into
+u_tracker.stage_onehot[21] at TT and the same SRAM input as in functional
+mode at FF. The worst scan port path of the project's check at FF, into
+the first flop of a chain, has +27.1 ps, against +5.6 ps for scan_in[9]
+in run 16, whose sign-off figure was +3.1 ps (run 18 gives the cause). The
+two tools agree within 1.6 ps in both modes.
 
 The project's check also times the enables of the 156 clock gates. Their
-worst setup slack is +122.8 ps at SS, from u_lookup.tgt_present[0] to the
+worst setup slack is +106.5 ps at SS, from u_lookup.tgt_present[0] to the
 gate of u_tracker.u_cur_pending_gate, and their worst hold slack is
-+44.5 ps at FF, from the mesh_ack_valid port to the gate of the ingress
-acknowledgment pin register.
++39.8 ps at FF, from the mesh_ack_valid port to the gate of the ingress
+acknowledgment pin register. The change of scan_en between shift and
+capture, which both sign-off modes hold constant, is timed by the same
+check in shift with scan_en free on scan_clk and the budget of section 6.2
+at every SE pin of the flops and the gates: its worst setup slack is
++5,270.0 ps at SS and its worst hold slack +27.9 ps at FF.
 
 The hold buffers of the same block, counted by the project's own check, are
 given in the table below. Hold buffers are the cells that the hold repair
 inserted, and the share is taken of the standard-cell area without taps and
-fill.
+fill. Release 1.2 holds the share to at most 3.5%, within the
+specification's 8%.
 
-============================  ==================
-Figure                        Own check, run 16
-============================  ==================
-hold buffers                  6,899
-hold-buffer area              550.8 um2
-standard-cell area            8,364.9 um2
-share of standard-cell area   6.58% (under 8%)
-============================  ==================
+============================  ==================  ==================
+Figure                        Run 16 (1.1)        Run 20
+============================  ==================  ==================
+hold buffers                  6,899               2,580
+hold-buffer area              550.8 um2           210.3 um2
+standard-cell area            8,364.9 um2         7,969.0 um2
+share of standard-cell area   6.58%               2.64%
+============================  ==================  ==================
 
-Hold repair inserted more than twice the 3,055 buffers of release 1.0, and
-most of them sit on the scan inputs of gated flops. In release 1.0
-neighboring flops shared a leaf buffer, so a scan path between them had
-almost no skew. The scan stitch runs after global placement and orders the
-flops by position, so it now joins flops behind different gates, whose
-subtrees differ by up to about 20 ps, and a scan path has no logic to
-absorb that skew.
+In release 1.1 the scan chains were ordered by position, so neighbors on a
+chain often sat on different gates' subtrees, and 4,169 buffers served scan
+paths. Release 1.2 orders each chain depth first over the clock tree after
+the tree is built (the TIF Design Plan, section 5.4), and 407 buffers serve
+scan paths. The largest class left is the data port paths, 812 buffers,
+whose registers are gated and arrive later than the mean arrival that the
+port budgets count from, and the capture paths between the two trees keep
+455, because in shift the trees share only the scan_clk pin and the 5%
+derates of both insertions, about 19 ps at FF, are not returned (``make
+hold-classes``, run 20).
 
 7 Software and Neighbors
 ========================
@@ -702,7 +709,7 @@ SYNCs outstanding.
 --------
 
 The block has 32 scan chains, whose domains are given in the table below
-with the flop counts of run 16. Chains never mix the two clock domains.
+with the flop counts of run 20. Chains never mix the two clock domains.
 
 =========  ==========  ===========  ================================
 Chains     Domain      Scan flops   Scan ports
@@ -711,10 +718,21 @@ Chains     Domain      Scan flops   Scan ports
 29 to 31   clk_d2d     743          scan_in[29:31], scan_out[29:31]
 =========  ==========  ===========  ================================
 
-The longest chain of run 16 holds 336 flops, so a pattern shifts in 336
-cycles of scan_clk (3.36 us). In shift mode the reset synchronizers pass
-their pins straight through, so the tester must hold rst_core_n and
-rst_d2d_n high while it shifts.
+The longest chain of run 20 holds 336 flops and the shortest 247, so a
+pattern shifts in 336 cycles of scan_clk (3.36 us). In shift mode the reset
+synchronizers pass their pins straight through, so the tester must hold
+rst_core_n and rst_d2d_n high while it shifts.
+
+The flops of each chain are chosen after global placement, and their order
+is set after the clock tree is built, depth first over the tree (the TIF
+Design Plan, section 5.4). The order in shift, from scan_in to scan_out, is
+the chain list ``tif_scan_chains.txt`` of the views (section 8), one header
+line ``chain INDEX DOMAIN FLOPS`` for each chain followed by its flops, one
+a line. Every scan flop's SI takes the QN of the flop before it, so a
+pattern bit inverts at each flop. The project's scan check traces each
+chain of the routed block and compares it with the list flop by flop, and
+the shift simulation shifts a pattern through all 32 chains of the final
+netlist.
 
 scan_en is also the test enable of every clock gate. While it is 1, in
 shift, every gate is open and every flop shifts. In capture, with scan_en
@@ -737,33 +755,37 @@ shift mode with the committed constraints.
 
 The block is timed in functional and shift mode only. Capture, with
 scan_mode at 1, scan_en at 0 and one pulse of scan_clk, has no mode of its
-own. Its clocks are those of shift mode, with scan_clk on both trees, and
-the clk_d2d tree is the shorter one (section 4.2). A gate passes the clock
-with the same delay whichever of its enables opens it, and a flop behind a
-closed gate holds its value. The setup and hold checks of the scan flop's
-D input do not depend on scan_en, so shift mode also times every capture
-path from register to register at the scan_clk rate, the paths between the
-two trees included. With scan_mode at 1 the reset synchronizers are
-bypassed, so no synchronizer path crosses the trees in capture, and the
-crossings are those given in the table below. Their slacks, in ps, come
-from an OpenROAD session of the routed block of run 14 with the parasitics
-that sign-off extracted, the shift constraints and scan_en at 0, and are
-an unofficial estimate for release 1.0. In that session shift mode gave
-the same figures at SS, and the setup slack of every crossing was above
-9.4 ns. The session was not repeated on run 16, whose clock gates moved
-the arrivals.
+own. Its clocks are those of shift mode, with scan_clk on both trees, which
+the delay chain on the link tree's scan_clk branch brings level (section
+4.2). A gate passes the clock with the same delay whichever of its enables
+opens it, and a flop behind a closed gate holds its value. The setup and
+hold checks of the scan flop's D input do not depend on scan_en, so shift
+mode also times every capture path from register to register at the
+scan_clk rate, the paths between the two trees included. With scan_mode at
+1 the reset synchronizers are bypassed, so no synchronizer path crosses the
+trees in capture, and the crossings are those given in the table below.
+Their slacks, in ps, come from ``make capture-crossings`` on the routed
+block of run 20, which times them with the shift constraints, scan_en at 0
+and the parasitics of the project's own extraction. The setup slack of
+every crossing is 9.45 ns or more at SS.
 
 =======================================  ===========  =========  ========  ========
 Capture endpoints                        Launch tree  Endpoints  Hold, SS  Hold, FF
 =======================================  ===========  =========  ========  ========
-pointer synchronizers, first stage       clk_core     16         +138.0    +71.3
-walk_done synchronizer, first stage      clk_core     1          +180.6    +96.3
-u_tx_req_fifo and u_tx_rsp_fifo output   clk_core     58         +156.7    +79.2
+pointer synchronizers, first stage       clk_core     16         +78.0     +26.0
+walk_done synchronizer, first stage      clk_core     1          +76.0     +33.7
+u_tx_req_fifo and u_tx_rsp_fifo output   clk_core     58         +77.7     +27.6
 registers
-pointer synchronizers, first stage       clk_d2d      16         +213.0    +77.3
-u_rx_req_fifo and u_rx_rsp_fifo output   clk_d2d      60         +147.0    +42.4
+pointer synchronizers, first stage       clk_d2d      16         +134.1    +52.0
+u_rx_req_fifo and u_rx_rsp_fifo output   clk_d2d      60         +160.0    +63.2
 registers
 =======================================  ===========  =========  ========  ========
+
+On the routed block of run 16 (release 1.1), whose link tree was the
+earlier one in shift, the same check gave +46.2 to +58.4 ps at FF. The
+paths launched on the core tree then had the difference of the trees in
+hand, and those launched on the link tree held their slack with hold
+buffers, which level trees no longer need.
 
 The pattern set must keep to the limits below.
 
@@ -774,14 +796,13 @@ The pattern set must keep to the limits below.
   captures on the functional clocks must mask the 151 endpoints above or
   capture one domain only, because the two clocks are asynchronous and
   their crossings are bounded with no hold check.
-- scan_en is held constant in both modes, so its change between shift and
-  capture is timed in neither, at the SE pins or at the test enables of the
-  gates. It must change within the budget of the other scan ports, between
-  0 and 4 ns after a rising edge of scan_clk, counted as in section 6.2. An
-  unofficial session of run 14 with that budget on scan_en gave 4.88 ns of
-  setup slack at SS and 154 ps of hold slack at FF over the 10,460 SE pins.
-  It was not repeated on run 16, where scan_en also reaches the test
-  enables of the 156 gates.
+- scan_en is held constant in both sign-off modes. It must change within
+  the budget of the other scan ports, between 0 and 4 ns after a rising
+  edge of scan_clk, counted as in section 6.2. The project's timing check
+  times that change in shift, with scan_en free on scan_clk, at the 10,460
+  SE pins of the scan flops and the 156 test enables of the gates: run 20
+  gave +5,270.0 ps of setup slack at SS and +27.9 ps of hold slack at FF
+  (section 6.5).
 
 8 Hand-off Views
 ================
@@ -810,6 +831,8 @@ tif_func_SS.check to            result of the comparison of each standalone
 tif_shift_FF.check              file with the committed file of its mode
 pins_north.txt, pins_south.txt  order, direction, layer, position and side
                                 of every pin on the edge
+tif_scan_chains.txt             the 32 scan chains in shift order, from
+                                scan_in to scan_out (section 7.4)
 ==============================  ===========================================
 
 ASAP7 has one set of extraction rules, so the three parasitics files are

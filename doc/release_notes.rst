@@ -6,7 +6,95 @@
 TIF Release Notes
 ========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 recovers area and power from the hold repair of release 1.1. It
+is the commit that the README names as its release, signed off by ``make
+signoff RELEASE=1`` from a clean checkout of it, with the hand-off views
+built from the same run. Function, ports, TRACKER_DEPTH 30, the clock
+gates of 1.1, the outline, both pin rows and the pin lists are those of
+release 1.1, and the bench is the locked bench of release 1.0.
+
+1.1 Changes
+-----------
+
+The changes of release 1.2 are given in the table below.
+
+=============================  =================================================================
+Change                         Effect (run 20 against run 16)
+=============================  =================================================================
+scan order                     each chain keeps its flops and ports and is re-stitched after the
+                               clock tree, depth first over the tree (Design Plan, section 5.4);
+                               the scan paths need 407 hold buffers instead of 4,169
+scan_clk to the link tree      three buffers on the scan_clk branch to the link tree's mux bring
+                               both trees level in shift (Design Plan, section 4.8); the shift
+                               spread of the registers at SS fell from 110.7 to 41.1 ps
+scan_en in the flow            the flow counts scan_en's delay from the mean register arrival;
+                               the buffers on nets that sign-off does not time fell from 791 to
+                               223
+setup margin                   the flow repairs setup to 40 ps after the tree instead of 30 ps,
+                               and keeps 30 ps up to placement, so the placement is that of 1.1
+hold buffers                   2,580 (2.64%) against 6,899 (6.58%); goal at most 3.5%
+standard-cell area             7,969.0 um2 against 8,364.9 um2; goal below 8,200 um2
+standard-cell power            10.19 mW against 10.24 mW; goal at most 10.24 mW
+chain list                     the flow writes the re-ordered list as a file of its own, which
+                               the scan check, the shift simulation and the views read
+checks                         make targets reports the share against the goal, the scan port
+                               paths and the change of scan_en in shift; make hold-classes
+                               and make capture-crossings report the hold buffers by class
+                               and the paths between the two trees
+=============================  =================================================================
+
+1.2 Figures That Moved the Wrong Way
+------------------------------------
+
+Every target of release 1.1 still holds, but the figures in the table below
+are worse than in 1.1. The causes are given in the run record of run 20.
+
+==========================  =========  =========  ============================================
+Figure                      1.1        1.2        Cause
+==========================  =========  =========  ============================================
+hold, func, TT / FF         +34.7 /    +33.3 /    a lookup stage step at TT and an SRAM input
+                            +15.7 ps   +13.3 ps   at FF, each near the flow's 15 ps hold
+                                                  margin, on pins whose hold buffers changed
+hold, shift, SS             +34.4 ps   +32.0 ps   the same, on a scan step
+SRAM input hold at FF       +15.3 ps   +12.8 ps   the same, at an SRAM data pin
+gate enable setup SS /      +122.8 /   +106.5 /   the same paths as in 1.1, not analysed
+hold FF                     +44.5 ps   +39.8 ps   further
+SLVT share                  12.85%     13.28%     setup repair to 40 ps after the tree
+chain wire                  17.4 mm    32.1 mm    the depth-first order
+==========================  =========  =========  ============================================
+
+1.3 Estimates and Weaknesses of 1.2
+-----------------------------------
+
+The estimates of section 4 stand for 1.2 with the figures of run 20: power
+47.81 mW, of which 37.62 mW in the macros, and IR drop 0.77%. The
+weaknesses of section 2.3 stand, but for the first, which 1.2 replaces as
+follows, and these are added.
+
+- Hold in shift mode at FF is +13.3 ps at sign-off, at an SRAM input. The
+  path from scan_in[9] of release 1.1 had +3.1 ps because the first flop of
+  its chain sat on a long free branch, 28 ps later than the mean arrival
+  that the port budget counts from, and because the 5% derates of the
+  shared clock path, about 21 ps, are not returned for a port whose
+  reference is a clock pin (run 18). The worst scan port path of the
+  project's check now has +27.1 ps at FF.
+- The data port paths keep 812 hold buffers. Their registers are gated and
+  arrive later than the mean arrival that the port budgets count from.
+- The capture paths between the two trees keep 455 hold buffers. In shift
+  the trees share only the scan_clk pin, so the 5% derates of both
+  insertions, about 19 ps at FF, are not returned, and level trees remove
+  only the difference of their means.
+- The SRAM clock offset target of 50 ps at SS is withdrawn (Design Plan,
+  section 5.5). The taps stand 3.6 to 21.4 ps before the earliest register
+  at SS.
+- The chains' order follows the clock tree, so their wire nearly doubled.
+  The scan shift simulation, the scan check and the views read the list
+  that the flow wrote after the tree.
+
+2 Release 1.1
 =============
 
 Release 1.1 adds clock gating for power. It is the commit that the README
@@ -15,7 +103,7 @@ names, signed off by ``make signoff RELEASE=1`` from a clean checkout of it
 TRACKER_DEPTH 30, the outline, both pin rows and the pin lists are those of
 release 1.0, and the bench is the locked bench of release 1.0.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of release 1.1 are given in the table below.
@@ -43,7 +131,7 @@ checks                         the four-state check covers every gated clock; ma
                                gate cell and cover five survivors
 =============================  =================================================================
 
-1.2 Figures That Moved the Wrong Way
+2.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.0 still holds, but the figures in the table below
@@ -64,13 +152,13 @@ hold, shift, FF             +3.7 ps    +3.1 ps    a scan input port path; the po
 setup, func SS              +61.6 ps   +58.1 ps   a different netlist, same margin setting
 ==========================  =========  =========  ============================================
 
-1.3 Estimates and Weaknesses of 1.1
+2.3 Estimates and Weaknesses of 1.1
 -----------------------------------
 
-The estimates of section 3 stand for 1.1 with the figures of run 16: power
+The estimates of section 4 stand for 1.1 with the figures of run 16: power
 47.86 mW, of which 37.61 mW in the macros, and IR drop 0.74%. The SRAM clocks
 are not gated, so the macro power is that of 1.0. The weaknesses of section
-4 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
+5 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
 
 - Hold in shift mode at FF is +3.1 ps at sign-off, on the path from the
   scan_in[9] port to the first flop of its chain, for the reason of item 1.
@@ -99,14 +187,14 @@ are not gated, so the macro power is that of 1.0. The weaknesses of section
   standalone shift constraints must hold the gates' test enables at 0, as
   the Integration Notes, section 6.4, say.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of TIF to chip integration. It is commit
 6294d84, signed off by ``make signoff`` from a clean
 checkout of it (run 15), with the hand-off views built from the same run.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items in the table below.
@@ -131,7 +219,7 @@ hand-off views               built by ``make views``: GDS, LEF, scan-inserted ne
                              SPEF, Liberty for SS, TT and FF, standalone constraints
 ===========================  ================================================================
 
-2.2 Changes Since the Sign-off of Run 13
+3.2 Changes Since the Sign-off of Run 13
 ----------------------------------------
 
 The outline and pin rows became fixed settings, and the pins moved onto
@@ -141,7 +229,7 @@ that unknown read data of an idle macro reaches no register. Timing repair
 prices area lower and repairs setup to a 30 ps margin. The Liberty models no
 longer carry scan clock arcs from the clock mux.
 
-3 Estimates
+4 Estimates
 ===========
 
 The figures in the table below rest on an abstract or typical-only model and
@@ -165,7 +253,7 @@ DRC                                   the stock deck ran on a sample of windows,
                                       judged
 ====================================  ============================================================
 
-4 Known Weaknesses
+5 Known Weaknesses
 ==================
 
 The weaknesses found so far are listed below. None fails a target.

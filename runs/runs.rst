@@ -32,6 +32,9 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 15   6294d84  sign-off PASS     +61.6   0        +3.7    .         0    8,890    r15_release_1_0
 16   c492a24  sign-off PASS     +58.1   0        +3.1    .         0    8,365    r16_clock_gating
 17   1909d6c  sign-off PASS     +58.1   0        +3.1    .         0    8,365    r17_release_1_1
+18   f0ca1dd  sign-off timing   +63.4   0        +13.3   .         .    7,969    r18_scan_order_trials
+19   cedcc81  sign-off FAIL     +76.2   0        +12.1   .         0    8,142    r19_scan_order
+20   a964a90  sign-off PASS     +63.4   0        +13.3   .         0    7,969    r20_scan_order_fixed
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -43,4 +46,8 @@ had no violations. Run 11 was the ECO stage on run 10's database, and its
 slack is the ECO's own timer on the extracted parasitics. Run 03 timed a routed
 block with the sign-off timing group alone, so it gives no area. Its worst
 setup figure is in the shift mode, where the reset ports reached every
-register, and its functional setup and hold passed at every corner.
+register, and its functional setup and hold passed at every corner. Run 18
+gathers trials on run 16's placement, and its line gives the last of them
+(18d), which ran the flow of commit f0ca1dd from the clock tree on and was
+timed with the slack and power checks of sign-off alone. Run 19 failed
+only its goal on standard-cell power.

@@ -2,17 +2,17 @@ name,figure,value
 tif,bench_invalidate_interval_cycles,1
 tif,bench_lookup_interval_cycles,2
 tif,bench_request_to_invalidate_cycles,6
-tif,cell_area_um2,8364.85
+tif,cell_area_um2,7969.02
 tif,core_area_um2,23936.4
 tif,die_area_um2,25749.7
 tif,excepted_endpoints,24998
 tif,exceptions,14
-tif,hold_slack_ns,0.0031
+tif,hold_slack_ns,0.013251
 tif,max_delays_ns,12.6667
 tif,period_ns,0.8889
-tif,power_mw,47.8547
-tif,setup_slack_ns,0.0581
-tif,stdcell_power_mw,10.2412
+tif,power_mw,47.8055
+tif,setup_slack_ns,0.063392
+tif,stdcell_power_mw,10.1879
 tif,synth_cells,42488
 tif,timed_endpoints,43546
-tif,wire_length_um,514517
+tif,wire_length_um,528715
