@@ -19,13 +19,16 @@ stop column stands across a channel from its south edge. The behavior at
 the ports and registers is given in the TIF Interface Specification, and
 the pipeline, floorplan and budgets in the TIF Design Plan.
 
-Release 1.2 is built by the flow of commit a964a90, whose whole sign-off,
-run 20, gave SIGNOFF PASS, and the project's own checks passed on the same
-database. The figures below name run 20 and the tool that gave each.
-Release 1.1, commit 1909d6c, was signed off from run 17 with the figures
-of run 16, and release 1.0, commit 6294d84, from run 15. The figures of 1.1
-quoted below for comparison are those of run 16 unless another run is
-named.
+The block is signed off as release 1.2, commit ce09c81. Its release run,
+run 21, rebuilt the block from a clean checkout of that commit and gave
+SIGNOFF PASS under the release bars, and the project's own checks passed on
+the same database. The routed DEF of run 21 is byte for byte that of run
+20, a whole sign-off of the same RTL and flow that gave SIGNOFF PASS, so
+the figures below, which name run 20 and the tool that gave each, hold for
+the released block. The hand-off views were built from run 21. Release
+1.1, commit 1909d6c, was signed off from run 17 with the figures of run 16,
+and release 1.0, commit 6294d84, from run 15. The figures of 1.1 quoted
+below for comparison are those of run 16 unless another run is named.
 
 Function, ports and TRACKER_DEPTH 30 are those of release 1.0. The RTL was
 frozen at commit 0b4b886 and changed once after that for release 1.0, in
@@ -840,7 +843,7 @@ one extraction, made by the layout tool from the final database with the
 kit's rules. It is neither the sign-off command's extraction nor that of
 the project's own check, so the slacks timed with it differ a little from
 section 6.5. The comparison sessions give the worst slacks with the views'
-parasitics. Those of the views of release 1.1, built from run 17, are given
+parasitics. Those of the views of release 1.2, built from run 21, are given
 in the table below, in ps. The comparison sessions read the shift
 constraints as committed, so in shift the timer passes no clock through the
 gates and these figures leave out the gated registers (section 6.4).
@@ -848,12 +851,12 @@ gates and these figures leave out the gated registers (section 6.4).
 =====  ======  ======  ======
 Mode   Corner  Setup   Hold
 =====  ======  ======  ======
-func   SS      +55.5   +51.9
-func   TT      +161.5  +33.7
-func   FF      +217.2  +17.8
-shift  SS      +4,885  +37.8
-shift  TT      +5,210  +23.1
-shift  FF      +5,370  +14.3
+func   SS      +58.4   +59.4
+func   TT      +171.8  +35.5
+func   FF      +225.5  +15.1
+shift  SS      +4,887  +33.5
+shift  TT      +5,205  +21.7
+shift  FF      +5,371  +15.1
 =====  ======  ======  ======
 
 Each timing model is written in a session that has only its own corner
@@ -862,8 +865,8 @@ drivers set the input transitions. The layout tool infers a clock-gating
 check where scan_clk meets clk_core in the tree-root multiplexer, which
 would put scan_clk arcs into a functional model. A false path from scan_clk
 keeps them out, since scan_clk is held still in functional mode and the
-sign-off timer infers no such check, and the models of run 17, as those of
-run 15, had no arc related to scan_clk. The model writer leaves out path
+sign-off timer infers no such check, and the models of run 21, as those of
+runs 15 and 17, had no arc related to scan_clk. The model writer leaves out path
 exceptions that name their endpoints (``-to``), so the bound and the hold
 false path to the SI pins are missing from the models, and their scan_in
 arcs are timed as ordinary single-cycle paths, hold included, which is

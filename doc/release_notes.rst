@@ -10,9 +10,9 @@ TIF Release Notes
 =============
 
 Release 1.2 recovers area and power from the hold repair of release 1.1. It
-is the commit that the README names as its release, signed off by ``make
-signoff RELEASE=1`` from a clean checkout of it, with the hand-off views
-built from the same run. Function, ports, TRACKER_DEPTH 30, the clock
+is the commit that the README names as its release, ce09c81, signed off by
+``make signoff RELEASE=1`` from a clean checkout of it (run 21), with the
+hand-off views built from the same run. Function, ports, TRACKER_DEPTH 30, the clock
 gates of 1.1, the outline, both pin rows and the pin lists are those of
 release 1.1, and the bench is the locked bench of release 1.0.
 
@@ -93,6 +93,10 @@ follows, and these are added.
 - The chains' order follows the clock tree, so their wire nearly doubled.
   The scan shift simulation, the scan check and the views read the list
   that the flow wrote after the tree.
+- The ECO stage, run on the release database of 1.2 (run 21), found no
+  setup or hold miss and changed two cells for one slew above the flow's
+  own limit of 250 ps, and its 32 chains equal the chain list. The ECO
+  database is not part of the release.
 
 2 Release 1.1
 =============

@@ -35,6 +35,7 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 18   f0ca1dd  sign-off timing   +63.4   0        +13.3   .         .    7,969    r18_scan_order_trials
 19   cedcc81  sign-off FAIL     +76.2   0        +12.1   .         0    8,142    r19_scan_order
 20   a964a90  sign-off PASS     +63.4   0        +13.3   .         0    7,969    r20_scan_order_fixed
+21   ce09c81  sign-off PASS     +63.4   0        +13.3   .         0    7,969    r21_release_1_2
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
