@@ -118,8 +118,9 @@ Bits     Field     Use
 4.2 Opcodes
 -----------
 
-The opcodes are listed in the table below. A request with an opcode that is
-not listed for its port is discarded, and its credit is returned.
+The opcodes are listed in the table below. A message on mesh_req or
+mesh_ack with an opcode that is not listed for its port is discarded, its
+credit is returned, and bit 1 of ERROR is set (section 6.1).
 
 ======  ============  ==============  ===========================================
 Code    Message       Port            Meaning
@@ -249,10 +250,29 @@ STATUS      7:4    remote die up, one bit a die, as the core domain sees it
 STATUS      15:8   tracker entries in use
 STATUS      20:16  in-flight entries in use
 ERROR       0      some remote leg has completed with error since last read
+ERROR       1      some message on mesh_req or mesh_ack has been discarded
+                   since last read
 ==========  =====  ==========================================================
 
-Reading ERROR clears it. The tracker count follows an INV_ACK or a RACK
-within 8 cycles of clk_core.
+Reading ERROR clears both bits. The tracker count follows an INV_ACK or a
+RACK within 8 cycles of clk_core.
+
+A discard is counted in the cycle in which the message stands in the
+port's input register, the cycle after it was valid at the pins. Bit 1
+reads as set from the next cycle on. On mesh_req this is ahead of the
+requests queued before the discarded one, so a CFG_READ of ERROR that was
+queued ahead of a discarded request may already return its bit.
+
+A CFG_READ of ERROR returns both bits as they stand in the cycle in which it
+executes, and clears them at the end of that cycle. An error or a discard
+counted in that same cycle is not returned by that read. Its bit stays set
+and is returned by the next read. A CFG_WRITE to ERROR is refused with error
+status and clears nothing. Both bits are cleared by rst_core_n, and a
+message at the pins while the core domain is in reset is neither accepted
+nor counted.
+
+Bit 1 was added in release 1.3 by a metal-only change. Releases up to 1.2
+and base B read it as zero.
 
 7 Operation
 ===========
