@@ -79,6 +79,24 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TIF_ROOT)/flow/scan_stitch.tcl
 
+# Spare groups (plan, section 6.6) go in after repair, so the global
+# placement stays that of release 1.2, and are fixed before detailed
+# placement legalizes the rest around them.
+export TIF_SPARE_CELLS       = SDFHx1_ASAP7_75t_R:sdfh:1 NAND2x1_ASAP7_75t_R:nand2:4 \
+                               NOR2x1_ASAP7_75t_R:nor2:4 INVx1_ASAP7_75t_R:inv:3 \
+                               AOI21x1_ASAP7_75t_R:aoi21:1 OAI21x1_ASAP7_75t_R:oai21:1 \
+                               AOI22x1_ASAP7_75t_R:aoi22:1 OAI22x1_ASAP7_75t_R:oai22:1 \
+                               XOR2x1_ASAP7_75t_R:xor2:1 BUFx2_ASAP7_75t_R:buf:1
+# The spare flops are sinks of the ungated clk_core tree, the clock of the
+# register named here, since sign-off takes an unclocked flop as a fault.
+export TIF_SPARE_CLOCK_REGISTER = u_ingress.error_flag
+export TIF_SPARE_TIE_HIGH    = TIEHIx1_ASAP7_75t_R
+export TIF_SPARE_TIE_LOW     = TIELOx1_ASAP7_75t_R
+export TIF_SPARE_PITCH       = 27
+export TIF_SPARE_HALO_X      = $(MACRO_ROWS_HALO_X)
+export TIF_SPARE_HALO_Y      = $(MACRO_ROWS_HALO_Y)
+export PRE_DETAIL_PLACE_TCL  = $(TIF_ROOT)/flow/spares.tcl
+
 # Repair keeps a fifth of the slew and capacitance limits in hand, since the
 # extracted wires of the final layout load the long nets more than estimated.
 export SLEW_MARGIN           = 20
