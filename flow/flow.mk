@@ -14,7 +14,7 @@ TIF_SDC     := constraints/tif_func.sdc
 TIF_FLOW_SDC := flow/tif_flow.sdc
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl
-TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl
+TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl flow/spares.tcl
 TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
@@ -159,12 +159,55 @@ $(TIF_ECO)/tif.gds: $(TIF_ECO_RESULTS)/6_final.odb
 	cp $(TIF_ECO_RESULTS)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
+# Base B and its metal-only revision
+# ----------------------------------------------------------------------------
+
+# Base B is the final layout of rtl/ and this flow. Its content hashes are
+# committed, and a rebuild must give them again before a revision is made
+# on it.
+BASE_HASHES       := eco/base_b.sha256
+ECO_CHANGE        ?= eco/discard_status.tcl
+TIF_METAL         := $(TIF_BUILD)/metal
+TIF_METAL_RESULTS := $(TIF_BUILD)/results/asap7/tif/metal
+
+.PHONY: base-hashes base-check eco-metal
+
+base-hashes: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds
+	python3 scripts/content_hash.py --def $(TIF_BUILD)/final/tif.def --gds $(TIF_BUILD)/final/tif.gds
+
+base-check: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds $(BASE_HASHES)
+	python3 scripts/content_hash.py --def $(TIF_BUILD)/final/tif.def --gds $(TIF_BUILD)/final/tif.gds \
+		--check $(BASE_HASHES)
+
+eco-metal: $(TIF_METAL)/tif.def $(TIF_METAL)/tif.gds
+
+# The revision starts from base B's database only after its hashes match.
+$(TIF_METAL_RESULTS)/6_1_fill.odb: $(TIF_RESULTS)/6_final.odb flow/eco_metal.tcl $(ECO_CHANGE) $(BASE_HASHES)
+	$(MAKE) --no-print-directory base-check
+	mkdir -p $(@D) $(TIF_METAL)
+	cp $(TIF_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+	cp $(TIF_RESULTS)/scan_chains_cts.txt $(@D)/scan_chains_cts.txt
+	ECO_DATABASE=$< ECO_RESULTS=$(@D) ECO_CHANGE=$(ECO_CHANGE) \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco_metal.tcl \
+		> $(TIF_METAL)/eco_metal.log 2>&1 || { tail -20 $(TIF_METAL)/eco_metal.log; exit 1; }
+	grep -h 'FLW-004' $(TIF_METAL)/eco_metal.log
+
+$(TIF_METAL_RESULTS)/6_final.odb: $(TIF_METAL_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=metal do-6_report do-gds
+
+$(TIF_METAL)/tif.def: $(TIF_METAL_RESULTS)/6_final.odb
+	DEF_DATABASE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
+
+$(TIF_METAL)/tif.gds: $(TIF_METAL_RESULTS)/6_final.odb
+	cp $(TIF_METAL_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views come from the final database, or with VIEWS_FROM=eco from the
-# ECO's, into a folder of their own so that neither set is taken for the
-# other.
+# The views come from the final database, with VIEWS_FROM=eco from the
+# timing ECO's and with VIEWS_FROM=metal from the metal-only revision's,
+# each into a folder of its own so that no set is taken for another.
 TIF_VIEW_CORNERS := SS TT FF
 TIF_PLATFORM     := $(FLOW_HOME)/platforms/asap7
 
@@ -173,6 +216,11 @@ TIF_VIEWS      := $(TIF_BUILD)/eco/views
 VIEWS_DATABASE := $(TIF_ECO_RESULTS)/6_final.odb
 VIEWS_DEF      := $(TIF_BUILD)/eco/tif.def
 VIEWS_GDS      := $(TIF_BUILD)/eco/tif.gds
+else ifeq ($(VIEWS_FROM),metal)
+TIF_VIEWS      := $(TIF_BUILD)/metal/views
+VIEWS_DATABASE := $(TIF_METAL_RESULTS)/6_final.odb
+VIEWS_DEF      := $(TIF_BUILD)/metal/tif.def
+VIEWS_GDS      := $(TIF_BUILD)/metal/tif.gds
 else
 TIF_VIEWS      := $(TIF_BUILD)/views
 VIEWS_DATABASE := $(TIF_RESULTS)/6_final.odb
