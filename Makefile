@@ -20,6 +20,7 @@ include flow/flow.mk
 -include scripts/targets.mk
 -include scripts/mutant_proof.mk
 -include scripts/picture.mk
+-include scripts/eco_checks.mk
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -36,6 +37,40 @@ lint:
 
 bench:
 	signoff run signoff/tif.toml --only lock,design,bench --out build/signoff/bench
+
+# ----------------------------------------------------------------------------
+# RTL of the metal-only revision
+# ----------------------------------------------------------------------------
+
+# rtl/ stays as it built base B. The revision's RTL is a copy with the
+# patches of eco/ applied, and its design file names the copy and builds
+# the testbench with the revision's register bits.
+ECO_PATCHES := eco/discard_status.patch
+ECO_SOURCE  := build/eco
+ECO_DESIGN  := $(ECO_SOURCE)/design.json
+ECO_SYNTH   := $(ECO_SOURCE)/synth
+ECO_DEFINES := TIF_DISCARD_STATUS
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCE)/rtl
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/rtl
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = ["$(ECO_SOURCE)/" + name for name in design["files"]]; \
+		design["bench"]["defines"] = sys.argv[1:]; \
+		json.dump(design, open("$@", "w"), indent=2)' $(ECO_DEFINES)
+
+eco-synth: $(ECO_SYNTH)/tif.v
+
+$(ECO_SYNTH)/tif.v: $(ECO_DESIGN) $(SYNTH_TCL) $(TIF_SDC)
+	mkdir -p $(ECO_SYNTH)
+	FLOW_HOME=$(FLOW_HOME) $(SYNTH_CMD) $@ $(TIF_SDC) $(ECO_SYNTH) $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
+		> $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -11,11 +11,14 @@ TARGETS_STAGE    ?= final
 TARGETS_BUILD    ?= $(TIF_BUILD)/targets
 TARGETS_RUN      := $(TARGETS_BUILD)/$(TARGETS_STAGE)
 # The chain list of placement is in shift order until the tree is built, and
-# the one re-ordered after the tree holds from then on.
+# the one re-ordered after the tree holds from then on, also for the metal
+# revision, which keeps base B's chains.
 TARGETS_CHAINS   ?= $(TIF_RESULTS)/$(if $(filter 2_% 3_%,$(TARGETS_STAGE)),scan_chains.txt,scan_chains_cts.txt)
 
 ifeq ($(TARGETS_STAGE),final)
 TARGETS_DEF      ?= $(TIF_BUILD)/final/tif.def
+else ifeq ($(TARGETS_STAGE),metal)
+TARGETS_DEF      ?= $(TIF_BUILD)/metal/tif.def
 else
 TARGETS_DEF      ?= $(TARGETS_BUILD)/$(TARGETS_STAGE).def
 endif
@@ -30,7 +33,7 @@ TARGETS_MODES    := func shift
 TARGETS_CORNERS  := SS TT FF
 TARGETS_TIMING   := $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),\
 	$(TARGETS_RUN)/timing_$(mode)_$(corner).rpt))
-TARGETS_CHECKS   := hold-buffers hold clock slvt scan sram gating scan-enable
+TARGETS_CHECKS   := hold-buffers hold clock slvt scan sram gating scan-enable spares
 
 TARGETS_ENV = TARGETS_LEFS="$(TARGETS_LEFS)" TARGETS_MACROS="$(TARGETS_MACROS)" \
 	TARGETS_LIBERTY_DIR=$(TARGETS_PLATFORM)/lib/NLDM
@@ -53,7 +56,7 @@ targets_run = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 
 # An intermediate database is taken as it stands. Making it a prerequisite
 # would let make rerun the flow up to it.
-ifneq ($(TARGETS_STAGE),final)
+ifeq ($(filter final metal,$(TARGETS_STAGE)),)
 $(TARGETS_BUILD)/$(TARGETS_STAGE).def: targets-stage-database
 	@mkdir -p $(@D)
 	@if [ ! -f $(TIF_RESULTS)/$(TARGETS_STAGE).odb ]; then \
@@ -126,6 +129,12 @@ targets-scan-enable: $(filter %_shift_SS.rpt %_shift_TT.rpt %_shift_FF.rpt,$(TAR
 	@$(call targets_run,python3 scripts/targets/timing_limits.py scan-enable --reports $(TARGETS_RUN) \
 		--modes shift,$(TARGETS_RUN)/scan_enable.log)
 
+# The reach of the spare groups (plan, section 6.6). It reads the cells in
+# place, so a revision that has used spares still shows base B's groups.
+targets-spares: $(TARGETS_DEF)
+	@$(call targets_run,$(SPARE_REACH_CMD) --def $(TARGETS_DEF) --reach $(SPARE_REACH),\
+		$(TARGETS_RUN)/spares.log)
+
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
@@ -157,7 +166,7 @@ $(TARGETS_BAD)/chains_%.txt: tests/cases/targets_scan_chains/edit.py $(wildcard 
 TARGETS_LATE_SRAM = --reports $(TARGETS_BAD)/late_sram --modes func --corners TT
 
 targets-bad: targets-bad-hold-buffers targets-bad-hold-goal targets-bad-late-sram targets-bad-slvt \
-		targets-bad-scan targets-bad-scan-enable targets-bad-unreadable
+		targets-bad-scan targets-bad-scan-enable targets-bad-unreadable spare-reach-bad
 	@echo "every bad case fails its check"
 
 targets-bad-hold-buffers: $(TARGETS_BAD)/hold_buffers.def

@@ -163,10 +163,16 @@ proc chain_loads {nets} {
     return $found
 }
 
-# Scan flops are the cells with an SI pin.
+# Scan flops are the cells with an SI pin. Spare flops stay off the chains
+# (plan, section 6.6) and are counted apart, used or not.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         dict set scan_flops [plain [$inst getName]] $inst
     }
 }
@@ -287,6 +293,7 @@ figure scan_chains_traced           $port_count
 figure scan_chain_longest_traced    $longest_traced
 figure scan_chains_mismatched       $mismatched
 figure scan_flops_unchained         $unchained
+figure scan_flops_spare             $spare_flops
 
 if {[llength $failures]} {
     foreach text [lrange $failures 0 19] {

@@ -1,0 +1,89 @@
+# ============================================================================
+# eco_checks.mk  Metal-only ECO and spare-cell checks
+# ============================================================================
+
+ECO_PYTHON     ?= $(PYTHON_EXE)
+ECO_BASE_DEF   ?= $(TIF_BUILD)/final/tif.def
+ECO_BASE_GDS   ?= $(TIF_BUILD)/final/tif.gds
+ECO_DEF        ?= $(TIF_BUILD)/metal/tif.def
+ECO_GDS        ?= $(TIF_BUILD)/metal/tif.gds
+ECO_CHECKS     ?= $(TIF_BUILD)/metal/checks
+ECO_THREADS    ?= 4
+ECO_LAYERS_BAD := tests/cases/eco_layers_bad
+
+SPARE_DEF      ?= $(TIF_BUILD)/final/tif.def
+SPARE_REACH    ?= 20
+SPARE_BAD      := tests/cases/spare_reach_bad
+
+ECO_PLATFORM   := $(FLOW_HOME)/platforms/asap7
+SPARE_LEFS     := $(foreach flavor,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_256x34 fakeram_256x64 fakeram7_256x32,$(ECO_PLATFORM)/lef/$(macro).lef)
+
+ECO_LAYERS      = $(ECO_PYTHON) scripts/eco_layers.py --platform $(ECO_PLATFORM) --threads $(ECO_THREADS)
+SPARE_REACH_CMD = python3 scripts/spare_reach.py --config flow/config.mk $(addprefix --lef ,$(SPARE_LEFS))
+
+# Runs a command into a log, prints the log and keeps the command's status.
+eco_run = mkdir -p $(ECO_CHECKS); $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+.PHONY: eco-components eco-layers spare-reach eco-components-bad eco-layers-bad spare-reach-bad
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The checks read finished layouts and never start the flow, so the DEF and
+# GDS are not prerequisites. A missing file fails the check.
+eco-components:
+	@$(call eco_run,python3 scripts/eco_components.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF),$(ECO_CHECKS)/components.log)
+
+eco-layers:
+	@test -n "$(ECO_PYTHON)" || { echo "ECO_PYTHON: no Python with the klayout module"; exit 1; }
+	@$(call eco_run,$(ECO_LAYERS) --base $(ECO_BASE_GDS) --eco $(ECO_GDS),$(ECO_CHECKS)/layers.log)
+
+spare-reach:
+	@$(call eco_run,$(SPARE_REACH_CMD) --def $(SPARE_DEF) --reach $(SPARE_REACH),$(ECO_CHECKS)/spare_reach.log)
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+
+# The first spare_* instance of the ECO DEF is moved right by one site, the
+# STEP of the first ROW. The edited copy is removed once the check has
+# rejected it.
+eco-components-bad:
+	mkdir -p $(ECO_CHECKS)
+	awk '/^ROW / && !step { for (i = 1; i < NF; i++) if ($$i == "STEP") step = $$(i + 1) } \
+		/^COMPONENTS / { inside = 1 } \
+		/^END COMPONENTS/ { inside = 0 } \
+		inside && !done && $$1 == "-" && $$2 ~ /^spare_/ { name = $$2 } \
+		inside && !done && name != "" { \
+			for (i = 2; i < NF; i++) if ($$i == "(" && $$(i - 1) ~ /^(PLACED|FIXED|FIRM|COVER)$$/) { \
+				$$(i + 1) += step; done = 1; print name > "$(ECO_CHECKS)/components_bad.name"; break } } \
+		{ print } \
+		END { if (!done) { print "no placed spare_* instance in $(ECO_DEF)" > "/dev/stderr"; exit 1 } }' \
+		$(ECO_DEF) > $(ECO_CHECKS)/components_bad.def
+	! python3 scripts/eco_components.py --base $(ECO_DEF) --eco $(ECO_CHECKS)/components_bad.def \
+		> $(ECO_CHECKS)/components_bad.log 2>&1
+	grep -A1 '^FAIL  moved  *1$$' $(ECO_CHECKS)/components_bad.log | grep -qF "$$(cat $(ECO_CHECKS)/components_bad.name) ("
+	rm -f $(ECO_CHECKS)/components_bad.def
+	@echo "component check rejects $$(cat $(ECO_CHECKS)/components_bad.name) moved by one site"
+
+# One gate polygon of the ECO GDS is moved by 10 nm. The edited copy is
+# removed once the check has rejected it.
+eco-layers-bad:
+	@test -n "$(ECO_PYTHON)" || { echo "ECO_PYTHON: no Python with the klayout module"; exit 1; }
+	mkdir -p $(ECO_CHECKS)
+	$(ECO_PYTHON) $(ECO_LAYERS_BAD)/edit.py $(ECO_GDS) $(ECO_CHECKS)/layers_bad.gds
+	! $(ECO_LAYERS) --base $(ECO_GDS) --eco $(ECO_CHECKS)/layers_bad.gds > $(ECO_CHECKS)/layers_bad.log 2>&1
+	grep -q '^FAIL  layers below M1 and markers unchanged: 7/0 Gate drawing$$' $(ECO_CHECKS)/layers_bad.log
+	rm -f $(ECO_CHECKS)/layers_bad.gds
+	@echo "layer check rejects the moved gate polygon"
+
+# The case is built for a reach of 20 um, whatever SPARE_REACH is set to.
+spare-reach-bad:
+	mkdir -p $(ECO_CHECKS)
+	! $(SPARE_REACH_CMD) --def $(SPARE_BAD)/placed.def --reach 20 > $(ECO_CHECKS)/spare_reach_bad.log 2>&1
+	grep -q 'spare_02 incomplete: lacks xor2_0$$' $(ECO_CHECKS)/spare_reach_bad.log
+	grep -qF 'worst distance      43.15 um  u_d2d.tx_q\[7\]$$_DFF_P_ at (57.051, 29.025)' $(ECO_CHECKS)/spare_reach_bad.log
+	grep -q '^FAIL  every logic cell within 20.0 um of a complete group' $(ECO_CHECKS)/spare_reach_bad.log
+	@echo "spare reach check rejects the case with spare_02 short of its XOR2"
