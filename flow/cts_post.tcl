@@ -280,6 +280,80 @@ foreach sram $srams chosen $chosen_taps {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flop clocks
+# ----------------------------------------------------------------------------
+
+# Returns the clock gate above a tree net, or NULL on an ungated path.
+proc gate_of {net} {
+    for {set level 0} {$level < 32} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {![string match clk* [$driver getName]]} {
+            return NULL
+        }
+        set input ""
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"
+                && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+                set input [$pin getNet]
+            }
+        }
+        if {$input eq ""} {
+            return NULL
+        }
+        set net $input
+    }
+    return NULL
+}
+
+# Each spare flop goes on the nearest leaf behind a clock gate of its own
+# root. A gated leaf runs in a few percent of the cycles at the workload,
+# where one on the free tree cost the 40 spare flops 0.06 mW. An ECO that
+# uses a spare flop moves its clock pin to a free leaf.
+set gated_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ![is_leaf $net]} continue
+    set gate [gate_of $net]
+    if {$gate eq "NULL"} continue
+    set driver [driver_of $net]
+    lassign [$driver getLocation] x y
+    lappend gated_leaves [list $net $x $y [root_of [[$gate findITerm CLK] getNet]]]
+}
+
+set spare_wire 0
+foreach entry $::tif_spare_clocks {
+    lassign $entry name root_name
+    set pin [[$block findInst $name] findITerm CLK]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $gated_leaves {
+        lassign $leaf net x y root
+        if {$root ne $root_name} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 39 "no gated leaf of $root_name for $name"
+    }
+    $pin connect $best
+    set spare_wire [expr {$spare_wire + $best_distance}]
+}
+if {[llength $::tif_spare_clocks] > 0} {
+    utl::info FLW 43 [format "%d spare flops on gated leaves, %.1f um from the leaf driver on average" \
+        [llength $::tif_spare_clocks] [expr {$spare_wire / [llength $::tif_spare_clocks] / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

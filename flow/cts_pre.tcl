@@ -19,6 +19,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 11 "[llength $::tif_sram_clocks] SRAM clock pins set aside for the tree"
 
+# Spare flops
+# Their clock pins leave the net too, so that the tree grows no branch out
+# to them. cts_post.tcl hangs each on the nearest leaf behind a clock gate.
+set ::tif_spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL"} {
+        utl::error FLW 37 "spare flop [$inst getName] has no clock"
+    }
+    lappend ::tif_spare_clocks [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+}
+utl::info FLW 38 "[llength $::tif_spare_clocks] spare flop clock pins set aside for the tree"
+
 # Clock gates
 # Each gate is moved to the center of the registers it clocks, so that the
 # tree builder starts its subtree inside the group, and placement then
