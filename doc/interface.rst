@@ -263,13 +263,19 @@ reads as set from the next cycle on. On mesh_req this is ahead of the
 requests queued before the discarded one, so a CFG_READ of ERROR that was
 queued ahead of a discarded request may already return its bit.
 
-A CFG_READ of ERROR returns both bits as they stand in the cycle in which it
-executes, and clears them at the end of that cycle. An error or a discard
+A configuration access executes in the cycle in which it stands at the head
+of the request queue while no earlier CFG_RSP waits to leave. With an empty
+queue that is the cycle after it was valid at the pins, the cycle in which
+it stands in the input register. A CFG_READ of ERROR returns both bits as
+they stand in the cycle in which it executes, and clears them at the end of
+that cycle. An error or a discard
 counted in that same cycle is not returned by that read. Its bit stays set
 and is returned by the next read. A CFG_WRITE to ERROR is refused with error
 status and clears nothing. Both bits are cleared by rst_core_n, and a
 message at the pins while the core domain is in reset is neither accepted
 nor counted.
+
+A die-to-die message that is discarded (section 5.2) does not set bit 1.
 
 Bit 1 was added in release 1.3 by a metal-only change. Releases up to 1.2
 and base B read it as zero.

@@ -39,6 +39,13 @@ package tif_ref_pkg;
   localparam int LINK_CREDITS = 8;
   localparam int WALK_CYCLES  = 512;
 
+  // ERROR bit 1, the discard status of release 1.3
+`ifdef TIF_DISCARD_STATUS
+  localparam bit DISCARD_STATUS = 1'b1;
+`else
+  localparam bit DISCARD_STATUS = 1'b0;
+`endif
+
   // ==========================================================================
   // Message layouts
   // ==========================================================================
@@ -625,6 +632,7 @@ package tif_ref_pkg;
     bit [1:0]  status;
     bit [7:0]  register;
     realtime   since;
+    int        error_read;
   } cfg_expect_t;
 
   typedef struct {
@@ -645,7 +653,15 @@ package tif_ref_pkg;
     bit [1:0]  status;
     bit [3:0]  opcode;
     longint    cycle;
+    bit [31:0] data;
   } rsp_record_t;
+
+  typedef struct {
+    longint    sent;
+    longint    answered;
+    bit        value;
+    bit        done;
+  } error_read_t;
 
   class tif_ref;
     int            errors;
@@ -705,6 +721,16 @@ package tif_ref_pkg;
     int            syncs_failed;
     int            invs;
     int            precision_checks;
+    int            discards;
+    int            discard_checks;
+
+    // discard status: count cycles of the discards, the reads of ERROR in
+    // request order, and the cycles in which the last judged read may have
+    // executed, ascending
+    longint        discard_counted [$];
+    error_read_t   error_reads [$];
+    int            error_reads_judged;
+    longint        error_read_window [$];
 
     function new(longint seed);
       rng = new(seed);
@@ -719,6 +745,9 @@ package tif_ref_pkg;
       syncs_failed = 0;
       invs = 0;
       precision_checks = 0;
+      discards = 0;
+      discard_checks = 0;
+      error_reads_judged = 0;
       quiet_dies = 0;
       disturbed_until = 0;
       core_reset();
@@ -778,6 +807,11 @@ package tif_ref_pkg;
         last_sync_sent[c] = $realtime;
         error_sync_seq[c] = 0;
       end
+      discard_counted.delete();
+      error_reads_judged += error_reads.size();
+      error_reads.delete();
+      error_read_window.delete();
+      error_read_window.push_back(cycle);
       disturb("core reset");
     endfunction
 
@@ -806,6 +840,8 @@ package tif_ref_pkg;
 
     function void request_sent(mesh_msg_t m);
       request_seq++;
+      if (!(m.opcode inside {OP_FILL, OP_TLBI, OP_SYNC, OP_CFG_WRITE, OP_CFG_READ}))
+        discard_sent(cycle);
       case (m.opcode)
         OP_FILL: begin
           if (fills[m.core].exists(m.key)) begin
@@ -840,6 +876,13 @@ package tif_ref_pkg;
       e.status = 0;
       e.register = m.address;
       e.since = last_error_read;
+      e.error_read = -1;
+      if (m.address == REG_ERROR && m.opcode == OP_CFG_READ) begin
+        error_read_t read;
+        read = '{sent: cycle, answered: 0, value: 0, done: 0};
+        e.error_read = error_reads_judged + error_reads.size();
+        error_reads.push_back(read);
+      end
       if (m.address == REG_ERROR && m.opcode == OP_CFG_READ)
         last_error_read = $realtime;
       case (m.address)
@@ -935,6 +978,7 @@ package tif_ref_pkg;
       record.status = m.status;
       record.opcode = m.opcode;
       record.cycle = cycle;
+      record.data = m.data;
       rsp_log.push_back(record);
       if (m.reserved != 0)
         fail($sformatf("response with reserved bits set: %h", mesh_pack(m)));
@@ -1076,6 +1120,16 @@ package tif_ref_pkg;
         return;
       end
       e = cfg_expect[m.core].pop_front();
+      if (e.error_read >= error_reads_judged && e.error_read < error_reads_judged + error_reads.size()) begin
+        error_reads[e.error_read - error_reads_judged].answered = cycle;
+        error_reads[e.error_read - error_reads_judged].value = m.data[1];
+        error_reads[e.error_read - error_reads_judged].done = 1;
+        if (DISCARD_STATUS)
+          while (error_reads.size() > 0 && error_reads[0].done) begin
+            judge_error_read(error_reads.pop_front());
+            error_reads_judged++;
+          end
+      end
       if (m.address != e.address)
         fail($sformatf("CFG_RSP address %h, expected %h", m.address, e.address));
       if (m.status != e.status)
@@ -1089,12 +1143,72 @@ package tif_ref_pkg;
       if (e.register == REG_STATUS)
         check_status(m.data);
       else if (e.register == REG_ERROR) begin
+`ifdef TIF_DISCARD_STATUS
+        if (m.data[31:2] != 0)
+          fail($sformatf("ERROR register reads %h", m.data));
+`else
         if (m.data[31:1] != 0)
           fail($sformatf("ERROR register reads %h", m.data));
+`endif
         if (m.data[0] && !error_excused(e.since))
           fail("ERROR register set without a failed leg");
       end else if (m.data != expect_data)
         fail($sformatf("CFG_READ of address %h returned %h, expected %h", e.address, m.data, expect_data));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Discard status
+    // ------------------------------------------------------------------------
+
+    // A message with an opcode that its port does not list, at the pins in
+    // this cycle. It is counted in the next one, in the input register.
+    function void discard_sent(longint pin_cycle);
+      discards++;
+      discard_counted.push_back(pin_cycle + 1);
+    endfunction
+
+    function bit discard_between(longint first, longint last);
+      foreach (discard_counted[i])
+        if (discard_counted[i] >= first && discard_counted[i] < last)
+          return 1;
+      return 0;
+    endfunction
+
+    // The cycle in which a read executes is known only to lie between its
+    // input register and the cycle before its response. The read returns
+    // bit 1 when a discard was counted from the execute cycle of the read
+    // before it up to the cycle before its own, so every execute cycle that
+    // agrees with the value read is kept for the next read.
+    function void judge_error_read(error_read_t read);
+      longint window [$];
+      int     below;
+      below = 0;
+      discard_checks++;
+      checks++;
+      for (longint e = read.sent + 1; e < read.answered; e++) begin
+        bit possible;
+        while (below < error_read_window.size() && error_read_window[below] < e)
+          below++;
+        if (below == 0)
+          continue;
+        if (read.value)
+          possible = discard_between(error_read_window[0], e);
+        else
+          possible = !discard_between(error_read_window[below - 1], e);
+        if (possible)
+          window.push_back(e);
+      end
+      if (window.size() == 0) begin
+        fail($sformatf("ERROR bit 1 reads %0d for the read sent in cycle %0d and answered in cycle %0d, expected %0d",
+                       read.value, read.sent, read.answered, !read.value));
+        for (longint e = read.sent + 1; e < read.answered; e++)
+          window.push_back(e);
+        if (window.size() == 0)
+          window.push_back(read.sent + 1);
+      end
+      error_read_window = window;
+      while (discard_counted.size() > 0 && discard_counted[0] < error_read_window[0])
+        void'(discard_counted.pop_front());
     endfunction
 
     // Dynamic fields are judged exactly by the bench where they are fixed

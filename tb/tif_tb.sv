@@ -149,6 +149,15 @@ module tif_tb;
   longint   last_inv_cycle;
   longint   last_ack_cycle;
 
+  // messages of other opcodes on the acknowledgment port
+  typedef struct {
+    mesh_msg_t msg;
+    longint    due;
+  } stray_t;
+  stray_t   stray_acks [$];
+  longint   stray_log [$];
+  bit       stray_in_reset;
+
   // INV_ACKs
   typedef struct {
     int       core;
@@ -231,6 +240,7 @@ module tif_tb;
     core_credit_wait = credit_start;
     rsp_returns.delete();
     latency_open = 0;
+    stray_acks.delete();
   endfunction
 
   function automatic void receive_inv(mesh_msg_t m);
@@ -354,6 +364,20 @@ module tif_tb;
         $display("[%0d] INV_ACK core %0d tag %0d", core_cycle, m.core, m.tag);
     end
 
+    // a stray message takes a cycle that carries no INV_ACK
+    if (!mesh_ack_valid && ack_credits > 0 && stray_acks.size() > 0 && stray_acks[0].due <= core_cycle) begin
+      stray_t stray;
+      stray = stray_acks.pop_front();
+      m = stray.msg;
+      mesh_ack_valid = 1;
+      mesh_ack_data = mesh_pack(m);
+      ack_credits--;
+      model.discard_sent(core_cycle);
+      stray_log.push_back(core_cycle);
+      if (trace)
+        $display("[%0d] acknowledgment port opcode %0d core %0d tag %0d", core_cycle, m.opcode, m.core, m.tag);
+    end
+
     // credits toward the filter
     mesh_inv_credit = 0;
     mesh_rsp_credit = 0;
@@ -407,6 +431,14 @@ module tif_tb;
       mesh_ack_data = '0;
       mesh_inv_credit = 0;
       mesh_rsp_credit = 0;
+
+      // messages at the pins in mid-reset, which no port may take
+      if (stray_in_reset && core_reset_cycles > 3 && core_reset_cycles < 12) begin
+        mesh_req_valid = 1;
+        mesh_req_data = mesh_pack(mesh_request(core_reset_cycles % 2 ? OP_CFG_READ : 4'd7, 15, 0, REG_CTRL, 0));
+        mesh_ack_valid = 1;
+        mesh_ack_data = mesh_pack(mesh_request(4'd2, 15, 0, 0, 0));
+      end
     end else begin
       if (core_in_reset) begin
         core_in_reset = 0;
@@ -692,6 +724,7 @@ module tif_tb;
     $display("RESULT test=%s errors=%0d checks=%0d invs=%0d grants=%0d/%0d syncs=%0d/%0d clean=%0d cycles=%0d",
              test_name, model.errors, model.checks, model.invs, model.fills_granted, model.fills_failed,
              model.syncs_done, model.syncs_failed, model.precision_checks, core_cycle);
+    $display("DISCARDS test=%s sent=%0d reads_judged=%0d", test_name, model.discards, model.discard_checks);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -1238,6 +1271,399 @@ module tif_tb;
     else
       void'(model.dies[remote_die(index % 3)].invalidate(model.rng.next()));
   endfunction
+
+  // ==========================================================================
+  // Discard status
+  // ==========================================================================
+
+  // ERROR when discards alone can have set it
+  function automatic bit [31:0] discard_error();
+    return DISCARD_STATUS ? 32'h0000_0002 : 32'h0000_0000;
+  endfunction
+
+  // At the acknowledgment pins in cycle due, or in the first free cycle after
+  function automatic void stray_ack(bit [3:0] opcode, int core, bit [7:0] tag, longint due);
+    stray_t stray;
+    if (opcode == OP_INV_ACK)
+      model.fail("stray acknowledgment with the INV_ACK opcode");
+    stray.msg = mesh_request(opcode, core, 0, 0, 0);
+    stray.msg.tag = tag;
+    stray.due = due;
+    stray_acks.push_back(stray);
+  endfunction
+
+  task automatic wait_strays();
+    int waited;
+    waited = 0;
+    while (stray_acks.size() > 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 1000) begin
+        model.fail("stray acknowledgments never sent");
+        finish();
+      end
+    end
+  endtask
+
+  task automatic wait_cfg(int core);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || model.cfg_expect[core].size() > 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        model.fail($sformatf("no CFG_RSP to core %0d", core));
+        finish();
+      end
+    end
+  endtask
+
+  function automatic bit [31:0] last_read_data(int core);
+    for (int i = model.rsp_log.size() - 1; i >= 0; i--)
+      if (model.rsp_log[i].opcode == OP_CFG_RSP && model.rsp_log[i].core == core)
+        return model.rsp_log[i].data;
+    return 0;
+  endfunction
+
+  function automatic longint last_read_cycle(int core);
+    for (int i = model.rsp_log.size() - 1; i >= 0; i--)
+      if (model.rsp_log[i].opcode == OP_CFG_RSP && model.rsp_log[i].core == core)
+        return model.rsp_log[i].cycle;
+    return 0;
+  endfunction
+
+  // Every credit of both ports is back once the bench is idle
+  task automatic expect_credits(string what);
+    cycles(20);
+    expect_equal(req_credits, MESH_CREDITS, $sformatf("request credits after %s", what));
+    expect_equal(ack_credits, MESH_CREDITS, $sformatf("acknowledgment credits after %s", what));
+  endtask
+
+  task automatic discard_cases();
+    bit [31:0] key;
+    int inv_from;
+    int tag;
+    longint base;
+    longint read_pin;
+    bit [1:0] outcome [3][32][2][2];
+    int hits [3];
+
+    // the discards of the unknown opcodes, then a read with none
+    phase("discard status");
+    cfg_read_exact(14, REG_ERROR, discard_error());
+    cfg_read_exact(14, REG_ERROR, 0);
+
+    // every opcode that a port does not list, one at a time
+    for (int op = 0; op < 16; op++) begin
+      if (op >= OP_FILL && op <= OP_CFG_READ)
+        continue;
+      request_queue.push_back(mesh_request(op[3:0], 13, fresh_key(11'h017), REG_ERROR, 32'h3));
+      wait_sent();
+      cfg_read_exact(14, REG_ERROR, discard_error());
+      expect_credits($sformatf("a request with opcode %0d", op));
+    end
+    for (int op = 0; op < 16; op++) begin
+      if (op == OP_INV_ACK)
+        continue;
+      stray_ack(op[3:0], 13, 8'h05, 0);
+      wait_strays();
+      cfg_read_exact(14, REG_ERROR, discard_error());
+      expect_credits($sformatf("an acknowledgment with opcode %0d", op));
+    end
+    cfg_read_exact(14, REG_ERROR, 0);
+
+    // two on each port, then one on each port in the same cycle
+    phase("discards back to back");
+    base = core_cycle + 1;
+    request_queue.push_back(mesh_request(4'd6, 13, 0, 0, 0));
+    request_queue.push_back(mesh_request(4'd15, 13, 0, 0, 0));
+    wait_sent();
+    expect_equal(last_request_cycle - base, 1, "cycles from the first to the second discarded request");
+    cfg_read_exact(14, REG_ERROR, discard_error());
+    cfg_read_exact(14, REG_ERROR, 0);
+    expect_credits("two discarded requests");
+    base = core_cycle + 1;
+    stray_ack(4'd0, 13, 0, base);
+    stray_ack(4'd9, 13, 0, base);
+    wait_strays();
+    expect_equal(stray_log[$] - stray_log[$ - 1], 1, "cycles from the first to the second discarded acknowledgment");
+    cfg_read_exact(14, REG_ERROR, discard_error());
+    cfg_read_exact(14, REG_ERROR, 0);
+    expect_credits("two discarded acknowledgments");
+    base = core_cycle + 1;
+    stray_ack(4'd12, 13, 0, base);
+    request_queue.push_back(mesh_request(4'd14, 13, 0, 0, 0));
+    wait_sent();
+    wait_strays();
+    expect_equal(last_request_cycle, stray_log[$], "cycle of the discarded request against the acknowledgment");
+    cfg_read_exact(14, REG_ERROR, discard_error());
+    cfg_read_exact(14, REG_ERROR, 0);
+    expect_credits("a discard on each port in one cycle");
+
+    // A discarded message that carries an open INV's core and tag must not
+    // complete the INV, so the SYNC behind its TLBI waits for the INV_ACK.
+    phase("discarded acknowledgment with an INV's tag");
+    key = fresh_key(11'h019);
+    acks_held[13] = 1;
+    inv_from = model.inv_log.size();
+    tlbi_request(12, key);
+    wait_invs(64, inv_from);
+    tag = 0;
+    for (int i = inv_from; i < model.inv_log.size(); i++)
+      if (model.inv_log[i].core == 13)
+        tag = model.inv_log[i].tag;
+    stray_ack(OP_INV, 13, tag[7:0], 0);
+    stray_ack(4'd0, 13, tag[7:0], 0);
+    stray_ack(OP_CFG_WRITE, 13, tag[7:0], 0);
+    wait_strays();
+    void'(sync_request(12, 0));
+    cycles(200);
+    expect_equal(model.syncs[12].open, 1, "SYNC open while only discarded messages carry the INV's tag");
+    acks_held[13] = 0;
+    wait_sync(12);
+    wait_quiet();
+    cfg_read_exact(14, REG_ERROR, discard_error());
+    expect_credits("discarded acknowledgments with an INV's tag");
+
+    // Discards on each side of the cycle in which a read of ERROR executes,
+    // for a read alone and for a read queued behind three fills. A pair
+    // counted in consecutive cycles gives two set reads only when the
+    // second is counted in that very cycle: the read returns the first and
+    // the next read the second. A single discard in that cycle must then be
+    // returned by the next read alone. A request can meet the read only
+    // while the read waits in the queue.
+    phase("discard in the execute cycle of a read");
+    key = fresh_key(11'h01a);
+    for (int c = 50; c < 53; c++)
+      fill_wait(c, key);
+    wait_quiet();
+    hits = '{0, 0, 0};
+    for (int variant = 0; variant < 3; variant++) begin
+      bit port;
+      bit queued;
+      int latency;
+      string port_name;
+      string read_name;
+      port = (variant == 2);
+      queued = (variant > 0);
+      port_name = port ? "request" : "acknowledgment";
+      read_name = queued ? "behind three fills" : "alone";
+      cycles(10);
+      if (queued)
+        for (int c = 50; c < 53; c++)
+          void'(fill_request(c, key));
+      cfg_request(14, 0, REG_ERROR, 0);
+      wait_sent();
+      read_pin = last_request_cycle;
+      wait_cfg(14);
+      latency = int'(last_read_cycle(14) - read_pin);
+      for (int c = 50; c < 53; c++)
+        wait_grant(c, key);
+      if (latency < 1 || latency > 30) begin
+        model.fail($sformatf("CFG_RSP of a read %0d cycles after its request", latency));
+        latency = 1;
+      end
+      for (int offset = 0; offset <= latency; offset++)
+        for (int shift = 0; shift < 2; shift++)
+          for (int pair = 0; pair < 2; pair++) begin
+            bit first;
+            bit second;
+            longint read_at;
+            longint pin;
+            outcome[variant][offset][shift][pair] = 2'b00;
+            if (port && offset == 0)
+              continue;
+            cycles(10 + shift);
+            base = core_cycle + 2;
+            read_at = base + (queued ? 3 : 0);
+            if (pair)
+              stray_ack(4'd10, 13, 0, read_at + offset - 1);
+            if (!port)
+              stray_ack(4'd11, 13, 0, read_at + offset);
+            cycles(1);
+            if (queued)
+              for (int c = 50; c < 53; c++)
+                void'(fill_request(c, key));
+            cfg_request(14, 0, REG_ERROR, 0);
+            wait_sent();
+            read_pin = last_request_cycle;
+            if (port) begin
+              cycles(offset - 1);
+              request_queue.push_back(mesh_request(4'd7, 13, 0, 0, 0));
+              wait_sent();
+              pin = last_request_cycle;
+            end
+            wait_strays();
+            if (!port)
+              pin = stray_log[$];
+            expect_equal(read_pin, read_at, "cycle of the read of ERROR");
+            expect_equal(pin - read_pin, offset, "cycles from the read of ERROR to the discard");
+            if (pair)
+              expect_equal(stray_log[$ - !port], pin - 1, "cycle of the first discard of a pair");
+            wait_cfg(14);
+            first = last_read_data(14)[1];
+            cycles(4);
+            cfg_wait(14, 0, REG_ERROR, 0);
+            second = last_read_data(14)[1];
+            for (int c = 50; c < 53; c++)
+              wait_grant(c, key);
+            outcome[variant][offset][shift][pair] = {first, second};
+            if (DISCARD_STATUS)
+              expect_equal(first | second, 1, "discard returned by one of two reads");
+          end
+      for (int offset = 0; offset <= latency; offset++)
+        for (int shift = 0; shift < 2; shift++)
+          if (outcome[variant][offset][shift][1] == 2'b11) begin
+            hits[variant]++;
+            expect_equal(outcome[variant][offset][shift][0], 2'b01, "reads around a single discard in the execute cycle");
+            phase($sformatf("%s discard %0d cycles after a read %s meets its execute cycle", port_name, offset, read_name));
+          end
+      expect_credits("discards around a read");
+    end
+    if (DISCARD_STATUS)
+      for (int variant = 0; variant < 3; variant++)
+        expect_equal(hits[variant] > 0, 1, $sformatf("discards counted in the execute cycle of a read, variant %0d", variant));
+  endtask
+
+  // Discards just before a reset and messages in mid-reset: the reset clears
+  // bit 1, and the messages are neither taken nor counted
+  task automatic discard_reset(bit both);
+    phase("discard status across a reset");
+    wait_quiet();
+    request_queue.push_back(mesh_request(4'd6, 13, 0, 0, 0));
+    stray_ack(4'd1, 13, 0, 0);
+    wait_sent();
+    wait_strays();
+    cycles(20);
+    stray_in_reset = 1;
+    if (both)
+      both_reset_pulse(40);
+    else
+      core_reset_pulse(40);
+    stray_in_reset = 0;
+    recover_core(0, 4'b1111, 1);
+    expect_credits("messages in mid-reset");
+    request_queue.push_back(mesh_request(4'd13, 13, 0, 0, 0));
+    wait_sent();
+    cfg_read_exact(14, REG_ERROR, discard_error());
+    cfg_read_exact(14, REG_ERROR, 0);
+  endtask
+
+  // ==========================================================================
+  // Eviction before a reset
+  // ==========================================================================
+
+  // The walk must leave every set invalid. A RINV of the keys' upper hash
+  // bits in every set, and of every bucket of their own set, must find
+  // nothing. The five keys then fill as in an empty set.
+  task automatic check_walk(bit [31:0] keys [5]);
+    bit [10:0] bucket;
+    bit [31:0] fresh [4];
+    bit holding [5];
+    int link_from;
+    int inv_from;
+    int racks;
+    int clean;
+
+    bucket = bucket_of(keys[0]);
+    link_from = model.link_log.size();
+    inv_from = model.inv_log.size();
+    for (int s = 0; s < 256; s++)
+      void'(model.dies[remote_die(s % 3)].invalidate(key_in_bucket({bucket[10:8], 8'(s)}, model.rng.next())));
+    for (int b = 0; b < 8; b++)
+      if (b != bucket[10:8])
+        void'(model.dies[remote_die(b % 3)].invalidate(key_in_bucket({3'(b), bucket[7:0]}, model.rng.next())));
+    wait_quiet();
+    racks = 0;
+    clean = 0;
+    for (int i = link_from; i < model.link_log.size(); i++)
+      if (model.link_log[i].msg.kind == LINK_RACK) begin
+        racks++;
+        clean += model.link_log[i].msg.clean;
+      end
+    expect_equal(racks, 263, "RACKs for RINVs after the walk");
+    expect_equal(clean, 263, "clean RACKs for RINVs after the walk");
+    expect_equal(model.inv_log.size() - inv_from, 0, "INVs for RINVs after the walk");
+
+    // four allocate, the fifth evicts one
+    link_from = model.link_log.size();
+    inv_from = model.inv_log.size();
+    for (int k = 0; k < 5; k++)
+      void'(fill_request(20 + k, keys[k]));
+    for (int k = 0; k < 5; k++)
+      wait_grant(20 + k, keys[k]);
+    wait_quiet();
+    for (int k = 0; k < 5; k++) begin
+      expect_equal(last_status(OP_FILL_GRANT, 20 + k, keys[k]), 0, "status of a fill after the walk");
+      expect_equal(count_links(LINK_ANNOUNCE, keys[k], link_from), 1, "ANNOUNCEs of a fill after the walk");
+    end
+    expect_equal(model.inv_log.size() - inv_from, 1, "eviction INVs of five fills in one set after the walk");
+
+    // TLBIs reach the holders alone
+    for (int k = 0; k < 5; k++)
+      holding[k] = model.installed[20 + k].exists(keys[k]);
+    inv_from = model.inv_log.size();
+    for (int k = 0; k < 5; k++)
+      tlbi_request(30, keys[k]);
+    void'(sync_request(30, 0));
+    wait_sync(30);
+    wait_quiet();
+    for (int k = 0; k < 5; k++) begin
+      expect_equal(count_invs(keys[k], inv_from), holding[k], "INVs of a TLBI after the walk");
+      expect_equal(model.installed[20 + k].exists(keys[k]), 0, "key held after TLBI and SYNC");
+    end
+
+    // another set takes four keys without an eviction
+    inv_from = model.inv_log.size();
+    for (int k = 0; k < 4; k++) begin
+      fresh[k] = fresh_key({3'(k), bucket[7:0] ^ 8'h81});
+      void'(fill_request(40 + k, fresh[k]));
+    end
+    for (int k = 0; k < 4; k++)
+      wait_grant(40 + k, fresh[k]);
+    wait_quiet();
+    expect_equal(model.inv_log.size() - inv_from, 0, "eviction INVs of four fills in one set after the walk");
+  endtask
+
+  // The fifth key of a full set evicts, and its victim stays locked while
+  // its INV_ACK and the ANNOUNCE_ACKs are held. Nothing else is looked up,
+  // so from the lookup on the eviction is the last one through TGT.
+  task automatic eviction_reset(bit both);
+    int offsets [11];
+    offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 40};
+    for (int i = 0; i < 11; i++) begin
+      bit [10:0] bucket;
+      bit [31:0] keys [5];
+      int inv_from;
+      string resets;
+      resets = both ? "core and link" : "core";
+      phase($sformatf("eviction %0d cycles before a %s reset", offsets[i], resets));
+      bucket = 11'(11'h2a7 + i * 11'h0d3);
+      for (int k = 0; k < 5; k++)
+        keys[k] = fresh_key(bucket);
+      for (int k = 0; k < 4; k++)
+        void'(fill_request(10 + k, keys[k]));
+      for (int k = 0; k < 4; k++)
+        wait_grant(10 + k, keys[k]);
+      wait_quiet();
+      hold_answers(4'b1110);
+      acks_paused = 1;
+      inv_from = model.inv_log.size();
+      void'(fill_request(14, keys[4]));
+      wait_sent();
+      cycles(offsets[i]);
+      if (offsets[i] >= 40)
+        expect_equal(model.inv_log.size() - inv_from, 1, "eviction INVs before the reset");
+      if (both)
+        both_reset_pulse(32);
+      else
+        core_reset_pulse(32);
+      acks_paused = 0;
+      release_answers(4'b1110);
+      recover_core(0, 4'b1111, 1);
+      check_walk(keys);
+    end
+  endtask
 
   // ==========================================================================
   // workload: sustained mix and figures
@@ -2465,6 +2891,8 @@ module tif_tb;
     expect_equal(req_credits, MESH_CREDITS, "request credits after discarded requests");
     expect_equal(model.rsp_log.size() > 0 && model.rsp_log[$].cycle > core_cycle - 90, 0, "response to a discarded request");
 
+    discard_cases();
+
     // die-to-die messages of an unlisted type or class are discarded
     phase("unknown link messages");
     raw = link_message(LINK_RINV, 1, 4'b0001, 8'h21, fresh_key(11'h015));
@@ -2483,6 +2911,7 @@ module tif_tb;
     expect_equal(model.inv_log.size() - inv_from, 0, "INVs for discarded die-to-die messages");
     expect_equal(rx_credits[0], LINK_CREDITS, "request class credits after discarded messages");
     expect_equal(rx_credits[1], LINK_CREDITS, "response class credits after discarded messages");
+    cfg_read_exact(14, REG_ERROR, 0);
 
     // every link credit that the bench returned after reset can be spent
     phase("link credit counts");
@@ -2712,6 +3141,9 @@ module tif_tb;
     remote_traffic(0, 0);
     wait_quiet();
     sync_all(0);
+
+    discard_reset(0);
+    eviction_reset(0);
   endtask
 
   // ==========================================================================
@@ -2969,6 +3401,9 @@ module tif_tb;
       sync_all();
       sync_all(0);
     end
+
+    discard_reset(1);
+    eviction_reset(1);
   endtask
 
   // ==========================================================================
@@ -3099,6 +3534,7 @@ module tif_tb;
     acks_paused = 0;
     acks_held = 0;
     requests_paused = 0;
+    stray_in_reset = 0;
     bucket_cursor = 0;
     tx_credit_count[0] = 8;
     tx_credit_count[1] = 8;
