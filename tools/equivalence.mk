@@ -8,7 +8,10 @@ EQUIV_THREADS ?= 8
 EQUIV_BUDGET  ?= 900
 EQUIV_BUILD   ?= $(TIF_BUILD)/equiv
 EQUIV_WORK    := $(EQUIV_BUILD)/$(EQUIV_STAGE)
-EQUIV_STAGES  := $(TIF_SYNTH)/stages
+EQUIV_STAGES  ?= $(TIF_SYNTH)/stages
+# The metal revision sets these to its database and its patched RTL.
+EQUIV_DATABASE ?= $(TIF_RESULTS)/$(EQUIV_STAGE).odb
+EQUIV_RTL      ?= $(TIF_RTL)
 
 EQUIV_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 EQUIV_CLOCKS  := $(shell python3 -c 'import json; print(", ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
@@ -16,6 +19,8 @@ EQUIV_MACROS  := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 # Scan is held off: scan_en stays at 0, and scan_out, which the RTL ties low
 # and the stitched netlist drives from the chains, is taken off both designs.
+# The unused spare cells, whose outputs are open, are left out of the netlist
+# copy, since the checker takes a register that no port shows for a fault.
 EQUIV_SCAN_OUT  := scan_out
 EQUIV_CONSTANTS := scan_en: 0
 
@@ -31,7 +36,7 @@ EQUIV_GATE_LIB   := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 equiv_space      := $(subst ,, )
 equiv_comma      := ,
 
-.PHONY: equiv-inputs equiv-rtl
+.PHONY: equiv-inputs equiv-rtl eco-equiv eco-equiv-bad
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -39,12 +44,12 @@ equiv_comma      := ,
 
 # The checker refuses a path through a link and inputs in its own folder,
 # so every input goes to in/ below the folder it runs in.
-equiv-inputs: $(TIF_RESULTS)/$(EQUIV_STAGE).odb $(TIF_SYNTH)/tif.v tools/eqcheck_job.yaml
+equiv-inputs: $(EQUIV_DATABASE) $(TIF_SYNTH)/tif.v tools/eqcheck_job.yaml
 	@test -f $(EQUIV_STAGES)/hints.lec || { echo "equiv-inputs: synthesis wrote no stages in $(EQUIV_STAGES)"; exit 1; }
 	rm -rf $(EQUIV_WORK)
 	mkdir -p $(EQUIV_WORK)/in
 
-	SCAN_DATABASE=$(TIF_RESULTS)/$(EQUIV_STAGE).odb SCAN_NETLIST=$(EQUIV_WORK)/netlist.v \
+	SCAN_DATABASE=$(EQUIV_DATABASE) SCAN_NETLIST=$(EQUIV_WORK)/netlist.v SCAN_EDIT=scripts/drop_spares.tcl \
 		$(LAYOUT_EXE) -exit -no_init scripts/scan_netlist.tcl > $(EQUIV_WORK)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIV_WORK)/netlist.log; exit 1; }
 	perl -0pe 's/,\s*$(EQUIV_SCAN_OUT)\b(?=\s*[,)])//; s/^(\s*)output(\s+\[[^\]]*\])?\s+$(EQUIV_SCAN_OUT);/$$1wire$$2 $(EQUIV_SCAN_OUT);/m' \
@@ -53,7 +58,7 @@ equiv-inputs: $(TIF_RESULTS)/$(EQUIV_STAGE).odb $(TIF_SYNTH)/tif.v tools/eqcheck
 
 	$(SYNTH_EXE) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_GATE_LIB) $(EQUIV_MACRO_LIBS)) \
 		--remove-port $(EQUIV_SCAN_OUT) --findings $(EQUIV_WORK)/in/ref.findings \
-		-o $(EQUIV_WORK)/in/ref.v $(TIF_RTL) > $(EQUIV_WORK)/ref.log 2>&1 \
+		-o $(EQUIV_WORK)/in/ref.v $(EQUIV_RTL) > $(EQUIV_WORK)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_WORK)/ref.log; exit 1; }
 	cp -r $(EQUIV_STAGES) $(EQUIV_WORK)/in/stages
 
@@ -76,3 +81,31 @@ equiv-rtl: equiv-inputs
 	grep -E 'Verdict|diagnosis' equiv.log | sed -E 's/^(\[[^]]*\] ){3}//' | cut -c1-400; \
 	echo "equivalence of $(EQUIV_STAGE) with the RTL: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+
+# The revision's routed netlist against its patched RTL. The hints come from
+# the patched RTL's own synthesis, whose registers bear the names of base
+# B's but for the new one.
+eco-equiv: $(TIF_METAL_RESULTS)/6_final.odb $(ECO_DESIGN) $(ECO_SYNTH)/tif.v
+	$(MAKE) --no-print-directory equiv-rtl EQUIV_STAGE=metal EQUIV_DATABASE=$(TIF_METAL_RESULTS)/6_final.odb \
+		EQUIV_RTL="$(addprefix $(ECO_SOURCE)/,$(TIF_RTL))" EQUIV_STAGES=$(ECO_SYNTH)/stages
+
+# The bad case wires one input of the address compare to address bit 2 in
+# place of bit 3, so the read of ERROR never clears or returns the new bit.
+# The checker must find the difference (exit 1), not merely give no answer.
+ECO_BAD_RESULTS := $(TIF_BUILD)/results/asap7/tif/metal_bad
+
+eco-equiv-bad: $(TIF_RESULTS)/6_final.odb $(ECO_DESIGN) $(ECO_SYNTH)/tif.v $(ECO_CHANGE) flow/eco_metal.tcl
+	mkdir -p $(ECO_BAD_RESULTS)
+	sed 's/{A address3 B address1}/{A address2 B address1}/' $(ECO_CHANGE) > $(ECO_BAD_RESULTS)/change.tcl
+	! cmp -s $(ECO_CHANGE) $(ECO_BAD_RESULTS)/change.tcl
+	ECO_DATABASE=$(TIF_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_BAD_RESULTS) ECO_CHANGE=$(ECO_BAD_RESULTS)/change.tcl \
+		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco_metal.tcl \
+		> $(ECO_BAD_RESULTS)/eco_metal.log 2>&1 || { tail -20 $(ECO_BAD_RESULTS)/eco_metal.log; exit 1; }
+	$(MAKE) --no-print-directory equiv-rtl EQUIV_STAGE=metal_bad EQUIV_DATABASE=$(ECO_BAD_RESULTS)/6_1_fill.odb \
+		EQUIV_RTL="$(addprefix $(ECO_SOURCE)/,$(TIF_RTL))" EQUIV_STAGES=$(ECO_SYNTH)/stages; \
+		status=$$?; test $$status -eq 1 || { echo "eco-equiv-bad: exit $$status, not a difference"; exit 1; }
+	@echo "equivalence rejects the ECO with a wrong connection"

@@ -8,8 +8,11 @@ SRAM_IDLE_THREADS ?= 4
 SRAM_IDLE_SEEDS   ?= 1 2 3
 SRAM_IDLE_RUNS    ?= workload collide set_conflict remote saturate presence broadcast \
                      config reset_core reset_link reset_both random
-SRAM_IDLE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SRAM_IDLE_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# DESIGN_FILE=build/eco/design.json runs the metal revision's RTL and bench.
+DESIGN_FILE       ?= design.json
+SRAM_IDLE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+SRAM_IDLE_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+SRAM_IDLE_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"].get("defines", [])))')
 SRAM_IDLE_MACROS  := $(wildcard tb/macros/*.v)
 SRAM_IDLE_PROBES  := $(SRAM_IDLE_BUILD)/registers.svh
 SRAM_IDLE_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -24,7 +27,7 @@ $(SRAM_IDLE_PROBES): $(SRAM_IDLE_RTL) scripts/register_list.py
 
 # $(1): log, $(2): macro mode, $(3): bench run, $(4): seed
 define sram_idle_run
-	$(SIM_EXE) sim --threads $(SRAM_IDLE_THREADS) +incdir+$(SRAM_IDLE_BUILD) \
+	$(SIM_EXE) sim --threads $(SRAM_IDLE_THREADS) +incdir+$(SRAM_IDLE_BUILD) $(addprefix +define+,$(SRAM_IDLE_DEFINES)) \
 		$(SRAM_IDLE_RTL) -v $(SRAM_IDLE_CELLS) $(SRAM_IDLE_MACROS) $(SRAM_IDLE_BENCH) tests/sram_idle_tb.sv \
 		--top sram_idle_tb -G READ_UNKNOWN=$(2) --seed $(4) +test=$(3) +seed=$(4) \
 		> $(1) 2>&1; echo $$? > $(1).status
