@@ -4,9 +4,18 @@
 
 SHELL := /bin/bash
 
-.PHONY: all lint bench ci signoff signoff-early clean
+.PHONY: all lint bench ci signoff signoff-base signoff-early clean
 
 all: place
+
+# rtl/ stays as it built base B. The metal revision's RTL is a copy with the
+# patches of eco/ applied, and its design file names the copy and builds
+# the testbench with the revision's register bits.
+ECO_PATCHES := eco/discard_status.patch
+ECO_SOURCE  := build/eco
+ECO_DESIGN  := $(ECO_SOURCE)/design.json
+ECO_SYNTH   := $(ECO_SOURCE)/synth
+ECO_DEFINES := TIF_DISCARD_STATUS
 
 include tools/tools.mk
 include flow/flow.mk
@@ -35,8 +44,8 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 		--top-module tif scripts/lint.vlt $(RTL_FILES) tb/macros/*.v -v $(CELL_MODEL)
 
-bench:
-	signoff run signoff/tif.toml --only lock,design,bench --out build/signoff/bench
+bench: eco-rtl
+	signoff run signoff/tif_eco.toml --only lock,design,bench --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # RTL of the metal-only revision
@@ -45,11 +54,6 @@ bench:
 # rtl/ stays as it built base B. The revision's RTL is a copy with the
 # patches of eco/ applied, and its design file names the copy and builds
 # the testbench with the revision's register bits.
-ECO_PATCHES := eco/discard_status.patch
-ECO_SOURCE  := build/eco
-ECO_DESIGN  := $(ECO_SOURCE)/design.json
-ECO_SYNTH   := $(ECO_SOURCE)/synth
-ECO_DEFINES := TIF_DISCARD_STATUS
 
 .PHONY: eco-rtl eco-synth
 
@@ -79,14 +83,33 @@ $(ECO_SYNTH)/tif.v: $(ECO_DESIGN) $(SYNTH_TCL) $(TIF_SDC)
 signoff-early: place
 	signoff run signoff/tif.toml --early $(TIF_RESULTS)/3_place.def
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed. The
-# pin lists are built first, since sign-off compares them with the committed
-# ones and builds nothing itself.
+# The whole sign-off of release 1.3, then the project's own checks of what it
+# does not measure. Base B is rebuilt and must give its recorded hashes, the
+# metal revision is made on it, and every check runs on the revision. Every
+# step runs, and the target fails if any of them failed. The pin lists are
+# built first, since sign-off compares them with the committed ones and
+# builds nothing itself.
 # RELEASE=1 applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release)
 
-signoff: final pins
+signoff: eco-metal eco-rtl eco-synth
+	$(MAKE) --no-print-directory VIEWS_FROM=metal pins
+	$(MAKE) --no-print-directory SPARE_DEF=$(TIF_METAL)/tif.def spare-map
+	status=0; \
+	signoff run signoff/tif_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) TARGETS_STAGE=metal targets || status=1; \
+	$(MAKE) SCAN_RESULTS=$(TIF_METAL_RESULTS) SCAN_STAGE=6_final SCAN_BUILD=$(TIF_BUILD)/scan_metal \
+		scan-shift || status=1; \
+	$(MAKE) DESIGN_FILE=$(ECO_DESIGN) XCHECK_NETLIST=$(ECO_SYNTH)/tif.v xcheck || status=1; \
+	$(MAKE) DESIGN_FILE=$(ECO_DESIGN) sram-idle || status=1; \
+	$(MAKE) mutant-proof || status=1; \
+	$(MAKE) eco-components || status=1; \
+	$(MAKE) eco-layers || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	exit $$status
+
+# Base B alone, as it was signed off before the revision
+signoff-base: final pins
 	status=0; \
 	signoff run signoff/tif.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets || status=1; \

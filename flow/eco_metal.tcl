@@ -159,8 +159,7 @@ proc take_spare {kind point} {
 # ----------------------------------------------------------------------------
 
 # The register goes nearest the pins it feeds again, and each gate nearest
-# the places of its sources. Spare flops are sinks of the ungated clk_core
-# tree since base B, so the register keeps its clock.
+# the places of its sources.
 set register_name [dict get $eco_register name]
 set points {}
 foreach rewire $eco_rewires {
@@ -185,6 +184,79 @@ foreach {name kind pins} $eco_gates {
     dict set gate_cells $name $cell
     dict set places $name [pin_place [$cell findITerm Y]]
 }
+
+# ----------------------------------------------------------------------------
+# Register clock
+# ----------------------------------------------------------------------------
+
+# Spare flops wait on gated leaves (plan, section 6.6). The register moves
+# to the nearest leaf of the ungated tree that clocks the named register.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Returns the tree nets above a net up to its root, or {} behind a gate
+proc ungated_path {net} {
+    set path [list $net]
+    for {set level 0} {$level < 32} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        if {![string match clk* [$inst getName]]} break
+        set input NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq "NULL"} break
+        set net $input
+        lappend path $net
+    }
+    return $path
+}
+
+set clock_register [find_cell [dict get $eco_register clock]]
+set clock_path [ungated_path [pin_net $clock_register CLK]]
+if {$clock_path eq {}} {
+    error "eco_metal: [$clock_register getName] is behind a clock gate"
+}
+set clock_root [lindex $clock_path end]
+
+set register_place [pin_place [$register_cell findITerm CLK]]
+set clock_net {}
+set clock_distance {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0} continue
+    set path [ungated_path $net]
+    if {$path eq {} || [lindex $path end] ne $clock_root} continue
+    lassign [pin_place $driver] x y
+    set distance [expr {abs($x - [lindex $register_place 0]) + abs($y - [lindex $register_place 1])}]
+    if {$clock_net eq {} || $distance < $clock_distance} {
+        set clock_net $net
+        set clock_distance $distance
+    }
+}
+if {$clock_net eq {}} {
+    error "eco_metal: no ungated leaf of [$clock_root getName]"
+}
+dict set anchor_nets register_clock $clock_net
 
 # ----------------------------------------------------------------------------
 # Connections
@@ -241,6 +313,7 @@ foreach {name kind pins} $eco_gates {
 }
 
 connect_pin [$register_cell findITerm D]   [use_net [dict get $eco_register D]]
+connect_pin [$register_cell findITerm CLK] [use_net register_clock]
 connect_pin [$register_cell findITerm QN]  [use_net ${register_name}_n]
 
 foreach rewire $eco_rewires {

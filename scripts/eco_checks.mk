@@ -12,6 +12,7 @@ ECO_THREADS    ?= 4
 ECO_LAYERS_BAD := tests/cases/eco_layers_bad
 
 SPARE_DEF      ?= $(TIF_BUILD)/final/tif.def
+SPARE_MAP      ?= $(TIF_BUILD)/metal/views/spare_map.txt
 SPARE_REACH    ?= 20
 SPARE_BAD      := tests/cases/spare_reach_bad
 
@@ -25,7 +26,7 @@ SPARE_REACH_CMD = python3 scripts/spare_reach.py --config flow/config.mk $(addpr
 # Runs a command into a log, prints the log and keeps the command's status.
 eco_run = mkdir -p $(ECO_CHECKS); $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
-.PHONY: eco-components eco-layers spare-reach eco-components-bad eco-layers-bad spare-reach-bad
+.PHONY: eco-components eco-layers spare-reach spare-map eco-components-bad eco-layers-bad spare-reach-bad
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -39,6 +40,12 @@ eco-components:
 eco-layers:
 	@test -n "$(ECO_PYTHON)" || { echo "ECO_PYTHON: no Python with the klayout module"; exit 1; }
 	@$(call eco_run,$(ECO_LAYERS) --base $(ECO_BASE_GDS) --eco $(ECO_GDS),$(ECO_CHECKS)/layers.log)
+
+# The spare map of the integration notes, rebuilt by sign-off's view check
+spare-map:
+	mkdir -p $(dir $(SPARE_MAP))
+	$(SPARE_REACH_CMD) --def $(SPARE_DEF) --reach $(SPARE_REACH) --map $(SPARE_MAP) > $(SPARE_MAP).log 2>&1 \
+		|| { cat $(SPARE_MAP).log; exit 1; }
 
 spare-reach:
 	@$(call eco_run,$(SPARE_REACH_CMD) --def $(SPARE_DEF) --reach $(SPARE_REACH),$(ECO_CHECKS)/spare_reach.log)
