@@ -6,7 +6,70 @@
 TIF Release Notes
 ========================
 
-1 Release 1.2
+1 Release 1.3, Not Signed Off
+=============================
+
+Release 1.3 adds bit 1 of ERROR, set when a message on mesh_req or
+mesh_ack is discarded because its opcode is not listed for its port (TIF
+Interface Specification, sections 4.2 and 6.1). It is made in metal alone
+on base B, release 1.2 with spare cells. It is not signed off: the whole
+sign-off of the revision and the release run were not run (README,
+section 1).
+
+1.1 Base B
+----------
+
+Base B (commit bd52695, run 23) is signed off. Against release 1.2 (run 20)
+it has 40 spare groups of 20 RVT cells, 82.2 um2 or 1.0% of the standard
+cells, every cell within 19.6 um of a group, and the spare flops on gated
+leaves of the clk_core tree. Its layout is new, since detailed placement
+moved the cells under the groups, and its figures moved as given in the
+table below (runs/r23_base_b.rst gives them all).
+
+==========================  =========  =========  ==============================================
+Figure                      1.2        Base B     Cause
+==========================  =========  =========  ==============================================
+standard-cell power         10.188 mW  10.164 mW  the new placement; the spare flops cost little
+                                                  on gated leaves
+cell area                   7,969.0    8,154.8    82.2 um2 of spares and 104 um2 of repair
+                            um2        um2
+hold, func, TT              +33.3 ps   +26.4 ps   hold repair on the new placement, which leaves
+                                                  ends at its 15 ps margin at FF, not at TT
+hold, func and shift, FF    +13.3 ps   +12.2 ps   the same
+SRAM input hold at FF (own) +12.8 ps   +10.5 ps   the same, at an SRAM data pin
+SLVT share                  13.28%     14.73%     setup repair after the tree on the new
+                                                  placement
+IR drop                     0.77%      0.90%      the new placement; not analysed further
+==========================  =========  =========  ==============================================
+
+1.2 The Metal Revision
+----------------------
+
+The change list eco/discard_status.tcl uses 26 spare gates and one spare
+flop, listed by the stage in spares_used.txt. On base B they came from
+groups 09, 12, 18, 19, 21, 22, 24 and 27, and the stage routed 59 nets
+again with no violation. The nets changed are the 26 new gate outputs, the
+new register's output, its clock (from a gated leaf to an ungated leaf),
+the D input of ``cfg_rsp_value[1]``, the anchor nets of the pin, response
+and reset registers that the new gates read, and the tie nets of the
+groups used. Spares used and left, by type, are given in the table below.
+
+=========  ==========  ====
+Type       Used        Left
+=========  ==========  ====
+SDFHx1     1           39
+NAND2x1    4           156
+NOR2x1     11          149
+INVx1      6           114
+AOI21x1    2           38
+OAI21x1    2           38
+XOR2x1     1           39
+AOI22x1    0           40
+OAI22x1    0           40
+BUFx2      0           40
+=========  ==========  ====
+
+2 Release 1.2
 =============
 
 Release 1.2 recovers area and power from the hold repair of release 1.1. It
@@ -16,7 +79,7 @@ hand-off views built from the same run. Function, ports, TRACKER_DEPTH 30, the c
 gates of 1.1, the outline, both pin rows and the pin lists are those of
 release 1.1, and the bench is the locked bench of release 1.0.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of release 1.2 are given in the table below.
@@ -46,7 +109,7 @@ checks                         make targets reports the share against the goal, 
                                and the paths between the two trees
 =============================  =================================================================
 
-1.2 Figures That Moved the Wrong Way
+2.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.1 still holds, but the figures in the table below
@@ -66,12 +129,12 @@ SLVT share                  12.85%     13.28%     setup repair to 40 ps after th
 chain wire                  17.4 mm    32.1 mm    the depth-first order
 ==========================  =========  =========  ============================================
 
-1.3 Estimates and Weaknesses of 1.2
+2.3 Estimates and Weaknesses of 1.2
 -----------------------------------
 
-The estimates of section 4 stand for 1.2 with the figures of run 20: power
+The estimates of section 5 stand for 1.2 with the figures of run 20: power
 47.81 mW, of which 37.62 mW in the macros, and IR drop 0.77%. The
-weaknesses of section 2.3 stand, but for the first, which 1.2 replaces as
+weaknesses of section 3.3 stand, but for the first, which 1.2 replaces as
 follows, and these are added.
 
 - Hold in shift mode at FF is +13.3 ps at sign-off, at an SRAM input. The
@@ -98,7 +161,7 @@ follows, and these are added.
   own limit of 250 ps, and its 32 chains equal the chain list. The ECO
   database is not part of the release.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 adds clock gating for power. It is the commit that the README
@@ -107,7 +170,7 @@ names, signed off by ``make signoff RELEASE=1`` from a clean checkout of it
 TRACKER_DEPTH 30, the outline, both pin rows and the pin lists are those of
 release 1.0, and the bench is the locked bench of release 1.0.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes of release 1.1 are given in the table below.
@@ -135,7 +198,7 @@ checks                         the four-state check covers every gated clock; ma
                                gate cell and cover five survivors
 =============================  =================================================================
 
-2.2 Figures That Moved the Wrong Way
+3.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.0 still holds, but the figures in the table below
@@ -156,13 +219,13 @@ hold, shift, FF             +3.7 ps    +3.1 ps    a scan input port path; the po
 setup, func SS              +61.6 ps   +58.1 ps   a different netlist, same margin setting
 ==========================  =========  =========  ============================================
 
-2.3 Estimates and Weaknesses of 1.1
+3.3 Estimates and Weaknesses of 1.1
 -----------------------------------
 
-The estimates of section 4 stand for 1.1 with the figures of run 16: power
+The estimates of section 5 stand for 1.1 with the figures of run 16: power
 47.86 mW, of which 37.61 mW in the macros, and IR drop 0.74%. The SRAM clocks
 are not gated, so the macro power is that of 1.0. The weaknesses of section
-5 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
+6 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
 
 - Hold in shift mode at FF is +3.1 ps at sign-off, on the path from the
   scan_in[9] port to the first flop of its chain, for the reason of item 1.
@@ -191,14 +254,14 @@ are not gated, so the macro power is that of 1.0. The weaknesses of section
   standalone shift constraints must hold the gates' test enables at 0, as
   the Integration Notes, section 6.4, say.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of TIF to chip integration. It is commit
 6294d84, signed off by ``make signoff`` from a clean
 checkout of it (run 15), with the hand-off views built from the same run.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items in the table below.
@@ -223,7 +286,7 @@ hand-off views               built by ``make views``: GDS, LEF, scan-inserted ne
                              SPEF, Liberty for SS, TT and FF, standalone constraints
 ===========================  ================================================================
 
-3.2 Changes Since the Sign-off of Run 13
+4.2 Changes Since the Sign-off of Run 13
 ----------------------------------------
 
 The outline and pin rows became fixed settings, and the pins moved onto
@@ -233,7 +296,7 @@ that unknown read data of an idle macro reaches no register. Timing repair
 prices area lower and repairs setup to a 30 ps margin. The Liberty models no
 longer carry scan clock arcs from the clock mux.
 
-4 Estimates
+5 Estimates
 ===========
 
 The figures in the table below rest on an abstract or typical-only model and
@@ -257,7 +320,7 @@ DRC                                   the stock deck ran on a sample of windows,
                                       judged
 ====================================  ============================================================
 
-5 Known Weaknesses
+6 Known Weaknesses
 ==================
 
 The weaknesses found so far are listed below. None fails a target.

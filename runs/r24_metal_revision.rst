@@ -1,0 +1,63 @@
+.. ============================================================================
+.. r24_metal_revision.rst  Metal revision on base B, logic checks only
+.. ============================================================================
+
+=========================================
+Run 24: Discard Status in Metal on Base B
+=========================================
+
+Run 24 made the change of release 1.3 on base B's routed database (run 23)
+with the metal-only stage and the change list eco/discard_status.tcl, in
+the working tree of commit f735b42 with the change list, the stage and the
+configuration that commit 74c014f committed. It checked the result in part.
+The whole sign-off of the revision was not run.
+
+1 Stage
+=======
+
+The stage checked base B's hashes, took 26 spare gates and one spare flop,
+and routed 59 nets again in 30 seconds::
+
+  ok    def equals the recorded base
+  ok    gds equals the recorded base
+  [INFO FLW-0040] metal ECO uses 27 spares and routes 59 nets again
+  [INFO FLW-0041] metal ECO routing left 0 violations
+
+The gates came from groups 09 (acknowledgment decode, west band), 12, 18
+(request decode, under the mesh_req pins), 19, 21, 22, 24 and 27 (address
+compare and read path, near the response registers). The spares used are
+listed in the release notes, section 1.2.
+
+2 Checks
+========
+
+The checks in the table below ran on the revision.
+
+=====================================  =======  ==================================================
+Check                                  Result   Lines
+=====================================  =======  ==================================================
+make eco-components                    pass     131,024 components, 0 added, removed, moved,
+                                                re-mastered or changed in status
+make eco-layers                        pass     every layer below M1 and every marker equal;
+                                                M2 to M7 and V1 to V6 changed
+sign-off equiv (patched RTL's          pass     6 of 6 items
+synthesis against the routed netlist)
+sign-off rtl                           pass     7 of 7 items; 8 of 32,257 points rest on
+                                                random runs, as on base B
+sign-off structure                     pass     7 of 7 items
+sign-off frozen                        fail     ports, placement, base_layers, pins, pin_order
+                                                and outline: 0 changes each; every routing
+                                                layer reported, because the configuration
+                                                froze them by mistake
+make eco-equiv                         no       eqcheck found no relation between the
+                                       answer   registers within its 900 s budget (exit 2)
+=====================================  =======  ==================================================
+
+The frozen table of signoff/tif_eco.toml listed M1 to M7 and V1 to V6 as
+layers to keep, which a metal change must change; the list was removed in
+commit 74c014f and the check was not run again. eqcheck paired the
+registers by name and behaviour and then found 7,958 points that differ,
+with mesh_inv_data among them, which the revision does not touch, so the
+search failed before it reached the change. Whether it proves base B's
+routed netlist against the base RTL was not tried. eco-equiv-bad, the
+timing of the revision, its power and its views were not run.
