@@ -179,9 +179,10 @@ commit of 1.1, 1909d6c, except where the table says what is missing.
      - high
      - The way registers are not gated. They load in every cycle, so the
        walk's invalid tags reach the SRAMs (plan, section 4.7).
-     - bench runs ``test=reset_core`` and ``test=reset_both``; idle read data
-       runs (``make sram-idle``). The locked bench has no run whose last TGT
-       before a reset is an eviction.
+     - bench runs ``test=reset_core`` and ``test=reset_both``, each with an
+       eviction as the last TGT before the core reset; idle read data runs
+       (``make sram-idle``). A copy of the RTL that writes the last TGT's
+       tag in the walk fails both runs and passed the bench of release 1.2.
    * - G2
      - An SRAM clock tap chosen behind a clock gate stops the SRAM clock
        whenever the gate closes.
@@ -342,3 +343,77 @@ run or check that covers each.
        from their pins, and scan_clk is reported without a limit (plan,
        section 4.1).
      - ``make targets`` (targets-clock)
+
+4 Spare Cell and Metal Revision Review
+======================================
+
+Plan section 6.6 (spare cells), chapter 9 (base B, the discard status
+change and the ECO stage), the specification of ERROR bit 1 and the RTL
+patch were read by one fresh reviewer before base B was built, with the
+requirements and the plan alone. The findings are listed in the table
+below. The reviewer found the patch equal to the specification and the
+change list equal to the patch, gate by gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A spare flop with its clock tied low is an unclocked register, which
+       sign-off's constraint check refuses.
+     - high
+     - Every spare flop is clocked. On the ungated tree they broke the
+       power goal (run 22), so they stand on the nearest gated leaf, and an
+       ECO moves a used one to an ungated leaf (plan, section 6.6).
+     - runs 22 and 23 (constrained, goals)
+   * - M2
+     - The band under the macros is 26.04 um tall, over a 26 um grid cell,
+       so the grid gave 51 groups and 1.22% of the area, not 41.
+     - medium
+     - Grid cells of at most 27 um: 40 groups, 82.2 um2, 1.0%, worst cell
+       19.6 um from a group.
+     - ``make targets`` (targets-spares), run 23
+   * - M3
+     - The change takes 26 gates, not 24, and its anchors span 190 um of the
+       strip, so four groups near the ingress cannot hold it.
+     - medium
+     - Each gate takes the spare nearest the drivers of its inputs; the
+       plan gives 26 gates from the groups nearest each anchor.
+     - run 24 (spares_used.txt, eight groups)
+   * - M4
+     - The GDS carries the time it was written, so its hash changes with
+       every build.
+     - medium
+     - The GDS is hashed with its dates as zeros, the DEF as it is.
+     - ``make base-check``; two builds of base B gave the same hashes
+   * - M5
+     - Base B is a new layout, not release 1.2 with cells added, so the
+       chain order and the figures of 1.2 do not carry over.
+     - medium
+     - Base B is signed off as a layout of its own, with its own chain list
+       (plan, section 6.6).
+     - run 23
+   * - M6
+     - The plan gave no test of bit 1.
+     - medium
+     - The bench's config and reset runs test discards on each port, back
+       to back, in the cycle of a read, after reset and with no discard.
+     - bench runs ``test=config``, ``test=reset_core``, ``test=reset_both``
+   * - M7
+     - The new register's D is reached from rst_core_n through the scan-mode
+       bypass, so the shift mode's reset exceptions gain one endpoint.
+     - low
+     - Expected; the record is taken again with the revision.
+     - not run: the revision's whole sign-off
+   * - M8
+     - The plan offered a spare of a larger group for setup, but every group
+       holds the same x1 cells.
+     - low
+     - A spare BUFx2 that takes part of a load serves instead (plan,
+       section 9.3).
+     - none needed
