@@ -36,7 +36,7 @@ cell area                   7,969.0    8,154.8    82.2 um2 of spares and 104 um2
 hold, func, TT              +33.3 ps   +26.4 ps   hold repair on the new placement, which leaves
                                                   ends at its 15 ps margin at FF, not at TT
 hold, func and shift, FF    +13.3 ps   +12.2 ps   the same
-SRAM input hold at FF (own) +12.8 ps   +10.5 ps   the same, at an SRAM data pin
+SRAM input hold, FF (own)   +12.8 ps   +10.5 ps   the same, at an SRAM data pin
 SLVT share                  13.28%     14.73%     setup repair after the tree on the new
                                                   placement
 IR drop                     0.77%      0.90%      the new placement; not analysed further

@@ -54,6 +54,9 @@ make targets (TARGETS_STAGE=metal)     pass     hold func SS/TT/FF +38.3/+25.2/+
                                                 62.9/46.9/42.2 ps, insertion SS 308.7 ps;
                                                 hold buffers 2.56%; 32 chains traced equal to
                                                 the list; worst cell 19.6 um from a group
+sign-off slack                         fail     setup -640.1 ps at SS and -109.7 ps at TT on
+                                                2 endpoints; hold +12.2 ps at FF
+sign-off power                         pass     standard cells 10.168 mW, goal 10.24 mW
 make eco-equiv                         no       eqcheck found no relation between the
                                        answer   registers within its 900 s budget (exit 2)
 =====================================  =======  ==================================================
@@ -69,3 +72,26 @@ netlist against the base RTL, with the unused spares left out, passed in
 revision, and its views were not run. The own hold, skew and insertion
 figures are those of base B within 0.5 ps, since the new register hangs on
 an ungated leaf beside its spare.
+
+3 Setup Miss
+============
+
+The worst path at SS runs from the request address register to the new
+register's D::
+
+  0.7837 ^ rebuffer8959/Y (INVx1_ASAP7_75t_R)        address multiplexer out
+  0.9005 v spare_24_nor2_0/Y (NOR2x1_ASAP7_75t_R)
+  1.0094 ^ spare_27_nand2_0/Y (NAND2x1_ASAP7_75t_R)
+  1.1064 ^ spare_24_nand2_3/Y (NAND2x1_ASAP7_75t_R)
+  1.3315 ^ spare_27_aoi21_0/Y (AOI21x1_ASAP7_75t_R)
+  1.5108 v spare_18_nor2_1/Y (NOR2x1_ASAP7_75t_R)
+  1.6969 ^ spare_19_nor2_3/Y (NOR2x1_ASAP7_75t_R)
+  1.7142 ^ spare_27_sdfh_0/D                         required 1.0741, slack -0.6401
+
+The address leaves its multiplexer at 784 ps, so the compare of the read's
+own address in the same cycle cannot close whatever the placement. The
+gates also zig-zag between groups 24, 27, 18 and 19 (x from 252 to 171 and
+back), since each took the spare nearest its sources alone. The change
+list must take the clear and the read value from the response registers a
+cycle later; the specification of bit 1 then changes for a discard in the
+read's cycle.

@@ -38,7 +38,7 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 21   ce09c81  sign-off PASS     +63.4   0        +13.3   .         0    7,969    r21_release_1_2
 22   a57ad64  sign-off FAIL     +64.9   0        +11.9   .         0    8,048    r22_base_b_first
 23   bd52695  sign-off PASS     +68.2   0        +12.2   .         0    8,155    r23_base_b
-24   f735b42  revision, logic   .       .        .       .         0    8,155    r24_metal_revision
+24   f735b42  revision partial  -640.1  -669.3   +12.2   .         0    8,155    r24_metal_revision
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -56,6 +56,6 @@ gathers trials on run 16's placement, and its line gives the last of them
 timed with the slack and power checks of sign-off alone. Run 19 failed
 only its goal on standard-cell power.
 Run 22 failed only its goal on standard-cell power. Run 24 is the metal
-revision on run 23's database with the sign-off groups of equivalence,
-RTL, structure and the frozen comparison alone, and the project's component
-and layer checks; it gives no slack.
+revision on run 23's database with some sign-off groups alone (equivalence,
+RTL, structure, frozen, slack and power) and the project's component, layer
+and target checks.
