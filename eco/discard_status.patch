@@ -1,61 +1,65 @@
 --- a/rtl/tif_mesh_ingress.v
 +++ b/rtl/tif_mesh_ingress.v
-@@ -319,6 +319,20 @@
+@@ -319,6 +319,23 @@
      end
  
      // ------------------------------------------------------------------------
 +    // Discarded messages
 +    // ------------------------------------------------------------------------
 +
-+    // Counted in the pin registers, where both ports see the opcode
++    // A message is counted in the cycle it stands in its pin register, where
++    // both ports see the opcode.
 +    wire pin_req_listed;
 +    wire req_discard;
 +    wire ack_discard;
++    wire discard;
 +
 +    assign pin_req_listed = (pin_req_opcode == OP_FILL) | (pin_req_opcode == OP_TLBI) |
 +                            (pin_req_opcode == OP_SYNC) | pin_is_cfg;
 +    assign req_discard    = pin_req_valid & ~pin_req_listed;
 +    assign ack_discard    = pin_ack_valid & (pin_ack_opcode != OP_INV_ACK);
++    assign discard        = req_discard | ack_discard;
 +
 +    // ------------------------------------------------------------------------
      // Configuration registers
      // ------------------------------------------------------------------------
  
-@@ -326,6 +340,7 @@
-     reg [1:0]  die_id;
-     reg [3:0]  present;
-     reg        error_flag;
-+    reg        discard_flag;
- 
-     wire        cfg_execute;
-     wire        cfg_write;
-@@ -349,7 +364,7 @@
-             ADDR_DIE_ID:  read_value = {19'd0, die_id};
-             ADDR_PRESENT: read_value = {17'd0, present};
-             ADDR_STATUS:  read_value = {inflight_used, tracker_used, peer_up, 3'd0, walk_done};
--            ADDR_ERROR:   read_value = {20'd0, error_flag};
-+            ADDR_ERROR:   read_value = {19'd0, discard_flag, error_flag};
-             default:      read_value = 21'd0;
-         endcase
-     end
-@@ -374,12 +389,17 @@
+@@ -410,8 +427,37 @@
+         cfg_rsp_value   <= (cfg_write | cfg_error) ? 21'd0 : read_value;
      end
  
-     // An error that arrives with the read is kept for the next one
-+    wire error_read;
++    // ERROR bit 1 leaves with the response of a read of ERROR as it stands in
++    // the cycle that the response is handed to the response port. The bit
++    // is cleared one cycle later, from registers alone: a response that was
++    // valid and no longer is has been handed over, and a discard counted in
++    // the hand-over cycle stays for the next read.
++    reg  discard_flag;
++    reg  discard_last;
++    reg  cfg_rsp_valid_last;
++    reg  cfg_rsp_error_read;
++    wire cfg_rsp_reads_error;
++    wire discard_reported;
 +
-+    assign error_read = cfg_execute & ~cfg_write & (out_address == ADDR_ERROR);
++    assign cfg_rsp_reads_error = (cfg_rsp_address == ADDR_ERROR) & ~cfg_rsp_status;
++    assign discard_reported    = cfg_rsp_valid_last & ~cfg_rsp_valid & cfg_rsp_error_read;
 +
-     always @(posedge clk) begin
-         if (reset) begin
--            error_flag <= 1'b0;
-+            error_flag   <= 1'b0;
++    always @(posedge clk) begin
++        cfg_rsp_valid_last <= cfg_rsp_valid;
++        cfg_rsp_error_read <= cfg_rsp_reads_error;
++        if (reset) begin
 +            discard_flag <= 1'b0;
-         end else begin
--            error_flag <= error_event | (error_flag &
--                          ~(cfg_execute & ~cfg_write & (out_address == ADDR_ERROR)));
-+            error_flag   <= error_event | (error_flag & ~error_read);
-+            discard_flag <= req_discard | ack_discard | (discard_flag & ~error_read);
-         end
-     end
++            discard_last <= 1'b0;
++        end else begin
++            discard_last <= discard;
++            discard_flag <= discard | (discard_reported ? discard_last : discard_flag);
++        end
++    end
++
+     // Register bits above 20 always read as zero
+-    assign cfg_rsp_data      = {11'd0, cfg_rsp_value};
++    assign cfg_rsp_data      = {11'd0, cfg_rsp_value[20:2],
++                                cfg_rsp_value[1] | (cfg_rsp_reads_error & discard_flag),
++                                cfg_rsp_value[0]};
  
+     assign cfg_filter_enable = filter_enable;
+     assign cfg_die_id        = die_id;
