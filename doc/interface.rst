@@ -266,14 +266,30 @@ queued ahead of a discarded request may already return its bit.
 A configuration access executes in the cycle in which it stands at the head
 of the request queue while no earlier CFG_RSP waits to leave. With an empty
 queue that is the cycle after it was valid at the pins, the cycle in which
-it stands in the input register. A CFG_READ of ERROR returns both bits as
-they stand in the cycle in which it executes, and clears them at the end of
-that cycle. An error or a discard
-counted in that same cycle is not returned by that read. Its bit stays set
-and is returned by the next read. A CFG_WRITE to ERROR is refused with error
-status and clears nothing. Both bits are cleared by rst_core_n, and a
-message at the pins while the core domain is in reset is neither accepted
-nor counted.
+it stands in the input register. Its CFG_RSP is handed to the response port
+in the cycle before it is valid on mesh_rsp, which is at least one cycle
+after the execute cycle and later while the port's credits or other
+responses hold it back.
+
+A CFG_READ of ERROR returns bit 0 as it stands in the cycle in which the
+read executes, and clears it at the end of that cycle. It returns bit 1 as
+it stands in the cycle in which its CFG_RSP is handed to the response port,
+and clears it at the end of that cycle. An error counted in the execute
+cycle, or a discard counted in the hand-over cycle, is not returned by that
+read: its bit stays set and is returned by the next read. At the pins, the
+CFG_RSP of a read of ERROR that is valid on mesh_rsp in cycle R returns in
+bit 1 every discard of a message that was valid at the pins in cycle R - 3
+or earlier and that no earlier read of ERROR returned; a message discarded
+at the pins in cycle R - 2 or later is returned by the next read. A
+CFG_WRITE to ERROR is refused with error status and clears nothing. Both
+bits are cleared by rst_core_n, and a message at the pins while the core
+domain is in reset is neither accepted nor counted.
+
+Bit 1 is taken at the hand-over rather than at execution because it was
+added by a metal-only change, whose small spare gates decode the ERROR
+address within the clock period only from registers: the response
+registers hold the address and status of the access, and the hand-over is
+known from them one cycle later.
 
 A die-to-die message that is discarded (section 5.2) does not set bit 1.
 
