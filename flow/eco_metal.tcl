@@ -53,6 +53,29 @@ proc pin_place {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The one cell that a register's QN feeds apart from the next flop's scan
+# input
+proc functional_load {inst} {
+    set loads {}
+    foreach iterm [[pin_net $inst QN] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "eco_metal: [$inst getName]/QN drives [llength $loads] cells apart from the chain"
+    }
+    return [[lindex $loads 0] getInst]
+}
+
+# A rewired cell is named, or given as {load REGISTER}
+proc rewire_cell {spec} {
+    if {[llength $spec] == 2 && [lindex $spec 0] eq "load"} {
+        return [functional_load [find_cell [lindex $spec 1]]]
+    }
+    return [find_cell $spec]
+}
+
 proc centre {points} {
     set x 0
     set y 0
@@ -79,16 +102,7 @@ foreach {name spec} $eco_anchors {
         clock { set pin CLK }
         pin   { set pin [lindex $spec 2] }
         driven {
-            set loads {}
-            foreach iterm [[pin_net $inst QN] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads $iterm
-                }
-            }
-            if {[llength $loads] != 1} {
-                error "eco_metal: [$inst getName]/QN drives [llength $loads] cells"
-            }
-            set inst [[lindex $loads 0] getInst]
+            set inst [functional_load $inst]
             set pin  Y
         }
         default { error "eco_metal: anchor kind $kind" }
@@ -158,31 +172,127 @@ proc take_spare {kind point} {
 # Spare choice
 # ----------------------------------------------------------------------------
 
-# The register goes nearest the pins it feeds again, and each gate nearest
-# the places of its sources.
-set register_name [dict get $eco_register name]
-set points {}
-foreach rewire $eco_rewires {
-    lappend points [pin_place [[find_cell [lindex $rewire 0]] findITerm [lindex $rewire 1]]]
+# Each new cell drives the net of its name, or NAME_n for a register. Its
+# spot is the centre of the places of the nets it reads and of the pins it
+# drives, found by a few rounds of averaging from the anchors and the
+# rewired pins, which stay where base B has them.
+set cell_kinds   [dict create]
+set cell_sources [dict create]
+set net_drivers  [dict create]
+foreach {name spec} $eco_registers {
+    dict set cell_kinds   $name sdfh
+    dict set cell_sources $name [list [dict get $spec D]]
+    dict set net_drivers  ${name}_n $name
 }
-set register_cell [take_spare sdfh [centre $points]]
-set places [dict create ${register_name}_n [pin_place [$register_cell findITerm QN]]]
-
-set gate_cells [dict create]
 foreach {name kind pins} $eco_gates {
-    set points {}
+    set sources {}
     foreach {pin source} $pins {
-        if {[dict exists $anchor_places $source]} {
-            lappend points [dict get $anchor_places $source]
-        } elseif {[dict exists $places $source]} {
-            lappend points [dict get $places $source]
-        } else {
-            error "eco_metal: gate $name reads $source ahead of its driver"
+        lappend sources $source
+    }
+    dict set cell_kinds   $name $kind
+    dict set cell_sources $name $sources
+    dict set net_drivers  $name $name
+}
+
+set cell_sinks  [dict create]
+set fixed_sinks [dict create]
+dict for {name sources} $cell_sources {
+    foreach source $sources {
+        if {[dict exists $net_drivers $source]} {
+            dict lappend cell_sinks [dict get $net_drivers $source] $name
+        } elseif {![dict exists $anchor_places $source]} {
+            error "eco_metal: $name reads $source, which is neither an anchor nor a new net"
         }
     }
-    set cell [take_spare $kind [centre $points]]
-    dict set gate_cells $name $cell
-    dict set places $name [pin_place [$cell findITerm Y]]
+}
+foreach rewire $eco_rewires {
+    lassign $rewire cell pin source
+    if {![dict exists $net_drivers $source]} {
+        error "eco_metal: rewire to $source, which is not a new net"
+    }
+    dict lappend fixed_sinks [dict get $net_drivers $source] \
+        [pin_place [[rewire_cell $cell] findITerm $pin]]
+}
+
+set all_anchors [centre [dict values $anchor_places]]
+set spots [dict create]
+dict for {name sources} $cell_sources {
+    dict set spots $name $all_anchors
+}
+
+proc cell_points {name places} {
+    global cell_sources cell_sinks fixed_sinks anchor_places net_drivers
+    set points {}
+    foreach source [dict get $cell_sources $name] {
+        if {[dict exists $anchor_places $source]} {
+            lappend points [dict get $anchor_places $source]
+        } else {
+            lappend points [dict get $places [dict get $net_drivers $source]]
+        }
+    }
+    if {[dict exists $cell_sinks $name]} {
+        foreach sink [dict get $cell_sinks $name] {
+            lappend points [dict get $places $sink]
+        }
+    }
+    if {[dict exists $fixed_sinks $name]} {
+        lappend points {*}[dict get $fixed_sinks $name]
+    }
+    return $points
+}
+
+for {set round 0} {$round < 20} {incr round} {
+    set next [dict create]
+    dict for {name sources} $cell_sources {
+        dict set next $name [centre [cell_points $name $spots]]
+    }
+    set spots $next
+}
+
+# Spares are taken in the order of the list, then taken again once with the
+# places of the spares chosen, so that each moves toward its real neighbours.
+proc choose_spares {targets} {
+    global cell_kinds
+    set chosen [dict create]
+    dict for {name spot} $targets {
+        dict set chosen $name [take_spare [dict get $cell_kinds $name] $spot]
+    }
+    return $chosen
+}
+
+proc release_spares {chosen} {
+    global free_spares cell_kinds
+    dict for {name inst} $chosen {
+        dict lappend free_spares [dict get $cell_kinds $name] $inst
+    }
+}
+
+proc chosen_places {chosen} {
+    set places [dict create]
+    dict for {name inst} $chosen {
+        dict set places $name [pin_place [$inst findITerm [expr {[[$inst getMaster] isSequential] ? "QN" : "Y"}]]]
+    }
+    return $places
+}
+
+set chosen [choose_spares $spots]
+for {set round 0} {$round < 2} {incr round} {
+    set places [chosen_places $chosen]
+    set targets [dict create]
+    dict for {name sources} $cell_sources {
+        dict set targets $name [centre [cell_points $name $places]]
+    }
+    release_spares $chosen
+    set chosen [choose_spares $targets]
+}
+
+set register_cells [dict create]
+set gate_cells     [dict create]
+foreach {name spec} $eco_registers {
+    dict set register_cells $name [dict get $chosen $name]
+}
+foreach {name kind pins} $eco_gates {
+    dict set gate_cells $name [dict get $chosen $name]
 }
 
 # ----------------------------------------------------------------------------
@@ -224,46 +334,67 @@ proc ungated_path {net} {
     return $path
 }
 
-set clock_register [find_cell [dict get $eco_register clock]]
-set clock_path [ungated_path [pin_net $clock_register CLK]]
-if {$clock_path eq {}} {
-    error "eco_metal: [$clock_register getName] is behind a clock gate"
+# The ungated leaves of each clock register's tree, with their drivers. A
+# tree net above the last level may drive a few flops besides buffers and
+# clock gates, but it reaches them up to 100 ps early, so only nets that
+# drive flops alone are taken.
+proc ungated_leaves {clock_register} {
+    global block
+    set clock_path [ungated_path [pin_net $clock_register CLK]]
+    if {$clock_path eq {}} {
+        error "eco_metal: [$clock_register getName] is behind a clock gate"
+    }
+    set clock_root [lindex $clock_path end]
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} continue
+        set sinks 0
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+                    && ![string match ICG* [$master getName]]} {
+                incr sinks
+            } else {
+                incr others
+            }
+        }
+        if {$sinks == 0 || $others > 0} continue
+        set path [ungated_path $net]
+        if {$path eq {} || [lindex $path end] ne $clock_root} continue
+        lappend leaves $net [pin_place $driver]
+    }
+    if {$leaves eq {}} {
+        error "eco_metal: no ungated leaf of [$clock_root getName]"
+    }
+    return $leaves
 }
-set clock_root [lindex $clock_path end]
 
-set register_place [pin_place [$register_cell findITerm CLK]]
-set clock_net {}
-set clock_distance {}
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} continue
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
-            incr sinks
+set register_clocks [dict create]
+foreach {name spec} $eco_registers {
+    set leaves [ungated_leaves [find_cell [dict get $spec clock]]]
+    set register_place [pin_place [[dict get $register_cells $name] findITerm CLK]]
+    set clock_net {}
+    set clock_distance {}
+    foreach {net place} $leaves {
+        set distance [expr {abs([lindex $place 0] - [lindex $register_place 0]) +
+                            abs([lindex $place 1] - [lindex $register_place 1])}]
+        if {$clock_net eq {} || $distance < $clock_distance} {
+            set clock_net $net
+            set clock_distance $distance
         }
     }
-    if {$sinks == 0} continue
-    set path [ungated_path $net]
-    if {$path eq {} || [lindex $path end] ne $clock_root} continue
-    lassign [pin_place $driver] x y
-    set distance [expr {abs($x - [lindex $register_place 0]) + abs($y - [lindex $register_place 1])}]
-    if {$clock_net eq {} || $distance < $clock_distance} {
-        set clock_net $net
-        set clock_distance $distance
-    }
+    dict set register_clocks $name $clock_net
 }
-if {$clock_net eq {}} {
-    error "eco_metal: no ungated leaf of [$clock_root getName]"
-}
-dict set anchor_nets register_clock $clock_net
 
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
-foreach net [dict values $anchor_nets] {
+foreach net [concat [dict values $anchor_nets] [dict values $register_clocks]] {
     dict set touched [$net getName] $net
 }
 
@@ -294,13 +425,20 @@ proc connect_pin {iterm net} {
 
 # The spares and their tie nets are marked do-not-touch since base B, which
 # would refuse every connection.
-foreach cell [list $register_cell {*}[dict values $gate_cells]] {
+foreach cell [concat [dict values $register_cells] [dict values $gate_cells]] {
     $cell setDoNotTouch 0
     foreach iterm [$cell getITerms] {
         if {[$iterm getNet] ne "NULL"} {
             [$iterm getNet] setDoNotTouch 0
         }
     }
+}
+
+# The rewired cells are found before any pin moves
+set rewired {}
+foreach rewire $eco_rewires {
+    lassign $rewire cell pin source
+    lappend rewired [[rewire_cell $cell] findITerm $pin] $source
 }
 
 set new_nets [dict create]
@@ -312,16 +450,18 @@ foreach {name kind pins} $eco_gates {
     connect_pin [$cell findITerm Y] [use_net $name]
 }
 
-connect_pin [$register_cell findITerm D]   [use_net [dict get $eco_register D]]
-connect_pin [$register_cell findITerm CLK] [use_net register_clock]
-connect_pin [$register_cell findITerm QN]  [use_net ${register_name}_n]
-
-foreach rewire $eco_rewires {
-    lassign $rewire register pin source
-    connect_pin [[find_cell $register] findITerm $pin] [use_net $source]
+foreach {name spec} $eco_registers {
+    set cell [dict get $register_cells $name]
+    connect_pin [$cell findITerm D]   [use_net [dict get $spec D]]
+    connect_pin [$cell findITerm CLK] [dict get $register_clocks $name]
+    connect_pin [$cell findITerm QN]  [use_net ${name}_n]
 }
 
-foreach cell [list $register_cell {*}[dict values $gate_cells]] {
+foreach {iterm source} $rewired {
+    connect_pin $iterm [use_net $source]
+}
+
+foreach cell [concat [dict values $register_cells] [dict values $gate_cells]] {
     $cell setDoNotTouch 1
 }
 foreach net [dict values $touched] {
@@ -337,13 +477,20 @@ foreach net [dict values $touched] {
 set listing [open $results/spares_used.txt w]
 puts $listing [format "%-16s %-18s %-22s %9s %9s" function spare master x_um y_um]
 set dbu [$block getDefUnits]
-foreach {name cell} [list $register_name $register_cell {*}$gate_cells] {
+foreach {name cell} [concat $register_cells $gate_cells] {
     lassign [$cell getLocation] x y
     puts $listing [format "%-16s %-18s %-22s %9.3f %9.3f" $name [$cell getName] \
         [[$cell getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $listing
-utl::info FLW 40 "metal ECO uses [expr {[dict size $gate_cells] + 1}] spares and routes [dict size $touched] nets again"
+# The registers' RTL names, for the netlist copy of the equivalence check
+set naming [open $results/spare_names.txt w]
+foreach {name spec} $eco_registers {
+    puts $naming "[[dict get $register_cells $name] getName] [dict get $spec rtl]"
+}
+close $naming
+
+utl::info FLW 40 "metal ECO uses [expr {[dict size $gate_cells] + [dict size $register_cells]}] spares and routes [dict size $touched] nets again"
 
 # ----------------------------------------------------------------------------
 # Routing

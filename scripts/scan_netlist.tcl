@@ -4,8 +4,11 @@
 
 read_db $::env(SCAN_DATABASE)
 
-if {[info exists ::env(SCAN_EDIT)] && $::env(SCAN_EDIT) ne ""} {
-    source $::env(SCAN_EDIT)
+# SCAN_EDIT lists scripts that edit the copy before it is written
+if {[info exists ::env(SCAN_EDIT)]} {
+    foreach edit $::env(SCAN_EDIT) {
+        source $edit
+    }
 }
 
 write_verilog $::env(SCAN_NETLIST)
