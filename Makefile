@@ -85,15 +85,16 @@ signoff-early: place
 
 # The whole sign-off of release 1.3, then the project's own checks of what it
 # does not measure. Base B is rebuilt and must give its recorded hashes, the
-# metal revision is made on it, and every check runs on the revision. Every
-# step runs, and the target fails if any of them failed. The pin lists are
-# built first, since sign-off compares them with the committed ones and
-# builds nothing itself.
+# metal revision is made on it, and every check runs on the revision, the
+# bad cases of the revision's own checks included. Every step runs, and the
+# target fails if any of them failed. The views are built first, since
+# sign-off compares the pin lists with the committed ones and builds
+# nothing itself.
 # RELEASE=1 applies the release bars, under which nothing may be open.
 SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release)
 
 signoff: eco-metal eco-rtl eco-synth
-	$(MAKE) --no-print-directory VIEWS_FROM=metal pins
+	$(MAKE) --no-print-directory VIEWS_FROM=metal views
 	$(MAKE) --no-print-directory SPARE_DEF=$(TIF_METAL)/tif.def spare-map
 	status=0; \
 	signoff run signoff/tif_eco.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -105,7 +106,9 @@ signoff: eco-metal eco-rtl eco-synth
 	$(MAKE) mutant-proof || status=1; \
 	$(MAKE) eco-components || status=1; \
 	$(MAKE) eco-layers || status=1; \
+	$(MAKE) eco-lef-pins || status=1; \
 	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-components-bad eco-layers-bad eco-lef-pins-bad eco-equiv-bad || status=1; \
 	exit $$status
 
 # Base B alone, as it was signed off before the revision

@@ -10,6 +10,8 @@ ECO_GDS        ?= $(TIF_BUILD)/metal/tif.gds
 ECO_CHECKS     ?= $(TIF_BUILD)/metal/checks
 ECO_THREADS    ?= 4
 ECO_LAYERS_BAD := tests/cases/eco_layers_bad
+ECO_BASE_LEF   ?= $(TIF_BUILD)/views/tif.lef
+ECO_LEF        ?= $(TIF_BUILD)/metal/views/tif.lef
 
 SPARE_DEF      ?= $(TIF_BUILD)/final/tif.def
 SPARE_MAP      ?= $(TIF_BUILD)/metal/views/spare_map.txt
@@ -26,7 +28,8 @@ SPARE_REACH_CMD = python3 scripts/spare_reach.py --config flow/config.mk $(addpr
 # Runs a command into a log, prints the log and keeps the command's status.
 eco_run = mkdir -p $(ECO_CHECKS); $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
-.PHONY: eco-components eco-layers spare-reach spare-map eco-components-bad eco-layers-bad spare-reach-bad
+.PHONY: eco-components eco-layers eco-lef-pins spare-reach spare-map eco-components-bad eco-layers-bad \
+	eco-lef-pins-bad spare-reach-bad
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -40,6 +43,12 @@ eco-components:
 eco-layers:
 	@test -n "$(ECO_PYTHON)" || { echo "ECO_PYTHON: no Python with the klayout module"; exit 1; }
 	@$(call eco_run,$(ECO_LAYERS) --base $(ECO_BASE_GDS) --eco $(ECO_GDS),$(ECO_CHECKS)/layers.log)
+
+# The revision's abstract keeps base B's pins. Base B's abstract is built
+# here, since a release run builds only the revision's views.
+eco-lef-pins:
+	$(MAKE) --no-print-directory VIEWS_FROM= $(ECO_BASE_LEF)
+	@$(call eco_run,python3 scripts/lef_pins.py --base $(ECO_BASE_LEF) --eco $(ECO_LEF),$(ECO_CHECKS)/lef_pins.log)
 
 # The spare map of the integration notes, rebuilt by sign-off's view check
 spare-map:
@@ -85,6 +94,18 @@ eco-layers-bad:
 	grep -q '^FAIL  layers below M1 and markers unchanged: 7/0 Gate drawing$$' $(ECO_CHECKS)/layers_bad.log
 	rm -f $(ECO_CHECKS)/layers_bad.gds
 	@echo "layer check rejects the moved gate polygon"
+
+# The first shape of the first pin of the revision's abstract is moved by
+# 0.036 um.
+eco-lef-pins-bad:
+	mkdir -p $(ECO_CHECKS)
+	perl -pe '$$pin = 1 if /^\s*PIN\s/; if (!$$done && $$pin && /^\s*RECT\s+([-0-9.]+)/) { my $$x = $$1 + 0.036; s/RECT\s+[-0-9.]+/RECT $$x/; $$done = 1 }' \
+		$(ECO_LEF) > $(ECO_CHECKS)/lef_pins_bad.lef
+	! cmp -s $(ECO_LEF) $(ECO_CHECKS)/lef_pins_bad.lef
+	! python3 scripts/lef_pins.py --base $(ECO_LEF) --eco $(ECO_CHECKS)/lef_pins_bad.lef > $(ECO_CHECKS)/lef_pins_bad.log 2>&1
+	grep -q '^FAIL  every pin .* (0 missing, 0 added, 1 changed)$$' $(ECO_CHECKS)/lef_pins_bad.log
+	rm -f $(ECO_CHECKS)/lef_pins_bad.lef
+	@echo "pin check rejects $$(awk '$$1 == "changed" { print $$2 }' $(ECO_CHECKS)/lef_pins_bad.log) moved by 0.036 um"
 
 # The case is built for a reach of 20 um, whatever SPARE_REACH is set to.
 spare-reach-bad:
