@@ -94,7 +94,7 @@ signoff-early: place
 SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release)
 
 signoff: eco-metal eco-rtl eco-synth
-	$(MAKE) --no-print-directory VIEWS_FROM=metal views
+	$(MAKE) --no-print-directory -j 4 VIEWS_FROM=metal views
 	$(MAKE) --no-print-directory SPARE_DEF=$(TIF_METAL)/tif.def spare-map
 	status=0; \
 	signoff run signoff/tif_eco.toml $(SIGNOFF_FLAGS) || status=1; \

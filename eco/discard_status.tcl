@@ -9,8 +9,9 @@
 #   pin CELL PIN      net on a pin of a named cell
 #   driven REGISTER   net driven by the one cell that the register's QN feeds
 #                     apart from the scan chain
-# Opcode bit 3 of the request starts the slowest path of the block, so the
-# change taps it behind its buffer and leaves the register's own load alone.
+# Opcode bit 3 of the request starts the slowest path of the block. The
+# change taps it behind its BUFx4, where the new load costs that path less
+# than on the register's own QN.
 set eco_anchors {
     req_valid_n    {qn u_ingress.pin_req_valid}
     req_op0_n      {qn u_ingress.pin_req_opcode[0]}

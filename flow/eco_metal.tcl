@@ -434,11 +434,20 @@ foreach cell [concat [dict values $register_cells] [dict values $gate_cells]] {
     }
 }
 
-# The rewired cells are found before any pin moves
+# The rewired cells are found before any pin moves. A load of a register
+# must take the register's output on the named pin.
 set rewired {}
 foreach rewire $eco_rewires {
     lassign $rewire cell pin source
-    lappend rewired [[rewire_cell $cell] findITerm $pin] $source
+    set iterm [[rewire_cell $cell] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco_metal: $cell has no pin $pin"
+    }
+    if {[llength $cell] == 2 && [lindex $cell 0] eq "load"
+            && [$iterm getNet] ne [pin_net [find_cell [lindex $cell 1]] QN]} {
+        error "eco_metal: pin $pin of the load of [lindex $cell 1] is not on its output"
+    }
+    lappend rewired $iterm $source
 }
 
 set new_nets [dict create]
@@ -505,6 +514,7 @@ foreach net [dict values $touched] {
 }
 
 global_route -end_incremental
+file delete -force $results/eco_route_drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -save_guide_updates \
     -output_drc $results/eco_route_drc.rpt -verbose 1
 
@@ -521,7 +531,11 @@ if {[file exists $results/eco_route_drc.rpt]} {
 utl::info FLW 41 "metal ECO routing left $violations violations"
 
 global_connect
-write_db $results/6_1_fill.odb
+
+# A database with violations is kept under another name, so that make does
+# not take it for a finished stage.
 if {$violations > 0} {
+    write_db $results/6_1_fill_violations.odb
     utl::error FLW 42 "metal ECO routing left $violations violations"
 }
+write_db $results/6_1_fill.odb
