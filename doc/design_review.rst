@@ -350,8 +350,11 @@ run or check that covers each.
 Plan section 6.6 (spare cells), chapter 9 (base B, the discard status
 change and the ECO stage), the specification of ERROR bit 1 and the RTL
 patch were read by one fresh reviewer before base B was built, with the
-requirements and the plan alone. The findings are listed in the table
-below. The reviewer found the patch equal to the specification and the
+requirements and the plan alone. The change was then reworked to take bit 1
+at the response hand-over (rows M9 to M16), and the reworked specification,
+plan, patch, change list and stage were read by a second fresh reviewer
+before the revision's sign-off. The findings are listed in the table
+below. Both reviewers found the patch equal to the specification and the
 change list equal to the patch, gate by gate.
 
 .. list-table::
@@ -406,14 +409,64 @@ change list equal to the patch, gate by gate.
      - bench runs ``test=config``, ``test=reset_core``, ``test=reset_both``
    * - M7
      - The new register's D is reached from rst_core_n through the scan-mode
-       bypass, so the shift mode's reset exceptions gain one endpoint.
+       bypass, so the shift mode's reset exceptions gain endpoints.
      - low
-     - Expected; the record is taken again with the revision.
-     - not run: the revision's whole sign-off
+     - Expected; the record holds 25,002 excepted endpoints for the
+       revision, 4 more than base B: the two reset registers of the change
+       under both reset exceptions of shift mode.
+     - ``make exception-report`` on the revision (run 25), sign-off record
    * - M8
      - The plan offered a spare of a larger group for setup, but every group
        holds the same x1 cells.
      - low
      - A spare BUFx2 that takes part of a load serves instead (plan,
        section 9.3).
+     - none needed
+   * - M9
+     - The reworked change takes bit 1 from the response registers, and the
+       path to the response port's data register bit 1 falls from +343 ps
+       to +74 ps at SS, crossing between groups 27 and 24 twice.
+     - medium
+     - Accepted: it meets setup with the whole uncertainty; a later change
+       can keep the read gates in one group.
+     - sign-off slack on the revision (run 25)
+   * - M10
+     - The stage wrote its database before it failed on routing
+       violations, so a second make took it as finished.
+     - medium
+     - A database with violations is written under another name.
+     - not run: no case forces a routing violation
+   * - M11
+     - A DRC report left by an earlier run would be counted again.
+     - low
+     - The report is deleted before routing.
+     - not run, as M10
+   * - M12
+     - Tapping opcode bit 3 behind its buffer still loads the slowest path
+       of the block: its slack falls by 12 ps at SS.
+     - low
+     - The cost is recorded; the change list's note was corrected.
+     - run 25 (own timing session), sign-off slack
+   * - M13
+     - A rewired pin named by the change list is not checked to carry the
+       register's output, so another synthesis could rewire the wrong pin.
+     - low
+     - The stage stops unless the pin lies on the register's QN net.
+     - every ``make eco-metal``; ``make eco-equiv``
+   * - M14
+     - An anchor behind a cell assumes the cell's polarity.
+     - low
+     - None in the stage.
+     - ``make eco-equiv`` (strict, register by register)
+   * - M15
+     - Every touched net is routed again in full, four clock leaves and the
+       anchors included, which changes base B's wires beyond the new loads.
+     - low
+     - Accepted: skew and hold are measured on the revision.
+     - ``make targets`` on the revision (run 25), sign-off
+   * - M16
+     - The plan's wording of the clear left out the count of the cycle,
+       and called the core reset a register output.
+     - low
+     - Corrected (plan, section 9.2).
      - none needed

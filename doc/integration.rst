@@ -531,7 +531,11 @@ shift mode, 24,994 in all, of which 12,495 are distinct, and both modes
 together time 43,546 endpoints, as the sign-off command of run 16 counts
 too. The sign-off command counts 24,998 excepted endpoints, 4 more than the
 report, because the four bypass gate inputs have a setup path only and it
-counts them under the hold false path from the resets as well. In shift
+counts them under the hold false path from the resets as well. Release 1.3
+adds 4: in shift mode the core reset reaches the D inputs of the two
+registers of the metal change that it resets (discard_flag and
+discard_last), under both reset exceptions, so the report gives 24,998 and
+the sign-off command 25,002. In shift
 mode the resets reach 1,190 fewer D pins than in release 1.0, because the
 load conditions that carried a reset into hold multiplexers now reach the
 49 gate enables instead.
@@ -928,20 +932,26 @@ A metal ECO of the block is made as release 1.3 was made.
    ``make eco-rtl`` applies it to a copy of rtl/, which the testbench and
    sign-off read (build/eco).
 2. Write the change list (eco/discard_status.tcl is the example). Each
-   new gate is named by its function and spare kind, and each input by a
-   new gate or an anchor, which is a pin of a named register or cell of
-   base B. The spare flops are QN only, so a register's output anchor is its
-   complement.
+   new gate or register is named by its function and spare kind, and each
+   input by a new cell or an anchor, which is a pin of a named register or
+   cell of base B. The spare flops are QN only, so a register's output
+   anchor is its complement. Take every input from a register output where
+   the function allows: a path that starts at a register has the whole
+   period for the x1 spares and their wires, while a path that joins a
+   late net of base B seldom does.
 3. Rebuild base B (``make final``) and check its hashes (``make
    base-check``). ``make eco-metal`` then makes the change on base B's
-   routed database and writes spares_used.txt beside it.
-4. Run ``make eco-components``, ``make eco-layers`` and ``make
-   eco-equiv``, then ``make signoff``, which signs off the revision with
-   signoff/tif_eco.toml and runs the project's checks on it.
+   routed database and writes spares_used.txt and spare_names.txt beside
+   it.
+4. Run ``make eco-components``, ``make eco-layers``, ``make eco-lef-pins``
+   and ``make eco-equiv``, then ``make signoff``, which signs off the
+   revision with signoff/tif_eco.toml and runs the project's checks and
+   their bad cases on it.
 
 A register that the change adds is not on a scan chain. Its clock pin is
-moved from the gated leaf of its spare to the nearest leaf of the ungated
-tree named in the change list. Any timing repair must use spares too.
+moved from the gated leaf of its spare to the nearest net of the ungated
+tree that drives flops alone, below the register named in the change list.
+Any timing repair must use spares too.
 
 9.3 Checks That Bound an ECO
 ----------------------------
@@ -962,10 +972,15 @@ make eco-layers             every GDS layer below M1 (wells, diffusion, gate,
                             equals base B's by XOR; the changed metal and via
                             layers are listed with their boxes; the bad case
                             moves one gate shape (eco-layers-bad)
-make eco-equiv              the routed netlist equals the patched RTL in
-                            eqcheck, with scan_en at 0 and scan_out left
-                            out; the bad case wires one compare input to the
-                            wrong address bit (eco-equiv-bad)
+make eco-lef-pins           every pin of the revision's LEF abstract equals
+                            base B's; the bad case moves one pin shape
+                            (eco-lef-pins-bad)
+make eco-equiv              the patched RTL's synthesis equals the patched
+                            RTL, and the routed netlist equals that
+                            synthesis register by register, in eqcheck,
+                            with scan_en at 0 and scan_out left out; the bad
+                            case wires one compare input to the wrong
+                            address bit (eco-equiv-bad)
 sign-off, frozen table      placement, base layers, pins, pin order, outline
                             and ports of base B are kept, so only wires and
                             vias change
