@@ -725,12 +725,11 @@ package tif_ref_pkg;
     int            discard_checks;
 
     // discard status: count cycles of the discards, the reads of ERROR in
-    // request order, and the cycles in which the last judged read may have
-    // executed, ascending
+    // request order, and the first count cycle that the next read returns
     longint        discard_counted [$];
     error_read_t   error_reads [$];
     int            error_reads_judged;
-    longint        error_read_window [$];
+    longint        error_read_from;
 
     function new(longint seed);
       rng = new(seed);
@@ -810,8 +809,7 @@ package tif_ref_pkg;
       discard_counted.delete();
       error_reads_judged += error_reads.size();
       error_reads.delete();
-      error_read_window.delete();
-      error_read_window.push_back(cycle);
+      error_read_from = cycle;
       disturb("core reset");
     endfunction
 
@@ -1174,40 +1172,22 @@ package tif_ref_pkg;
       return 0;
     endfunction
 
-    // The cycle in which a read executes is known only to lie between its
-    // input register and the cycle before its response. The read returns
-    // bit 1 when a discard was counted from the execute cycle of the read
-    // before it up to the cycle before its own, so every execute cycle that
-    // agrees with the value read is kept for the next read.
+    // The CFG_RSP of a read is handed to the response port in the cycle
+    // before it is valid on mesh_rsp. The read returns the discards counted
+    // from the previous read's hand-over up to the cycle before its own, and
+    // a discard counted in the hand-over cycle is left for the next read.
     function void judge_error_read(error_read_t read);
-      longint window [$];
-      int     below;
-      below = 0;
+      longint handed;
+      bit     expected;
+      handed = read.answered - 1;
+      expected = discard_between(error_read_from, handed);
       discard_checks++;
       checks++;
-      for (longint e = read.sent + 1; e < read.answered; e++) begin
-        bit possible;
-        while (below < error_read_window.size() && error_read_window[below] < e)
-          below++;
-        if (below == 0)
-          continue;
-        if (read.value)
-          possible = discard_between(error_read_window[0], e);
-        else
-          possible = !discard_between(error_read_window[below - 1], e);
-        if (possible)
-          window.push_back(e);
-      end
-      if (window.size() == 0) begin
+      if (read.value != expected)
         fail($sformatf("ERROR bit 1 reads %0d for the read sent in cycle %0d and answered in cycle %0d, expected %0d",
-                       read.value, read.sent, read.answered, !read.value));
-        for (longint e = read.sent + 1; e < read.answered; e++)
-          window.push_back(e);
-        if (window.size() == 0)
-          window.push_back(read.sent + 1);
-      end
-      error_read_window = window;
-      while (discard_counted.size() > 0 && discard_counted[0] < error_read_window[0])
+                       read.value, read.sent, read.answered, expected));
+      error_read_from = handed;
+      while (discard_counted.size() > 0 && discard_counted[0] < handed)
         void'(discard_counted.pop_front());
     endfunction
 

@@ -1339,14 +1339,44 @@ module tif_tb;
     expect_equal(ack_credits, MESH_CREDITS, $sformatf("acknowledgment credits after %s", what));
   endtask
 
+  // The read of ERROR behind its fills, a discarded request and a release
+  // of response credits, each at its own pins cycle
+  task automatic handover_read(longint read_pin, bit [31:0] key, int fills, longint request_pin, bit on_request,
+                               longint release_pin, int release_count,
+                               output longint read_sent, output longint request_sent);
+    longint last;
+    read_sent = 0;
+    request_sent = 0;
+    last = read_pin;
+    if (on_request && request_pin > last)
+      last = request_pin;
+    if (release_count > 0 && release_pin > last)
+      last = release_pin;
+    while (core_cycle < last) begin
+      longint pin;
+      pin = core_cycle + 1;
+      if (pin == read_pin - fills) begin
+        for (int c = 50; c < 50 + fills; c++)
+          void'(fill_request(c, key));
+        cfg_request(14, 0, REG_ERROR, 0);
+      end
+      if (on_request && pin == request_pin)
+        request_queue.push_back(mesh_request(4'd7, 13, 0, 0, 0));
+      if (release_count > 0 && pin == release_pin)
+        rsp_single = release_count;
+      cycles(1);
+      if (pin == read_pin)
+        read_sent = last_request_cycle;
+      if (on_request && pin == request_pin)
+        request_sent = last_request_cycle;
+    end
+  endtask
+
   task automatic discard_cases();
     bit [31:0] key;
     int inv_from;
     int tag;
     longint base;
-    longint read_pin;
-    bit [1:0] outcome [3][32][2][2];
-    int hits [3];
 
     // the discards of the unknown opcodes, then a read with none
     phase("discard status");
@@ -1400,6 +1430,14 @@ module tif_tb;
     cfg_read_exact(14, REG_ERROR, 0);
     expect_credits("a discard on each port in one cycle");
 
+    // a refused write to ERROR clears nothing
+    phase("write to ERROR after a discard");
+    stray_ack(4'd3, 13, 0, 0);
+    wait_strays();
+    cfg_wait(14, 1, REG_ERROR, 32'hffff_ffff);
+    cfg_read_exact(14, REG_ERROR, discard_error());
+    cfg_read_exact(14, REG_ERROR, 0);
+
     // A discarded message that carries an open INV's core and tag must not
     // complete the INV, so the SYNC behind its TLBI waits for the INV_ACK.
     phase("discarded acknowledgment with an INV's tag");
@@ -1425,104 +1463,192 @@ module tif_tb;
     cfg_read_exact(14, REG_ERROR, discard_error());
     expect_credits("discarded acknowledgments with an INV's tag");
 
-    // Discards on each side of the cycle in which a read of ERROR executes,
-    // for a read alone and for a read queued behind three fills. A pair
-    // counted in consecutive cycles gives two set reads only when the
-    // second is counted in that very cycle: the read returns the first and
-    // the next read the second. A single discard in that cycle must then be
-    // returned by the next read alone. A request can meet the read only
-    // while the read waits in the queue.
-    phase("discard in the execute cycle of a read");
+    // Discards at the pins from R - 4, or from the read's own pins cycle if
+    // that is earlier, up to R, where R is the cycle in which the CFG_RSP
+    // of a read of ERROR is valid on mesh_rsp. Each is followed by a second
+    // read. The first read returns a discard at R - 3 or earlier, the
+    // second one at R - 2 or later. The read goes alone, held by the
+    // response credits, behind a FILL_GRANT and a SYNC_DONE that wait for
+    // the credits, and queued behind three fills. A first read without
+    // discards fixes R for each, and the request port skips R - k when the
+    // read or its fills stand at the pins then. The fills of the first read
+    // after other traffic can be granted a cycle earlier than those of the
+    // reads after it, so R is taken from the second of two such reads.
+    phase("discards around the hand-over of a read");
     key = fresh_key(11'h01a);
     for (int c = 50; c < 53; c++)
       fill_wait(c, key);
     wait_quiet();
-    hits = '{0, 0, 0};
-    for (int variant = 0; variant < 3; variant++) begin
-      bit port;
-      bit queued;
+    for (int variant = 0; variant < 4; variant++) begin
+      int fills;
       int latency;
-      string port_name;
+      int trials;
+      int held;
       string read_name;
-      port = (variant == 2);
-      queued = (variant > 0);
-      port_name = port ? "request" : "acknowledgment";
-      read_name = queued ? "behind three fills" : "alone";
-      cycles(10);
-      if (queued)
-        for (int c = 50; c < 53; c++)
-          void'(fill_request(c, key));
-      cfg_request(14, 0, REG_ERROR, 0);
-      wait_sent();
-      read_pin = last_request_cycle;
-      wait_cfg(14);
-      latency = int'(last_read_cycle(14) - read_pin);
-      for (int c = 50; c < 53; c++)
-        wait_grant(c, key);
-      if (latency < 1 || latency > 30) begin
-        model.fail($sformatf("CFG_RSP of a read %0d cycles after its request", latency));
-        latency = 1;
+      case (variant)
+        0:       read_name = "alone";
+        1:       read_name = "held by the response credits";
+        2:       read_name = "behind a FILL_GRANT and a SYNC_DONE";
+        default: read_name = "queued behind three fills";
+      endcase
+      fills = variant == 3 ? 3 : 0;
+      phase($sformatf("discards around the hand-over of a read %s", read_name));
+      latency = 0;
+      trials = 0;
+
+      // Every read starts with a CFG_RSP as the last response, because the
+      // turn of the response arbiter moves R behind other responses.
+      cfg_wait(14, 0, REG_ERROR, 0);
+      if (variant == 1 || variant == 2)
+        pause_responses(held);
+      for (int trial = -2; trial < trials; trial++) begin
+        bit on_ack;
+        bit on_request;
+        int ack_back;
+        int request_back;
+        longint read_pin;
+        longint response;
+        longint ack_pin;
+        longint request_pin;
+        longint release_pin;
+        int release_count;
+        longint read_sent;
+        longint request_sent;
+        longint answered;
+        int rsp_from;
+        bit first;
+        bit second;
+        bit first_expected;
+        bit second_expected;
+        string what;
+
+        // one port, the other, both in one cycle, then R - 3 and R - 2
+        on_ack = trial >= 0 && (trial == trials - 1 || trial % 3 != 1);
+        on_request = trial >= 0 && (trial == trials - 1 || trial % 3 != 0);
+        ack_back = trial == trials - 1 ? 3 : trial / 3;
+        request_back = trial == trials - 1 ? 2 : trial / 3;
+        if (on_request && request_back >= latency && request_back <= latency + fills)
+          continue;
+        if (on_ack && on_request && ack_back != request_back)
+          what = $sformatf("acknowledgment at R - %0d and request at R - %0d", ack_back, request_back);
+        else if (on_ack && on_request)
+          what = $sformatf("acknowledgment and request at R - %0d", ack_back);
+        else if (on_ack)
+          what = $sformatf("acknowledgment at R - %0d", ack_back);
+        else if (on_request)
+          what = $sformatf("request at R - %0d", request_back);
+        else
+          what = "no discard";
+        what = {what, ", read ", read_name};
+
+        // the other responses wait for the credits
+        if (variant == 2) begin
+          rsp_from = model.rsp_log.size();
+          void'(fill_request(50, key));
+          void'(sync_request(51, 0));
+          wait_sent();
+          cycles(150);
+          expect_equal(model.rsp_log.size() - rsp_from, 0, "responses while the credits are held");
+        end
+
+        cycles(10);
+        read_pin = core_cycle + 6;
+        response = read_pin + latency;
+        ack_pin = response - ack_back;
+        request_pin = response - request_back;
+        case (variant)
+          1:       release_count = 1;
+          2:       release_count = 3;
+          default: release_count = 0;
+        endcase
+        release_pin = read_pin + (variant == 1 ? 6 : 1);
+        if (on_ack)
+          stray_ack(4'd11, 13, 0, ack_pin);
+        rsp_from = model.rsp_log.size();
+        handover_read(read_pin, key, fills, request_pin, on_request, release_pin, release_count, read_sent, request_sent);
+        wait_strays();
+        wait_cfg(14);
+        first = last_read_data(14)[1];
+        answered = last_read_cycle(14);
+
+        // R of the read without discards
+        if (trial < 0) begin
+          latency = int'(answered - read_pin);
+          if (latency < 3 || latency > 30) begin
+            model.fail($sformatf("CFG_RSP of a read %s %0d cycles after its request", read_name, latency));
+            latency = 3;
+          end
+          if (variant > 0)
+            expect_equal(latency > 3, 1, $sformatf("CFG_RSP of a read %s later than the earliest cycle", read_name));
+          trials = 3 * ((latency > 4 ? latency : 4) + 1) + 1;
+        end
+
+        expect_equal(int'(read_sent - read_pin), 0, $sformatf("pins cycle of the read, %s", what));
+        expect_equal(int'(answered - read_pin), latency, $sformatf("cycles from the read to its CFG_RSP, %s", what));
+        if (on_ack)
+          expect_equal(int'(stray_log[$] - response), -ack_back, $sformatf("pins cycle of the discarded acknowledgment, %s", what));
+        if (on_request)
+          expect_equal(int'(request_sent - response), -request_back, $sformatf("pins cycle of the discarded request, %s", what));
+        if (variant == 2) begin
+          expect_equal(model.rsp_log.size() - rsp_from, 3, "responses for three credits");
+          if (model.rsp_log.size() - rsp_from == 3) begin
+            expect_equal(model.rsp_log[rsp_from].opcode, OP_FILL_GRANT, "first response for three credits");
+            expect_equal(model.rsp_log[rsp_from + 1].opcode, OP_SYNC_DONE, "second response for three credits");
+            expect_equal(model.rsp_log[rsp_from + 2].opcode, OP_CFG_RSP, "third response for three credits");
+          end
+        end
+
+        cycles(4);
+        cfg_request(14, 0, REG_ERROR, 0);
+        if (variant == 1 || variant == 2)
+          rsp_single = 1;
+        wait_cfg(14);
+        second = last_read_data(14)[1];
+        if (variant == 2) begin
+          wait_grant(50, key);
+          wait_sync(51);
+        end
+        for (int c = 50; c < 50 + fills; c++)
+          wait_grant(c, key);
+
+        // judged at the cycles seen, should R or a pins cycle have moved
+        first_expected = DISCARD_STATUS && ((on_ack && stray_log[$] <= answered - 3)
+                                            || (on_request && request_sent <= answered - 3));
+        second_expected = DISCARD_STATUS && ((on_ack && stray_log[$] > answered - 3)
+                                             || (on_request && request_sent > answered - 3));
+        expect_equal(first, first_expected, $sformatf("ERROR bit 1 of the first read, %s", what));
+        expect_equal(second, second_expected, $sformatf("ERROR bit 1 of the second read, %s", what));
       end
-      for (int offset = 0; offset <= latency; offset++)
-        for (int shift = 0; shift < 2; shift++)
-          for (int pair = 0; pair < 2; pair++) begin
-            bit first;
-            bit second;
-            longint read_at;
-            longint pin;
-            outcome[variant][offset][shift][pair] = 2'b00;
-            if (port && offset == 0)
-              continue;
-            cycles(10 + shift);
-            base = core_cycle + 2;
-            read_at = base + (queued ? 3 : 0);
-            if (pair)
-              stray_ack(4'd10, 13, 0, read_at + offset - 1);
-            if (!port)
-              stray_ack(4'd11, 13, 0, read_at + offset);
-            cycles(1);
-            if (queued)
-              for (int c = 50; c < 53; c++)
-                void'(fill_request(c, key));
-            cfg_request(14, 0, REG_ERROR, 0);
-            wait_sent();
-            read_pin = last_request_cycle;
-            if (port) begin
-              cycles(offset - 1);
-              request_queue.push_back(mesh_request(4'd7, 13, 0, 0, 0));
-              wait_sent();
-              pin = last_request_cycle;
-            end
-            wait_strays();
-            if (!port)
-              pin = stray_log[$];
-            expect_equal(read_pin, read_at, "cycle of the read of ERROR");
-            expect_equal(pin - read_pin, offset, "cycles from the read of ERROR to the discard");
-            if (pair)
-              expect_equal(stray_log[$ - !port], pin - 1, "cycle of the first discard of a pair");
-            wait_cfg(14);
-            first = last_read_data(14)[1];
-            cycles(4);
-            cfg_wait(14, 0, REG_ERROR, 0);
-            second = last_read_data(14)[1];
-            for (int c = 50; c < 53; c++)
-              wait_grant(c, key);
-            outcome[variant][offset][shift][pair] = {first, second};
-            if (DISCARD_STATUS)
-              expect_equal(first | second, 1, "discard returned by one of two reads");
-          end
-      for (int offset = 0; offset <= latency; offset++)
-        for (int shift = 0; shift < 2; shift++)
-          if (outcome[variant][offset][shift][1] == 2'b11) begin
-            hits[variant]++;
-            expect_equal(outcome[variant][offset][shift][0], 2'b01, "reads around a single discard in the execute cycle");
-            phase($sformatf("%s discard %0d cycles after a read %s meets its execute cycle", port_name, offset, read_name));
-          end
-      expect_credits("discards around a read");
+      if (variant == 1 || variant == 2)
+        resume_responses();
+      wait_quiet();
+      expect_credits($sformatf("discards around a read %s", read_name));
     end
-    if (DISCARD_STATUS)
-      for (int variant = 0; variant < 3; variant++)
-        expect_equal(hits[variant] > 0, 1, $sformatf("discards counted in the execute cycle of a read, variant %0d", variant));
+
+    // Two reads of ERROR on consecutive pins cycles, so that the second
+    // executes in the cycle after the first is handed over, once with a
+    // discard at the pins with the second read
+    phase("reads of ERROR back to back");
+    for (int late = 0; late < 2; late++) begin
+      longint read_pin;
+      stray_ack(4'd2, 13, 0, 0);
+      wait_strays();
+      cycles(10);
+      read_pin = core_cycle + 1;
+      if (late)
+        stray_ack(4'd2, 13, 0, read_pin + 1);
+      cfg_request(14, 0, REG_ERROR, 0);
+      cfg_request(15, 0, REG_ERROR, 0);
+      wait_strays();
+      wait_cfg(14);
+      wait_cfg(15);
+      expect_equal(int'(last_request_cycle - read_pin), 1, "pins cycle of the second read of ERROR");
+      if (late)
+        expect_equal(int'(stray_log[$] - read_pin), 1, "pins cycle of the discard with the second read");
+      expect_equal(last_read_data(14), discard_error(), "ERROR of the first of two reads back to back");
+      expect_equal(last_read_data(15), late ? discard_error() : 0, "ERROR of the second of two reads back to back");
+    end
+    cfg_read_exact(14, REG_ERROR, 0);
   endtask
 
   // Discards just before a reset and messages in mid-reset: the reset clears
