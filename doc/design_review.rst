@@ -405,7 +405,12 @@ change list equal to the patch, gate by gate.
      - The plan gave no test of bit 1.
      - medium
      - The bench's config and reset runs test discards on each port, back
-       to back, in the cycle of a read, after reset and with no discard.
+       to back, after reset and with no discard, a refused write to ERROR,
+       two reads of ERROR in consecutive cycles, and discards at R - 4 to
+       R around the response of a read sent alone, held by the response
+       credits, behind other responses and behind three fills. Four fault
+       copies of the RTL (clear at execution, hand-over discard lost, one
+       returned early, no clear) each fail the bench.
      - bench runs ``test=config``, ``test=reset_core``, ``test=reset_both``
    * - M7
      - The new register's D is reached from rst_core_n through the scan-mode

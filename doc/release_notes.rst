@@ -6,15 +6,17 @@
 TIF Release Notes
 ========================
 
-1 Release 1.3, Not Signed Off
-=============================
+1 Release 1.3
+=============
 
 Release 1.3 adds bit 1 of ERROR, set when a message on mesh_req or
 mesh_ack is discarded because its opcode is not listed for its port (TIF
 Interface Specification, sections 4.2 and 6.1). It is made in metal alone
-on base B, release 1.2 with spare cells. It is not signed off: the whole
-sign-off of the revision and the release run were not run (README,
-section 1).
+on base B, release 1.2 with spare cells, and signed off by ``make signoff
+RELEASE=1`` from a clean checkout of commit 376dc47 (run 26), which
+rebuilds base B, checks its recorded hashes, makes the revision and signs
+it off. The hand-off views, the chain list and the pin lists are built from
+the revision's database, and its LEF pins equal base B's.
 
 1.1 Base B
 ----------
@@ -45,29 +47,89 @@ IR drop                     0.77%      0.90%      the new placement; not analyse
 1.2 The Metal Revision
 ----------------------
 
-The change list eco/discard_status.tcl uses 26 spare gates and one spare
-flop, listed by the stage in spares_used.txt. On base B they came from
-groups 09, 12, 18, 19, 21, 22, 24 and 27, and the stage routed 59 nets
-again with no violation. The nets changed are the 26 new gate outputs, the
-new register's output, its clock (from a gated leaf to an ungated leaf),
-the D input of ``cfg_rsp_value[1]``, the anchor nets of the pin, response
-and reset registers that the new gates read, and the tie nets of the
-groups used. Spares used and left, by type, are given in the table below.
+The RTL change is eco/discard_status.patch (commit 62701f8), and the metal
+revision is made by the stage eco_metal with the change list
+eco/discard_status.tcl (commit b6a4f93). Bit 1 leaves with the response of
+a read of ERROR as it stands in the cycle that the response is handed to
+the response port, and is cleared a cycle later from registers alone (TIF
+Interface Specification, section 6.1). The first change list cleared it in
+the read's execute cycle from the queue-head address and missed setup by
+640 ps at SS (run 24).
+
+The revision uses 30 spare gates and 4 spare flops from groups 09, 12, 18,
+21, 24, 25, 27 and 30, and the stage routed 72 nets again with no
+violation. The nets changed are the 34 outputs of the spares used, the 22
+anchor nets of base B that they read (the pin, response and core reset
+registers, and the buffer behind request opcode bit 3), the input of the
+gate that forms bit 1 of the response port's data register, the 8 tie nets
+of the groups used, and the 4 gated leaves that the spare flops left and the
+4 ungated leaves they joined. Spares used and left, by type, are given in
+the table below.
 
 =========  ==========  ====
 Type       Used        Left
 =========  ==========  ====
-SDFHx1     1           39
-NAND2x1    4           156
-NOR2x1     11          149
-INVx1      6           114
+SDFHx1     4           36
+NAND2x1    7           153
+NOR2x1     9           151
+INVx1      8           112
 AOI21x1    2           38
 OAI21x1    2           38
-XOR2x1     1           39
 AOI22x1    0           40
-OAI22x1    0           40
+OAI22x1    1           39
+XOR2x1     1           39
 BUFx2      0           40
 =========  ==========  ====
+
+The figures of the revision against base B and release 1.2 are given in the
+table below, from run 26 (S: sign-off, P: the project's own checks).
+
+==============================  ===========  ===========  ===========  ===========================================
+Figure                          1.2          Base B       1.3          Cause of the move from base B
+==============================  ===========  ===========  ===========  ===========================================
+setup, SS (S)                   +63.4 ps     +68.2 ps     +64.1 ps     a spare gate on the buffer of request
+                                                                       opcode bit 3, which starts the slowest path
+hold, func, SS / TT / FF (S)    +56.0 /      +39.3 /      +40.3 /      new wires on the anchor nets, within 1 ps
+                                +33.3 /      +26.4 /      +27.2 /
+                                +13.3 ps     +12.2 ps     +12.2 ps
+hold, shift, SS / TT / FF (S)   +32.0 /      +34.4 /      +34.4 /      none
+                                +21.3 /      +22.6 /      +22.6 /
+                                +13.3 ps     +12.2 ps     +12.2 ps
+standard-cell power (S)         10.188 mW    10.164 mW    10.173 mW    four flops on ungated leaves and new wires
+standard-cell area (S)          7,969.0 um2  8,154.8 um2  8,154.8 um2  none: the spares are counted used or not
+static IR drop (S)              0.77%        0.90%        0.90%        none
+registers (S)                   10,468       10,468       10,472       the four registers of the change
+excepted endpoints (S)          24,998       24,998       25,002       the two reset registers of the change under
+                                                                       both reset exceptions of shift mode
+hold buffers (P)                2.64%        2.56%        2.56%        none
+clk_core skew, SS / TT / FF     62.5 /       62.8 /       62.8 /       none: each new flop is on a last-level
+(P)                             46.3 /       46.9 /       46.9 /       leaf of the ungated tree
+                                37.2 ps      42.2 ps      42.2 ps
+clk_core insertion, SS (P)      321.0 ps     308.6 ps     308.6 ps     none
+SRAM input hold, FF (P)         +12.8 ps     +10.5 ps     +10.5 ps     none
+SLVT share (P)                  13.28%       14.73%       14.73%       none: the spares are RVT
+==============================  ===========  ===========  ===========  ===========================================
+
+1.3 Weaknesses of 1.3
+---------------------
+
+The weaknesses of release 1.2 (section 2.3) stand, and these are added.
+
+- Bit 1 is sampled at the response hand-over and bit 0 at execution, so a
+  read of ERROR reports the two bits as they stood in different cycles.
+  The specification states both rules.
+- The bench sends discards only in its config and reset runs. The random
+  and workload runs check bit 1 only as zero, so there is no random mix of
+  discards, reads of ERROR and response back-pressure.
+- The revision's equivalence with the patched RTL is proven in two steps
+  through the patched RTL's own synthesis, since eqcheck found no relation
+  between the registers in one step within 900 s.
+- The stage routes every touched net again in full, four clock leaves
+  among them, and sign-off counts 86 rerouted nets against the 72 that the
+  stage touched; the other 14 were not traced.
+- No case forces a routing violation in the metal stage, so the handling of
+  a failed route (review row M10) has not been seen to work.
+
 
 2 Release 1.2
 =============

@@ -27,8 +27,9 @@ and routed 72 nets again in 40 seconds::
   [INFO FLW-0041] metal ECO routing left 0 violations
 
 The request decode took group 18 under the mesh_req pins, the
-acknowledgment decode groups 09 and 12, the set and hold logic groups 21 and
-24, and the address compare groups 27 and 30 beside the response registers.
+acknowledgment decode groups 09 and 12, the set and hold logic groups 21,
+24 and 25, and the address compare groups 27 and 30 beside the response
+registers.
 The first attempt hung one new flop on a tree net above the last level,
 which drives five flops besides buffers and clock gates, and ``make
 targets`` failed on it::

@@ -39,6 +39,8 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 22   a57ad64  sign-off FAIL     +64.9   0        +11.9   .         0    8,048    r22_base_b_first
 23   bd52695  sign-off PASS     +68.2   0        +12.2   .         0    8,155    r23_base_b
 24   f735b42  revision partial  -640.1  -669.3   +12.2   .         0    8,155    r24_metal_revision
+25   b6a4f93  revision partial  +64.1   0        +12.2   .         0    8,155    r25_metal_handover
+26   376dc47  sign-off PASS     +64.1   0        +12.2   .         0    8,155    r26_release_1_3
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -58,4 +60,7 @@ only its goal on standard-cell power.
 Run 22 failed only its goal on standard-cell power. Run 24 is the metal
 revision on run 23's database with some sign-off groups alone (equivalence,
 RTL, structure, frozen, slack and power) and the project's component, layer
-and target checks.
+and target checks. Run 25 is the reworked revision, with every sign-off
+group but the function checks and goals run in groups; run 26 is the
+release run of 1.3 from a clean checkout, on the same revision byte for
+byte.
