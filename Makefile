@@ -8,9 +8,8 @@ SHELL := /bin/bash
 
 all: place
 
-# rtl/ stays as it built base B. The metal revision's RTL is a copy with the
-# patches of eco/ applied, and its design file names the copy and builds
-# the testbench with the revision's register bits.
+# The metal revision's RTL is base B's frozen RTL with the patches of eco/
+# applied. It must equal rtl/, which holds the function of release 1.3.
 ECO_PATCHES := eco/discard_status.patch
 ECO_SOURCE  := build/eco
 ECO_DESIGN  := $(ECO_SOURCE)/design.json
@@ -51,29 +50,41 @@ bench: eco-rtl
 # RTL of the metal-only revision
 # ----------------------------------------------------------------------------
 
-# rtl/ stays as it built base B. The revision's RTL is a copy with the
-# patches of eco/ applied, and its design file names the copy and builds
-# the testbench with the revision's register bits.
+.PHONY: eco-rtl eco-synth eco-rtl-bad
 
-.PHONY: eco-rtl eco-synth
+BASE_B_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("base_b/design.json"))["files"]))')
 
 eco-rtl: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json $(RTL_FILES) $(ECO_PATCHES)
+$(ECO_DESIGN): base_b/design.json $(BASE_B_RTL) $(ECO_PATCHES) $(RTL_FILES)
 	rm -rf $(ECO_SOURCE)/rtl
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/rtl
+	cp -r base_b/rtl $(ECO_SOURCE)/rtl
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-		design["files"] = ["$(ECO_SOURCE)/" + name for name in design["files"]]; \
+	diff -r $(ECO_SOURCE)/rtl rtl
+	python3 -c 'import json, sys; design = json.load(open("base_b/design.json")); \
+		design["files"] = [name.replace("base_b/", "$(ECO_SOURCE)/", 1) for name in design["files"]]; \
 		design["bench"]["defines"] = sys.argv[1:]; \
 		json.dump(design, open("$@", "w"), indent=2)' $(ECO_DEFINES)
 
+# The bad case changes one added line of the patch, so that the patched copy
+# differs from rtl/ by one assignment.
+eco-rtl-bad:
+	rm -rf $(ECO_SOURCE)/bad
+	mkdir -p $(ECO_SOURCE)/bad
+	cp -r base_b/rtl $(ECO_SOURCE)/bad/rtl
+	sed 's/^+\( *discard_last <= \)discard;/+\11'"'"'b0;/' $(ECO_PATCHES) > $(ECO_SOURCE)/bad/change.patch
+	! cmp -s $(ECO_PATCHES) $(ECO_SOURCE)/bad/change.patch
+	patch -s -d $(ECO_SOURCE)/bad -p1 < $(ECO_SOURCE)/bad/change.patch
+	! diff -r $(ECO_SOURCE)/bad/rtl rtl
+	@echo "the revision's RTL check rejects the bad case"
+
 eco-synth: $(ECO_SYNTH)/tif.v
 
-$(ECO_SYNTH)/tif.v: $(ECO_DESIGN) $(SYNTH_TCL) $(TIF_SDC)
+$(ECO_SYNTH)/tif.v: $(ECO_DESIGN) tools/base_b/synth.tcl base_b/constraints/tif_func.sdc
 	mkdir -p $(ECO_SYNTH)
-	FLOW_HOME=$(FLOW_HOME) $(SYNTH_CMD) $@ $(TIF_SDC) $(ECO_SYNTH) $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
+	FLOW_HOME=$(FLOW_HOME) $(SYNTH_EXE) tools/base_b/synth.tcl $@ base_b/constraints/tif_func.sdc $(ECO_SYNTH) \
+		$(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) \
 		> $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------

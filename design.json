@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_d2d",
@@ -73,6 +73,9 @@
       "+test=reset_link",
       "+test=reset_both",
       "+test=random"
+    ],
+    "defines": [
+      "TIF_DISCARD_STATUS"
     ]
   },
   "spec": "doc/interface.rst",
@@ -86,7 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/tif_func.sdc"
+      "constraints/tif_1250_func.sdc"
     ]
   },
   "goal": {

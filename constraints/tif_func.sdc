@@ -6,8 +6,18 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 888.9  [get_ports clk_core]
-create_clock -name clk_d2d  -period 1000.0 [get_ports clk_d2d]
+# Speed grade
+# A grade's own file sets the core period and the port budget ahead of this
+# one. Without it they are those of 1.125 GHz.
+if {![info exists core_period]} {
+    set core_period 888.9
+}
+if {![info exists port_budget]} {
+    set port_budget 440
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_d2d  -period 1000.0       [get_ports clk_d2d]
 
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_d2d]
@@ -80,17 +90,17 @@ source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival clk_core]
 
-set_input_delay  {*}$core_outside -max 440 $mesh_inputs
+set_input_delay  {*}$core_outside -max $port_budget $mesh_inputs
 set_input_delay  {*}$core_outside -min 0   $mesh_inputs
-set_output_delay {*}$core_outside -max 440 $mesh_outputs
+set_output_delay {*}$core_outside -max $port_budget $mesh_outputs
 set_output_delay {*}$core_outside -min 0   $mesh_outputs
 
 # The scan ports keep the mesh budget here, not the tester's 4 ns, which
 # holds only while the tester clocks the chains. They stand among the mesh
 # ports on the south edge and cross the same channel to the mesh stop.
-set_input_delay  {*}$core_outside -max 440 $core_scan_inputs
+set_input_delay  {*}$core_outside -max $port_budget $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
-set_output_delay {*}$core_outside -max 440 $core_scan_outputs
+set_output_delay {*}$core_outside -max $port_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
 # With scan_en held low every scan flop takes its D input, so nothing that
@@ -99,10 +109,10 @@ set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 # their clock checks. The equivalence check proves this: with scan_en held at
 # 0 it finds the routed netlist equal, register by register, to the RTL,
 # which has no scan path, so no SI value reaches a register in this mode.
-set_max_delay 1777.8 -ignore_clock_latency -to [get_pins */SI]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to [get_pins */SI]
 set_false_path -hold -to [get_pins */SI]
 
-set_input_delay  {*}$core_outside -max 440 [get_ports rst_core_n]
+set_input_delay  {*}$core_outside -max $port_budget [get_ports rst_core_n]
 set_input_delay  {*}$core_outside -min 0   [get_ports rst_core_n]
 
 # scan_clk only reaches the clock muxes, which case analysis holds on the
@@ -113,7 +123,7 @@ set_input_delay  {*}$core_outside -min 0   [get_ports rst_core_n]
 # budget counts from the clock edge.
 set core_mean 0.0
 catch {set core_mean [mean_clock_arrival clk_core]}
-set_input_delay -clock clk_core -max [expr {440 + $core_mean}] [get_ports scan_clk]
+set_input_delay -clock clk_core -max [expr {$port_budget + $core_mean}] [get_ports scan_clk]
 set_input_delay -clock clk_core -min $core_mean                [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
@@ -130,9 +140,9 @@ set_output_delay {*}$d2d_outside -min 0   $d2d_outputs
 set_input_delay  {*}$d2d_outside -max 400 [get_ports rst_d2d_n]
 set_input_delay  {*}$d2d_outside -min 0   [get_ports rst_d2d_n]
 
-set_input_delay  {*}$d2d_outside -max 440 $link_scan_inputs
+set_input_delay  {*}$d2d_outside -max $port_budget $link_scan_inputs
 set_input_delay  {*}$d2d_outside -min 0   $link_scan_inputs
-set_output_delay {*}$d2d_outside -max 440 $link_scan_outputs
+set_output_delay {*}$d2d_outside -max $port_budget $link_scan_outputs
 set_output_delay {*}$d2d_outside -min 0   $link_scan_outputs
 
 # ----------------------------------------------------------------------------
@@ -143,7 +153,7 @@ set_output_delay {*}$d2d_outside -min 0   $link_scan_outputs
 # reset synchronizer in both domains. The bound keeps the release within one
 # clk_core cycle of the pin, and hold is not checked because the synchronizer
 # absorbs the release.
-set_max_delay 888.9 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ----------------------------------------------------------------------------
@@ -154,7 +164,7 @@ set_false_path -hold -from $resets
 # two-stage synchronizers. The bound of one clk_core period keeps the pointer
 # bits and the FIFO words within one capture cycle of each other, and hold
 # between the clocks has no meaning.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_d2d]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_d2d] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_d2d]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_d2d] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_d2d]
 set_false_path -hold -from [get_clocks clk_d2d] -to [get_clocks clk_core]

@@ -149,3 +149,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TIF_ROOT)/flow/modes.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A grade's settings come last, so that they replace those above.
+ifneq ($(TIF_GRADE),)
+include $(TIF_ROOT)/flow/grade_$(TIF_GRADE).mk
+endif

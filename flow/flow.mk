@@ -4,16 +4,28 @@
 
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_CORES  ?= 8
+
+# Products
+# Without GRADE the targets are those of release 1.3, whose base B is built
+# by its frozen source in base_b/ and never by this flow. GRADE=1250 builds
+# the 1.25 GHz grade from rtl/ with this flow and the grade's settings
+# (flow/grade_1250.mk and constraints/tif_1250_func.sdc).
+ifeq ($(GRADE),)
 TIF_BUILD   ?= build/tif
+TIF_SDC     := base_b/constraints/tif_func.sdc
+else
+TIF_BUILD   ?= build/tif_$(GRADE)
+TIF_SDC     := constraints/tif_$(GRADE)_func.sdc
+endif
 TIF_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 TIF_SYNTH   := $(TIF_BUILD)/synth
 TIF_RESULTS := $(TIF_BUILD)/results/asap7/tif/base
 TIF_REPORTS := $(TIF_BUILD)/reports/asap7/tif/base
-TIF_SDC     := constraints/tif_func.sdc
 TIF_FLOW_SDC := flow/tif_flow.sdc
+export TIF_FUNC_SDC := $(CURDIR)/$(TIF_SDC)
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
-	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl
+	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl $(wildcard flow/grade_$(GRADE).mk)
 TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl flow/spares.tcl
 TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
 
@@ -28,10 +40,13 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TIF_SYNTH)/tif.v \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	TIF_GRADE=$(GRADE) \
 	$(LAYOUT_VARS)
 
 .PHONY: synth floorplan place cts route final views pins eco check-floorplan test-floorplan-check \
-	test-views-sdc-check
+	test-views-sdc-check FORCE
+
+ifneq ($(GRADE),)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -120,6 +135,29 @@ $(TIF_BUILD)/final/tif.gds: $(TIF_RESULTS)/6_final.odb
 	mkdir -p $(TIF_BUILD)/final
 	cp $(TIF_RESULTS)/6_final.gds $@
 
+else
+
+# ----------------------------------------------------------------------------
+# Base B of release 1.3
+# ----------------------------------------------------------------------------
+
+# Every stage of base B is made by the frozen source's own makefile, which
+# finds it up to date when nothing that it was built from has changed.
+BASE_B_MAKE = $(MAKE) --no-print-directory -f base_b/base_b.mk TIF_BUILD=$(TIF_BUILD) FLOW_CORES=$(FLOW_CORES)
+
+synth floorplan place cts route final:
+	$(BASE_B_MAKE) $@
+
+$(TIF_SYNTH)/tif.v $(TIF_RESULTS)/2_floorplan.odb $(TIF_RESULTS)/2_floorplan.def \
+$(TIF_RESULTS)/3_place.odb $(TIF_RESULTS)/3_place.def $(TIF_REPORTS)/place_summary.rpt \
+$(TIF_RESULTS)/4_cts.odb $(TIF_REPORTS)/cts_summary.rpt $(TIF_RESULTS)/5_route.odb \
+$(TIF_RESULTS)/6_final.odb $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds: FORCE
+	$(BASE_B_MAKE) $@
+
+FORCE:
+
+endif
+
 # ----------------------------------------------------------------------------
 # ECO on the routed block
 # ----------------------------------------------------------------------------
@@ -162,9 +200,8 @@ $(TIF_ECO)/tif.gds: $(TIF_ECO_RESULTS)/6_final.odb
 # Base B and its metal-only revision
 # ----------------------------------------------------------------------------
 
-# Base B is the final layout of rtl/ and this flow. Its content hashes are
-# committed, and a rebuild must give them again before a revision is made
-# on it.
+# Base B is the final layout of base_b/. Its content hashes are committed,
+# and a rebuild must give them again before a revision is made on it.
 BASE_HASHES       := eco/base_b.sha256
 ECO_CHANGE        ?= eco/discard_status.tcl
 TIF_METAL         := $(TIF_BUILD)/metal
@@ -180,6 +217,14 @@ base-check: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds $(BASE_HASHES)
 		--check $(BASE_HASHES)
 
 eco-metal: $(TIF_METAL)/tif.def $(TIF_METAL)/tif.gds
+
+# The revision of release 1.3 is rebuilt to the content of run 26.
+METAL_HASHES := eco/metal.sha256
+
+.PHONY: metal-check
+
+metal-check: $(TIF_METAL)/tif.def $(TIF_METAL)/tif.gds $(METAL_HASHES)
+	python3 scripts/content_hash.py --def $(TIF_METAL)/tif.def --gds $(TIF_METAL)/tif.gds --check $(METAL_HASHES)
 
 # The revision starts from base B's database only after its hashes match.
 $(TIF_METAL_RESULTS)/6_1_fill.odb: $(TIF_RESULTS)/6_final.odb flow/eco_metal.tcl $(ECO_CHANGE) $(BASE_HASHES)

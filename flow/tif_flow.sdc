@@ -2,7 +2,12 @@
 # tif_flow.sdc  Functional constraints as the layout flow reads them
 # ============================================================================
 
-source $::env(TIF_ROOT)/constraints/tif_func.sdc
+# The grade's functional constraints, or those of 1.125 GHz
+if {[info exists ::env(TIF_FUNC_SDC)]} {
+    source $::env(TIF_FUNC_SDC)
+} else {
+    source $::env(TIF_ROOT)/constraints/tif_func.sdc
+}
 
 # The layout timer infers a clock-gating check where scan_clk meets clk_core
 # in the clock mux cell, and repair then works on it. The tester holds

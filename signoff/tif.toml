@@ -3,11 +3,25 @@
 # ============================================================================
 
 include = ["signoff/tif.limits.toml", "signoff/tif_common.toml"]
-design  = "design.json"
+name    = "tif-base"
+design  = "base_b/design.json"
 patience = 3
 
 [vars]
 build = "build/tif"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The constraints of 1.125 GHz as taped out with base B
+[[mode]]
+name = "func"
+sdc  = ["base_b/constraints/tif_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["base_b/constraints/tif_shift.sdc"]
 
 [files]
 synth = "$build/synth/tif.v"

@@ -1,18 +1,6 @@
 # ============================================================================
-# tif_common.toml  Modes, macros, scan, structure and crossings of TIF
+# tif_common.toml  Macros, scan, structure and crossings of TIF
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tif_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tif_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -10,6 +10,19 @@ patience = 3
 [vars]
 build = "build/tif"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The constraints of 1.125 GHz as taped out with base B
+[[mode]]
+name = "func"
+sdc  = ["base_b/constraints/tif_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["base_b/constraints/tif_shift.sdc"]
+
 # The revision's RTL is rtl/ with the patches of eco/ (make eco-rtl), and
 # files.synth is that RTL synthesized again (make eco-synth).
 [files]
