@@ -91,24 +91,31 @@ $(ECO_SYNTH)/tif.v: $(ECO_DESIGN) tools/base_b/synth.tcl base_b/constraints/tif_
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The early check of the placed database: base B's, or the grade's
 signoff-early: place
-	signoff run signoff/tif.toml --early $(TIF_RESULTS)/3_place.def
+	signoff run $(if $(GRADE),signoff/tif_$(GRADE).toml,signoff/tif.toml) --early $(TIF_RESULTS)/3_place.def
+
+# RELEASE=1 applies the release bars, under which nothing may be open.
+# RECORD=1 writes the run's figures into runs/signoff.csv under the
+# configuration's name.
+SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
+ifeq ($(GRADE),)
+
+SIGNOFF_CONFIG := signoff/tif_eco.toml
 
 # The whole sign-off of release 1.3, then the project's own checks of what it
-# does not measure. Base B is rebuilt and must give its recorded hashes, the
-# metal revision is made on it, and every check runs on the revision, the
-# bad cases of the revision's own checks included. Every step runs, and the
-# target fails if any of them failed. The views are built first, since
-# sign-off compares the pin lists with the committed ones and builds
-# nothing itself.
-# RELEASE=1 applies the release bars, under which nothing may be open.
-SIGNOFF_FLAGS := -j 6 $(if $(filter 1,$(RELEASE)),--release)
-
-signoff: eco-metal eco-rtl eco-synth
+# does not measure. Base B is rebuilt from base_b/ and must give its
+# recorded hashes, the metal revision is made on it and must give those of
+# run 26, and every check runs on the revision, the bad cases of the
+# revision's own checks included. Every step runs, and the target fails if
+# any of them failed. The views are built first, since sign-off compares the
+# pin lists with the committed ones and builds nothing itself.
+signoff: eco-metal metal-check eco-rtl eco-synth
 	$(MAKE) --no-print-directory -j 4 VIEWS_FROM=metal views
 	$(MAKE) --no-print-directory SPARE_DEF=$(TIF_METAL)/tif.def spare-map
 	status=0; \
-	signoff run signoff/tif_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) TARGETS_STAGE=metal targets || status=1; \
 	$(MAKE) SCAN_RESULTS=$(TIF_METAL_RESULTS) SCAN_STAGE=6_final SCAN_BUILD=$(TIF_BUILD)/scan_metal \
 		scan-shift || status=1; \
@@ -119,22 +126,45 @@ signoff: eco-metal eco-rtl eco-synth
 	$(MAKE) eco-layers || status=1; \
 	$(MAKE) eco-lef-pins || status=1; \
 	$(MAKE) eco-equiv || status=1; \
-	$(MAKE) eco-components-bad eco-layers-bad eco-lef-pins-bad eco-equiv-bad || status=1; \
+	$(MAKE) eco-rtl-bad eco-lef-pins-bad eco-equiv-bad || status=1; \
 	exit $$status
 
-# Base B alone, as it was signed off before the revision
+# Base B alone, as it was signed off before the revision, with a record of
+# its own under the name tif-base
 signoff-base: final pins
 	status=0; \
 	signoff run signoff/tif.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) SCAN_STAGE=6_final scan-shift || status=1; \
+	$(MAKE) DESIGN_FILE=base_b/design.json xcheck || status=1; \
+	$(MAKE) DESIGN_FILE=base_b/design.json sram-idle || status=1; \
+	$(MAKE) TIF_RTL="$(BASE_B_RTL)" mutant-proof || status=1; \
+	exit $$status
+
+else
+
+SIGNOFF_CONFIG := signoff/tif_$(GRADE).toml
+
+# The whole sign-off of a speed grade, then the project's own checks, as
+# for release 1.3. Its outline, macro places and pins are compared with
+# those that release 1.3 left in doc/pins/abstract.txt.
+signoff: final
+	$(MAKE) --no-print-directory -j 4 views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) SCAN_STAGE=6_final scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) sram-idle || status=1; \
 	$(MAKE) mutant-proof || status=1; \
+	$(MAKE) SPARE_DEF=$(TIF_BUILD)/final/tif.def ECO_CHECKS=$(TIF_BUILD)/checks spare-reach || status=1; \
+	$(MAKE) ECO_CHECKS=$(TIF_BUILD)/checks grade-lef-pins grade-lef-pins-bad || status=1; \
 	exit $$status
+
+endif
 
 ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/tif build/signoff
+	rm -rf build/tif build/tif_* build/signoff

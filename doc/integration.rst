@@ -929,8 +929,9 @@ end, 8 in the central gap and 2 in each way's pin channel.
 A metal ECO of the block is made as release 1.3 was made.
 
 1. Write the RTL change as a patch in eco/ and list it in ECO_PATCHES.
-   ``make eco-rtl`` applies it to a copy of rtl/, which the testbench and
-   sign-off read (build/eco).
+   ``make eco-rtl`` applies it to a copy of base B's frozen RTL
+   (base_b/rtl), which the testbench and sign-off read (build/eco), and
+   fails unless the copy equals rtl/. rtl/ therefore takes the same change.
 2. Write the change list (eco/discard_status.tcl is the example). Each
    new gate or register is named by its function and spare kind, and each
    input by a new cell or an anchor, which is a pin of a named register or
@@ -939,39 +940,46 @@ A metal ECO of the block is made as release 1.3 was made.
    the function allows: a path that starts at a register has the whole
    period for the x1 spares and their wires, while a path that joins a
    late net of base B seldom does.
-3. Rebuild base B (``make final``) and check its hashes (``make
-   base-check``). ``make eco-metal`` then makes the change on base B's
-   routed database and writes spares_used.txt and spare_names.txt beside
-   it.
-4. Run ``make eco-components``, ``make eco-layers``, ``make eco-lef-pins``
-   and ``make eco-equiv``, then ``make signoff``, which signs off the
-   revision with signoff/tif_eco.toml and runs the project's checks and
-   their bad cases on it.
+3. Rebuild base B (``make final``, from base_b/) and check its hashes
+   (``make base-check``). ``make eco-metal`` then makes the change on base
+   B's routed database and writes spares_used.txt and spare_names.txt
+   beside it.
+4. Run ``make eco-lef-pins`` and ``make eco-equiv``, then ``make signoff``,
+   which signs off the revision with signoff/tif_eco.toml and runs the
+   project's checks and their bad cases on it. ``make eco-components`` and
+   ``make eco-layers`` report what changed and where.
 
 A register that the change adds is not on a scan chain. Its clock pin is
 moved from the gated leaf of its spare to the nearest net of the ungated
 tree that drives flops alone, below the register named in the change list.
 Any timing repair must use spares too.
 
+base_b/ holds what built base B, as it was taped out: its RTL, its
+constraints, its flow settings, scripts and make rules, with its synthesis
+script and repair settings in tools/base_b. Nothing in it is edited, and a
+change of the flow for a later implementation, such as the 1.25 GHz grade
+of section 11, never reaches it. The sign-off configurations of base B and
+of its revisions read its constraints.
+
 9.3 Checks That Bound an ECO
 ----------------------------
 
-The checks in the table below bound a metal ECO. Each of the project's own
-checks is seen to fail on the bad case that its target makes.
+The checks in the table below bound a metal ECO. The frozen check of the
+sign-off command is the judge of the revision's components and base
+layers. Each of the project's own checks is seen to fail on the bad case
+that its target makes.
 
 ==========================  ==================================================
 Check                       Bound
 ==========================  ==================================================
 make base-check             the rebuilt base B has the committed DEF and GDS
                             content hashes (eco/base_b.sha256)
-make eco-components         every component has the name, master, status,
-                            location and orientation of base B; the bad case
-                            moves one spare by a site (eco-components-bad)
-make eco-layers             every GDS layer below M1 (wells, diffusion, gate,
-                            local interconnect and V0) and every marker layer
-                            equals base B's by XOR; the changed metal and via
-                            layers are listed with their boxes; the bad case
-                            moves one gate shape (eco-layers-bad)
+make metal-check            the rebuilt revision of release 1.3 has the DEF
+                            and GDS content hashes of run 26
+                            (eco/metal.sha256)
+make eco-rtl                the patched copy of base B's RTL equals rtl/;
+                            the bad case changes one added line of the
+                            patch (eco-rtl-bad)
 make eco-lef-pins           every pin of the revision's LEF abstract equals
                             base B's; the bad case moves one pin shape
                             (eco-lef-pins-bad)
@@ -985,6 +993,11 @@ sign-off, frozen table      placement, base layers, pins, pin order, outline
                             and ports of base B are kept, so only wires and
                             vias change
 ==========================  ==================================================
+
+Two reports with no verdict of their own show what a revision changed:
+``make eco-components`` lists the components added, removed, moved,
+re-mastered or with a new status, and ``make eco-layers`` lists the GDS
+layers that differ from base B's by XOR, with their boxes.
 
 10 Known Limits
 ===============

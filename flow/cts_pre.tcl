@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl  SRAM clock pins and clock gates before the tree
+# cts_pre.tcl  SRAM clocks, clock gates and resets before the tree
 # ============================================================================
 
 # The SRAM clock pins leave the clock net while the register tree is built,
@@ -66,6 +66,88 @@ foreach inst [$block getInsts] {
     $inst setLocation $x $y
     incr gate_count
 }
+
+# Reset synchronizers
+# Each synchronizer named by TIF_RESET_SYNC_AT_PIN (instance:port) is moved
+# to the pin of its reset, with the reset's bypass gates. Its assertion is bounded by one period from the
+# pin, and the released reset then has a whole cycle of its own clock to
+# reach the registers. Placement repair buffered the reset toward the old
+# places, so the buffers between the port buffer and the reset's loads are
+# taken out, and repair after the tree buffers the reset again where it
+# needs to.
+proc reset_buffers {net depth} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        if {$depth > 16} {
+            utl::error FLW 44 "the reset tree of [$net getName] is deeper than 16 buffers"
+        }
+        lappend buffers [$inst getName] {*}[reset_buffers [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
+    }
+    return $buffers
+}
+
+set sync_moved 0
+set sync_gates 0
+set sync_buffers 0
+if {[info exists ::env(TIF_RESET_SYNC_AT_PIN)]} {
+    set core [$block getCoreArea]
+    foreach pair $::env(TIF_RESET_SYNC_AT_PIN) {
+        lassign [split $pair :] sync port
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            utl::error FLW 44 "no reset port $port"
+        }
+
+        # Buffers behind the port buffer
+        set port_buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set port_buffer [$iterm getInst]
+            }
+        }
+        if {$port_buffer eq ""} {
+            utl::error FLW 44 "reset port $port has no port buffer"
+        }
+        set buffers [lsort -unique [reset_buffers [[$port_buffer getFirstOutput] getNet] 0]]
+        if {[llength $buffers] > 0} {
+            remove_buffers {*}$buffers
+        }
+        incr sync_buffers [llength $buffers]
+
+        # Synchronizer flops
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set flops 0
+        foreach inst [$block getInsts] {
+            if {![string match "${sync}.stages*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+            set height [[$inst getMaster] getHeight]
+            $inst setLocation $x [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+            incr flops
+        }
+        if {$flops != 2} {
+            utl::error FLW 44 "$sync has $flops synchronizer flops, not 2"
+        }
+        incr sync_moved $flops
+
+        # Bypass gates
+        # The gates that the reset reaches besides the flops pass it only
+        # in scan mode, so they follow it to the pin.
+        foreach iterm [[[$port_buffer getFirstOutput] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
+            set height [[$inst getMaster] getHeight]
+            $inst setLocation $x [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+            incr sync_gates
+        }
+    }
+}
+utl::info FLW 44 "$sync_moved reset synchronizer flops and $sync_gates bypass gates moved to their reset pins,\
+    $sync_buffers reset buffers taken out"
+
 if {$gate_count > 0} {
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

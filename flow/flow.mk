@@ -10,13 +10,15 @@ FLOW_CORES  ?= 8
 # by its frozen source in base_b/ and never by this flow. GRADE=1250 builds
 # the 1.25 GHz grade from rtl/ with this flow and the grade's settings
 # (flow/grade_1250.mk and constraints/tif_1250_func.sdc).
+# TIF_MODE_SDC gives a mode's constraints, as sign-off reads them.
 ifeq ($(GRADE),)
-TIF_BUILD   ?= build/tif
-TIF_SDC     := base_b/constraints/tif_func.sdc
+TIF_BUILD    ?= build/tif
+TIF_MODE_SDC  = base_b/constraints/tif_$(1).sdc
 else
-TIF_BUILD   ?= build/tif_$(GRADE)
-TIF_SDC     := constraints/tif_$(GRADE)_func.sdc
+TIF_BUILD    ?= build/tif_$(GRADE)
+TIF_MODE_SDC  = constraints/tif_$(GRADE)_$(1).sdc
 endif
+TIF_SDC      := $(call TIF_MODE_SDC,func)
 TIF_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 TIF_SYNTH   := $(TIF_BUILD)/synth
@@ -27,7 +29,7 @@ export TIF_FUNC_SDC := $(CURDIR)/$(TIF_SDC)
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl $(wildcard flow/grade_$(GRADE).mk)
 TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl flow/spares.tcl
-TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc constraints/tif_shift.sdc
+TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc $(call TIF_MODE_SDC,shift)
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. Scan and gating cells are placed by their own steps, and DFFHQx4 has
@@ -305,9 +307,9 @@ $(TIF_VIEWS)/tif_%.spef: $(TIF_VIEWS)/tif.spef
 # sign-off does; the layout tool mistakes the scan clock's data arrival at
 # the register clock pins for clock latency there.
 $(TIF_VIEWS)/tif_%.sdc: $(TIF_VIEWS)/tif.spef $(VIEWS_DEF) flow/views_sdc.tcl flow/views_session.tcl \
-		constraints/tif_func.sdc constraints/tif_shift.sdc
+		$(call TIF_MODE_SDC,func) $(call TIF_MODE_SDC,shift)
 	$(VIEWS_SESSION) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
-		VIEWS_SDC=constraints/tif_$(firstword $(subst _, ,$*)).sdc VIEWS_STANDALONE=$@ \
+		VIEWS_SDC=$(call TIF_MODE_SDC,$(firstword $(subst _, ,$*))) VIEWS_STANDALONE=$@ \
 		openroad -exit -no_init -threads $(FLOW_CORES) flow/views_sdc.tcl \
 		> $(@:.sdc=.log) 2>&1 || { tail -20 $(@:.sdc=.log); rm -f $@; exit 1; }
 
@@ -316,7 +318,7 @@ $(TIF_VIEWS)/tif_%.sdc: $(TIF_VIEWS)/tif.spef $(VIEWS_DEF) flow/views_sdc.tcl fl
 # worst slacks.
 $(TIF_VIEWS)/tif_%.check: $(TIF_VIEWS)/tif_%.sdc flow/views_sdc_check.tcl
 	$(VIEWS_SESSION) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
-		VIEWS_SDC=constraints/tif_$(firstword $(subst _, ,$*)).sdc VIEWS_STANDALONE=$< \
+		VIEWS_SDC=$(call TIF_MODE_SDC,$(firstword $(subst _, ,$*))) VIEWS_STANDALONE=$< \
 		openroad -exit -no_init -threads $(FLOW_CORES) flow/views_sdc_check.tcl \
 		> $@.log 2>&1 || { grep -v '^\[' $@.log | tail -40; exit 1; }
 	sed -n '/^constraint /,$$p' $@.log > $@
@@ -349,7 +351,7 @@ test-views-sdc-check: $(TIF_VIEWS)/tif_func_SS.sdc
 	echo "set_input_delay -clock clk_core -max $$(echo "$$late + 1" | bc) [get_ports mesh_req_valid]" \
 		>> $(TIF_VIEWS)/bad/tif_func_SS.sdc
 	! cmp -s $< $(TIF_VIEWS)/bad/tif_func_SS.sdc
-	! $(VIEWS_SESSION) VIEWS_CORNER=SS VIEWS_SDC=constraints/tif_func.sdc \
+	! $(VIEWS_SESSION) VIEWS_CORNER=SS VIEWS_SDC=$(call TIF_MODE_SDC,func) \
 		VIEWS_STANDALONE=$(TIF_VIEWS)/bad/tif_func_SS.sdc \
 		openroad -exit -no_init -threads $(FLOW_CORES) flow/views_sdc_check.tcl \
 		> $(TIF_VIEWS)/bad/check.log 2>&1

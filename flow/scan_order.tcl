@@ -73,21 +73,27 @@ proc scan_order_trace {index} {
         utl::error FLW 31 "scan chain $index holds no flop"
     }
     # The exit must hang on the last flop's output or on a buffer behind it.
+    # Repair may also buffer the flop's functional loads, so every buffer
+    # branch is followed.
     set reached 0
-    set walk $net
-    for {set level 0} {$level < 5 && !$reached} {incr level} {
-        if {$walk eq $exit_net} {
-            set reached 1
-            break
-        }
-        set next NULL
-        foreach iterm [$walk getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                set next [[[$iterm getInst] getFirstOutput] getNet]
+    set front [list $net]
+    for {set level 0} {$level < 5 && !$reached && [llength $front] > 0} {incr level} {
+        set next_front {}
+        foreach walk $front {
+            if {$walk eq $exit_net} {
+                set reached 1
+                break
+            }
+            foreach iterm [$walk getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    set next [[[$iterm getInst] getFirstOutput] getNet]
+                    if {$next ne "NULL"} {
+                        lappend next_front $next
+                    }
+                }
             }
         }
-        if {$next eq "NULL"} break
-        set walk $next
+        set front $next_front
     }
     if {!$reached} {
         utl::error FLW 31 "scan chain $index does not reach scan_out\[$index\]"

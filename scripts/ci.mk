@@ -3,7 +3,7 @@
 # ============================================================================
 
 PLACE_CHECK_BUILD ?= $(TIF_BUILD)/place_check
-PLACE_CHECK_SDCS  ?= constraints/tif_func.sdc constraints/tif_shift.sdc
+PLACE_CHECK_SDCS  ?= $(call TIF_MODE_SDC,func) $(call TIF_MODE_SDC,shift)
 PLACE_CHECK_BAD   := tests/cases/place_bad
 
 PLACE_CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_checks.mk  Metal-only ECO and spare-cell checks
+# eco_checks.mk  Metal-only ECO reports and spare-cell checks
 # ============================================================================
 
 ECO_PYTHON     ?= $(PYTHON_EXE)
@@ -9,7 +9,6 @@ ECO_DEF        ?= $(TIF_BUILD)/metal/tif.def
 ECO_GDS        ?= $(TIF_BUILD)/metal/tif.gds
 ECO_CHECKS     ?= $(TIF_BUILD)/metal/checks
 ECO_THREADS    ?= 4
-ECO_LAYERS_BAD := tests/cases/eco_layers_bad
 ECO_BASE_LEF   ?= $(TIF_BUILD)/views/tif.lef
 ECO_LEF        ?= $(TIF_BUILD)/metal/views/tif.lef
 
@@ -28,15 +27,21 @@ SPARE_REACH_CMD = python3 scripts/spare_reach.py --config flow/config.mk $(addpr
 # Runs a command into a log, prints the log and keeps the command's status.
 eco_run = mkdir -p $(ECO_CHECKS); $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
-.PHONY: eco-components eco-layers eco-lef-pins spare-reach spare-map eco-components-bad eco-layers-bad \
-	eco-lef-pins-bad spare-reach-bad
+.PHONY: eco-components eco-layers eco-lef-pins spare-reach spare-map eco-lef-pins-bad spare-reach-bad \
+	lef-pins-reference grade-lef-pins grade-lef-pins-bad
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-# The checks read finished layouts and never start the flow, so the DEF and
-# GDS are not prerequisites. A missing file fails the check.
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# What the revision changed against base B: its components, and its layers
+# by XOR. They give no verdict, since the frozen check of sign-off judges
+# the same placement and base layers. They read finished layouts and never
+# start the flow, so a missing file fails the report.
 eco-components:
 	@$(call eco_run,python3 scripts/eco_components.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF),$(ECO_CHECKS)/components.log)
 
@@ -44,11 +49,27 @@ eco-layers:
 	@test -n "$(ECO_PYTHON)" || { echo "ECO_PYTHON: no Python with the klayout module"; exit 1; }
 	@$(call eco_run,$(ECO_LAYERS) --base $(ECO_BASE_GDS) --eco $(ECO_GDS),$(ECO_CHECKS)/layers.log)
 
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
 # The revision's abstract keeps base B's pins. Base B's abstract is built
 # here, since a release run builds only the revision's views.
 eco-lef-pins:
 	$(MAKE) --no-print-directory VIEWS_FROM= $(ECO_BASE_LEF)
 	@$(call eco_run,python3 scripts/lef_pins.py --base $(ECO_BASE_LEF) --eco $(ECO_LEF),$(ECO_CHECKS)/lef_pins.log)
+
+# A grade keeps the outline, macro places and pins of release 1.3, which
+# doc/pins/abstract.txt records from the revision's abstract and DEF.
+LEF_PINS_REFERENCE := doc/pins/abstract.txt
+GRADE_LEF          ?= $(TIF_BUILD)/views/tif.lef
+GRADE_DEF          ?= $(TIF_BUILD)/final/tif.def
+
+lef-pins-reference:
+	python3 scripts/lef_pins.py --write $(LEF_PINS_REFERENCE) --eco $(ECO_LEF) --def $(ECO_DEF)
+
+grade-lef-pins:
+	@$(call eco_run,python3 scripts/lef_pins.py --base $(LEF_PINS_REFERENCE) --eco $(GRADE_LEF) --def $(GRADE_DEF),$(ECO_CHECKS)/grade_lef_pins.log)
 
 # The spare map of the integration notes, rebuilt by sign-off's view check
 spare-map:
@@ -63,38 +84,6 @@ spare-reach:
 # Failing cases
 # ----------------------------------------------------------------------------
 
-# The first spare_* instance of the ECO DEF is moved right by one site, the
-# STEP of the first ROW. The edited copy is removed once the check has
-# rejected it.
-eco-components-bad:
-	mkdir -p $(ECO_CHECKS)
-	awk '/^ROW / && !step { for (i = 1; i < NF; i++) if ($$i == "STEP") step = $$(i + 1) } \
-		/^COMPONENTS / { inside = 1 } \
-		/^END COMPONENTS/ { inside = 0 } \
-		inside && !done && $$1 == "-" && $$2 ~ /^spare_/ { name = $$2 } \
-		inside && !done && name != "" { \
-			for (i = 2; i < NF; i++) if ($$i == "(" && $$(i - 1) ~ /^(PLACED|FIXED|FIRM|COVER)$$/) { \
-				$$(i + 1) += step; done = 1; print name > "$(ECO_CHECKS)/components_bad.name"; break } } \
-		{ print } \
-		END { if (!done) { print "no placed spare_* instance in $(ECO_DEF)" > "/dev/stderr"; exit 1 } }' \
-		$(ECO_DEF) > $(ECO_CHECKS)/components_bad.def
-	! python3 scripts/eco_components.py --base $(ECO_DEF) --eco $(ECO_CHECKS)/components_bad.def \
-		> $(ECO_CHECKS)/components_bad.log 2>&1
-	grep -A1 '^FAIL  moved  *1$$' $(ECO_CHECKS)/components_bad.log | grep -qF "$$(cat $(ECO_CHECKS)/components_bad.name) ("
-	rm -f $(ECO_CHECKS)/components_bad.def
-	@echo "component check rejects $$(cat $(ECO_CHECKS)/components_bad.name) moved by one site"
-
-# One gate polygon of the ECO GDS is moved by 10 nm. The edited copy is
-# removed once the check has rejected it.
-eco-layers-bad:
-	@test -n "$(ECO_PYTHON)" || { echo "ECO_PYTHON: no Python with the klayout module"; exit 1; }
-	mkdir -p $(ECO_CHECKS)
-	$(ECO_PYTHON) $(ECO_LAYERS_BAD)/edit.py $(ECO_GDS) $(ECO_CHECKS)/layers_bad.gds
-	! $(ECO_LAYERS) --base $(ECO_GDS) --eco $(ECO_CHECKS)/layers_bad.gds > $(ECO_CHECKS)/layers_bad.log 2>&1
-	grep -q '^FAIL  layers below M1 and markers unchanged: 7/0 Gate drawing$$' $(ECO_CHECKS)/layers_bad.log
-	rm -f $(ECO_CHECKS)/layers_bad.gds
-	@echo "layer check rejects the moved gate polygon"
-
 # The first shape of the first pin of the revision's abstract is moved by
 # 0.036 um.
 eco-lef-pins-bad:
@@ -106,6 +95,22 @@ eco-lef-pins-bad:
 	grep -q '^FAIL  every pin .* (0 missing, 0 added, 1 changed)$$' $(ECO_CHECKS)/lef_pins_bad.log
 	rm -f $(ECO_CHECKS)/lef_pins_bad.lef
 	@echo "pin check rejects $$(awk '$$1 == "changed" { print $$2 }' $(ECO_CHECKS)/lef_pins_bad.log) moved by 0.036 um"
+
+# The grade's abstract with its outline 0.048 um wider and one pin shape
+# moved by 0.036 um, and its macros with the first moved by 0.048 um. Each
+# must be reported.
+grade-lef-pins-bad:
+	mkdir -p $(ECO_CHECKS)
+	perl -pe 's/^(\s*SIZE\s+)([0-9.]+)/$$1 . ($$2 + 0.048)/e; $$pin = 1 if /^\s*PIN\s/ && !/PIN\s+VDD|PIN\s+VSS/; if (!$$done && $$pin && /^\s*RECT\s+([-0-9.]+)/) { my $$x = $$1 + 0.036; s/RECT\s+[-0-9.]+/RECT $$x/; $$done = 1 }' \
+		$(GRADE_LEF) > $(ECO_CHECKS)/grade_bad.lef
+	awk '$$3 ~ /^fakeram/ && !done { $$7 += 48; done = 1 } $$3 ~ /^fakeram/ { print }' $(GRADE_DEF) > $(ECO_CHECKS)/grade_bad.def
+	! python3 scripts/lef_pins.py --base $(LEF_PINS_REFERENCE) --eco $(ECO_CHECKS)/grade_bad.lef \
+		--def $(ECO_CHECKS)/grade_bad.def > $(ECO_CHECKS)/grade_lef_pins_bad.log 2>&1
+	grep -q '^FAIL  every pin .* (0 missing, 0 added, 1 changed)$$' $(ECO_CHECKS)/grade_lef_pins_bad.log
+	grep -q '^FAIL  outline ' $(ECO_CHECKS)/grade_lef_pins_bad.log
+	grep -q '^FAIL  every macro at its base place (1 differ)$$' $(ECO_CHECKS)/grade_lef_pins_bad.log
+	rm -f $(ECO_CHECKS)/grade_bad.lef
+	@echo "outline and pin check rejects the wider outline, the moved pin and the moved macro"
 
 # The case is built for a reach of 20 um, whatever SPARE_REACH is set to.
 spare-reach-bad:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_components.py  Placement unchanged between base and ECO DEF
+# eco_components.py  Component changes between base and ECO DEF
 # ============================================================================
 
 import argparse
@@ -55,17 +55,14 @@ def main():
             changes["status changed"].append("%s %s -> %s" % (name, old["status"] or "none", new["status"] or "none"))
 
     # Report
-    failures = 0
+    # What changed and where. The frozen check of sign-off judges it.
     for kind, lines in changes.items():
-        print(("ok    " if not lines else "FAIL  ") + "%-15s %d" % (kind, len(lines)))
+        print("%-15s %d" % (kind, len(lines)))
         for line in lines[:args.list]:
             print("        " + line)
         if len(lines) > args.list:
             print("        and %d more" % (len(lines) - args.list))
-        failures += bool(lines)
-    print(("ok    " if not failures else "FAIL  ") + "every component has the same name, master, status, location and orientation")
-    return 1 if failures else 0
-
+    return 0
 
 if __name__ == "__main__":
     sys.exit(main())

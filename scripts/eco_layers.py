@@ -85,7 +85,7 @@ def describe(region, dbu, count):
 
 
 # ----------------------------------------------------------------------------
-# Check
+# Report
 # ----------------------------------------------------------------------------
 
 def main():
@@ -152,26 +152,19 @@ def main():
         group = "metal" if layer in metal else "base"
         label = "%d/%d %s" % (layer[0], layer[1], names.get(layer, "(unknown)"))
         changed[group].append(label)
-        print("%s  %-24s %6d regions %6d texts" % ("FAIL" if group == "base" else "    ", label,
-                                                  regions, len(texts)))
+        print("%-6s %-24s %6d regions %6d texts" % (group, label, regions, len(texts)))
         for line in describe(differences[layer], base.dbu, args.list):
             print("        " + line)
         for string, x, y in texts[:args.list]:
             print("        text %s at (%.3f, %.3f)" % (string, x * base.dbu, y * base.dbu))
 
-    failures = 0
-    for passed, text in (
-            (not unknown, "every layer in the kit's layer map" +
-             ("" if not unknown else ", unknown: " + " ".join("%d/%d" % layer for layer in unknown))),
-            (not changed["base"], "layers below M1 and markers unchanged" +
-             ("" if not changed["base"] else ": " + ", ".join(changed["base"])))):
-        print(("ok    " if passed else "FAIL  ") + text)
-        failures += not passed
-    print("      metal and via layers changed: %s" % (", ".join(changed["metal"]) or "none"))
-    print("      runtime %.1f s (read %.1f, XOR %.1f on %d threads with %.0f um tiles, texts %.1f)"
+    # What changed and where. The frozen check of sign-off judges it.
+    print("unknown layers:                %s" % (" ".join("%d/%d" % layer for layer in unknown) or "none"))
+    print("base layers and markers changed: %s" % (", ".join(changed["base"]) or "none"))
+    print("metal and via layers changed:    %s" % (", ".join(changed["metal"]) or "none"))
+    print("runtime %.1f s (read %.1f, XOR %.1f on %d threads with %.0f um tiles, texts %.1f)"
           % (time.time() - started, read_time, xor_time, args.threads, args.tile, text_time))
-    return 1 if failures else 0
-
+    return 0
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -75,10 +75,10 @@ $(TARGETS_RUN)/tif.spef: $(TARGETS_DEF) scripts/targets/extract.tcl scripts/targ
 
 # One session for each mode and corner, named timing_MODE_CORNER.rpt
 $(TARGETS_RUN)/timing_%.rpt: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/targets/timing.tcl \
-		scripts/targets/design.tcl $(wildcard constraints/tif_*.sdc)
+		scripts/targets/design.tcl $(call TIF_MODE_SDC,func) $(call TIF_MODE_SDC,shift)
 	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF=$(TARGETS_RUN)/tif.spef \
 		TARGETS_MODE=$(word 1,$(subst _, ,$*)) TARGETS_CORNER=$(word 2,$(subst _, ,$*)) \
-		TARGETS_SDC=constraints/tif_$(word 1,$(subst _, ,$*)).sdc TARGETS_REPORT=$@ \
+		TARGETS_SDC=$(call TIF_MODE_SDC,$(word 1,$(subst _, ,$*))) TARGETS_REPORT=$@ \
 		$(TARGETS_OPENROAD) scripts/targets/timing.tcl,$(@:.rpt=.log))
 
 # ----------------------------------------------------------------------------
@@ -156,7 +156,7 @@ $(TARGETS_BAD)/%.def: $(TARGETS_DEF) tests/cases/targets_%/edit.tcl scripts/targ
 $(TARGETS_BAD)/late_sram/timing_func_TT.rpt: $(TARGETS_BAD)/late_sram.def $(TARGETS_RUN)/tif.spef \
 		scripts/targets/timing.tcl
 	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$< TARGETS_SPEF=$(TARGETS_RUN)/tif.spef \
-		TARGETS_MODE=func TARGETS_CORNER=TT TARGETS_SDC=constraints/tif_func.sdc TARGETS_REPORT=$@ \
+		TARGETS_MODE=func TARGETS_CORNER=TT TARGETS_SDC=$(call TIF_MODE_SDC,func) TARGETS_REPORT=$@ \
 		$(TARGETS_OPENROAD) scripts/targets/timing.tcl,$(@:.rpt=.log))
 
 $(TARGETS_BAD)/chains_%.txt: tests/cases/targets_scan_chains/edit.py $(wildcard $(TARGETS_CHAINS))
@@ -239,9 +239,9 @@ EXCEPTIONS_DEF    ?= $(TARGETS_DEF)
 EXCEPTIONS_REPORTS := $(foreach mode,$(TARGETS_MODES),$(EXCEPTIONS_BUILD)/exceptions_$(mode).rpt)
 
 $(EXCEPTIONS_BUILD)/exceptions_%.rpt: $(EXCEPTIONS_DEF) scripts/exception_report.tcl \
-		scripts/targets/design.tcl constraints/tif_%.sdc
+		scripts/targets/design.tcl $(call TIF_MODE_SDC,func) $(call TIF_MODE_SDC,shift)
 	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(EXCEPTIONS_DEF) EXCEPTION_MODE=$* \
-		EXCEPTION_SDC=constraints/tif_$*.sdc EXCEPTION_REPORT=$@ \
+		EXCEPTION_SDC=$(call TIF_MODE_SDC,$*) EXCEPTION_REPORT=$@ \
 		$(TARGETS_OPENROAD) scripts/exception_report.tcl,$(@:.rpt=.log))
 
 exception-report: $(EXCEPTIONS_REPORTS)
@@ -255,7 +255,7 @@ exception-report: $(EXCEPTIONS_REPORTS)
 exception-report-bad: $(EXCEPTIONS_DEF)
 	@mkdir -p $(EXCEPTIONS_BUILD)/bad
 	@sed 's/^set_false_path -hold -from \$$resets$$/foreach reset $$resets { set_false_path -hold -from $$reset }/' \
-		constraints/tif_func.sdc > $(EXCEPTIONS_BUILD)/bad/tif_func.sdc
+		$(call TIF_MODE_SDC,func) > $(EXCEPTIONS_BUILD)/bad/tif_func.sdc
 	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$(EXCEPTIONS_DEF) EXCEPTION_MODE=func \
 		EXCEPTION_SDC=$(EXCEPTIONS_BUILD)/bad/tif_func.sdc EXCEPTION_REPORT=$(EXCEPTIONS_BUILD)/bad/exceptions.rpt \
 		$(TARGETS_OPENROAD) scripts/exception_report.tcl,$(EXCEPTIONS_BUILD)/bad/exceptions.out, \
@@ -297,7 +297,7 @@ shift-endpoints: $(TIF_BUILD)/final/tif.def scripts/shift_endpoints.tcl $(ENDPOI
 # The mode's own constraints, read by the flow's timer with scan_en held at 1
 # by case analysis, lose every register behind a gate and must fail.
 shift-endpoints-bad:
-	! $(MAKE) --no-print-directory shift-endpoints ENDPOINTS_SDC=constraints/tif_shift.sdc \
+	! $(MAKE) --no-print-directory shift-endpoints ENDPOINTS_SDC=$(call TIF_MODE_SDC,shift) \
 		ENDPOINTS_BUILD=$(ENDPOINTS_BUILD)/bad
 	@echo "the comparison rejects the mode's constraints as the flow's timer reads them"
 
@@ -316,7 +316,7 @@ HOLD_ENV  = $(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF=$(TARGETS_RUN
 hold-classes: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/hold_paths.tcl scripts/hold_classes.py
 	@mkdir -p $(HOLD_RUN)
 	@for mode in func shift; do \
-		$(HOLD_ENV) TARGETS_MODE=$$mode TARGETS_SDC=constraints/tif_$$mode.sdc \
+		$(HOLD_ENV) TARGETS_MODE=$$mode TARGETS_SDC=$(call TIF_MODE_SDC,$$mode) \
 			HOLD_PATHS=$(HOLD_RUN)/paths_$$mode.tsv $(TARGETS_OPENROAD) scripts/hold_paths.tcl \
 			> $(HOLD_RUN)/paths_$$mode.log 2>&1 & \
 	done; \
@@ -325,7 +325,7 @@ hold-classes: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/hold_paths.tcl scri
 	@python3 scripts/hold_classes.py --func $(HOLD_RUN)/paths_func.tsv --shift $(HOLD_RUN)/paths_shift.tsv \
 		--report $(HOLD_RUN)/classes.rpt --worst $(HOLD_RUN)/worst
 	@for mode in func shift; do \
-		$(HOLD_ENV) TARGETS_MODE=$$mode TARGETS_SDC=constraints/tif_$$mode.sdc \
+		$(HOLD_ENV) TARGETS_MODE=$$mode TARGETS_SDC=$(call TIF_MODE_SDC,$$mode) \
 			HOLD_REPORT_PATHS=$(HOLD_RUN)/worst_$$mode.txt HOLD_PATHS=$(HOLD_RUN)/worst_$$mode.rpt \
 			$(TARGETS_OPENROAD) scripts/hold_paths.tcl > $(HOLD_RUN)/worst_$$mode.log 2>&1 || exit 1; \
 	done
