@@ -475,3 +475,63 @@ change list equal to the patch, gate by gate.
      - low
      - Corrected (plan, section 9.2).
      - none needed
+
+5 Speed Grade Review
+====================
+
+Section 10 of the plan (the 1.25 GHz grade), with sections 9.1 and 9.4 as
+changed for the frozen base, was read by one fresh reviewer with the
+requirements, the limits of both grades and the plan, before the grade's
+release run. The reviewer worked the cases on the grade's first routed
+layout. The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The reset move followed buffers to a depth of four, but the clk_d2d
+       synchronizer's second flop stood five buffers behind the port
+       buffer, so its drivers moved to the pin and the flop stayed 186 um
+       away. The plan also put the synchronizer in the central gap, where
+       it stood by way 3.
+     - high
+     - The synchronizer is found by its instance name, the stage stops
+       unless both of its flops move, and the buffers behind the port
+       buffer are taken out (flow/cts_pre.tcl). The plan gives the real
+       place (section 10.4).
+     - FLW-0044 of every grade build; sign-off recovery slack at SS
+   * - G2
+     - Moving all four synchronizers to their pins puts up to 92 um of wire
+       on the output of synchronizers whose released resets pass 19 or 20
+       logic levels at +61 to +86 ps, and none of them had failed.
+     - medium
+     - Only the clk_d2d synchronizer of rst_core_n is moved, with the
+       reset's bypass gate, by the grade's setting TIF_RESET_SYNC_AT_PIN.
+     - sign-off slack of the grade
+   * - G3
+     - Scaling 1.3's power by the clock gives 11.30 mW, but the grade's
+       first layout has 26% more clock buffers and more repair cells, and
+       the workload power projects to 11.8 to 11.9 mW.
+     - medium
+     - The power is measured on each grade layout with the workload, and
+       the plan gives the measured figure and its cause (section 10.6).
+     - sign-off power and goals of the grade
+   * - G4
+     - The area margin is 197 um2, not 445, since the first layout already
+       takes 8,402.8 um2.
+     - low
+     - The plan gives the grade's own figure (section 10.6).
+     - sign-off goal cell_area_um2
+   * - G5
+     - The case for no RTL change and no useful skew rests on ideal-clock
+       placement figures, which the early SRAM clocks move against it.
+     - low
+     - The plan cites the routed grade's sign-off slack by kind
+       (section 10.4).
+     - sign-off slack of the grade
