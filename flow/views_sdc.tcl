@@ -60,6 +60,31 @@ while {[llength $lines] && [string match #* [lindex $lines 0]]} {
     incr line_number
 }
 
+# A grade's file sets its values and sources the constraints of its mode
+# beside it. The sourced file's lines take the place of the source line, so
+# that its commands keep their comments; its banner is left out.
+set script [info script]
+info script $source_sdc
+set expanded {}
+foreach line $lines {
+    if {[regexp {^source\s+(.+)$} [string trim $line] -> argument]} {
+        set path [uplevel #0 [list subst $argument]]
+        if {[file extension $path] eq ".sdc"} {
+            set handle [open $path]
+            set inner [split [string trimright [read $handle]] \n]
+            close $handle
+            while {[llength $inner] && [string match #* [lindex $inner 0]]} {
+                set inner [lrange $inner 1 end]
+            }
+            lappend expanded {*}$inner
+            continue
+        }
+    }
+    lappend expanded $line
+}
+set lines $expanded
+info script $script
+
 set layout {}
 set text ""
 set start_line 0
