@@ -6,7 +6,7 @@
 TIF Release Notes
 ========================
 
-1 Release 1.3
+2 Release 1.3
 =============
 
 Release 1.3 adds bit 1 of ERROR, set when a message on mesh_req or
@@ -18,7 +18,7 @@ rebuilds base B, checks its recorded hashes, makes the revision and signs
 it off. The hand-off views, the chain list and the pin lists are built from
 the revision's database, and its LEF pins equal base B's.
 
-1.1 Base B
+2.1 Base B
 ----------
 
 Base B (commit bd52695, run 23) is signed off. Against release 1.2 (run 20)
@@ -44,7 +44,7 @@ SLVT share                  13.28%     14.73%     setup repair after the tree on
 IR drop                     0.77%      0.90%      the new placement; not analysed further
 ==========================  =========  =========  ==============================================
 
-1.2 The Metal Revision
+2.2 The Metal Revision
 ----------------------
 
 The RTL change is eco/discard_status.patch (commit 62701f8), and the metal
@@ -110,10 +110,10 @@ SRAM input hold, FF (P)         +12.8 ps     +10.5 ps     +10.5 ps     none
 SLVT share (P)                  13.28%       14.73%       14.73%       none: the spares are RVT
 ==============================  ===========  ===========  ===========  ===========================================
 
-1.3 Weaknesses of 1.3
+2.3 Weaknesses of 1.3
 ---------------------
 
-The weaknesses of release 1.2 (section 2.3) stand, and these are added.
+The weaknesses of release 1.2 (section 3.3) stand, and these are added.
 
 - Bit 1 is sampled at the response hand-over and bit 0 at execution, so a
   read of ERROR reports the two bits as they stood in different cycles.
@@ -131,7 +131,7 @@ The weaknesses of release 1.2 (section 2.3) stand, and these are added.
   a failed route (review row M10) has not been seen to work.
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 recovers area and power from the hold repair of release 1.1. It
@@ -141,7 +141,7 @@ hand-off views built from the same run. Function, ports, TRACKER_DEPTH 30, the c
 gates of 1.1, the outline, both pin rows and the pin lists are those of
 release 1.1, and the bench is the locked bench of release 1.0.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes of release 1.2 are given in the table below.
@@ -171,7 +171,7 @@ checks                         make targets reports the share against the goal, 
                                and the paths between the two trees
 =============================  =================================================================
 
-2.2 Figures That Moved the Wrong Way
+3.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.1 still holds, but the figures in the table below
@@ -191,12 +191,12 @@ SLVT share                  12.85%     13.28%     setup repair to 40 ps after th
 chain wire                  17.4 mm    32.1 mm    the depth-first order
 ==========================  =========  =========  ============================================
 
-2.3 Estimates and Weaknesses of 1.2
+3.3 Estimates and Weaknesses of 1.2
 -----------------------------------
 
-The estimates of section 5 stand for 1.2 with the figures of run 20: power
+The estimates of section 6 stand for 1.2 with the figures of run 20: power
 47.81 mW, of which 37.62 mW in the macros, and IR drop 0.77%. The
-weaknesses of section 3.3 stand, but for the first, which 1.2 replaces as
+weaknesses of section 4.3 stand, but for the first, which 1.2 replaces as
 follows, and these are added.
 
 - Hold in shift mode at FF is +13.3 ps at sign-off, at an SRAM input. The
@@ -223,7 +223,7 @@ follows, and these are added.
   own limit of 250 ps, and its 32 chains equal the chain list. The ECO
   database is not part of the release.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 adds clock gating for power. It is the commit that the README
@@ -232,7 +232,7 @@ names, signed off by ``make signoff RELEASE=1`` from a clean checkout of it
 TRACKER_DEPTH 30, the outline, both pin rows and the pin lists are those of
 release 1.0, and the bench is the locked bench of release 1.0.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes of release 1.1 are given in the table below.
@@ -260,7 +260,7 @@ checks                         the four-state check covers every gated clock; ma
                                gate cell and cover five survivors
 =============================  =================================================================
 
-3.2 Figures That Moved the Wrong Way
+4.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.0 still holds, but the figures in the table below
@@ -281,10 +281,10 @@ hold, shift, FF             +3.7 ps    +3.1 ps    a scan input port path; the po
 setup, func SS              +61.6 ps   +58.1 ps   a different netlist, same margin setting
 ==========================  =========  =========  ============================================
 
-3.3 Estimates and Weaknesses of 1.1
+4.3 Estimates and Weaknesses of 1.1
 -----------------------------------
 
-The estimates of section 5 stand for 1.1 with the figures of run 16: power
+The estimates of section 6 stand for 1.1 with the figures of run 16: power
 47.86 mW, of which 37.61 mW in the macros, and IR drop 0.74%. The SRAM clocks
 are not gated, so the macro power is that of 1.0. The weaknesses of section
 6 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
@@ -316,14 +316,14 @@ are not gated, so the macro power is that of 1.0. The weaknesses of section
   standalone shift constraints must hold the gates' test enables at 0, as
   the Integration Notes, section 6.4, say.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of TIF to chip integration. It is commit
 6294d84, signed off by ``make signoff`` from a clean
 checkout of it (run 15), with the hand-off views built from the same run.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items in the table below.
@@ -348,7 +348,7 @@ hand-off views               built by ``make views``: GDS, LEF, scan-inserted ne
                              SPEF, Liberty for SS, TT and FF, standalone constraints
 ===========================  ================================================================
 
-4.2 Changes Since the Sign-off of Run 13
+5.2 Changes Since the Sign-off of Run 13
 ----------------------------------------
 
 The outline and pin rows became fixed settings, and the pins moved onto
@@ -358,7 +358,7 @@ that unknown read data of an idle macro reaches no register. Timing repair
 prices area lower and repairs setup to a 30 ps margin. The Liberty models no
 longer carry scan clock arcs from the clock mux.
 
-5 Estimates
+6 Estimates
 ===========
 
 The figures in the table below rest on an abstract or typical-only model and
@@ -382,7 +382,7 @@ DRC                                   the stock deck ran on a sample of windows,
                                       judged
 ====================================  ============================================================
 
-6 Known Weaknesses
+7 Known Weaknesses
 ==================
 
 The weaknesses found so far are listed below. None fails a target.

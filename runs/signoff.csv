@@ -7,12 +7,29 @@ tif,core_area_um2,23936.4
 tif,die_area_um2,25749.7
 tif,excepted_endpoints,25002
 tif,exceptions,14
-tif,hold_slack_ns,0.012179
+tif,hold_slack_ns,0.012181
 tif,max_delays_ns,12.6667
 tif,period_ns,0.8889
-tif,power_mw,47.7775
-tif,setup_slack_ns,0.068221
-tif,stdcell_power_mw,10.1637
-tif,synth_cells,42488
+tif,power_mw,47.7873
+tif,setup_slack_ns,0.064105
+tif,stdcell_power_mw,10.1735
+tif,synth_cells,42497
 tif,timed_endpoints,43554
-tif,wire_length_um,529898
+tif,wire_length_um,530913
+tif-base,bench_invalidate_interval_cycles,1
+tif-base,bench_lookup_interval_cycles,2
+tif-base,bench_request_to_invalidate_cycles,6
+tif-base,cell_area_um2,8154.78
+tif-base,core_area_um2,23936.4
+tif-base,die_area_um2,25749.7
+tif-base,excepted_endpoints,24998
+tif-base,exceptions,14
+tif-base,hold_slack_ns,0.012179
+tif-base,max_delays_ns,12.6667
+tif-base,period_ns,0.8889
+tif-base,power_mw,47.7775
+tif-base,setup_slack_ns,0.068221
+tif-base,stdcell_power_mw,10.1637
+tif-base,synth_cells,42488
+tif-base,timed_endpoints,43546
+tif-base,wire_length_um,529898
