@@ -1049,3 +1049,62 @@ The limits that the parent must allow for are these.
   no antenna rule. It ran the DRC deck on 58 of the die's 288 windows and
   did not judge 27,203 markers in 13 rules that stock blocks break too.
   The macros are black boxes in these checks, taken as their LEF pins.
+
+11 The 1.25 GHz Grade
+=====================
+
+Release 1.4 is the 1.25 GHz grade of the block: the function of release 1.3
+on a layout of its own, with clk_core at 800 ps. Its outline, macro places,
+pins and both pin lists are those of release 1.3 (``make
+grade-lef-pins``), so either grade drops into the same place in the die.
+It is built by ``make GRADE=1250`` into build/tif_1250, and its hand-off
+views are written by ``make GRADE=1250 views`` into build/tif_1250/views,
+with the files of section 8.
+
+11.1 What Stays the Same
+------------------------
+
+The grade keeps the outline, the pins and their order, the supply pins and
+the power grid, the macro row, the resets and their minimum lengths, the
+modes, the 32 scan chains and their ports, and the 40 spare groups of the
+TIF Design Plan, section 6.6, on their grid. clk_d2d and scan_clk, their port budgets and every
+uncertainty are unchanged. Software sees no difference.
+
+11.2 What Differs for the Parent
+--------------------------------
+
+The differences that the parent must allow for are given in the table
+below, with the figures of the grade from run 30 and those of release 1.3
+from run 26.
+
+==============================  =====================  =====================
+Item                            Release 1.3            Release 1.4
+==============================  =====================  =====================
+clk_core                        1.125 GHz, 888.9 ps    1.25 GHz, 800.0 ps
+mesh and other functional       440 ps                 400 ps
+port budgets
+clk_core insertion delay, SS    308.6 ps               331.0 ps
+clk_core skew, SS               62.8 ps                65.5 ps
+standard-cell power, TT,        10.173 mW              11.681 mW
+workload
+total power with the macros     47.79 mW               52.31 mW
+mean clk_core arrival, SS       295.5 ps               309.9 ps
+(sign-off)
+timing models                   tif_SS/TT/FF.lib of    tif_SS/TT/FF.lib of
+                                build/tif/metal/views  build/tif_1250/views
+scan chain order                tif_scan_chains.txt    its own list, same
+                                of 1.3                 chains and ports
+==============================  =====================  =====================
+
+The grade's Liberty models, parasitics and standalone constraints are its
+own and must not be mixed with those of 1.3: the layout inside the outline
+is new, so every internal arc and every clock arrival differs. The
+standalone constraints of the grade resolve the port budgets against the
+grade's own mean arrivals. The core reset's clk_d2d synchronizer stands at
+the rst_core_n pin in the grade (TIF Design Plan, section 10.4), which
+changes nothing at the pins.
+
+The macro powers that the IR drop assumes are the specification's and do
+not scale with the clock. The macro power that sign-off reads from the
+typical-only views rises with the clock, from 37.61 to 40.63 mW, and is
+an estimate as in section 3.

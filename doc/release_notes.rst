@@ -6,6 +6,127 @@
 TIF Release Notes
 ========================
 
+1 Release 1.4
+=============
+
+Release 1.4 is the 1.25 GHz grade of TIF: the function of release 1.3,
+ERROR bit 1 included, on a full-layer layout of its own with clk_core at
+800 ps. Its outline, macro places, pins and both pin lists are those of
+release 1.3, so either grade drops into the die. It is signed off by ``make
+GRADE=1250 signoff RELEASE=1`` from a clean checkout (run 31), in the same
+checkout that rebuilt release 1.3 to its hashes and signed it off again.
+Release 1.3 stays the 1.125 GHz product. The grade's plan is the TIF Design
+Plan, section 10.
+
+1.1 Changes
+-----------
+
+The changes that make the grade are given in the table below. Everything
+else is the flow of release 1.3.
+
+=============================  =================================================================
+Change                         Reason
+=============================  =================================================================
+clk_core 800 ps, port budgets  the specification's limits of the grade
+400 ps (constraints/
+tif_1250_func.sdc)
+clk_d2d synchronizer of the    its assertion is bounded by one core period from the pin, and it
+core reset at its pin          missed recovery by 36 ps where placement put it (run 29)
+setup repair to 15 ps up to    with 1.125 GHz's 30 and 40 ps the grade took 11.96 mW, over its
+placement, 20 ps after the     goal of 11.8 mW (run 29)
+tree
+scan trace after the tree      it now follows every buffer branch behind a chain's last flop
+                               (run 29)
+=============================  =================================================================
+
+No RTL change was made for the grade.
+
+1.2 Figures
+-----------
+
+The figures of the two grades are given in the table below, those of 1.3
+from run 26 and those of 1.4 from run 30 (S: sign-off, P: the project's own
+checks on the same database). Run 31 rebuilt both from one clean checkout.
+
+==============================  ===============  ===============  ============================================
+Figure                          1.3, 1.125 GHz   1.4, 1.25 GHz    Cause of the move
+==============================  ===============  ===============  ============================================
+setup, SS / TT / FF (S)         +64.1 / +170.5   +23.1 / +128.2   the period, 88.9 ps shorter, and repair to
+                                / +225.7 ps      / +181.4 ps      20 ps after the tree in place of 40 ps
+hold, func, SS / TT / FF (S)    +40.3 / +27.2 /  +24.9 / +18.2 /  a new placement and tree; hold repair ends
+                                +12.2 ps         +11.4 ps         near its 15 ps margin at FF
+hold, shift, SS / TT / FF (S)   +34.4 / +22.6 /  +12.4 / +7.8 /   the same, on scan steps
+                                +12.2 ps         +6.9 ps
+standard-cell power (S)         10.173 mW        11.681 mW        the clock, 11.1%, and larger clock trees
+                                                                  (3.56 against 3.04 mW)
+standard-cell area (S)          8,154.8 um2      8,390.0 um2      setup repair at the shorter period
+static IR drop (S)              0.90%            0.98%            the higher power of the cells
+hold buffers (P)                2.56%, 2,500     2.42%, 2,443     a new placement and tree
+clk_core skew, SS / TT / FF     62.8 / 46.9 /    65.5 / 52.1 /    a new tree
+(P)                             42.2 ps          46.4 ps
+clk_core insertion, SS (P)      308.6 ps         331.0 ps         a new tree of more buffers
+clk_d2d skew / insertion, SS    7.9 / 215.5 ps   8.3 / 214.3 ps   a new tree
+(P)
+SRAM input hold, FF (P)         +10.5 ps         +12.9 ps         hold repair at the SRAM pins
+SLVT share (P)                  14.73%           21.59%           setup repair at the shorter period
+gate enable setup, SS (P)       +125.5 ps        +65.3 ps         the period; the worst enable is now the
+                                                                  in-flight announce gate's, from the RINV
+                                                                  queue head
+scan chains, longest (P)        32, 336 flops    32, 336 flops    none
+synthesized cells (S)           42,497           42,592           synthesis at 800 ps
+registers (S)                   10,472           10,472           none
+excepted / timed endpoints (S)  25,002 / 43,554  25,008 / 43,561  a new netlist; the six and seven endpoints
+                                                                  were not traced
+mutants, all / control (S)      86.7% / 95%      86.7% / 95%      none: the same RTL and bench
+==============================  ===============  ===============  ============================================
+
+The setup figure of 1.4 is its worst path over all kinds; no kind of path
+fails, and the reset recovery into the clk_d2d synchronizer, which failed
+on the grade's first layout, passes with the synchronizer at its pin.
+
+1.3 Weaknesses of 1.4
+---------------------
+
+The weaknesses of release 1.3 (section 2.3) stand for 1.4, since the
+function is the same: bits 0 and 1 of ERROR are sampled in different
+cycles, and the random and workload runs of the bench send no discards. Of
+the metal revision's weaknesses, the 14 rerouted nets that were not traced
+and the failed metal route that was never seen handled concern release 1.3
+alone. The open findings of release 1.2 stand for both grades: the capture
+paths between the two trees, the data port paths and the functional paths
+keep hold buffers, and the depth-first chain order lengthens the chain
+wire. The hold buffers of the two grades by class (``make hold-classes``)
+are given in the table below.
+
+=================================  ================  ================
+Class                              Release 1.3       Release 1.4
+=================================  ================  ================
+scan path between flops            438               477
+scan input port to the first flop  81                50
+nets untimed at sign-off           186               298
+shift capture between the trees    410               423
+data port path                     874               710
+SRAM input                         175               296
+functional path within one domain  336               189
+total                              2,500             2,443
+=================================  ================  ================
+
+These are added for 1.4.
+
+- The standard-cell power of 11.68 mW leaves 0.12 mW under the goal of 11.8
+  mW. The grade's clock trees take 3.56 mW against 3.04 mW in 1.3, more
+  than the clock alone explains, and the cause of their larger size was
+  not analysed (run 29).
+- The setup margin at SS is smaller than 1.3's, and the worst hold at FF
+  falls to an SRAM or port path near the flow's 15 ps hold margin.
+- The functional constraints of the grade are a file that sets the period
+  and the port budget and sources the constraints of 1.125 GHz. The views
+  reader splices the sourced file in place, and a constraint file that
+  sources anything else is not read so.
+- The layout of 1.3 at 800 ps fails on the in-flight compare, through the
+  late clock of the ingress pin register's gate. The grade's own tree does
+  not, but no margin was set aside for it.
+
 2 Release 1.3
 =============
 

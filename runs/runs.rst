@@ -41,6 +41,13 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 24   f735b42  revision partial  -640.1  -669.3   +12.2   .         0    8,155    r24_metal_revision
 25   b6a4f93  revision partial  +64.1   0        +12.2   .         0    8,155    r25_metal_handover
 26   376dc47  sign-off PASS     +64.1   0        +12.2   .         0    8,155    r26_release_1_3
+27   e1ad0ce  sign-off FAIL     +68.2   0        +12.2   .         0    8,155    r27_base_b_at_head
+28   b8fd7dd  sign-off PASS     +64.1   0        +12.2   .         0    8,155    r28_records
+29a  b8fd7dd  grade partial     -36.3   -50.3    +11.0   .         0    8,403    r29_grade_1250
+29b  b8fd7dd  grade partial     +40.6   0        +12.4   .         0    8,223    r29_grade_1250
+29c  9b5e0e9  grade partial     +23.1   0        +6.9    .         0    8,390    r29_grade_1250
+30   8b24d07  sign-off PASS     +23.1   0        +6.9    .         0    8,390    r30_grade_signoff
+31   5c3a18c  sign-off PASS     +23.1   0        +6.9    .         0    8,390    r31_release_1_4
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -64,3 +71,10 @@ and target checks. Run 25 is the reworked revision, with every sign-off
 group but the function checks and goals run in groups; run 26 is the
 release run of 1.3 from a clean checkout, on the same revision byte for
 byte.
+Run 27 ran base B's sign-off at the head of release 1.3 and failed its
+record and lock checks. Run 28 is the two record runs of release 1.3, and
+its line gives the revision. Run 29 gathers the first layouts of the 1.25
+GHz grade, timed by sign-off's slack, power and goals checks alone. Run 30
+is the grade's sign-off with its record, and run 31 the release run of both
+products from one clean checkout; its line gives the grade, and release
+1.3 gave the figures of run 26 again.
