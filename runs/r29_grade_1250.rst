@@ -2,9 +2,9 @@
 .. r29_grade_1250.rst  First layouts of the 1.25 GHz grade
 .. ============================================================================
 
-==================================
+=====================================
 Run 29: Layouts of the 1.25 GHz Grade
-==================================
+=====================================
 
 Run 29 gathers the layouts that set the grade's flow settings (plan,
 section 10). Each ran the flow of the grade from its synthesis, or from its
