@@ -26,6 +26,7 @@ TIF_RESULTS := $(TIF_BUILD)/results/asap7/tif/base
 TIF_REPORTS := $(TIF_BUILD)/reports/asap7/tif/base
 TIF_FLOW_SDC := flow/tif_flow.sdc
 export TIF_FUNC_SDC := $(CURDIR)/$(TIF_SDC)
+export TIF_SHIFT_MODE_SDC := $(CURDIR)/$(call TIF_MODE_SDC,shift)
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl $(wildcard flow/grade_$(GRADE).mk)
 TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl flow/spares.tcl

@@ -40,5 +40,9 @@ foreach lib [get_libs *] {
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
+# Parasitics are estimated again once the shift scenes exist, before their
+# port delays look up the mean arrival. Read before it, the budgets counted
+# from a register 20 to 30 ps after the mean on the routed block.
+estimate_parasitics -placement
 read_sdc -mode shift $::env(TIF_SHIFT_SDC)
 set_mode func

@@ -2,12 +2,8 @@
 # tif_flow.sdc  Functional constraints as the layout flow reads them
 # ============================================================================
 
-# The grade's functional constraints, or those of 1.125 GHz
-if {[info exists ::env(TIF_FUNC_SDC)]} {
-    source $::env(TIF_FUNC_SDC)
-} else {
-    source $::env(TIF_ROOT)/constraints/tif_func.sdc
-}
+# The grade's functional constraints, as sign-off reads them
+source $::env(TIF_FUNC_SDC)
 
 # The layout timer infers a clock-gating check where scan_clk meets clk_core
 # in the clock mux cell, and repair then works on it. The tester holds
@@ -24,10 +20,9 @@ set_max_transition 250 [current_design]
 # The flow leaves scan_en free, so that repair builds a buffer tree for it
 # and holds the slews at the scan flops within the library limit. Under case
 # analysis the net is a constant, which repair passes over. The sign-off
-# modes hold scan_en by case analysis. Its delay counts from the mean
-# register arrival, as every other port's does. Counted from the clock
-# edge, it read 260 ps short of hold at every late flop, and repair spent
-# about 800 buffers on the enable tree for a transition that the tester
-# makes in the middle of the scan_clk cycle.
+# modes hold scan_en by case analysis. It is timed in the flow's shift mode,
+# on scan_clk, where its change between shift and capture happens, and its
+# paths are false here. Timed against clk_core, it drew hold buffers to the
+# SE pins of late flops that the change on scan_clk does not need.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

@@ -32,8 +32,8 @@ if {[catch {read_spef $::env(TARGETS_SPEF)}]} {
 # Capture: scan_en at 0, so the D inputs are timed on scan_clk, and the
 # gates follow their functional enables.
 set ::clock_tree_built 1
-if {[catch {read_sdc constraints/tif_shift.sdc} message]} {
-    stop "cannot read constraints/tif_shift.sdc: $message"
+if {[catch {read_sdc $::env(TARGETS_SDC)} message]} {
+    stop "cannot read $::env(TARGETS_SDC): $message"
 }
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]

@@ -216,8 +216,14 @@ proc worst_into {key} {
     } else {
         set pin [sta::find_pin $inst_name/$pin_name]
     }
+    # A chain of hold buffers can end at a repair buffer or an inverter ahead
+    # of the register, so a served pin that ends no path is passed through.
     set best ""
-    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths] && $pin_name ne "port"} {
+        set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
+    }
+    foreach path $paths {
         if {$best eq "" || [get_property $path slack] < [get_property $best slack]} {
             set best $path
         }

@@ -32,10 +32,12 @@ set_propagated_clock [all_clocks]
 
 # Endpoints
 # Every register and macro input with a hold check, one line each. Outputs
-# are left out.
+# are left out, and so are the SE pins, since the flow times scan_en in
+# shift and sign-off holds it constant.
 set names {}
 foreach pin [sta::endpoints] {
     if {[$pin is_top_level_port]} continue
+    if {[get_property $pin lib_pin_name] eq "SE"} continue
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack eq "INF" || abs($slack) >= 1e29} continue
     lappend names [get_full_name $pin]

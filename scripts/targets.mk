@@ -265,8 +265,9 @@ exception-report-bad: $(EXCEPTIONS_DEF)
 # Shift endpoints of the flow against sign-off
 # ----------------------------------------------------------------------------
 
-# The flow's shift analysis holds the clock gates' test enables at 0, so that
-# the timer passes scan_clk through them. The endpoints it times for hold are
+# The flow's shift analysis sets scan_en and the clock gates' test enables
+# free, so that the timer passes scan_clk through the gates and times the
+# change of scan_en. The endpoints it times for hold, SE pins aside, are
 # listed from the final layout and compared with the hold endpoints of a
 # sign-off run's shift mode at SS (ENDPOINTS_SIGNOFF, its output folder).
 ENDPOINTS_BUILD    ?= $(TIF_BUILD)/endpoints
@@ -343,6 +344,7 @@ hold-classes: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/hold_paths.tcl scri
 capture-crossings: $(TARGETS_DEF) $(TARGETS_RUN)/tif.spef scripts/capture_crossings.tcl
 	@for corner in SS FF; do \
 		$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) TARGETS_SPEF=$(TARGETS_RUN)/tif.spef TARGETS_CORNER=$$corner \
+			TARGETS_SDC=$(call TIF_MODE_SDC,shift) \
 			CROSSINGS_REPORT=$(TARGETS_RUN)/crossings_$$corner.rpt \
 			$(TARGETS_OPENROAD) scripts/capture_crossings.tcl > $(TARGETS_RUN)/crossings_$$corner.log 2>&1 \
 			|| { tail -5 $(TARGETS_RUN)/crossings_$$corner.log; exit 1; }; \

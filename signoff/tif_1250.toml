@@ -20,7 +20,7 @@ sdc  = ["constraints/tif_1250_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/tif_shift.sdc"]
+sdc  = ["constraints/tif_1250_shift.sdc"]
 
 [files]
 synth = "$build/synth/tif.v"
