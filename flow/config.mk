@@ -108,7 +108,12 @@ export CAP_MARGIN            = 20
 
 # The tree is built of LVT buffers with no delay cells. Its own skew is held
 # to 40 ps, which leaves room in the 80 ps budget for the early SRAM clocks.
-export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half \
+# Its leaves aim at 50 ps of slew at the registers at the slow corner. Left
+# to the libraries, the aim and the size of the leaves followed whatever
+# wire estimate an earlier step had left, and the tree took 922 to 1,295
+# buffers for the same sinks. At 55 ps the skew at SS came to 84.8 ps (plan,
+# section 11.2).
+export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half -max_slew 50 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The SRAM clocks are tapped from the tree by arrival, 50 ps ahead of the
 # earliest register at the slow corner, with the latest register at most

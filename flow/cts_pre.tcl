@@ -173,3 +173,10 @@ foreach port {clk_core clk_d2d scan_clk} {
 
 # Scan output buffers
 source $::env(TIF_ROOT)/flow/port_buffers.tcl
+
+# Wire estimate for the tree
+# The tree builder sizes its leaves by the wire loads that it is given.
+# Without an estimate it read none, and the leaves of the 1.125 GHz tree
+# reached 45 ps of slew against an aim of 37.5 ps, so the size of the tree
+# depended on whether an earlier step had estimated the wires.
+estimate_parasitics -placement

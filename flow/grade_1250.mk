@@ -2,19 +2,21 @@
 # grade_1250.mk  Flow settings of the 1.25 GHz grade
 # ============================================================================
 
-export TIF_FUNC_SDC = $(TIF_ROOT)/constraints/tif_1250_func.sdc
+export TIF_FUNC_SDC       = $(TIF_ROOT)/constraints/tif_1250_func.sdc
+export TIF_SHIFT_MODE_SDC = $(TIF_ROOT)/constraints/tif_1250_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired to 15 ps up to placement and to 20 ps after the tree.
-# With 1.125 GHz's 30 and 40 ps the grade met setup by 40.6 ps at sign-off
-# but took 11.96 mW at the workload, 4.06 mW of it in the clock trees, over
-# the goal of 11.8 mW. The smaller margins gave +23.1 ps and 11.68 mW, 3.56
-# mW in the trees (plan, section 10.4).
+# Setup is repaired to 15 ps up to placement and after the tree. With
+# 1.125 GHz's 30 and 40 ps the grade met setup by 40.6 ps at sign-off but
+# took 11.96 mW at the workload, over the goal of 11.8 mW, and 15 and 20 ps
+# gave +23.1 ps and 11.68 mW (plan, section 10.4). On the tree of release
+# 1.5, 15 ps after the tree took 0.06 mW and 39 um2 less than 20 ps and
+# kept +21.2 ps at sign-off (plan, section 11.2).
 export SETUP_SLACK_MARGIN      = 15
-export TIF_REPAIR_SETUP_MARGIN = 20
+export TIF_REPAIR_SETUP_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Clock tree
