@@ -36,7 +36,8 @@ set core_flops [llength $domain_flops(clk_core)]
 set d2d_flops  [llength $domain_flops(clk_d2d)]
 
 # The link flops always take the three highest-numbered chains, because
-# tif_func.sdc times those scan ports against clk_d2d by their numbers.
+# the functional constraints time those scan ports against clk_d2d by
+# their numbers.
 set link_chains 3
 array set chains_of [list clk_core [expr {$chain_count - $link_chains}] clk_d2d $link_chains]
 set best_length [expr {max(($core_flops + $chains_of(clk_core) - 1) / $chains_of(clk_core),

@@ -20,9 +20,11 @@ set_max_transition 250 [current_design]
 # The flow leaves scan_en free, so that repair builds a buffer tree for it
 # and holds the slews at the scan flops within the library limit. Under case
 # analysis the net is a constant, which repair passes over. The sign-off
-# modes hold scan_en by case analysis. It is timed in the flow's shift mode,
-# on scan_clk, where its change between shift and capture happens, and its
-# paths are false here. Timed against clk_core, it drew hold buffers to the
-# SE pins of late flops that the change on scan_clk does not need.
+# modes hold scan_en by case analysis, and its change between shift and
+# capture is timed in the flow's shift analysis on scan_clk. Here its delay
+# counts from the mean register arrival, as every other port's does. A false
+# path here would spare about nine hold buffers (0.8 um2), but it changes
+# the constraints that floorplan and placement repair read, and the new draw
+# of that repair took 0.24 mW and 181 um2 more (plan, section 11.4).
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
