@@ -22,6 +22,12 @@ export TIF_REPAIR_SETUP_MARGIN = 15
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The latest register may stand 60 ps after the SRAM clocks when they are
+# tapped, not 70 ps. On release 1.5's tree routing moved the latest
+# register 9 ps later than the tree stage had it, and the skew at SS came
+# to 82.0 ps against the limit of 80 ps (plan, section 11.2).
+export TIF_SRAM_CLOCK_SKEW = 60
+
 # The clk_d2d synchronizer of the core reset stands at the reset pin, since
 # its assertion is bounded by one core period from the pin (plan, section
 # 10.4).
