@@ -46,7 +46,7 @@ targets_run = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 	exit $$status
 
 .PHONY: targets targets-bad targets-stage-database $(addprefix targets-,$(TARGETS_CHECKS)) \
-	targets-bad-hold-buffers targets-bad-hold-goal targets-bad-late-sram targets-bad-slvt targets-bad-scan \
+	targets-bad-hold-buffers targets-bad-hold-goal targets-bad-insertion-goal targets-bad-late-sram targets-bad-slvt targets-bad-scan \
 	targets-bad-scan-enable targets-bad-unreadable \
 	exception-report exception-report-bad
 
@@ -103,9 +103,13 @@ targets-hold: $(TARGETS_TIMING)
 	@$(call targets_run,python3 scripts/targets/timing_limits.py hold --reports $(TARGETS_RUN),\
 		$(TARGETS_RUN)/hold.log)
 
+# The 1.25 GHz grade has a goal of its own on the clk_core insertion delay
+# at SS, 30 ps inside the limit, for the mesh stop's tree.
+TARGETS_INSERTION_GOAL ?= $(if $(filter 1250,$(GRADE)),clk_core:SS:320)
+
 targets-clock: $(filter %_func_SS.rpt %_func_TT.rpt %_func_FF.rpt,$(TARGETS_TIMING))
 	@$(call targets_run,python3 scripts/targets/timing_limits.py clock --reports $(TARGETS_RUN) \
-		--modes func,$(TARGETS_RUN)/clock.log)
+		--modes func $(addprefix --insertion-goal ,$(TARGETS_INSERTION_GOAL)),$(TARGETS_RUN)/clock.log)
 
 targets-slvt: $(TARGETS_DEF)
 	@$(call targets_run,$(TARGETS_ENV) TARGETS_DEF=$(TARGETS_DEF) \
@@ -166,7 +170,8 @@ $(TARGETS_BAD)/chains_%.txt: tests/cases/targets_scan_chains/edit.py $(wildcard 
 TARGETS_LATE_SRAM = --reports $(TARGETS_BAD)/late_sram --modes func --corners TT
 
 targets-bad: targets-bad-hold-buffers targets-bad-hold-goal targets-bad-late-sram targets-bad-slvt \
-		targets-bad-scan targets-bad-scan-enable targets-bad-unreadable spare-reach-bad
+		targets-bad-scan targets-bad-scan-enable targets-bad-unreadable targets-bad-insertion-goal \
+		spare-reach-bad
 	@echo "every bad case fails its check"
 
 targets-bad-hold-buffers: $(TARGETS_BAD)/hold_buffers.def
@@ -189,6 +194,13 @@ targets-bad-late-sram: $(TARGETS_BAD)/late_sram/timing_func_TT.rpt
 		$(TARGETS_BAD)/clock.out,targets_late_sram clock,^clk_core TT: skew .* over 80)
 	@$(call targets_expect,python3 scripts/targets/timing_limits.py sram $(TARGETS_LATE_SRAM), \
 		$(TARGETS_BAD)/sram.out,targets_late_sram sram,^func TT: SRAM input hold slack -)
+
+# An insertion goal of 300 ps at SS, under the layout's own delay
+targets-bad-insertion-goal: $(filter %_func_SS.rpt %_func_TT.rpt %_func_FF.rpt,$(TARGETS_TIMING))
+	@mkdir -p $(TARGETS_BAD)
+	@$(call targets_expect,python3 scripts/targets/timing_limits.py clock --reports $(TARGETS_RUN) \
+		--modes func --insertion-goal clk_core:SS:300, \
+		$(TARGETS_BAD)/insertion_goal.out,targets_insertion_goal,^clk_core SS: insertion delay .* over the goal of 300)
 
 targets-bad-slvt: $(TARGETS_BAD)/slvt.def
 	@$(call targets_expect,$(TARGETS_ENV) TARGETS_DEF=$< \

@@ -37,12 +37,18 @@ gds   = "$build/final/tif.gds"
 [[goal]]
 figure = "stdcell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 11.8
+max    = 11.40
 
-# Below 8,600 um2 of standard cells, spares included (8,154.8 um2 in 1.3)
+# Clock tree power at the workload, TT: release 1.3's 3.044 mW scaled by
+# frequency
+[[goal]]
+figure = "clock_power_mw"
+max    = 3.38
+
+# Standard cells, spares included, no more than release 1.4's 8,390 um2
 [[goal]]
 figure = "cell_area_um2"
-max    = 8599.9
+max    = 8390.0
 
 # ----------------------------------------------------------------------------
 # Hand-off views

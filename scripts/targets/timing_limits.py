@@ -10,6 +10,8 @@ from pathlib import Path
 # The specification's limits
 SKEW_LIMIT_PS = 80.0
 INSERTION_LIMIT_PS = 350.0
+# Goals of a grade on the insertion delay, (clock, corner): ps
+INSERTION_GOALS = {}
 
 # Hold at SS and FF is judged by the sign-off command. Only TT is judged
 # here, and the other corners are printed for the hand-over.
@@ -133,6 +135,14 @@ def check_clock(reports, failures):
             if high[2] > INSERTION_LIMIT_PS:
                 failures.append(f"{clock} {corner}: insertion delay {high[2]:.1f} ps over"
                                 f" {INSERTION_LIMIT_PS:.0f}, at {high[3]}")
+            goal = INSERTION_GOALS.get((clock, corner))
+            if goal is not None and high[2] > goal:
+                failures.append(f"{clock} {corner}: insertion delay {high[2]:.1f} ps over"
+                                f" the goal of {goal:.0f}, at {high[3]}")
+    for clock, corner in INSERTION_GOALS:
+        if not any(corner == judged and clock in report["latency"]
+                   for (_, judged), report in reports.items()):
+            failures.append(f"{clock} {corner}: no insertion delay to hold to its goal")
 
 
 def check_sram(reports, failures):
@@ -204,7 +214,17 @@ def main():
     parser.add_argument("--reports", required=True, help="folder of timing_MODE_CORNER.rpt")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--insertion-goal", action="append", default=[], metavar="CLOCK:CORNER:PS",
+                        help="a grade's goal on the insertion delay of one clock at one corner")
     arguments = parser.parse_args()
+    for goal in arguments.insertion_goal:
+        try:
+            clock, corner, value = goal.split(":")
+            INSERTION_GOALS[(clock, corner)] = float(value)
+        except ValueError:
+            print(f"cannot read the insertion goal {goal}")
+            print("FAIL")
+            return 1
 
     reports = {}
     for mode in arguments.modes:
