@@ -535,3 +535,69 @@ layout. The findings are listed in the table below.
      - The plan cites the routed grade's sign-off slack by kind
        (section 10.4).
      - sign-off slack of the grade
+
+6 Power Recovery Findings
+=========================
+
+The reading of release 1.4's layout and sign-off reports, against release
+1.3's, gave the findings in the table below. Each is answered in the plan,
+section 11, and covered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The grade's clk_core tree has 1,209 buffers against base B's 922
+       for the same sinks, 3.56 against 3.04 mW, and 331.0 ps of insertion
+       delay at SS. Run 19 saw the same swing from a small change of
+       placement, with no cause found.
+     - high
+     - The tree builder took its leaf slew aim and cluster sizes from the
+       wire estimate that an earlier step left, and the grade's reset step
+       left one. The session now estimates the wires before the tree and
+       the leaves aim at 50 ps at SS (plan, sections 11.1 and 11.2).
+     - tree trials and a second placement draw (run 32); sign-off clock
+       power, own skew and insertion of release 1.5 (run 33)
+   * - F2
+     - The grade has 9,725 repair buffers against 7,079 in 1.3, with no
+       reason given for each class.
+     - medium
+     - Each buffer is traced to the stage and repair that added it, and
+       each class was taken out of 1.4's layout in turn. Only the 6 slew
+       buffers after global routing served no limit; they come from the
+       slew margin that the placement's slew buffers need (section 11.3).
+     - the class removal on release 1.4's layout (run 32)
+   * - F3
+     - 298 hold buffers sit on nets that sign-off does not time, which
+       were taken for the scan_en network.
+     - medium
+     - Only 11 lie on scan_en; the other 287 were misclassified by the
+       class script, which now searches through the pin that ends a chain.
+       The scan enable check needs 2 of the 11. The flow's shift analysis
+       now times scan_en on scan_clk; its functional delay stays, since
+       removing it re-drew repair at a cost of 0.24 mW. Release 1.5 has 30
+       on scan_en, since the layout tool reads the enable later than
+       sign-off does; they stay listed (section 11.4).
+     - ``make hold-classes``; the scan enable check of release 1.5
+   * - F4
+     - SLVT rose from 14.7% to 21.6% of cells, and its leakage from 0.121
+       to 0.182 mW, with no report of power by threshold class.
+     - low
+     - scripts/power_classes.py reports sign-off's power by group and by
+       class for each release. The layout tool's power recovery gave
+       0.32 mW back on 1.4 at one margin only and nothing on the 1.5
+       candidates, so it is not in the flow (section 11.5).
+     - run 32, section 4; sign-off power of release 1.5
+   * - F5
+     - Sign-off named tif_shift.sdc for the grade's shift mode while the
+       grade's own shift file only sourced it.
+     - low
+     - Each grade and mode has one complete file, which the flow,
+       sign-off, the checks and the views read (section 11.6).
+     - sign-off sdc and constrained checks; the views' constraint check

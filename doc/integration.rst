@@ -435,12 +435,14 @@ The block is timed in two modes, each with its own constraint file, listed
 in the table below. Their standalone forms, one file for each mode and
 corner, are given with the views (section 8).
 
-=====  =================  =========  =======  ============================================
-Mode   File               scan_mode  scan_en  Clocks
-=====  =================  =========  =======  ============================================
-func   tif_func.sdc       0          0        clk_core 888.9 ps, clk_d2d 1000 ps
-shift  tif_shift.sdc      1          1        scan_clk 10 ns on both trees
-=====  =================  =========  =======  ============================================
+=====  ==================================  =========  =======  ==========================================
+Mode   File, release 1.3 / grade           scan_mode  scan_en  Clocks
+=====  ==================================  =========  =======  ==========================================
+func   base_b/constraints/tif_func.sdc /   0          0        clk_core 888.9 / 800 ps, clk_d2d 1000 ps
+       constraints/tif_1250_func.sdc
+shift  base_b/constraints/tif_shift.sdc /  1          1        scan_clk 10 ns on both trees
+       constraints/tif_1250_shift.sdc
+=====  ==================================  =========  =======  ==========================================
 
 In both modes the setup uncertainty is 27 ps on clk_core and 30 ps on
 clk_d2d and scan_clk, the hold uncertainty is 8 ps, and the on-chip
@@ -1053,9 +1055,10 @@ The limits that the parent must allow for are these.
 11 The 1.25 GHz Grade
 =====================
 
-Release 1.4 is the 1.25 GHz grade of the block: the function of release 1.3
-on a layout of its own, with clk_core at 800 ps. Its outline, macro places,
-pins and both pin lists are those of release 1.3 (``make
+Release 1.5 is the 1.25 GHz grade of the block: the function of release 1.3
+on a layout of its own, with clk_core at 800 ps. It replaces release 1.4,
+whose netlist, floorplan and placement it keeps. Its outline, macro
+places, pins and both pin lists are those of release 1.3 (``make
 grade-lef-pins``), so either grade drops into the same place in the die.
 It is built by ``make GRADE=1250`` into build/tif_1250, and its hand-off
 views are written by ``make GRADE=1250 views`` into build/tif_1250/views,
@@ -1067,44 +1070,71 @@ with the files of section 8.
 The grade keeps the outline, the pins and their order, the supply pins and
 the power grid, the macro row, the resets and their minimum lengths, the
 modes, the 32 scan chains and their ports, and the 40 spare groups of the
-TIF Design Plan, section 6.6, on their grid. clk_d2d and scan_clk, their port budgets and every
-uncertainty are unchanged. Software sees no difference.
+TIF Design Plan, section 6.6, on their grid. clk_d2d and scan_clk, their
+port budgets and every uncertainty are unchanged. Software sees no
+difference.
 
 11.2 What Differs for the Parent
 --------------------------------
 
 The differences that the parent must allow for are given in the table
-below, with the figures of the grade from run 30 and those of release 1.3
-from run 26.
+below, with the figures of release 1.3 from run 26, of release 1.4 from run
+30 and of release 1.5 from run 33.
 
-==============================  =====================  =====================
-Item                            Release 1.3            Release 1.4
-==============================  =====================  =====================
-clk_core                        1.125 GHz, 888.9 ps    1.25 GHz, 800.0 ps
-mesh and other functional       440 ps                 400 ps
+==============================  ===================  ===================  ===================
+Item                            Release 1.3          Release 1.4          Release 1.5
+==============================  ===================  ===================  ===================
+clk_core                        1.125 GHz, 888.9 ps  1.25 GHz, 800.0 ps   1.25 GHz, 800.0 ps
+mesh and other functional       440 ps               400 ps               400 ps
 port budgets
-clk_core insertion delay, SS    308.6 ps               331.0 ps
-clk_core skew, SS               62.8 ps                65.5 ps
-standard-cell power, TT,        10.173 mW              11.681 mW
-workload
-total power with the macros     47.79 mW               52.31 mW
-mean clk_core arrival, SS       295.5 ps               309.9 ps
+clk_core insertion delay, SS    308.6 ps             331.0 ps             310.8 ps
+clk_core skew, SS               62.8 ps              65.5 ps              45.9 ps
+mean clk_core arrival, SS       295.5 ps             309.9 ps             292.6 ps
 (sign-off)
-timing models                   tif_SS/TT/FF.lib of    tif_SS/TT/FF.lib of
-                                build/tif/metal/views  build/tif_1250/views
-scan chain order                tif_scan_chains.txt    its own list, same
-                                of 1.3                 chains and ports
-==============================  =====================  =====================
+standard-cell power, TT,        10.173 mW            11.681 mW            11.304 mW
+workload
+clock tree power, TT, workload  3.044 mW             3.560 mW             3.280 mW
+total power with the macros     47.79 mW             52.31 mW             51.93 mW
+timing models                   tif_SS/TT/FF.lib of  tif_SS/TT/FF.lib of  tif_SS/TT/FF.lib of
+                                build/tif/metal/     build/tif_1250/      build/tif_1250/
+                                views                views at 5c3a18c     views
+scan chain order                tif_scan_chains.txt  its own list, same   its own list, same
+                                of 1.3               chains and ports     chains and ports
+==============================  ===================  ===================  ===================
 
 The grade's Liberty models, parasitics and standalone constraints are its
-own and must not be mixed with those of 1.3: the layout inside the outline
-is new, so every internal arc and every clock arrival differs. The
-standalone constraints of the grade resolve the port budgets against the
-grade's own mean arrivals. The core reset's clk_d2d synchronizer stands at
-the rst_core_n pin in the grade (TIF Design Plan, section 10.4), which
-changes nothing at the pins.
+own and must not be mixed with those of 1.3 or of 1.4: release 1.5 has
+the placement of 1.4 but a new clock tree and new repair, so every clock
+arrival and every internal arc differs. The standalone constraints of the
+grade resolve the port budgets against the grade's own mean arrivals. Its
+SRAM clocks stand at the leaf level of the tree, after the earliest
+register, which changes nothing at the pins. The core reset's clk_d2d
+synchronizer stands at the rst_core_n pin in the grade (TIF Design Plan,
+section 10.4).
 
 The macro powers that the IR drop assumes are the specification's and do
 not scale with the clock. The macro power that sign-off reads from the
 typical-only views rises with the clock, from 37.61 to 40.63 mW, and is
 an estimate as in section 3.
+
+11.3 Timing of Release 1.5
+--------------------------
+
+The worst slack of each mode and corner of release 1.5 (run 33) is given in
+the table below, in ps, from the sign-off command and from the project's
+own timing check on the same routed block, each with its own extraction.
+
+=====  ======  ===============  ==============  ==================
+Mode   Corner  Setup, sign-off  Hold, sign-off  Hold, own check
+=====  ======  ===============  ==============  ==================
+func   SS      +22.2            +45.9           +45.5
+func   TT      +141.6           +27.8           +27.4
+func   FF      +191.4           +14.2           +14.3
+shift  SS      +4,889.6         +34.9           +35.6
+shift  TT      +5,203.3         +22.8           +23.4
+shift  FF      +5,368.8         +14.2           +14.3
+=====  ======  ===============  ==============  ==================
+
+The 2,349 hold buffers of release 1.5 take 193.7 um2, 2.32% of the
+standard-cell area. The scan enable check reads +30.4 ps of hold at FF,
+and the SRAM inputs +14.3 ps at FF.

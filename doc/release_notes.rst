@@ -6,7 +6,134 @@
 TIF Release Notes
 ========================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is the 1.25 GHz grade with its power recovered. It has the
+function, outline, macro places, pins, pin lists, spares, scan chains and
+resets of release 1.4, and the same synthesized netlist, floorplan and
+placement. Its clock trees and repair are set on purpose (TIF Design Plan,
+section 11). It replaces release 1.4 as the 1.25 GHz product, and release
+1.3 stays the 1.125 GHz product. It is signed off by ``make GRADE=1250
+signoff RELEASE=1`` from a clean checkout (run 33), in the same checkout
+that rebuilt release 1.3 to its hashes and signed it off again.
+
+1.1 Changes
+-----------
+
+The changes against release 1.4 are given in the table below.
+
+==============================  ================================================================
+Change                          Reason
+==============================  ================================================================
+wire estimate before the tree,  the tree builder sized its leaves by whatever estimate an
+leaves aim at 50 ps at SS       earlier step left, and built 1,209 clk_core buffers where base
+                                B's blind leaves had needed 922 (run 32)
+setup repair to 15 ps after     0.06 mW and 39 um2 less than 20 ps, with +21.2 ps left
+the tree, not 20 ps             at sign-off (run 32)
+SRAM clocks tapped within 60    with 70 ps, routing took the skew at SS to 82.0 ps (run 32)
+ps of the latest register
+scan_en timed in the flow's     its change between shift and capture is timed there, as in the
+shift analysis on scan_clk      scan enable check
+shift analysis estimates the    its port budgets now count from the mean arrival on the routed
+wires before its budgets        block
+one complete constraint file    the flow, sign-off, the checks and the views read the same
+per mode (constraints/          file
+tif_1250_func.sdc and
+tif_1250_shift.sdc)
+==============================  ================================================================
+
+No RTL change was made.
+
+1.2 Figures
+-----------
+
+The figures of the three releases are given in the table below, those of
+1.3 from run 26, of 1.4 from run 30 and of 1.5 from run 33 (S: sign-off,
+P: the project's own checks on the same database).
+
+==============================  ===============  ===============  ===============  ==========================================
+Figure                          1.3, 1.125 GHz   1.4, 1.25 GHz    1.5, 1.25 GHz    Cause of the move from 1.4
+==============================  ===============  ===============  ===============  ==========================================
+setup, SS / TT / FF (S)         +64.1 / +170.5   +23.1 / +128.2   +22.2 / +141.6   repair to 15 ps after the tree, not 20 ps,
+                                / +225.7 ps      / +181.4 ps      / +191.4 ps      and the SRAM clocks off the leaf level
+hold, func, SS / TT / FF (S)    +40.3 / +27.2 /  +24.9 / +18.2 /  +45.9 / +27.8 /  a new tree and repair
+                                +12.2 ps         +11.4 ps         +14.2 ps
+hold, shift, SS / TT / FF (S)   +34.4 / +22.6 /  +12.4 / +7.8 /   +34.9 / +22.8 /  shift budgets counted from the mean
+                                +12.2 ps         +6.9 ps          +14.2 ps         arrival on the routed block
+standard-cell power (S)         10.173 mW        11.681 mW        11.304 mW        the smaller clock tree
+clock power (S)                 3.044 mW         3.560 mW         3.280 mW         986 clk_core buffers, not 1,209
+standard-cell area (S)          8,154.8 um2      8,390.0 um2      8,337.3 um2      fewer clock buffers
+static IR drop (S)              0.90%            0.98%            0.92%            lower power
+hold buffers (P)                2.56%, 2,500     2.42%, 2,443     2.32%, 2,349     fewer at the ports and in functional
+                                                                                   paths, more at the later SRAM clocks
+clk_core skew, SS / TT / FF     62.8 / 46.9 /    65.5 / 52.1 /    45.9 / 35.3 /    SRAM clocks off the leaf level
+(P)                             42.2 ps          46.4 ps          33.0 ps
+clk_core insertion, SS (P)      308.6 ps         331.0 ps         310.8 ps         two tree levels fewer
+clk_d2d skew / insertion, SS    7.9 / 215.5 ps   8.3 / 214.3 ps   7.8 / 225.5 ps   a new tree
+(P)
+SRAM input hold, FF (P)         +10.5 ps         +12.9 ps         +14.3 ps         hold repair at the SRAM pins
+SLVT share (P)                  14.73%           21.59%           17.63%           not traced
+gate enable setup, SS (P)       +125.5 ps        +65.3 ps         +68.6 ps         a new tree
+scan chains, longest (P)        32, 336 flops    32, 336 flops    32, 336 flops    none
+synthesized cells (S)           42,497           42,592           42,592           none
+==============================  ===============  ===============  ===============  ==========================================
+
+1.3 Hold Buffers by Class
+-------------------------
+
+The hold buffers of 1.4 and 1.5 by the kind of path that each serves
+(``make hold-classes``) are given in the table below. The class script now
+follows a chain through a repair buffer or an inverter, so 1.4's figures
+differ from those of section 2.3, where 287 of its buffers stood in the
+untimed class.
+
+=================================  ================  ================
+Class                              Release 1.4       Release 1.5
+=================================  ================  ================
+scan path between flops            476               443
+scan input port to the first flop  50                106
+scan_en, untimed at sign-off       11                30
+shift capture between the trees    426               339
+data port path                     820               777
+SRAM input                         384               538
+functional path within one domain  276               116
+total                              2,443             2,349
+=================================  ================  ================
+
+1.4 Weaknesses of 1.5
+---------------------
+
+The weaknesses of release 1.3 (section 3.3) and the open findings of
+release 1.2 stand for 1.5, as they did for 1.4 (section 2.3). Of 1.4's own
+weaknesses, the power margin, the unexplained clock trees and the
+constraints that relied on sourcing are answered by 1.5. These stand or
+are added.
+
+- The power and area of the grade depend on the draw of its floorplan and
+  placement repair. A change of the functional constraints of scan_en
+  alone, which re-drew that repair, took 11.490 mW and 8,445.8 um2, over
+  both goals (run 32). 1.5 meets its goals by 0.096 mW and 52.7 um2.
+- The layout tool's power recovery could not be used: it gave 0.32 mW back
+  on 1.4's layout at one setup margin and nothing at others or on 1.5's
+  candidates (TIF Design Plan, section 11.5).
+- 30 hold buffers sit on scan_en, where the scan enable check reads +30.4
+  ps at FF. The layout tool reads the enable 10 to 14 ps later than the
+  sign-off timer, so repair pads past the need.
+- The SRAM clocks now stand after the earliest register, and the SRAM
+  input class holds 538 hold buffers against 384.
+
+1.5 Rebuilding Release 1.4
+--------------------------
+
+Release 1.4 is rebuilt from its release commit 5c3a18c by ``make GRADE=1250
+final``. Its layout has the content hashes (``scripts/content_hash.py``)
+DEF 593bc0294918c410f4b1a650330131526d5ab70f717d8b8f488e76a390bccd68 and
+GDS 06554f24fdfced46c5c90f775a524202d86af421919dc7d44d854d4c1771030b, and
+its sign-off configuration at that commit is tif-1250 with its record row
+of run 30. Release 1.5 writes its own row of the same name.
+
+2 Release 1.4
 =============
 
 Release 1.4 is the 1.25 GHz grade of TIF: the function of release 1.3,
@@ -18,7 +145,7 @@ checkout that rebuilt release 1.3 to its hashes and signed it off again.
 Release 1.3 stays the 1.125 GHz product. The grade's plan is the TIF Design
 Plan, section 10.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes that make the grade are given in the table below. Everything
@@ -41,7 +168,7 @@ scan trace after the tree      it now follows every buffer branch behind a chain
 
 No RTL change was made for the grade.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of the two grades are given in the table below, those of 1.3
@@ -84,10 +211,10 @@ The setup figure of 1.4 is its worst path over all kinds; no kind of path
 fails, and the reset recovery into the clk_d2d synchronizer, which failed
 on the grade's first layout, passes with the synchronizer at its pin.
 
-1.3 Weaknesses of 1.4
+2.3 Weaknesses of 1.4
 ---------------------
 
-The weaknesses of release 1.3 (section 2.3) stand for 1.4, since the
+The weaknesses of release 1.3 (section 3.3) stand for 1.4, since the
 function is the same: bits 0 and 1 of ERROR are sampled in different
 cycles, and the random and workload runs of the bench send no discards. Of
 the metal revision's weaknesses, the 14 rerouted nets that were not traced
@@ -127,7 +254,7 @@ These are added for 1.4.
   late clock of the ingress pin register's gate. The grade's own tree does
   not, but no margin was set aside for it.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 adds bit 1 of ERROR, set when a message on mesh_req or
@@ -139,7 +266,7 @@ rebuilds base B, checks its recorded hashes, makes the revision and signs
 it off. The hand-off views, the chain list and the pin lists are built from
 the revision's database, and its LEF pins equal base B's.
 
-2.1 Base B
+3.1 Base B
 ----------
 
 Base B (commit bd52695, run 23) is signed off. Against release 1.2 (run 20)
@@ -165,7 +292,7 @@ SLVT share                  13.28%     14.73%     setup repair after the tree on
 IR drop                     0.77%      0.90%      the new placement; not analysed further
 ==========================  =========  =========  ==============================================
 
-2.2 The Metal Revision
+3.2 The Metal Revision
 ----------------------
 
 The RTL change is eco/discard_status.patch (commit 62701f8), and the metal
@@ -231,10 +358,10 @@ SRAM input hold, FF (P)         +12.8 ps     +10.5 ps     +10.5 ps     none
 SLVT share (P)                  13.28%       14.73%       14.73%       none: the spares are RVT
 ==============================  ===========  ===========  ===========  ===========================================
 
-2.3 Weaknesses of 1.3
+3.3 Weaknesses of 1.3
 ---------------------
 
-The weaknesses of release 1.2 (section 3.3) stand, and these are added.
+The weaknesses of release 1.2 (section 4.3) stand, and these are added.
 
 - Bit 1 is sampled at the response hand-over and bit 0 at execution, so a
   read of ERROR reports the two bits as they stood in different cycles.
@@ -252,7 +379,7 @@ The weaknesses of release 1.2 (section 3.3) stand, and these are added.
   a failed route (review row M10) has not been seen to work.
 
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 recovers area and power from the hold repair of release 1.1. It
@@ -262,7 +389,7 @@ hand-off views built from the same run. Function, ports, TRACKER_DEPTH 30, the c
 gates of 1.1, the outline, both pin rows and the pin lists are those of
 release 1.1, and the bench is the locked bench of release 1.0.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes of release 1.2 are given in the table below.
@@ -292,7 +419,7 @@ checks                         make targets reports the share against the goal, 
                                and the paths between the two trees
 =============================  =================================================================
 
-3.2 Figures That Moved the Wrong Way
+4.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.1 still holds, but the figures in the table below
@@ -312,12 +439,12 @@ SLVT share                  12.85%     13.28%     setup repair to 40 ps after th
 chain wire                  17.4 mm    32.1 mm    the depth-first order
 ==========================  =========  =========  ============================================
 
-3.3 Estimates and Weaknesses of 1.2
+4.3 Estimates and Weaknesses of 1.2
 -----------------------------------
 
-The estimates of section 6 stand for 1.2 with the figures of run 20: power
+The estimates of section 7 stand for 1.2 with the figures of run 20: power
 47.81 mW, of which 37.62 mW in the macros, and IR drop 0.77%. The
-weaknesses of section 4.3 stand, but for the first, which 1.2 replaces as
+weaknesses of section 5.3 stand, but for the first, which 1.2 replaces as
 follows, and these are added.
 
 - Hold in shift mode at FF is +13.3 ps at sign-off, at an SRAM input. The
@@ -344,7 +471,7 @@ follows, and these are added.
   own limit of 250 ps, and its 32 chains equal the chain list. The ECO
   database is not part of the release.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 adds clock gating for power. It is the commit that the README
@@ -353,7 +480,7 @@ names, signed off by ``make signoff RELEASE=1`` from a clean checkout of it
 TRACKER_DEPTH 30, the outline, both pin rows and the pin lists are those of
 release 1.0, and the bench is the locked bench of release 1.0.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes of release 1.1 are given in the table below.
@@ -381,7 +508,7 @@ checks                         the four-state check covers every gated clock; ma
                                gate cell and cover five survivors
 =============================  =================================================================
 
-4.2 Figures That Moved the Wrong Way
+5.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.0 still holds, but the figures in the table below
@@ -402,13 +529,13 @@ hold, shift, FF             +3.7 ps    +3.1 ps    a scan input port path; the po
 setup, func SS              +61.6 ps   +58.1 ps   a different netlist, same margin setting
 ==========================  =========  =========  ============================================
 
-4.3 Estimates and Weaknesses of 1.1
+5.3 Estimates and Weaknesses of 1.1
 -----------------------------------
 
-The estimates of section 6 stand for 1.1 with the figures of run 16: power
+The estimates of section 7 stand for 1.1 with the figures of run 16: power
 47.86 mW, of which 37.61 mW in the macros, and IR drop 0.74%. The SRAM clocks
 are not gated, so the macro power is that of 1.0. The weaknesses of section
-6 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
+8 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
 
 - Hold in shift mode at FF is +3.1 ps at sign-off, on the path from the
   scan_in[9] port to the first flop of its chain, for the reason of item 1.
@@ -437,14 +564,14 @@ are not gated, so the macro power is that of 1.0. The weaknesses of section
   standalone shift constraints must hold the gates' test enables at 0, as
   the Integration Notes, section 6.4, say.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of TIF to chip integration. It is commit
 6294d84, signed off by ``make signoff`` from a clean
 checkout of it (run 15), with the hand-off views built from the same run.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release contains the items in the table below.
@@ -469,7 +596,7 @@ hand-off views               built by ``make views``: GDS, LEF, scan-inserted ne
                              SPEF, Liberty for SS, TT and FF, standalone constraints
 ===========================  ================================================================
 
-5.2 Changes Since the Sign-off of Run 13
+6.2 Changes Since the Sign-off of Run 13
 ----------------------------------------
 
 The outline and pin rows became fixed settings, and the pins moved onto
@@ -479,7 +606,7 @@ that unknown read data of an idle macro reaches no register. Timing repair
 prices area lower and repairs setup to a 30 ps margin. The Liberty models no
 longer carry scan clock arcs from the clock mux.
 
-6 Estimates
+7 Estimates
 ===========
 
 The figures in the table below rest on an abstract or typical-only model and
@@ -503,7 +630,7 @@ DRC                                   the stock deck ran on a sample of windows,
                                       judged
 ====================================  ============================================================
 
-7 Known Weaknesses
+8 Known Weaknesses
 ==================
 
 The weaknesses found so far are listed below. None fails a target.
