@@ -48,6 +48,13 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 29c  9b5e0e9  grade partial     +23.1   0        +6.9    .         0    8,390    r29_grade_1250
 30   8b24d07  sign-off PASS     +23.1   0        +6.9    .         0    8,390    r30_grade_signoff
 31   5c3a18c  sign-off PASS     +23.1   0        +6.9    .         0    8,390    r31_release_1_4
+32a  a654db1  grade partial     +28.8   0        +8.3    .         .    8,348    r32_clock_tree_cause
+32b  a654db1  grade partial     +29.4   0        +14.3   .         .    8,343    r32_clock_tree_cause
+32c  a654db1  grade partial     +21.2   0        +11.6   .         .    8,304    r32_clock_tree_cause
+32d  dc1b8cb  grade partial     +12.8   0        +11.4   .         .    8,446    r32_clock_tree_cause
+32e  a70ccb3  grade partial     +14.2   0        +11.0   .         .    8,265    r32_clock_tree_cause
+32f  2d31bd4  grade partial     +22.2   0        +14.2   .         .    8,337    r32_clock_tree_cause
+33   c8aa151  sign-off PASS     +22.2   0        +14.2   .         0    8,337    r33_release_1_5
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -77,4 +84,9 @@ its line gives the revision. Run 29 gathers the first layouts of the 1.25
 GHz grade, timed by sign-off's slack, power and goals checks alone. Run 30
 is the grade's sign-off with its record, and run 31 the release run of both
 products from one clean checkout; its line gives the grade, and release
-1.3 gave the figures of run 26 again.
+1.3 gave the figures of run 26 again. Run 32 gathers the trials of the
+grade's clock tree and repair, each timed by sign-off's placement, slack
+and power checks alone: 32a to 32c on the flow of a654db1 with the tree
+and margin settings of their record, 32d to 32f rebuilt from synthesis.
+Run 33 is the release run of release 1.5 beside release 1.3; its line
+gives the grade.
