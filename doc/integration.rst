@@ -377,8 +377,13 @@ arrive at its port flops with a like delay from the clock source.
 ----------
 
 The block has two resets, both active low and asynchronous. Each enters
-both clock domains through a two-stage reset synchronizer, which asserts at
-once and releases after two edges of its clock. The minimum lengths are
+both clock domains through a reset synchronizer. Its first two flops are
+set at once by the pin, so an assertion is held even while the clock is
+stopped, and two clocked flops follow them. The synchronizer's output is
+therefore asserted at the second edge of its clock after the pin falls and
+released at the fourth edge after the pin rises, and it changes only at an
+edge of the clock of every register that it reaches (the TIF Design Plan,
+section 4.3). The minimum lengths are
 those of the TIF Interface Specification, sections 8.1 and 8.2, which are
 given in the table below.
 
@@ -420,7 +425,8 @@ Step   Event
 
 The core reset and the walk together last at least 544 cycles of
 clk_core (about 480 ns). While rst_core_n is asserted the port sends DOWN
-once on both classes and drops every arriving message but DOWN and UP. The
+on both classes, numbered as the specification says, and drops every
+arriving message but DOWN and UP. The
 rules for DOWN and UP on the other dies are given in the TIF Interface
 Specification, section 8.1. The mesh request credits are the sign that the
 block can take requests, so the mesh stop needs no other ready signal.
@@ -697,6 +703,10 @@ Interface Specification, sections 3, 5.1 and 8.1, which are the following.
   took this die's DOWN is dropped here and cannot complete a reused tag.
 - It sends only while it holds a credit of the class, and returns no more
   than 15 credits of a class to the block.
+- It holds no more words of one class from a die than the credits that it
+  has returned to that die, so that at most 23 request-class words of one
+  die are on their way to another, well inside the 127 that the reset
+  numbers of section 8.1 can tell apart.
 - It supplies clk_d2d and asserts rst_d2d_n on all four dies together.
 
 7.3 Mesh Stop

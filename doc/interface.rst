@@ -171,9 +171,10 @@ Bits     Field         Use
 127      class         0 request, 1 response
 126:124  type          message type, section 5.2
 123:122  source        sender's die number, written by the adapter
-121:118  destination   one bit a die, read by the adapter
+121:118  destination   one bit a die, read by the adapter; DOWN and UP: 0xf
 117:110  tag           RINV, RACK: tracker entry; ANNOUNCE, ANNOUNCE_ACK:
-                       in-flight entry, both of the origin die
+                       in-flight entry, both of the origin die; DOWN: reset
+                       number, section 8.1; UP: zero
 109      bucket_clean  RACK only
 108      status        RACK only: always sent as 0; a received 1 ends the leg
                        with error
@@ -212,7 +213,8 @@ credit is returned.
 Configuration is in-band. CFG_WRITE and CFG_READ travel on the mesh request
 port and are executed in order with the requests around them: a write takes
 effect for every request behind it in the queue. Each returns one CFG_RSP to
-the requesting core. An access to an address that is not listed, or a write
+the requesting core, and the CFG_RSP of a write or of a refused access
+carries data 0. An access to an address that is not listed, or a write
 to a read-only register, returns CFG_RSP with error status and changes
 nothing. The registers are listed in the table below. All are reset by
 rst_core_n.
@@ -246,10 +248,13 @@ STATUS and ERROR hold the fields in the table below.
 Register    Bits   Field
 ==========  =====  ==========================================================
 STATUS      0      table walk done
-STATUS      7:4    remote die up, one bit a die, as the core domain sees it
+STATUS      7:4    remote die up, one bit a die, as the core domain sees it;
+                   the bit of the die's own number reads as 0
 STATUS      15:8   tracker entries in use
 STATUS      20:16  in-flight entries in use
-ERROR       0      some remote leg has completed with error since last read
+ERROR       0      some remote leg, of a TLBI or of a fill, has completed
+                   with error since last read; a miss granted at once with
+                   error because a present die is down counts as one
 ERROR       1      some message on mesh_req or mesh_ack has been discarded
                    since last read
 ==========  =====  ==========================================================
@@ -412,10 +417,21 @@ rst_core_n resets the core domain, which is everything but the link side of
 the die-to-die port, and the mesh stop. Its minimum length is 32 cycles of
 clk_core and 32 cycles of clk_d2d.
 
-While rst_core_n is asserted, the die-to-die port sends DOWN on both classes
-once, then drops every arriving message other than DOWN and UP and returns
-its credit. Messages queued for transmission are discarded. DOWN and UP from
-other dies still update the link-side record of which dies are up.
+While rst_core_n is asserted, the die-to-die port sends DOWN on both classes,
+then drops every arriving message other than DOWN and UP and returns its
+credit. Messages queued for transmission are discarded. DOWN and UP from
+other dies still update the link-side record of which dies are up. A class
+that has no credit when its DOWN is due sends it when a credit arrives, and
+that one DOWN then stands for every reset since the class last sent DOWN.
+DOWN and UP are sent with destination 0xf, to every die whatever PRESENT
+holds, and the adapter drops the sender's own bit as for every message.
+
+Each DOWN carries a reset number in its tag field, modulo 256. On the
+request class it is the number of request-class DOWNs that the port has
+sent since the link reset, this one included. On the response class it is
+the number of the request-class DOWN that stands for the same reset: the
+last one sent, when the request class has sent DOWN since the reset began,
+else the next one. UP carries tag 0.
 
 After rst_core_n ends, the filter walks all 256 sets, one write slot every
 two cycles, writing every tag invalid and every summary word to all ones,
@@ -426,19 +442,27 @@ again.
 A die that receives DOWN from die D, on either class, completes every open
 leg to D with error and drops further messages of that class from D until
 UP. A RACK or ANNOUNCE_ACK from D that arrives after that finds no open leg
-and is dropped. D counts as up when the latest notice on each class is UP
-and both classes have carried the same number of DOWN notices since the
-link reset, so a DOWN on one class and the next DOWN on the other belong to
-one reset of D.
+and is dropped. The receiver keeps the reset number of the latest DOWN of
+each class from D, both 0 after the link reset. D counts as up when the
+latest notice on each class is UP and the two numbers are equal. D's
+response class is ahead when its number exceeds the request class's by 1
+to 127, modulo 256. The response class is always accepted and delivered
+within less than one reset and walk (see below), so it never trails the
+request class by more than one reset. The request class trails by no more
+than the words of D in flight, however many resets D goes through
+meanwhile, so the numbers never alias.
 
-Work that D sent before a reset (a RINV or ANNOUNCE being handled) is
-completed without an answer when the first DOWN of that reset arrives.
-Work that D sent after its request-class UP is answered, even when the late
-response-class DOWN of the same reset arrives afterwards. Work completed
-without an answer still waits for its own INV_ACKs before its tracker entry
-is reused. Clearing
-D's PRESENT bit ends the legs to D with error but does not silence the work
-done for D, which still answers.
+Work that D sent before a reset (a RINV or ANNOUNCE, in an entry or still
+in the receive FIFO) is completed without an answer. Work in an entry is
+silenced when the first DOWN of that reset arrives, and a request-class
+word of D that leaves the receive FIFO while D's response class is ahead
+was sent before that reset and is silenced as it is taken. Work that D sent
+after its request-class UP is answered, even when the late response-class
+DOWN of the same reset arrives afterwards. A silenced RINV still
+invalidates its cores and waits for its own INV_ACKs before its tracker
+entry is reused, and a silenced ANNOUNCE still sets its summary bit.
+Clearing D's PRESENT bit ends the legs to D with error but does not
+silence the work done for D, which still answers.
 
 The reset and the walk together last at least 544 cycles of clk_core
 (about 480 ns). Every answer that another die sent before it took this
@@ -459,10 +483,7 @@ wait for their own INV_ACKs.
 
 After rst_d2d_n ends, every die counts as down until its first UP, and the
 port sends its own state on both classes: DOWN while rst_core_n is asserted
-or the table walk runs, else UP. This first notice counts no DOWN for the
-rule of section 8.1, and it must arrive on each class before any later core
-reset of the sender, which holds because both classes receive their credits
-as soon as the link reset ends.
+or the table walk runs, with reset number 1 on both classes, else UP.
 
 8.3 Transfers at Reset
 ----------------------

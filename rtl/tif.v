@@ -118,6 +118,8 @@ module tif #(
     wire [7:0]   tracker_used;
     wire [4:0]   inflight_used;
     wire         error_event;
+    wire         tracker_error_event;
+    wire         inflight_error_event;
 
     // Mesh request head
     wire         req_valid;
@@ -164,6 +166,7 @@ module tif #(
     wire [1:0]   rx_req_src;
     wire [7:0]   rx_req_tag;
     wire [31:0]  rx_req_key;
+    wire [1:0]   rx_req_epoch;
     wire         rx_rsp_valid;
     wire [2:0]   rx_rsp_type;
     wire [1:0]   rx_rsp_src;
@@ -236,6 +239,7 @@ module tif #(
     wire         cmd_join;
     wire [1:0]   cmd_outcome;
     wire         cmd_error;
+    wire         cmd_down_error;
     wire         cmd_add_core;
     wire [5:0]   cmd_core;
     wire [31:0]  cmd_key;
@@ -334,7 +338,6 @@ module tif #(
         .cfg_filter_enable       (cfg_filter_enable),
         .cfg_present             (cfg_present),
         .peer_up                 (peer_up),
-        .peer_epoch              (peer_epoch),
         .req_valid               (req_valid),
         .req_ready               (req_ready),
         .req_opcode              (req_opcode),
@@ -346,6 +349,7 @@ module tif #(
         .rx_req_src              (rx_req_src),
         .rx_req_tag              (rx_req_tag),
         .rx_req_key              (rx_req_key),
+        .rx_req_epoch            (rx_req_epoch),
         .trk_avail_general       (trk_avail_general),
         .trk_avail_die           (trk_avail_die),
         .trk_alloc_valid         (trk_alloc_valid),
@@ -378,6 +382,7 @@ module tif #(
         .cmd_join                (cmd_join),
         .cmd_outcome             (cmd_outcome),
         .cmd_error               (cmd_error),
+        .cmd_down_error          (cmd_down_error),
         .cmd_add_core            (cmd_add_core),
         .cmd_core                (cmd_core),
         .cmd_key                 (cmd_key),
@@ -548,6 +553,7 @@ module tif #(
         .rx_req_src    (rx_req_src),
         .rx_req_tag    (rx_req_tag),
         .rx_req_key    (rx_req_key),
+        .rx_req_epoch  (rx_req_epoch),
         .rx_req_ready  (rx_req_ready_announce),
         .clr_valid     (clr_valid),
         .clr_ready     (clr_ready),
@@ -591,6 +597,7 @@ module tif #(
         .cmd_join         (cmd_join),
         .cmd_outcome      (cmd_outcome),
         .cmd_error        (cmd_error),
+        .cmd_down_error   (cmd_down_error),
         .cmd_add_core     (cmd_add_core),
         .cmd_core         (cmd_core),
         .cmd_key          (cmd_key),
@@ -627,7 +634,8 @@ module tif #(
         .grant_key        (grant_key),
         .grant_status     (grant_status),
         .remote_used      (remote_used),
-        .inflight_used    (inflight_used)
+        .inflight_used    (inflight_used),
+        .error_event      (inflight_error_event)
     );
 
     // ------------------------------------------------------------------------
@@ -699,8 +707,10 @@ module tif #(
         .peer_epoch           (peer_epoch),
         .link_reset           (link_reset),
         .tracker_used         (tracker_used),
-        .error_event          (error_event)
+        .error_event          (tracker_error_event)
     );
+
+    assign error_event = tracker_error_event | inflight_error_event;
 
     // ------------------------------------------------------------------------
     // Mesh egress
@@ -763,6 +773,7 @@ module tif #(
         .rx_req_src      (rx_req_src),
         .rx_req_tag      (rx_req_tag),
         .rx_req_key      (rx_req_key),
+        .rx_req_epoch    (rx_req_epoch),
         .rx_rsp_valid    (rx_rsp_valid),
         .rx_rsp_type     (rx_rsp_type),
         .rx_rsp_src      (rx_rsp_src),

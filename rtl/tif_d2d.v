@@ -36,6 +36,7 @@ module tif_d2d (
     output wire [1:0]   rx_req_src,
     output wire [7:0]   rx_req_tag,
     output wire [31:0]  rx_req_key,
+    output wire [1:0]   rx_req_epoch,
 
     // Received responses
     output wire         rx_rsp_valid,
@@ -385,7 +386,8 @@ module tif_d2d (
     // notice since the link reset, or whose notice is out of date, sends
     // its notice before any other message. A DOWN that is owed stays owed
     // even if the walk ends before a credit arrives, so that the peers
-    // always see the core reset.
+    // always see the core reset. Further resets before the credit arrives
+    // merge into that one DOWN.
     reg  [1:0] announced_valid;
     reg  [1:0] announced_up;
     reg  [1:0] down_owed;
@@ -396,6 +398,21 @@ module tif_d2d (
     assign notice_due[1] = ~announced_valid[1] | down_owed[1] | (announced_up[1] ^ own_up);
     assign notice_up[0]  = own_up & ~down_owed[0];
     assign notice_up[1]  = own_up & ~down_owed[1];
+
+    // Reset numbers
+    // A request-class DOWN carries the count of request-class DOWNs sent
+    // since the link reset. A response-class DOWN carries the number of the
+    // request-class DOWN that stands for the same reset, which is the next
+    // one while the request class still owes its DOWN. Receivers pair the
+    // classes by these numbers however many resets merge on a class.
+    reg  [7:0] down_count;
+    wire       req_down_due;
+    wire [7:0] req_down_number;
+    wire [7:0] rsp_down_number;
+
+    assign req_down_due    = notice_due[0] & ~notice_up[0];
+    assign req_down_number = down_count + 8'd1;
+    assign rsp_down_number = down_count + {7'd0, req_down_due};
 
     // ------------------------------------------------------------------------
     // Transmit arbitration
@@ -429,9 +446,13 @@ module tif_d2d (
             announced_valid <= 2'b00;
             announced_up    <= 2'b00;
             down_owed       <= 2'b00;
+            down_count      <= 8'd0;
         end else begin
             if (tx_pick_req | tx_pick_rsp) begin
                 tx_last_rsp <= tx_pick_rsp;
+            end
+            if (tx_pick_req & req_down_due) begin
+                down_count <= req_down_number;
             end
             if (tx_pick_req & notice_due[0]) begin
                 announced_valid[0] <= 1'b1;
@@ -486,7 +507,7 @@ module tif_d2d (
             if (notice_due[0]) begin
                 tx_pin_type        <= notice_up[0] ? TYPE_UP : TYPE_DOWN;
                 tx_pin_destination <= 4'b1111;
-                tx_pin_tag         <= 8'd0;
+                tx_pin_tag         <= notice_up[0] ? 8'd0 : req_down_number;
                 tx_pin_key         <= 32'd0;
             end else begin
                 tx_pin_type        <= tx_req_fifo_data[44] ? TYPE_ANNOUNCE : TYPE_RINV;
@@ -501,7 +522,7 @@ module tif_d2d (
             if (notice_due[1]) begin
                 tx_pin_type        <= notice_up[1] ? TYPE_UP : TYPE_DOWN;
                 tx_pin_destination <= 4'b1111;
-                tx_pin_tag         <= 8'd0;
+                tx_pin_tag         <= notice_up[1] ? 8'd0 : rsp_down_number;
                 tx_pin_clean       <= 1'b0;
                 tx_pin_status      <= 1'b0;
             end else begin
@@ -604,93 +625,95 @@ module tif_d2d (
     // Core-side peer view
     // ------------------------------------------------------------------------
 
-    // Cleared only by the link reset, so a core reset keeps the view.
-    // A DOWN flips its class's generation bit, and a die is up only while
-    // both classes are up in the same generation. A class that runs ahead
-    // through DOWN and UP thus keeps the die down until the other class's
-    // DOWN and UP arrive, so a word sent before the reset never meets an
-    // entry opened after it. The first notice after a link reset flips
-    // nothing, because the walk can end between the two classes' notices.
+    // Cleared only by the link reset, so a core reset keeps the view. Each
+    // class keeps its latest notice and the reset number of its latest
+    // DOWN. A die is up when both classes end in UP with equal numbers. Its
+    // response class is ahead while its number leads the request class's,
+    // and a request word taken meanwhile was sent before that reset.
     reg  [3:0] view_up_req;
     reg  [3:0] view_up_rsp;
-    reg  [3:0] view_generation_req;
-    reg  [3:0] view_generation_rsp;
-    reg  [3:0] view_heard_req;
-    reg  [3:0] view_heard_rsp;
     reg  [3:0] view_peer_up;
+    reg  [3:0] view_ahead;
+    reg  [7:0] view_number_req [0:3];
+    reg  [7:0] view_number_rsp [0:3];
+    reg  [1:0] epoch [0:3];
     wire [3:0] view_req_bit;
     wire [3:0] view_rsp_bit;
     wire       view_req_notice;
     wire       view_rsp_notice;
-    wire [3:0] view_req_flip;
-    wire [3:0] view_rsp_flip;
-    wire [3:0] view_rsp_starts;
+    wire       view_req_down;
+    wire       view_rsp_down;
     wire [3:0] view_up_req_next;
     wire [3:0] view_up_rsp_next;
-    wire [3:0] view_generation_req_next;
-    wire [3:0] view_generation_rsp_next;
-    wire [3:0] epoch_step;
-    reg  [1:0] epoch [0:3];
 
     assign view_req_bit    = 4'b0001 << rx_req_src;
     assign view_rsp_bit    = 4'b0001 << rx_rsp_src;
     assign view_req_notice = rx_req_fifo_valid & rx_req_notice;
     assign view_rsp_notice = rx_rsp_fifo_valid & rx_rsp_notice;
-    assign view_req_flip   = (view_req_notice & ~rx_req_type[0]) ? (view_req_bit & view_heard_req) : 4'd0;
-    assign view_rsp_flip   = (view_rsp_notice & ~rx_rsp_type[0]) ? (view_rsp_bit & view_heard_rsp) : 4'd0;
-    assign view_rsp_starts = view_rsp_flip & ~(view_generation_req ^ view_generation_rsp);
-    assign epoch_step      = ((view_req_notice & ~rx_req_type[0]) ? view_req_bit : 4'd0) | view_rsp_starts;
+    assign view_req_down   = view_req_notice & ~rx_req_type[0];
+    assign view_rsp_down   = view_rsp_notice & ~rx_rsp_type[0];
 
     assign view_up_req_next = ~view_req_notice ? view_up_req :
                               (view_up_req & ~view_req_bit) | (rx_req_type[0] ? view_req_bit : 4'd0);
     assign view_up_rsp_next = ~view_rsp_notice ? view_up_rsp :
                               (view_up_rsp & ~view_rsp_bit) | (rx_rsp_type[0] ? view_rsp_bit : 4'd0);
-    assign view_generation_req_next = view_generation_req ^ view_req_flip;
-    assign view_generation_rsp_next = view_generation_rsp ^ view_rsp_flip;
 
-    // peer_up is registered from the next view, so it costs no cycle and
-    // leaves the lookup and the tracker a flop output.
     always @(posedge clk_core) begin
         if (link_reset_core) begin
-            view_up_req         <= 4'd0;
-            view_up_rsp         <= 4'd0;
-            view_generation_req <= 4'd0;
-            view_generation_rsp <= 4'd0;
-            view_heard_req      <= 4'd0;
-            view_heard_rsp      <= 4'd0;
-            view_peer_up        <= 4'd0;
+            view_up_req <= 4'd0;
+            view_up_rsp <= 4'd0;
         end else begin
-            view_up_req         <= view_up_req_next;
-            view_up_rsp         <= view_up_rsp_next;
-            view_generation_req <= view_generation_req_next;
-            view_generation_rsp <= view_generation_rsp_next;
-            view_heard_req      <= view_heard_req | (view_req_notice ? view_req_bit : 4'd0);
-            view_heard_rsp      <= view_heard_rsp | (view_rsp_notice ? view_rsp_bit : 4'd0);
-            view_peer_up        <= view_up_req_next & view_up_rsp_next &
-                                   ~(view_generation_req_next ^ view_generation_rsp_next);
+            view_up_req <= view_up_req_next;
+            view_up_rsp <= view_up_rsp_next;
         end
     end
 
-    assign peer_up = view_peer_up;
-
     // Epochs
-    // Work taken from a die is dropped without an answer once its epoch moves
-    // on. Every request-class DOWN moves it. A response-class DOWN moves it
-    // only when it starts a new reset, so requests that follow a
-    // request-class UP are still answered when the late DOWN arrives.
+    // Work taken from a die is dropped without an answer once its epoch
+    // moves on. Every request-class DOWN moves it, and so does a
+    // response-class DOWN that leaves the response class ahead. A
+    // response-class DOWN that only catches up moves nothing, so requests
+    // that follow a request-class UP are still answered when the late DOWN
+    // arrives. peer_up is registered from the next view, so it costs no
+    // cycle and leaves the lookup and the tracker a flop output.
     genvar die;
     generate
-        for (die = 0; die < 4; die = die + 1) begin : g_epoch
+        for (die = 0; die < 4; die = die + 1) begin : g_die
+            wire       req_down    = view_req_down & view_req_bit[die];
+            wire       rsp_down    = view_rsp_down & view_rsp_bit[die];
+            wire [7:0] req_number  = req_down ? rx_req_tag : view_number_req[die];
+            wire [7:0] rsp_number  = rsp_down ? rx_rsp_tag : view_number_rsp[die];
+            wire [7:0] lead        = rsp_number - req_number;
+            wire       ahead       = (lead != 8'd0) & ~lead[7];
+            wire       epoch_step  = req_down | (rsp_down & ahead);
+
             always @(posedge clk_core) begin
                 if (link_reset_core) begin
-                    epoch[die] <= 2'd0;
-                end else if (epoch_step[die]) begin
-                    epoch[die] <= epoch[die] + 2'd1;
+                    view_number_req[die] <= 8'd0;
+                    view_number_rsp[die] <= 8'd0;
+                    view_ahead[die]      <= 1'b0;
+                    view_peer_up[die]    <= 1'b0;
+                    epoch[die]           <= 2'd0;
+                end else begin
+                    view_number_req[die] <= req_number;
+                    view_number_rsp[die] <= rsp_number;
+                    view_ahead[die]      <= ahead;
+                    view_peer_up[die]    <= view_up_req_next[die] & view_up_rsp_next[die] &
+                                            (req_number == rsp_number);
+                    if (epoch_step) begin
+                        epoch[die] <= epoch[die] + 2'd1;
+                    end
                 end
             end
 
             assign peer_epoch[2*die +: 2] = epoch[die];
         end
     endgenerate
+
+    assign peer_up = view_peer_up;
+
+    // A request word taken while its source's response class is ahead gets
+    // the epoch before the last step, so it is silent from the start.
+    assign rx_req_epoch = epoch[rx_req_src] - {1'b0, view_ahead[rx_req_src]};
 
 endmodule

@@ -32,6 +32,7 @@ module tif_inflight (
     input  wire         cmd_join,
     input  wire [1:0]   cmd_outcome,
     input  wire         cmd_error,
+    input  wire         cmd_down_error,
     input  wire         cmd_add_core,
     input  wire [5:0]   cmd_core,
     input  wire [31:0]  cmd_key,
@@ -80,7 +81,8 @@ module tif_inflight (
 
     // Occupancy
     input  wire [2:0]   remote_used,
-    output wire [4:0]   inflight_used
+    output wire [4:0]   inflight_used,
+    output reg          error_event
 );
 
     localparam integer ENTRIES = 10;
@@ -132,6 +134,7 @@ module tif_inflight (
     wire [ENTRIES-1:0]    wants_grant;
     wire [ENTRIES-1:0]    success;
     wire [ENTRIES-1:0]    entry_error;
+    wire [ENTRIES-1:0]    entry_leg_fail;
     wire [ENTRIES*32-1:0] entry_key;
     wire [ENTRIES*8-1:0]  entry_set;
     wire [ENTRIES*2-1:0]  entry_way;
@@ -288,6 +291,7 @@ module tif_inflight (
             assign wants_grant[e]    = (state_q == STATE_GRANT) & (waiting_q != 64'd0);
             assign success[e]        = legs_done & ~error_next;
             assign entry_error[e]    = error_q;
+            assign entry_leg_fail[e] = (leg_fail != 4'd0);
             assign entry_own[e]      = own_q;
             assign cam_match[e]      = visible & (key_q == cam_key);
 
@@ -398,6 +402,17 @@ module tif_inflight (
     assign cam_reserved   = reserved_any;
     assign match_waiting  = waiting_any;
     assign inflight_used  = {1'b0, 4'd10 - free_total} + {2'b00, remote_used};
+
+    // Leg errors for ERROR bit 0
+    // A miss granted at once because a present die is down counts as a
+    // leg that ended with error as it opened.
+    always @(posedge clk) begin
+        if (reset) begin
+            error_event <= 1'b0;
+        end else begin
+            error_event <= (cmd_valid & cmd_down_error) | (entry_leg_fail != {ENTRIES{1'b0}});
+        end
+    end
 
     // A completion is announced one cycle late to keep the event compare off
     // the leg merge. Every lookup that saw the entry pinned is still in RD or

@@ -11,7 +11,6 @@ module tif_lookup (
     input  wire         cfg_filter_enable,
     input  wire [3:0]   cfg_present,
     input  wire [3:0]   peer_up,
-    input  wire [7:0]   peer_epoch,
 
     // Mesh request head
     input  wire         req_valid,
@@ -27,6 +26,7 @@ module tif_lookup (
     input  wire [1:0]   rx_req_src,
     input  wire [7:0]   rx_req_tag,
     input  wire [31:0]  rx_req_key,
+    input  wire [1:0]   rx_req_epoch,
 
     // Tracker
     input  wire [6:0]   trk_avail_general,
@@ -63,6 +63,7 @@ module tif_lookup (
     output wire         cmd_join,
     output wire [1:0]   cmd_outcome,
     output wire         cmd_error,
+    output wire         cmd_down_error,
     output wire         cmd_add_core,
     output wire [5:0]   cmd_core,
     output wire [31:0]  cmd_key,
@@ -424,7 +425,7 @@ module tif_lookup (
         rd_bucket     <= in_bucket;
         rd_origin     <= rx_req_src;
         rd_origin_tag <= rx_req_tag;
-        rd_epoch      <= peer_epoch[2*rx_req_src +: 2];
+        rd_epoch      <= rx_req_epoch;
         rd_entry      <= replay_entry;
         rd_own        <= pick_replay & replay_own;
         rd_own_way    <= replay_own_way;
@@ -606,6 +607,7 @@ module tif_lookup (
                            fill_evict ? OUTCOME_EVICTING :
                            fill_wait  ? OUTCOME_WAIT : OUTCOME_GRANT;
     assign cmd_error     = fill_error | own_release | op_clean;
+    assign cmd_down_error = fill_error | own_release;
     assign cmd_add_core  = op_fill;
     assign cmd_core      = tgt_core;
     assign cmd_key       = tgt_key;

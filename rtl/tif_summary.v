@@ -24,6 +24,7 @@ module tif_summary (
     input  wire [1:0]  rx_req_src,
     input  wire [7:0]  rx_req_tag,
     input  wire [31:0] rx_req_key,
+    input  wire [1:0]  rx_req_epoch,
     output wire        rx_req_ready,
 
     // Clear from the tracker
@@ -332,7 +333,7 @@ module tif_summary (
             always @(posedge slot_clock) begin
                 slot_die[slot]   <= rx_req_src;
                 slot_tag[slot]   <= rx_req_tag;
-                slot_epoch[slot] <= peer_epoch[2*rx_req_src +: 2];
+                slot_epoch[slot] <= rx_req_epoch;
             end
         end
     endgenerate
