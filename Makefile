@@ -29,6 +29,7 @@ include flow/flow.mk
 -include scripts/mutant_proof.mk
 -include scripts/picture.mk
 -include scripts/eco_checks.mk
+-include scripts/reset_paths.mk
 
 # ----------------------------------------------------------------------------
 # RTL
