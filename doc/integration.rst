@@ -698,9 +698,12 @@ Interface Specification, sections 3, 5.1 and 8.1, which are the following.
 - It overwrites the source field with the sender's die number.
 - It delivers each class in order between any two dies. The two classes are
   independent, and either may overtake the other.
-- It delivers every response within 400 ns of its sending. A die's core
-  reset and walk last at least 480 ns, so an answer sent before another die
-  took this die's DOWN is dropped here and cannot complete a reused tag.
+- It delivers every message within 200 ns of its sending while the
+  receiver returns credits. A die's core reset and walk last at least
+  480 ns (435 ns at 1.25 GHz), and an answer or request that another die
+  sent before it took this die's DOWN crosses the adapter after that DOWN,
+  so it arrives during the walk, is dropped here and cannot reach a
+  reused tag.
 - It sends only while it holds a credit of the class, and returns no more
   than 15 credits of a class to the block.
 - It holds no more words of one class from a die than the credits that it

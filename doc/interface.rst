@@ -260,7 +260,11 @@ ERROR       1      some message on mesh_req or mesh_ack has been discarded
 ==========  =====  ==========================================================
 
 Reading ERROR clears both bits. The tracker count follows an INV_ACK or a
-RACK within 8 cycles of clk_core.
+RACK within 8 cycles of clk_core. For a miss or a replayed fill granted at
+once with error, bit 0 reads as set from the second cycle after its TGT
+stage, which is cycle 5 after the FILL was valid at the pins when it waits
+for no slot. A CFG_READ of ERROR that executes earlier, as one queued right
+behind the FILL does, leaves that error to the next read.
 
 A discard is counted in the cycle in which the message stands in the
 port's input register, the cycle after it was valid at the pins. Bit 1
@@ -431,7 +435,9 @@ request class it is the number of request-class DOWNs that the port has
 sent since the link reset, this one included. On the response class it is
 the number of the request-class DOWN that stands for the same reset: the
 last one sent, when the request class has sent DOWN since the reset began,
-else the next one. UP carries tag 0.
+else the next one. Once either class has sent a DOWN, the other class sends
+a DOWN of the same number before its next UP, even when the walk has ended
+meanwhile. UP carries tag 0.
 
 After rst_core_n ends, the filter walks all 256 sets, one write slot every
 two cycles, writing every tag invalid and every summary word to all ones,
@@ -465,10 +471,12 @@ Clearing D's PRESENT bit ends the legs to D with error but does not
 silence the work done for D, which still answers.
 
 The reset and the walk together last at least 544 cycles of clk_core
-(about 480 ns). Every answer that another die sent before it took this
-die's DOWN must reach this die within that time, so that it is dropped and
-cannot complete a reused tag. The response class is always accepted, so
-this bounds only the adapter's delivery time, which must stay under 400 ns.
+(about 480 ns at 1.125 GHz and 435 ns at 1.25 GHz). Every answer or
+request that another die sent before it took this die's DOWN must reach
+this die within that time, so that it is dropped and cannot complete or
+reach a reused tag. Such a message follows the DOWN across the adapter,
+so the adapter must deliver each message within 200 ns while the receiver
+returns credits, which it does throughout the reset and the walk.
 
 8.2 Link Reset
 --------------

@@ -113,7 +113,7 @@ module tif #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]   cfg_present;
     wire [3:0]   peer_up;
-    wire [7:0]   peer_epoch;
+    wire [11:0]  peer_epoch;
     wire         walk_done;
     wire [7:0]   tracker_used;
     wire [4:0]   inflight_used;
@@ -166,7 +166,7 @@ module tif #(
     wire [1:0]   rx_req_src;
     wire [7:0]   rx_req_tag;
     wire [31:0]  rx_req_key;
-    wire [1:0]   rx_req_epoch;
+    wire [2:0]   rx_req_epoch;
     wire         rx_rsp_valid;
     wire [2:0]   rx_rsp_type;
     wire [1:0]   rx_rsp_src;
@@ -210,7 +210,7 @@ module tif #(
     wire [3:0]   trk_alloc_down;
     wire [1:0]   trk_alloc_origin;
     wire [7:0]   trk_alloc_origin_tag;
-    wire [1:0]   trk_alloc_epoch;
+    wire [2:0]   trk_alloc_epoch;
     wire         trk_alloc_clean;
     wire         evict_done_valid;
     wire [7:0]   evict_done_set;

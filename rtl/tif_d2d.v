@@ -36,7 +36,7 @@ module tif_d2d (
     output wire [1:0]   rx_req_src,
     output wire [7:0]   rx_req_tag,
     output wire [31:0]  rx_req_key,
-    output wire [1:0]   rx_req_epoch,
+    output wire [2:0]   rx_req_epoch,
 
     // Received responses
     output wire         rx_rsp_valid,
@@ -47,7 +47,7 @@ module tif_d2d (
     output wire         rx_rsp_status,
 
     output wire [3:0]   peer_up,
-    output wire [7:0]   peer_epoch,
+    output wire [11:0]  peer_epoch,
 
     // Requests to send
     input  wire         rinv_valid,
@@ -406,6 +406,7 @@ module tif_d2d (
     // one while the request class still owes its DOWN. Receivers pair the
     // classes by these numbers however many resets merge on a class.
     reg  [7:0] down_count;
+    reg        rsp_down_early;
     wire       req_down_due;
     wire [7:0] req_down_number;
     wire [7:0] rsp_down_number;
@@ -447,6 +448,7 @@ module tif_d2d (
             announced_up    <= 2'b00;
             down_owed       <= 2'b00;
             down_count      <= 8'd0;
+            rsp_down_early  <= 1'b0;
         end else begin
             if (tx_pick_req | tx_pick_rsp) begin
                 tx_last_rsp <= tx_pick_rsp;
@@ -454,19 +456,29 @@ module tif_d2d (
             if (tx_pick_req & req_down_due) begin
                 down_count <= req_down_number;
             end
+            // A DOWN on one class binds the other class to a DOWN of the same
+            // number, even when the walk ends first, as it can after a link
+            // reset between the two classes' first notices.
             if (tx_pick_req & notice_due[0]) begin
                 announced_valid[0] <= 1'b1;
                 announced_up[0]    <= notice_up[0];
                 down_owed[0]       <= 1'b0;
-            end else if (~own_up & announced_valid[0] & announced_up[0]) begin
+            end else if ((~own_up & announced_valid[0] & announced_up[0]) |
+                         (tx_pick_rsp & notice_due[1] & ~notice_up[1] & req_down_due)) begin
                 down_owed[0]       <= 1'b1;
             end
             if (tx_pick_rsp & notice_due[1]) begin
                 announced_valid[1] <= 1'b1;
                 announced_up[1]    <= notice_up[1];
                 down_owed[1]       <= 1'b0;
-            end else if (~own_up & announced_valid[1] & announced_up[1]) begin
+            end else if ((~own_up & announced_valid[1] & announced_up[1]) |
+                         (tx_pick_req & req_down_due & ~rsp_down_early)) begin
                 down_owed[1]       <= 1'b1;
+            end
+            if (tx_pick_rsp & notice_due[1] & ~notice_up[1]) begin
+                rsp_down_early <= req_down_due;
+            end else if (tx_pick_req & req_down_due) begin
+                rsp_down_early <= 1'b0;
             end
         end
     end
@@ -636,7 +648,7 @@ module tif_d2d (
     reg  [3:0] view_ahead;
     reg  [7:0] view_number_req [0:3];
     reg  [7:0] view_number_rsp [0:3];
-    reg  [1:0] epoch [0:3];
+    reg  [2:0] epoch [0:3];
     wire [3:0] view_req_bit;
     wire [3:0] view_rsp_bit;
     wire       view_req_notice;
@@ -674,8 +686,11 @@ module tif_d2d (
     // response-class DOWN that leaves the response class ahead. A
     // response-class DOWN that only catches up moves nothing, so requests
     // that follow a request-class UP are still answered when the late DOWN
-    // arrives. peer_up is registered from the next view, so it costs no
-    // cycle and leaves the lookup and the tracker a flop output.
+    // arrives. A word is compared with its die's epoch for up to five
+    // cycles before its entry keeps a sticky silent bit, and at most one
+    // step comes a cycle, so three bits cannot wrap back to its value.
+    // peer_up is registered from the next view, so it costs no cycle and
+    // leaves the lookup and the tracker a flop output.
     genvar die;
     generate
         for (die = 0; die < 4; die = die + 1) begin : g_die
@@ -693,7 +708,7 @@ module tif_d2d (
                     view_number_rsp[die] <= 8'd0;
                     view_ahead[die]      <= 1'b0;
                     view_peer_up[die]    <= 1'b0;
-                    epoch[die]           <= 2'd0;
+                    epoch[die]           <= 3'd0;
                 end else begin
                     view_number_req[die] <= req_number;
                     view_number_rsp[die] <= rsp_number;
@@ -701,12 +716,12 @@ module tif_d2d (
                     view_peer_up[die]    <= view_up_req_next[die] & view_up_rsp_next[die] &
                                             (req_number == rsp_number);
                     if (epoch_step) begin
-                        epoch[die] <= epoch[die] + 2'd1;
+                        epoch[die] <= epoch[die] + 3'd1;
                     end
                 end
             end
 
-            assign peer_epoch[2*die +: 2] = epoch[die];
+            assign peer_epoch[3*die +: 3] = epoch[die];
         end
     endgenerate
 
@@ -714,6 +729,6 @@ module tif_d2d (
 
     // A request word taken while its source's response class is ahead gets
     // the epoch before the last step, so it is silent from the start.
-    assign rx_req_epoch = epoch[rx_req_src] - {1'b0, view_ahead[rx_req_src]};
+    assign rx_req_epoch = epoch[rx_req_src] - {2'b00, view_ahead[rx_req_src]};
 
 endmodule

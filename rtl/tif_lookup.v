@@ -26,7 +26,7 @@ module tif_lookup (
     input  wire [1:0]   rx_req_src,
     input  wire [7:0]   rx_req_tag,
     input  wire [31:0]  rx_req_key,
-    input  wire [1:0]   rx_req_epoch,
+    input  wire [2:0]   rx_req_epoch,
 
     // Tracker
     input  wire [6:0]   trk_avail_general,
@@ -42,7 +42,7 @@ module tif_lookup (
     output wire [3:0]   trk_alloc_down,
     output wire [1:0]   trk_alloc_origin,
     output wire [7:0]   trk_alloc_origin_tag,
-    output wire [1:0]   trk_alloc_epoch,
+    output wire [2:0]   trk_alloc_epoch,
     output wire         trk_alloc_clean,
     input  wire         evict_done_valid,
     input  wire [7:0]   evict_done_set,
@@ -216,7 +216,7 @@ module tif_lookup (
     reg  [10:0] rd_bucket;
     reg  [1:0]  rd_origin;
     reg  [7:0]  rd_origin_tag;
-    reg  [1:0]  rd_epoch;
+    reg  [2:0]  rd_epoch;
     reg  [3:0]  rd_entry;
     reg         rd_own;
     reg  [1:0]  rd_own_way;
@@ -233,7 +233,7 @@ module tif_lookup (
     reg  [10:0] tgt_bucket;
     reg  [1:0]  tgt_origin;
     reg  [7:0]  tgt_origin_tag;
-    reg  [1:0]  tgt_epoch;
+    reg  [2:0]  tgt_epoch;
     reg  [3:0]  tgt_entry;
     reg         tgt_own;
     reg  [1:0]  tgt_own_way;

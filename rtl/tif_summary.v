@@ -24,7 +24,7 @@ module tif_summary (
     input  wire [1:0]  rx_req_src,
     input  wire [7:0]  rx_req_tag,
     input  wire [31:0] rx_req_key,
-    input  wire [1:0]  rx_req_epoch,
+    input  wire [2:0]  rx_req_epoch,
     output wire        rx_req_ready,
 
     // Clear from the tracker
@@ -45,7 +45,7 @@ module tif_summary (
     output wire [7:0]  aack_tag,
 
     // Peer state
-    input  wire [7:0]  peer_epoch,
+    input  wire [11:0] peer_epoch,
     input  wire        link_reset,
 
     output wire [2:0]  remote_used
@@ -71,7 +71,7 @@ module tif_summary (
     /* verilator lint_off MULTIDRIVEN */
     reg  [1:0]       slot_die [0:SLOTS-1];
     reg  [7:0]       slot_tag [0:SLOTS-1];
-    reg  [1:0]       slot_epoch [0:SLOTS-1];
+    reg  [2:0]       slot_epoch [0:SLOTS-1];
     /* verilator lint_on MULTIDRIVEN */
     reg  [SLOTS-1:0] slot_stale;
 
@@ -95,7 +95,7 @@ module tif_summary (
                 free_slot       = s[2:0];
                 free_slot_found = 1'b1;
             end
-            slot_stale[s] = (slot_epoch[s] != peer_epoch[2*slot_die[s] +: 2]);
+            slot_stale[s] = (slot_epoch[s] != peer_epoch[3*slot_die[s] +: 3]);
             if (slot_valid[s] && slot_written[s] && !slot_stale[s]) begin
                 ack_slot       = s[2:0];
                 ack_slot_found = 1'b1;

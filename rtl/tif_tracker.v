@@ -21,7 +21,7 @@ module tif_tracker #(
     input  wire [3:0]   trk_alloc_down,
     input  wire [1:0]   trk_alloc_origin,
     input  wire [7:0]   trk_alloc_origin_tag,
-    input  wire [1:0]   trk_alloc_epoch,
+    input  wire [2:0]   trk_alloc_epoch,
     input  wire         trk_alloc_clean,
     output reg  [6:0]   trk_avail_general,
     output reg  [3:0]   trk_avail_die,
@@ -84,7 +84,7 @@ module tif_tracker #(
     // Die state and status
     input  wire [3:0]   cfg_present,
     input  wire [3:0]   peer_up,
-    input  wire [7:0]   peer_epoch,
+    input  wire [11:0]  peer_epoch,
     input  wire         link_reset,
     output reg  [7:0]   tracker_used,
     output reg          error_event
@@ -247,7 +247,7 @@ module tif_tracker #(
     reg        rack_q_clean;
     reg        rack_q_status;
     reg  [3:0] up_q;
-    reg  [7:0] epoch_q;
+    reg  [11:0] epoch_q;
     reg  [3:0] present_q;
     reg        link_reset_q;
 
@@ -256,7 +256,7 @@ module tif_tracker #(
             ack_q_valid  <= 1'b0;
             rack_q_valid <= 1'b0;
             up_q         <= 4'd0;
-            epoch_q      <= 8'd0;
+            epoch_q      <= 12'd0;
             present_q    <= 4'd0;
             link_reset_q <= 1'b0;
         end else begin
@@ -362,7 +362,7 @@ module tif_tracker #(
     reg  [3:0]    stage_down;
     reg  [1:0]    stage_origin;
     reg  [7:0]    stage_origin_tag;
-    reg  [1:0]    stage_epoch;
+    reg  [2:0]    stage_epoch;
     reg           stage_clean;
 
     // The staged entry is also kept one-hot, so that its write enables and
@@ -424,7 +424,7 @@ module tif_tracker #(
     // once with error
     wire [3:0] stage_legs      = stage_tlbi ? (stage_dies & live_ok) : 4'd0;
     wire       stage_leg_error = stage_tlbi & (((stage_dies & ~live_ok) | stage_down) != 4'd0);
-    wire       stage_silent    = (stage_epoch != peer_epoch[2*stage_origin +: 2]) | link_reset;
+    wire       stage_silent    = (stage_epoch != peer_epoch[3*stage_origin +: 3]) | link_reset;
 
     reg  [9:0] stage_info;
     always @(*) begin
@@ -467,7 +467,7 @@ module tif_tracker #(
     wire [N-1:0]    bucket_match;
     wire [4*N-1:0]  origin_any;
     wire [10*N-1:0] info_flat;
-    wire [2*N-1:0]  epoch_flat;
+    wire [3*N-1:0]  epoch_flat;
     wire [32*N-1:0] key_flat;
     wire [11*N-1:0] bucket_flat;
     wire [64*N-1:0] awaited_flat;
@@ -509,7 +509,7 @@ module tif_tracker #(
             reg         clean;
             reg         rinv_queued;
             reg         single;
-            reg  [1:0]  epoch;
+            reg  [2:0]  epoch;
 
             wire allocate = stage_vec[entry];
             wire is_tlbi  = (kind == KIND_TLBI);
@@ -530,7 +530,7 @@ module tif_tracker #(
             wire       leg_error   = valid & ((legs_killed != 4'd0) | rack_error);
             wire [3:0] clear_new   = rack_mask & ~overtaken & ~seen_mask & {4{rack_q_clean & ~rack_q_status}};
             wire [3:0] clear_taken = clear_take[entry] ? clear_pick_dies : 4'd0;
-            wire       silent_now  = silent | (epoch != epoch_q[2*info[9:8] +: 2]) | link_reset_q;
+            wire       silent_now  = silent | (epoch != epoch_q[3*info[9:8] +: 3]) | link_reset_q;
 
             // Completion order
             wire [N-1:0] older      = older_flat[entry*N +: N];
@@ -638,7 +638,7 @@ module tif_tracker #(
 
             assign origin_any[4*entry +: 4]     = (valid & is_rinv) ? (4'd1 << info[9:8]) : 4'd0;
             assign info_flat[10*entry +: 10]    = info;
-            assign epoch_flat[2*entry +: 2]     = epoch;
+            assign epoch_flat[3*entry +: 3]     = epoch;
             assign key_flat[32*entry +: 32]     = key;
             assign bucket_flat[11*entry +: 11]  = bucket;
             assign awaited_flat[64*entry +: 64] = awaited;
@@ -820,7 +820,7 @@ module tif_tracker #(
 
     reg        rack_out_valid;
     reg  [1:0] rack_out_dest;
-    reg  [1:0] rack_out_epoch;
+    reg  [2:0] rack_out_epoch;
     reg  [7:0] rack_out_tag;
     reg        rack_out_clean;
 
@@ -828,7 +828,7 @@ module tif_tracker #(
     // picked as its origin's epoch moves on is dropped at the output instead.
     wire [N-1:0] rack_candidate = valid_vec & done_vec & rinv_vec & ~silent_vec;
     wire [5:0]   rack_pick      = first_index({{PAD{1'b0}}, rack_candidate});
-    wire         rack_keep      = (rack_out_epoch == epoch_q[2*rack_out_dest +: 2]) & ~link_reset_q;
+    wire         rack_keep      = (rack_out_epoch == epoch_q[3*rack_out_dest +: 3]) & ~link_reset_q;
     wire         rack_load      = (~rack_valid | rack_ready) & (rack_candidate != {N{1'b0}});
 
     assign rack_valid  = rack_out_valid & rack_keep;
@@ -857,7 +857,7 @@ module tif_tracker #(
     always @(posedge rack_out_clock) begin
         {rack_out_dest, rack_out_tag} <= info_flat[rack_pick*10 +: 10];
         rack_out_clean                <= clean_vec[rack_pick[IW-1:0]];
-        rack_out_epoch                <= epoch_flat[rack_pick*2 +: 2];
+        rack_out_epoch                <= epoch_flat[rack_pick*3 +: 3];
     end
 
     // ------------------------------------------------------------------------
