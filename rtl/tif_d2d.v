@@ -680,6 +680,24 @@ module tif_d2d (
         end
     end
 
+    // The reset numbers load only on a DOWN of their class
+    wire view_req_clock;
+    wire view_rsp_clock;
+
+    tif_clock_gate u_view_req_gate (
+        .clock       (clk_core),
+        .enable      (view_req_down | link_reset_core),
+        .test_enable (test_enable),
+        .gated_clock (view_req_clock)
+    );
+
+    tif_clock_gate u_view_rsp_gate (
+        .clock       (clk_core),
+        .enable      (view_rsp_down | link_reset_core),
+        .test_enable (test_enable),
+        .gated_clock (view_rsp_clock)
+    );
+
     // Epochs
     // Work taken from a die is dropped without an answer once its epoch
     // moves on. Every request-class DOWN moves it, and so does a
@@ -689,6 +707,7 @@ module tif_d2d (
     // arrives. A word is compared with its die's epoch for up to five
     // cycles before its entry keeps a sticky silent bit, and at most one
     // step comes a cycle, so three bits cannot wrap back to its value.
+    // Entries and summary slots compare in every cycle and keep two bits.
     // peer_up is registered from the next view, so it costs no cycle and
     // leaves the lookup and the tracker a flop output.
     genvar die;
@@ -702,16 +721,20 @@ module tif_d2d (
             wire       ahead       = (lead != 8'd0) & ~lead[7];
             wire       epoch_step  = req_down | (rsp_down & ahead);
 
+            always @(posedge view_req_clock) begin
+                view_number_req[die] <= link_reset_core ? 8'd0 : req_number;
+            end
+
+            always @(posedge view_rsp_clock) begin
+                view_number_rsp[die] <= link_reset_core ? 8'd0 : rsp_number;
+            end
+
             always @(posedge clk_core) begin
                 if (link_reset_core) begin
-                    view_number_req[die] <= 8'd0;
-                    view_number_rsp[die] <= 8'd0;
                     view_ahead[die]      <= 1'b0;
                     view_peer_up[die]    <= 1'b0;
                     epoch[die]           <= 3'd0;
                 end else begin
-                    view_number_req[die] <= req_number;
-                    view_number_rsp[die] <= rsp_number;
                     view_ahead[die]      <= ahead;
                     view_peer_up[die]    <= view_up_req_next[die] & view_up_rsp_next[die] &
                                             (req_number == rsp_number);

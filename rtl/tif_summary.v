@@ -71,7 +71,7 @@ module tif_summary (
     /* verilator lint_off MULTIDRIVEN */
     reg  [1:0]       slot_die [0:SLOTS-1];
     reg  [7:0]       slot_tag [0:SLOTS-1];
-    reg  [2:0]       slot_epoch [0:SLOTS-1];
+    reg  [1:0]       slot_epoch [0:SLOTS-1];
     /* verilator lint_on MULTIDRIVEN */
     reg  [SLOTS-1:0] slot_stale;
 
@@ -95,7 +95,7 @@ module tif_summary (
                 free_slot       = s[2:0];
                 free_slot_found = 1'b1;
             end
-            slot_stale[s] = (slot_epoch[s] != peer_epoch[3*slot_die[s] +: 3]);
+            slot_stale[s] = (slot_epoch[s] != peer_epoch[3*slot_die[s] +: 2]);
             if (slot_valid[s] && slot_written[s] && !slot_stale[s]) begin
                 ack_slot       = s[2:0];
                 ack_slot_found = 1'b1;
@@ -333,7 +333,7 @@ module tif_summary (
             always @(posedge slot_clock) begin
                 slot_die[slot]   <= rx_req_src;
                 slot_tag[slot]   <= rx_req_tag;
-                slot_epoch[slot] <= rx_req_epoch;
+                slot_epoch[slot] <= rx_req_epoch[1:0];
             end
         end
     endgenerate

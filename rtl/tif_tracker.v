@@ -247,7 +247,7 @@ module tif_tracker #(
     reg        rack_q_clean;
     reg        rack_q_status;
     reg  [3:0] up_q;
-    reg  [11:0] epoch_q;
+    reg  [7:0] epoch_q;
     reg  [3:0] present_q;
     reg        link_reset_q;
 
@@ -256,14 +256,14 @@ module tif_tracker #(
             ack_q_valid  <= 1'b0;
             rack_q_valid <= 1'b0;
             up_q         <= 4'd0;
-            epoch_q      <= 12'd0;
+            epoch_q      <= 8'd0;
             present_q    <= 4'd0;
             link_reset_q <= 1'b0;
         end else begin
             ack_q_valid  <= ack_valid;
             rack_q_valid <= rx_rsp_valid & (rx_rsp_type == TYPE_RACK);
             up_q         <= peer_up;
-            epoch_q      <= peer_epoch;
+            epoch_q      <= {peer_epoch[10:9], peer_epoch[7:6], peer_epoch[4:3], peer_epoch[1:0]};
             present_q    <= cfg_present;
             link_reset_q <= link_reset;
         end
@@ -467,7 +467,7 @@ module tif_tracker #(
     wire [N-1:0]    bucket_match;
     wire [4*N-1:0]  origin_any;
     wire [10*N-1:0] info_flat;
-    wire [3*N-1:0]  epoch_flat;
+    wire [2*N-1:0]  epoch_flat;
     wire [32*N-1:0] key_flat;
     wire [11*N-1:0] bucket_flat;
     wire [64*N-1:0] awaited_flat;
@@ -509,7 +509,7 @@ module tif_tracker #(
             reg         clean;
             reg         rinv_queued;
             reg         single;
-            reg  [2:0]  epoch;
+            reg  [1:0]  epoch;
 
             wire allocate = stage_vec[entry];
             wire is_tlbi  = (kind == KIND_TLBI);
@@ -530,7 +530,7 @@ module tif_tracker #(
             wire       leg_error   = valid & ((legs_killed != 4'd0) | rack_error);
             wire [3:0] clear_new   = rack_mask & ~overtaken & ~seen_mask & {4{rack_q_clean & ~rack_q_status}};
             wire [3:0] clear_taken = clear_take[entry] ? clear_pick_dies : 4'd0;
-            wire       silent_now  = silent | (epoch != epoch_q[3*info[9:8] +: 3]) | link_reset_q;
+            wire       silent_now  = silent | (epoch != epoch_q[2*info[9:8] +: 2]) | link_reset_q;
 
             // Completion order
             wire [N-1:0] older      = older_flat[entry*N +: N];
@@ -578,7 +578,7 @@ module tif_tracker #(
                 bucket <= stage_bucket;
                 clean  <= stage_clean;
                 single <= stage_single;
-                epoch  <= stage_epoch;
+                epoch  <= stage_epoch[1:0];
             end
 
             // Cores still to acknowledge
@@ -638,7 +638,7 @@ module tif_tracker #(
 
             assign origin_any[4*entry +: 4]     = (valid & is_rinv) ? (4'd1 << info[9:8]) : 4'd0;
             assign info_flat[10*entry +: 10]    = info;
-            assign epoch_flat[3*entry +: 3]     = epoch;
+            assign epoch_flat[2*entry +: 2]     = epoch;
             assign key_flat[32*entry +: 32]     = key;
             assign bucket_flat[11*entry +: 11]  = bucket;
             assign awaited_flat[64*entry +: 64] = awaited;
@@ -820,7 +820,7 @@ module tif_tracker #(
 
     reg        rack_out_valid;
     reg  [1:0] rack_out_dest;
-    reg  [2:0] rack_out_epoch;
+    reg  [1:0] rack_out_epoch;
     reg  [7:0] rack_out_tag;
     reg        rack_out_clean;
 
@@ -828,7 +828,7 @@ module tif_tracker #(
     // picked as its origin's epoch moves on is dropped at the output instead.
     wire [N-1:0] rack_candidate = valid_vec & done_vec & rinv_vec & ~silent_vec;
     wire [5:0]   rack_pick      = first_index({{PAD{1'b0}}, rack_candidate});
-    wire         rack_keep      = (rack_out_epoch == epoch_q[3*rack_out_dest +: 3]) & ~link_reset_q;
+    wire         rack_keep      = (rack_out_epoch == epoch_q[2*rack_out_dest +: 2]) & ~link_reset_q;
     wire         rack_load      = (~rack_valid | rack_ready) & (rack_candidate != {N{1'b0}});
 
     assign rack_valid  = rack_out_valid & rack_keep;
@@ -857,7 +857,7 @@ module tif_tracker #(
     always @(posedge rack_out_clock) begin
         {rack_out_dest, rack_out_tag} <= info_flat[rack_pick*10 +: 10];
         rack_out_clean                <= clean_vec[rack_pick[IW-1:0]];
-        rack_out_epoch                <= epoch_flat[rack_pick*3 +: 3];
+        rack_out_epoch                <= epoch_flat[rack_pick*2 +: 2];
     end
 
     // ------------------------------------------------------------------------
