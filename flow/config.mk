@@ -117,9 +117,11 @@ export CTS_ARGS               = -repair_clock_nets -max_skew 40 -apply_ndr half 
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The SRAM clocks are tapped from the tree by arrival, 50 ps ahead of the
 # earliest register at the slow corner, with the latest register at most
-# 70 ps after them, which leaves 10 ps of the skew target to routing.
+# 60 ps after them, which leaves 20 ps of the skew limit to routing. With
+# 70 ps, routing put the latest register of a 1.25 GHz layout 9 ps later
+# than the tree stage had it, and the skew at SS came to 82.0 ps.
 export TIF_SRAM_CLOCK_OFFSET  = 50
-export TIF_SRAM_CLOCK_SKEW    = 70
+export TIF_SRAM_CLOCK_SKEW    = 60
 export TIF_SRAM_CLOCK_BUFFER  = BUFx3_ASAP7_75t_L
 export TIF_CLOCK_PORT_BUFFER  = BUFx12f_ASAP7_75t_L
 export TIF_PORT_BUFFER        = BUFx4_ASAP7_75t_L
@@ -133,16 +135,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 15 ps, since the crossings between the two trees that
 # scan shift times came out of routing up to 5 ps worse than estimated.
 export HOLD_SLACK_MARGIN      = 15
-# Setup is repaired to 30 ps up to placement and to 40 ps after the tree
-# (modes.tcl). The tracker's long paths between the two halves of the
-# clk_core tree met by 9 ps after global routing and missed by 2 ps at
-# sign-off, whose 5% derates spread the two halves further. With the chains
-# re-ordered after the tree, 30 ps left +50.9 ps at sign-off against
-# +58.1 ps before, and 40 ps after the tree gave +63.4 ps. Placement reads
-# the margin too: at 40 ps it placed the block differently, and the tree
-# built on that placement took 195 more buffers and 0.17 mW more power.
-export SETUP_SLACK_MARGIN     = 30
-export TIF_REPAIR_SETUP_MARGIN = 40
+# Setup is repaired to 15 ps up to placement and after the tree (modes.tcl).
+# Placement reads the margin too, and larger margins drew placements whose
+# trees and repair cost power: at 30 and 40 ps the 1.25 GHz grade took
+# 0.28 mW more at the workload than at 15 and 20 ps. The margin after the
+# tree covers the gap between the flow's estimate and sign-off's
+# extraction, which grows with the length of a path rather than its slack.
+# At 800 ps sign-off read 7.2 ps more than the margin, and paths at 888.9 ps
+# are at most 11% longer, so the 1.125 GHz product takes the same margins.
+export SETUP_SLACK_MARGIN     = 15
+export TIF_REPAIR_SETUP_MARGIN = 15
+# The clk_d2d synchronizer of the core reset is moved to the reset pin
+# before the tree (cts_pre.tcl). Its assertion is bounded by one core period
+# from the pin, and where placement left it, by way 3, it missed at 800 ps.
+export TIF_RESET_SYNC_AT_PIN  = u_rst_core_d2d:rst_core_n
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -159,7 +165,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Speed grade
 # ----------------------------------------------------------------------------
 
-# A grade's settings come last, so that they replace those above.
-ifneq ($(TIF_GRADE),)
+# The constraints and setup margins of the product, 1.125 GHz unless a
+# grade is named
+TIF_GRADE ?= 1125
 include $(TIF_ROOT)/flow/grade_$(TIF_GRADE).mk
-endif

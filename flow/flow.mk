@@ -6,18 +6,19 @@ FLOW_HOME   ?= /opt/orfs/flow
 FLOW_CORES  ?= 8
 
 # Products
-# Without GRADE the targets are those of release 1.3, whose base B is built
-# by its frozen source in base_b/ and never by this flow. GRADE=1250 builds
-# the 1.25 GHz grade from rtl/ with this flow and the grade's settings
-# (flow/grade_1250.mk and constraints/tif_1250_func.sdc).
+# Both products are built from rtl/ by this flow: the 1.125 GHz product by
+# default, into build/tif, and with GRADE=1250 the 1.25 GHz grade, into
+# build/tif_1250. Each reads one constraint file a mode and a settings file
+# of its own (flow/grade_1125.mk or flow/grade_1250.mk).
 # TIF_MODE_SDC gives a mode's constraints, as sign-off reads them.
 ifeq ($(GRADE),)
 TIF_BUILD    ?= build/tif
-TIF_MODE_SDC  = base_b/constraints/tif_$(1).sdc
+TIF_MODE_SDC  = constraints/tif_$(1).sdc
 else
 TIF_BUILD    ?= build/tif_$(GRADE)
 TIF_MODE_SDC  = constraints/tif_$(GRADE)_$(1).sdc
 endif
+TIF_SPEED    := $(if $(GRADE),$(GRADE),1125)
 TIF_SDC      := $(call TIF_MODE_SDC,func)
 TIF_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -28,7 +29,7 @@ TIF_FLOW_SDC := flow/tif_flow.sdc
 export TIF_FUNC_SDC := $(CURDIR)/$(TIF_SDC)
 export TIF_SHIFT_MODE_SDC := $(CURDIR)/$(call TIF_MODE_SDC,shift)
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
-	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl $(wildcard flow/grade_$(GRADE).mk)
+	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl flow/grade_$(TIF_SPEED).mk
 TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl flow/spares.tcl
 TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc $(call TIF_MODE_SDC,shift)
 
@@ -43,13 +44,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TIF_SYNTH)/tif.v \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	TIF_GRADE=$(GRADE) \
+	TIF_GRADE=$(TIF_SPEED) \
 	$(LAYOUT_VARS)
 
 .PHONY: synth floorplan place cts route final views pins eco check-floorplan test-floorplan-check \
-	test-views-sdc-check FORCE
-
-ifneq ($(GRADE),)
+	test-views-sdc-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -138,29 +137,6 @@ $(TIF_BUILD)/final/tif.gds: $(TIF_RESULTS)/6_final.odb
 	mkdir -p $(TIF_BUILD)/final
 	cp $(TIF_RESULTS)/6_final.gds $@
 
-else
-
-# ----------------------------------------------------------------------------
-# Base B of release 1.3
-# ----------------------------------------------------------------------------
-
-# Every stage of base B is made by the frozen source's own makefile, which
-# finds it up to date when nothing that it was built from has changed.
-BASE_B_MAKE = $(MAKE) --no-print-directory -f base_b/base_b.mk TIF_BUILD=$(TIF_BUILD) FLOW_CORES=$(FLOW_CORES)
-
-synth floorplan place cts route final:
-	$(BASE_B_MAKE) $@
-
-$(TIF_SYNTH)/tif.v $(TIF_RESULTS)/2_floorplan.odb $(TIF_RESULTS)/2_floorplan.def \
-$(TIF_RESULTS)/3_place.odb $(TIF_RESULTS)/3_place.def $(TIF_REPORTS)/place_summary.rpt \
-$(TIF_RESULTS)/4_cts.odb $(TIF_REPORTS)/cts_summary.rpt $(TIF_RESULTS)/5_route.odb \
-$(TIF_RESULTS)/6_final.odb $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds: FORCE
-	$(BASE_B_MAKE) $@
-
-FORCE:
-
-endif
-
 # ----------------------------------------------------------------------------
 # ECO on the routed block
 # ----------------------------------------------------------------------------
@@ -200,62 +176,12 @@ $(TIF_ECO)/tif.gds: $(TIF_ECO_RESULTS)/6_final.odb
 	cp $(TIF_ECO_RESULTS)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
-# Base B and its metal-only revision
-# ----------------------------------------------------------------------------
-
-# Base B is the final layout of base_b/. Its content hashes are committed,
-# and a rebuild must give them again before a revision is made on it.
-BASE_HASHES       := eco/base_b.sha256
-ECO_CHANGE        ?= eco/discard_status.tcl
-TIF_METAL         := $(TIF_BUILD)/metal
-TIF_METAL_RESULTS := $(TIF_BUILD)/results/asap7/tif/metal
-
-.PHONY: base-hashes base-check eco-metal
-
-base-hashes: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds
-	python3 scripts/content_hash.py --def $(TIF_BUILD)/final/tif.def --gds $(TIF_BUILD)/final/tif.gds
-
-base-check: $(TIF_BUILD)/final/tif.def $(TIF_BUILD)/final/tif.gds $(BASE_HASHES)
-	python3 scripts/content_hash.py --def $(TIF_BUILD)/final/tif.def --gds $(TIF_BUILD)/final/tif.gds \
-		--check $(BASE_HASHES)
-
-eco-metal: $(TIF_METAL)/tif.def $(TIF_METAL)/tif.gds
-
-# The revision of release 1.3 is rebuilt to the content of run 26.
-METAL_HASHES := eco/metal.sha256
-
-.PHONY: metal-check
-
-metal-check: $(TIF_METAL)/tif.def $(TIF_METAL)/tif.gds $(METAL_HASHES)
-	python3 scripts/content_hash.py --def $(TIF_METAL)/tif.def --gds $(TIF_METAL)/tif.gds --check $(METAL_HASHES)
-
-# The revision starts from base B's database only after its hashes match.
-$(TIF_METAL_RESULTS)/6_1_fill.odb: $(TIF_RESULTS)/6_final.odb flow/eco_metal.tcl $(ECO_CHANGE) $(BASE_HASHES)
-	$(MAKE) --no-print-directory base-check
-	mkdir -p $(@D) $(TIF_METAL)
-	cp $(TIF_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	cp $(TIF_RESULTS)/scan_chains_cts.txt $(@D)/scan_chains_cts.txt
-	ECO_DATABASE=$< ECO_RESULTS=$(@D) ECO_CHANGE=$(ECO_CHANGE) \
-		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco_metal.tcl \
-		> $(TIF_METAL)/eco_metal.log 2>&1 || { tail -20 $(TIF_METAL)/eco_metal.log; exit 1; }
-	grep -h 'FLW-004' $(TIF_METAL)/eco_metal.log
-
-$(TIF_METAL_RESULTS)/6_final.odb: $(TIF_METAL_RESULTS)/6_1_fill.odb
-	$(FLOW) FLOW_VARIANT=metal do-6_report do-gds
-
-$(TIF_METAL)/tif.def: $(TIF_METAL_RESULTS)/6_final.odb
-	DEF_DATABASE=$< DEF_FILE=$@ $(LAYOUT_EXE) -exit -no_init flow/write_def.tcl
-
-$(TIF_METAL)/tif.gds: $(TIF_METAL_RESULTS)/6_final.odb
-	cp $(TIF_METAL_RESULTS)/6_final.gds $@
-
-# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views come from the final database, with VIEWS_FROM=eco from the
-# timing ECO's and with VIEWS_FROM=metal from the metal-only revision's,
-# each into a folder of its own so that no set is taken for another.
+# The views come from the final database, or with VIEWS_FROM=eco from the
+# timing ECO's, each into a folder of its own so that no set is taken for
+# another.
 TIF_VIEW_CORNERS := SS TT FF
 TIF_PLATFORM     := $(FLOW_HOME)/platforms/asap7
 
@@ -264,11 +190,6 @@ TIF_VIEWS      := $(TIF_BUILD)/eco/views
 VIEWS_DATABASE := $(TIF_ECO_RESULTS)/6_final.odb
 VIEWS_DEF      := $(TIF_BUILD)/eco/tif.def
 VIEWS_GDS      := $(TIF_BUILD)/eco/tif.gds
-else ifeq ($(VIEWS_FROM),metal)
-TIF_VIEWS      := $(TIF_BUILD)/metal/views
-VIEWS_DATABASE := $(TIF_METAL_RESULTS)/6_final.odb
-VIEWS_DEF      := $(TIF_BUILD)/metal/tif.def
-VIEWS_GDS      := $(TIF_BUILD)/metal/tif.gds
 else
 TIF_VIEWS      := $(TIF_BUILD)/views
 VIEWS_DATABASE := $(TIF_RESULTS)/6_final.odb
