@@ -1,5 +1,5 @@
 # ============================================================================
-# tif.toml  TIF sign-off configuration, base B
+# tif_base.toml  TIF sign-off configuration, base B
 # ============================================================================
 
 include = ["signoff/tif.limits.toml", "signoff/tif_common.toml"]
