@@ -11,14 +11,11 @@ TARGETS_STAGE    ?= final
 TARGETS_BUILD    ?= $(TIF_BUILD)/targets
 TARGETS_RUN      := $(TARGETS_BUILD)/$(TARGETS_STAGE)
 # The chain list of placement is in shift order until the tree is built, and
-# the one re-ordered after the tree holds from then on, also for the metal
-# revision, which keeps base B's chains.
+# the one re-ordered after the tree holds from then on.
 TARGETS_CHAINS   ?= $(TIF_RESULTS)/$(if $(filter 2_% 3_%,$(TARGETS_STAGE)),scan_chains.txt,scan_chains_cts.txt)
 
 ifeq ($(TARGETS_STAGE),final)
 TARGETS_DEF      ?= $(TIF_BUILD)/final/tif.def
-else ifeq ($(TARGETS_STAGE),metal)
-TARGETS_DEF      ?= $(TIF_BUILD)/metal/tif.def
 else
 TARGETS_DEF      ?= $(TARGETS_BUILD)/$(TARGETS_STAGE).def
 endif
@@ -56,7 +53,7 @@ targets_run = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 
 # An intermediate database is taken as it stands. Making it a prerequisite
 # would let make rerun the flow up to it.
-ifeq ($(filter final metal,$(TARGETS_STAGE)),)
+ifneq ($(TARGETS_STAGE),final)
 $(TARGETS_BUILD)/$(TARGETS_STAGE).def: targets-stage-database
 	@mkdir -p $(@D)
 	@if [ ! -f $(TIF_RESULTS)/$(TARGETS_STAGE).odb ]; then \
@@ -134,7 +131,7 @@ targets-scan-enable: $(filter %_shift_SS.rpt %_shift_TT.rpt %_shift_FF.rpt,$(TAR
 		--modes shift,$(TARGETS_RUN)/scan_enable.log)
 
 # The reach of the spare groups (plan, section 6.6). It reads the cells in
-# place, so a revision that has used spares still shows base B's groups.
+# place, so a revision that has used spares still shows its base's groups.
 targets-spares: $(TARGETS_DEF)
 	@$(call targets_run,$(SPARE_REACH_CMD) --def $(TARGETS_DEF) --reach $(SPARE_REACH),\
 		$(TARGETS_RUN)/spares.log)
