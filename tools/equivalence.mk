@@ -9,13 +9,10 @@ EQUIV_BUDGET  ?= 900
 EQUIV_BUILD   ?= $(TIF_BUILD)/equiv
 EQUIV_WORK    := $(EQUIV_BUILD)/$(EQUIV_STAGE)
 EQUIV_STAGES  ?= $(TIF_SYNTH)/stages
-# The metal revision sets these to its database and its patched RTL.
 EQUIV_DATABASE ?= $(TIF_RESULTS)/$(EQUIV_STAGE).odb
 EQUIV_RTL      ?= $(TIF_RTL)
-# Edits of the netlist copy, and the RTL names of spare flops that a metal
-# change turned into registers (written by the metal stage)
+# Edits of the netlist copy
 EQUIV_EDITS    ?= scripts/drop_spares.tcl
-EQUIV_NAMES    ?=
 
 EQUIV_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 EQUIV_CLOCKS  := $(shell python3 -c 'import json; print(", ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
@@ -40,7 +37,7 @@ EQUIV_GATE_LIB   := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 equiv_space      := $(subst ,, )
 equiv_comma      := ,
 
-.PHONY: equiv-inputs equiv-rtl equiv-gates eco-equiv eco-equiv-synth eco-equiv-gates eco-equiv-bad
+.PHONY: equiv-inputs equiv-rtl
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -63,7 +60,7 @@ equiv-inputs: $(EQUIV_INPUT) $(TIF_SYNTH)/tif.v tools/eqcheck_job.yaml
 	mkdir -p $(EQUIV_WORK)/in
 
 	$(if $(EQUIV_NETLIST),cp $(EQUIV_NETLIST) $(EQUIV_WORK)/netlist.v,\
-	SCAN_DATABASE=$(EQUIV_DATABASE) SCAN_NETLIST=$(EQUIV_WORK)/netlist.v SCAN_EDIT="$(EQUIV_EDITS)" SPARE_NAMES=$(EQUIV_NAMES) \
+	SCAN_DATABASE=$(EQUIV_DATABASE) SCAN_NETLIST=$(EQUIV_WORK)/netlist.v SCAN_EDIT="$(EQUIV_EDITS)" \
 		$(LAYOUT_EXE) -exit -no_init scripts/scan_netlist.tcl > $(EQUIV_WORK)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIV_WORK)/netlist.log; exit 1; })
 	$(call equiv_cut_scan_out,$(EQUIV_WORK)/netlist.v,$(EQUIV_WORK)/in/netlist.v)
@@ -93,72 +90,3 @@ equiv-rtl: equiv-inputs
 	grep -E 'Verdict|diagnosis' equiv.log | sed -E 's/^(\[[^]]*\] ){3}//' | cut -c1-400; \
 	echo "equivalence of $(EQUIV_STAGE) with the RTL: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Metal revision
-# ----------------------------------------------------------------------------
-
-# The revision is proven in two steps. The patched RTL's own synthesis is
-# proven against that RTL as base B's netlist is against rtl/, with the
-# hints of that synthesis. The revision's routed netlist is then proven
-# against the synthesized one register by register: every register of the
-# patched RTL has the same name in both, since the spare flops that the
-# change uses take the names of the registers they stand for. Equivalence
-# of the routed netlist with the patched RTL follows from the two.
-ECO_EQUIV_GATES := $(EQUIV_BUILD)/metal_gates
-
-eco-equiv: eco-equiv-synth eco-equiv-gates
-	@echo "the metal revision's routed netlist equals the patched RTL"
-
-eco-equiv-synth: $(ECO_DESIGN) $(ECO_SYNTH)/tif.v
-	$(MAKE) --no-print-directory equiv-rtl EQUIV_STAGE=eco_synth EQUIV_NETLIST=$(ECO_SYNTH)/tif.v \
-		EQUIV_RTL="$(addprefix $(ECO_SOURCE)/,$(TIF_RTL))" EQUIV_STAGES=$(ECO_SYNTH)/stages
-
-eco-equiv-gates: $(TIF_METAL_RESULTS)/6_final.odb $(ECO_SYNTH)/tif.v
-	$(MAKE) --no-print-directory equiv-gates EQUIV_WORK_GATES=$(ECO_EQUIV_GATES) \
-		EQUIV_DATABASE=$(TIF_METAL_RESULTS)/6_final.odb EQUIV_NAMES=$(TIF_METAL_RESULTS)/spare_names.txt
-
-# One netlist against another, registers paired by name
-EQUIV_WORK_GATES ?= $(EQUIV_BUILD)/gates
-
-equiv-gates: $(EQUIV_DATABASE) $(ECO_SYNTH)/tif.v tools/eqcheck_gates_job.yaml
-	rm -rf $(EQUIV_WORK_GATES)
-	mkdir -p $(EQUIV_WORK_GATES)/in
-	SCAN_DATABASE=$(EQUIV_DATABASE) SCAN_NETLIST=$(EQUIV_WORK_GATES)/netlist.v \
-		SCAN_EDIT="scripts/drop_spares.tcl scripts/name_spares.tcl" SPARE_NAMES=$(EQUIV_NAMES) \
-		$(LAYOUT_EXE) -exit -no_init scripts/scan_netlist.tcl > $(EQUIV_WORK_GATES)/netlist.log 2>&1 \
-		|| { tail -20 $(EQUIV_WORK_GATES)/netlist.log; exit 1; }
-	$(call equiv_cut_scan_out,$(EQUIV_WORK_GATES)/netlist.v,$(EQUIV_WORK_GATES)/in/netlist.v)
-	$(call equiv_cut_scan_out,$(ECO_SYNTH)/tif.v,$(EQUIV_WORK_GATES)/in/golden.v)
-	sed -e 's|@TOP@|$(EQUIV_TOP)|' \
-		-e 's|@LIBERTY@|$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(EQUIV_LIBS)))|' \
-		-e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' -e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' \
-		-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
-		tools/eqcheck_gates_job.yaml > $(EQUIV_WORK_GATES)/job.yaml
-	cd $$(realpath $(EQUIV_WORK_GATES)) || exit 1; \
-	start=$$(date +%s); \
-	$(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
-	status=$$?; \
-	echo $$status > status; \
-	grep -E 'Verdict|diagnosis' equiv.log | sed -E 's/^(\[[^]]*\] ){3}//' | cut -c1-400; \
-	echo "equivalence of $(EQUIV_DATABASE) with the synthesized netlist: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	exit $$status
-
-# The bad case wires one input of the address compare to address bit 2 in
-# place of bit 3, so a read of ERROR never returns or clears the new bit.
-# The checker must find the difference (exit 1), not merely give no answer.
-ECO_BAD_RESULTS := $(TIF_BUILD)/results/asap7/tif/metal_bad
-
-eco-equiv-bad: $(TIF_RESULTS)/6_final.odb $(ECO_SYNTH)/tif.v $(ECO_CHANGE) flow/eco_metal.tcl
-	mkdir -p $(ECO_BAD_RESULTS)
-	sed 's/{A address3_n B address1_n}/{A address2_n B address1_n}/' $(ECO_CHANGE) > $(ECO_BAD_RESULTS)/change.tcl
-	! cmp -s $(ECO_CHANGE) $(ECO_BAD_RESULTS)/change.tcl
-	ECO_DATABASE=$(TIF_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_BAD_RESULTS) ECO_CHANGE=$(ECO_BAD_RESULTS)/change.tcl \
-		$(LAYOUT_EXE) -exit -no_init -threads $(FLOW_CORES) flow/eco_metal.tcl \
-		> $(ECO_BAD_RESULTS)/eco_metal.log 2>&1 || { tail -20 $(ECO_BAD_RESULTS)/eco_metal.log; exit 1; }
-	rm -f $(EQUIV_BUILD)/metal_bad/status
-	-$(MAKE) --no-print-directory equiv-gates EQUIV_WORK_GATES=$(EQUIV_BUILD)/metal_bad \
-		EQUIV_DATABASE=$(ECO_BAD_RESULTS)/6_1_fill.odb EQUIV_NAMES=$(ECO_BAD_RESULTS)/spare_names.txt
-	@status=$$(cat $(EQUIV_BUILD)/metal_bad/status 2>/dev/null || echo none); \
-		test "$$status" = 1 || { echo "eco-equiv-bad: exit $$status, not a difference"; exit 1; }
-	@echo "equivalence rejects the ECO with a wrong connection"

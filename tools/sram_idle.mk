@@ -8,7 +8,6 @@ SRAM_IDLE_THREADS ?= 4
 SRAM_IDLE_SEEDS   ?= 1 2 3
 SRAM_IDLE_RUNS    ?= workload collide set_conflict remote saturate presence broadcast \
                      config reset_core reset_link reset_both random
-# DESIGN_FILE=build/eco/design.json runs the metal revision's RTL and bench.
 DESIGN_FILE       ?= design.json
 SRAM_IDLE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SRAM_IDLE_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
