@@ -165,7 +165,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Speed grade
 # ----------------------------------------------------------------------------
 
-# The constraints and setup margins of the product, 1.125 GHz unless a
-# grade is named
+# The product's own settings, those of 1.125 GHz unless a grade is named
 TIF_GRADE ?= 1125
 include $(TIF_ROOT)/flow/grade_$(TIF_GRADE).mk
