@@ -1,10 +1,10 @@
 # ============================================================================
-# tif.toml  TIF sign-off configuration, base B
+# tif.toml  TIF sign-off configuration, 1.125 GHz
 # ============================================================================
 
 include = ["signoff/tif.limits.toml", "signoff/tif_common.toml"]
-name    = "tif-base"
-design  = "base_b/design.json"
+name    = "tif"
+design  = "designs/tif.json"
 patience = 3
 
 [vars]
@@ -14,14 +14,13 @@ build = "build/tif"
 # Modes
 # ----------------------------------------------------------------------------
 
-# The constraints of 1.125 GHz as taped out with base B
 [[mode]]
 name = "func"
-sdc  = ["base_b/constraints/tif_func.sdc"]
+sdc  = ["constraints/tif_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["base_b/constraints/tif_shift.sdc"]
+sdc  = ["constraints/tif_shift.sdc"]
 
 [files]
 synth = "$build/synth/tif.v"
@@ -29,18 +28,18 @@ def   = "$build/final/tif.def"
 gds   = "$build/final/tif.gds"
 
 # ----------------------------------------------------------------------------
-# Power and area of release 1.2
+# Power and area
 # ----------------------------------------------------------------------------
 
-# Standard-cell power at the testbench workload: the whole less the SRAM
+# Standard-cell power at the testbench workload, TT: the whole less the SRAM
 # macros, whose figure rests on their typical-only views. At most the
-# 10.24 mW of release 1.1.
+# 10.24 mW that release 1.3 met.
 [[goal]]
 figure = "stdcell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 10.24
 
-# Below 8,200 um2 of standard cells (8,364.9 um2 in release 1.1)
+# Standard cells, spares included, below 8,200 um2, as in release 1.3
 [[goal]]
 figure = "cell_area_um2"
 max    = 8199.9
@@ -49,6 +48,7 @@ max    = 8199.9
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# The pins and pin order of release 1.3
 [[rebuilt]]
 committed = "doc/pins/pins_north.txt"
 built     = "$build/views/pins_north.txt"
