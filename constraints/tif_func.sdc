@@ -144,10 +144,12 @@ set_output_delay {*}$d2d_outside -min 0   $link_scan_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Each reset is asserted without regard to either clock and enters through a
-# reset synchronizer in both domains. The bound keeps the release within one
-# clk_core cycle of the pin, and hold is not checked because the synchronizer
-# absorbs the release.
+# Each reset is asserted without regard to either clock. It sets the first
+# two flops of a reset synchronizer in each domain, and through them reaches
+# only the synchronizer's first clocked flop, so every reset net leaves a
+# clocked flop and is timed as data. The bound keeps the release and the
+# assertion within one clk_core cycle of the pin, and hold is not checked
+# because the synchronizer absorbs both edges.
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
