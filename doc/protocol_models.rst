@@ -25,7 +25,9 @@ Part                 Contents
 Dies                 two, each with one core, one bucket and one sharer set
 Keys                 two keys of the one bucket, two ways, so no eviction
 Die-to-die link      a request and a response channel in each direction,
-                     each in order, the two classes independent
+                     each in order, the two classes independent, one
+                     request-class credit with further words queued at the
+                     sender, the response class always accepted
 Mesh                 FILL, TLBI and SYNC looked up when issued, INV to the
                      core, FILL_GRANT delivered on its own, unordered with INV
 Sharer table         valid, registered and core vector for each key
@@ -34,10 +36,12 @@ In-flight table      one local entry for each key, with the waiting cores and
 Tracker              two entries for TLBI and SYNC, one reserved for the RINVs
                      of the remote die, held in age order
 Summary              one bit for each remote die, all ones after the walk
-Link notices         DOWN and UP on both classes, peer state kept per class
-                     in the link domain
-rst_core_n           DOWN sent, core domain and mesh stop cleared, TLBs of the
-                     cores kept, walk, UP sent
+Link notices         DOWN with its reset number and UP on both classes, the
+                     latest notice and DOWN number of each class kept for
+                     each peer in the link domain
+rst_core_n           queued request words discarded, DOWN sent, core domain
+                     and mesh stop cleared, TLBs of the cores kept, walk, UP
+                     sent
 rst_d2d_n            all channels emptied, every die down until its notice,
                      every die sends its own state
 PRESENT              one bit cleared once by software, open legs end with
@@ -48,8 +52,20 @@ Sticky error         one bit for each core, set by an errored TLBI entry
 ===================  ========================================================
 
 Each run allows one upset: one rst_core_n of either die, or one rst_d2d_n, or
-one clear of a PRESENT bit. Each die issues one FILL and one TLBI in a run,
+one clear of a PRESENT bit. The die that was reset may be reset once more
+while a word that it sent before the first reset still waits at the head of
+the peer's request queue. Each die issues one FILL and one TLBI in a run,
 followed by the SYNC of its core.
+
+A request-class DOWN that finds no credit is owed and merges with the DOWN of
+a later reset. The model has two dies, so the credits of a die's port are
+those of its one peer. Reset numbers are kept modulo 4 instead of 256, and a
+lead of the response class by 1 counts as ahead (the analogue of 1 to 127).
+This is enough because the lead is bounded by the request-class credits plus
+one. A word that waits at the peer's head holds the only credit, so the lead
+is 1 when such a word is taken. A lead of 2 arises only while a DOWN is in
+flight, when no word of the old reset remains. Every number starts at 3, so
+the first core reset wraps to 0.
 
 1.2 Pipeline Model
 ------------------
@@ -70,6 +86,9 @@ In-flight table      three entries (free, announcing, waiting for a way,
 Tracker              two entries for TLBI, SYNC and eviction, one for RINV
 Mesh queue           two requests deep, in order
 Die-to-die input     one RINV, ANNOUNCE_ACK and RACK at any time
+Peer epoch           recorded by the RINV when it leaves the input, carried
+                     through the slot wait, RD and TGT into its tracker
+                     entry, which is silent once the epoch differs
 Bypasses             in-flight compare at IN with every entry and with the
                      allocation of the lookup in TGT, compare again in the
                      slot wait, pending table write forwarded to the next
@@ -79,14 +98,17 @@ Stalls               slot wait, lost slot, entry availability at IN counting
                      RD and TGT, replay of a waiting FILL
 ===================  ========================================================
 
-A run allows three mesh requests and one RINV.
+A run allows three mesh requests and one RINV. The peer's epoch steps once,
+at any time after the RINV has left the input and before its entry
+completes.
 
 2 Properties
 ============
 
 The properties of the two models are given in the table below. Liveness is
 checked in Rumur's sense: from every reachable state a state must be
-reachable in which no FILL and no SYNC is outstanding.
+reachable in which no FILL and no SYNC is outstanding. In the message model
+every die must also count the other up in that state.
 
 =========  ===============================  ===================================
 Model      Property                         Meaning
@@ -103,10 +125,15 @@ messages   summary covers every holder      a die that holds, or has been
                                             the other die's summary while that
                                             die is running and both count each
                                             other present
+messages   answer to work sent before a     a running die never takes a RACK
+           core reset                       or ANNOUNCE_ACK that answers a
+                                            RINV or ANNOUNCE that it sent
+                                            before its latest rst_core_n
 messages   unexpected message errors        RACK or ANNOUNCE_ACK without an
-                                            open leg, FILL_GRANT without a
-                                            FILL, two grants or SYNC_DONEs to
-                                            one core, channel overflow
+                                            open leg from a die counted up,
+                                            FILL_GRANT without a FILL, two
+                                            grants or SYNC_DONEs to one core,
+                                            channel overflow
 pipeline   translation survives TLBI and    as above, for the two cores of the
            SYNC, RACK while a core holds    die and for a RINV's RACK
            the key (ownership)
@@ -120,7 +147,13 @@ pipeline   one live in-flight entry a key   the compare never lets two live
                                             entries hold one key
 pipeline   FILL joins an in-flight entry    a join finds its own key
            of another key
-both       every FILL and SYNC completes    liveness, as above
+pipeline   RACK for a RINV sent before a    a RINV entry sends RACK exactly
+           peer reset, RINV sent after the  when the peer's epoch has not
+           peer reset left without RACK     stepped since the RINV left the
+                                            input
+messages   every FILL and SYNC completes    liveness, as above
+           and every die is up again
+pipeline   every FILL and SYNC completes    liveness, as above
 =========  ===============================  ===================================
 
 3 What the Models Leave Out
@@ -136,8 +169,17 @@ out the following.
   core and its INV_ACK reaching the filter are one step. Entries and fills
   complete as soon as they can, because the delay of a real completion is the
   delay of the message it sends.
-- The message model allows one upset a run. A core reset during a link reset,
-  two core resets, and a PRESENT clear after a reset are not checked.
+- The message model allows one upset a run, and a second core reset of the
+  same die only while a word from before the first waits at the peer's head.
+  A core reset during a link reset, core resets of both dies, a PRESENT clear
+  after a reset, and a second reset while only the request-class DOWN is in
+  flight are not checked.
+- The message model has one request-class credit, so it never holds more
+  than one word of a die in flight and checks reset numbers only up to a
+  lead of 2. The response class has no credit limit.
+- The message model assumes the timing rule of section 7, so a response-class
+  DOWN, the answers ahead of it and the requests toward a die in reset are
+  never slower than the reset and walk.
 - The message model has no eviction and no lock, and cores do not drop
   translations on their own.
 - The message model takes SYNC_DONE's check when SYNC_DONE is sent, which is
@@ -145,8 +187,12 @@ out the following.
 - The pipeline model has one die. ANNOUNCE_ACK and RACK arrive at any time,
   and the remote die's summary is not modeled.
 - The pipeline model has no summary macro, so the forwarding of a summary
-  word being modified is not checked. It has no errors, no resets, no
-  broadcast mode and one set.
+  word being modified is not checked, nor the epoch that an ANNOUNCE records
+  for its summary slot. It has no errors, no resets of its own, no broadcast
+  mode and one set.
+- The pipeline model has no notices. Its peer epoch steps once, and only
+  while the RINV is taken, so a RINV taken while the peer's response class
+  is ahead is left to the message model.
 
 4 Running
 =========
@@ -160,12 +206,13 @@ table below.
 =============  ==========  ========  =========================================
 Model          States      Time (s)  Result
 =============  ==========  ========  =========================================
-tif_messages   3,432,105   177       no error found, liveness proved
-tif_pipeline   5,758,726   87        no error found, liveness proved
+tif_messages   4,020,949   250       no error found, liveness proved
+tif_pipeline   8,834,665   148       no error found, liveness proved
 =============  ==========  ========  =========================================
 
-Most of the message model's time goes to the liveness proof (about 113 s of
-177 s). Both runs together take about 290 s of wall time.
+Most of the time goes to the liveness proofs (about 168 s of 250 s in the
+message model, 100 s of 148 s in the pipeline model). Both runs together
+take about 400 s of wall time.
 
 5 Counterexamples
 =================
@@ -261,19 +308,26 @@ that is granted K must receive INV(K) from a later TLBI(K).
 
 Each patch under ``tests/cases`` breaks one rule of the protocol in a copy of
 a model, and ``make model`` fails unless the model reports an error. The
-results are given in the table below.
+results are given in the table below. The verifier runs on four threads, so
+the number of states explored before the error varies from run to run.
 
 ==============================  ============  =====================================
 Patch                           States        Error reported
 ==============================  ============  =====================================
-model_no_overtake_bit           31,365        summary covers every holder
-model_no_bucket_order           62,715        summary covers every holder
-model_tlbi_skips_bucket_order   3,648         translation survives TLBI and SYNC
-model_clean_in_broadcast        1,811,299     summary covers every holder
-model_no_tgt_compare            19,806        FILL_GRANT before the announcement
+model_no_overtake_bit           32,731        summary covers every holder
+model_no_bucket_order           72,278        summary covers every holder
+model_tlbi_skips_bucket_order   98,697        translation survives TLBI and SYNC
+model_clean_in_broadcast        835,939       summary covers every holder
+model_take_time_epoch           21,535        answer to work sent before a core
+                                              reset
+model_reset_generation_bit      37,730        answer to work sent before a core
+                                              reset
+model_no_tgt_compare            9,484         FILL_GRANT before the announcement
                                               of its key
-model_no_entry_hold             5,831,146     every FILL and SYNC completes
-model_no_fill_replay            4,953,070     every FILL and SYNC completes
+model_no_entry_hold             8,944,678     every FILL and SYNC completes
+model_no_fill_replay            7,558,237     every FILL and SYNC completes
+model_epoch_at_entry            5,814         RACK for a RINV sent before a peer
+                                              reset
 ==============================  ============  =====================================
 
 The traces are these.
@@ -295,6 +349,20 @@ The traces are these.
   0. After the walk, die 1's RINV(K1) finds no valid entry on die 0, which is
   in broadcast mode, and bucket_clean clears die 0's bit while its core holds
   K0.
+- model_take_time_epoch: a request-class word is answered even when it is
+  taken while its sender's response class is ahead. Die 1 fills K1, and its
+  ANNOUNCE waits at die 0's head. rst_core_n of die 1 asserts, and its
+  request-class DOWN is owed for want of a credit. Die 0 takes the
+  response-class DOWN, die 1's walk ends, and die 0 then takes the ANNOUNCE
+  and answers it. Die 1 takes an ANNOUNCE_ACK for a fill that its reset has
+  cleared.
+- model_reset_generation_bit: the receiver flips one bit for each DOWN of a
+  class instead of keeping its number. Die 1's ANNOUNCE waits at die 0's head
+  while die 1 goes through two core resets, and the two request-class DOWNs
+  merge into one that is still owed. Die 0 takes both response-class DOWNs,
+  its response bit flips back, and die 1's response class no longer counts
+  as ahead. Die 0 answers the ANNOUNCE, and die 1 takes the ANNOUNCE_ACK
+  after its second walk.
 - model_no_tgt_compare: core 0's FILL(K1) allocates in TGT while core 1's
   FILL(K1), two cycles behind, is compared in IN. Core 1's FILL sees K1 valid
   through the forwarded write and no fill in flight, and is granted before
@@ -305,6 +373,10 @@ The traces are these.
 - model_no_fill_replay: fills of K0 and K1 hold both ways, and core 0's
   FILL(K2) waits for a way. The fill of K0 completes, nothing replays the
   waiting FILL, and it is never granted.
+- model_epoch_at_entry: the RINV entry takes the peer's epoch when it is
+  written in TGT instead of when the RINV leaves the input. The epoch steps
+  while the RINV is between IN and TGT, and the entry answers a RINV that was
+  sent before the reset.
 
 The patches are testbench tests as well.
 
@@ -317,6 +389,19 @@ waits for the INV_ACK of its older TLBI.
 
 bench case local_tlbi_behind_rinv: as model_tlbi_skips_bucket_order; die 0's
 SYNC_DONE waits for the INV_ACK of the older RINV.
+
+bench case rinv_behind_owed_down: as model_take_time_epoch with a RINV that
+waits in die 0's receive FIFO behind a RINV held by its INV_ACKs; die 1
+reuses the tag after its walk, no RACK of the old RINV reaches die 1, and
+die 1's SYNC_DONE waits for the RACK of its new RINV.
+
+bench case two_resets_one_down: as model_reset_generation_bit with a RINV;
+both response-class DOWNs of die 1 carry the same number, the old RINV gets
+no RACK, and die 0 counts die 1 up only after the merged request-class DOWN
+and the UP behind it.
+
+bench case rinv_epoch_in_pipeline: a request-class DOWN of die 1 in each
+cycle from IN to TGT of die 1's RINV; no RACK is sent.
 
 bench case broadcast_rack_not_clean: as model_clean_in_broadcast; every RACK
 sent in broadcast mode carries bucket_clean = 0.
@@ -340,13 +425,16 @@ five keys; the fifth FILL is granted once any fill of the set completes.
 The models had to settle the points below. Each is written as a rule of the
 protocol.
 
-1. A DOWN on the response class from die D ends every leg open to D with
-   error. A DOWN on the request class from D ends the work done for D, which
-   then sends no answer. No new leg is opened to D until UP has arrived on
-   both classes.
+1. A DOWN on either class from die D ends every leg open to D with error. A
+   RACK or ANNOUNCE_ACK from D that then finds no open leg is dropped. Every
+   request-class DOWN, and a response-class DOWN that leaves the response
+   class ahead, silences the work in entries for D. No new leg is opened to
+   D until D counts as up.
 2. rst_core_n plus the table walk must last longer than the time that every
-   other die needs to take this die's DOWN on both classes, plus the time for
-   everything sent before that to drain from the link. The model assumes it.
+   other die needs to take this die's response-class DOWN, plus the time for
+   every answer and every request that it sent or queued toward this die
+   before that to arrive. The model assumes it. The request-class DOWN may
+   lag without bound.
 3. A PRESENT bit is cleared on both dies of a pair. Between two dies of which
    one has cleared the other's bit, the protocol gives no guarantee.
 4. A die whose PRESENT bit was cleared is set present again only after every
@@ -381,3 +469,7 @@ protocol.
     and lock.
 17. The completion of any fill of a set, or of an eviction, replays every
     fill of that set that waits for a way.
+18. A request-class word is silenced by the epoch recorded when it leaves
+    the receive FIFO, one step back while its sender's response class is
+    ahead. The entry compares that epoch when it is written and keeps the
+    result.

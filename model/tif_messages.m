@@ -10,16 +10,19 @@ const
   REMOTE_ENTRIES: 1;
   SLOTS:          LOCAL_ENTRIES + REMOTE_ENTRIES * (DIES - 1);
   LINK_DEPTH:     7;
-  UPSETS:         1;
+  CREDITS:        1;
+  NUMBERS:        4;
+  UPSETS:         2;
   FILLS:          1;
   TLBIS:          1;
 
 type
-  die_t:   scalarset(DIES);
-  core_t:  scalarset(CORES);
-  key_t:   scalarset(KEYS);
-  slot_t:  0 .. SLOTS - 1;
-  tag_t:   0 .. LOCAL_ENTRIES - 1;
+  die_t:    scalarset(DIES);
+  core_t:   scalarset(CORES);
+  key_t:    scalarset(KEYS);
+  slot_t:   0 .. SLOTS - 1;
+  tag_t:    0 .. LOCAL_ENTRIES - 1;
+  number_t: 0 .. NUMBERS - 1;
 
   class_t: enum { REQUEST, RESPONSE };
   power_t: enum { IN_RESET, RUNNING };
@@ -27,10 +30,12 @@ type
   -- die-to-die messages
   message_kind_t: enum { RINV, ANNOUNCE, RACK, ANNOUNCE_ACK, DOWN, UP };
   message_t: record
-    kind:  message_kind_t;
-    key:   key_t;
-    tag:   tag_t;
-    clean: boolean;
+    kind:   message_kind_t;
+    key:    key_t;
+    tag:    tag_t;
+    number: number_t;
+    clean:  boolean;
+    old:    boolean;
   end;
   channel_t: record
     count: 0 .. LINK_DEPTH;
@@ -60,6 +65,7 @@ type
     overtaken: array [die_t] of boolean;
     clean:     boolean;
     answer:    boolean;
+    old:       boolean;
     failed:    boolean;
   end;
 
@@ -68,6 +74,19 @@ type
     busy:    boolean;
     waiting: array [core_t] of boolean;
     leg:     array [die_t] of leg_t;
+  end;
+
+  -- request-class notices of a port
+  port_t: record
+    count:   number_t;
+    owed:    boolean;
+    told_up: boolean;
+  end;
+
+  -- link-side record of a peer
+  view_t: record
+    up:     array [class_t] of boolean;
+    number: array [class_t] of number_t;
   end;
 
   filter_t: record
@@ -103,10 +122,13 @@ var
   filter:      array [die_t] of filter_t;
   core:        array [die_t] of array [core_t] of core_state_t;
   link:        array [die_t] of array [die_t] of array [class_t] of channel_t;
-  peer_up:     array [die_t] of array [die_t] of array [class_t] of boolean;
+  port:        array [die_t] of port_t;
+  view:        array [die_t] of array [die_t] of view_t;
+  drain:       array [die_t] of array [die_t] of 0 .. LINK_DEPTH;
   fills:       array [die_t] of 0 .. FILLS;
   tlbis:       array [die_t] of 0 .. TLBIS;
   upsets:      0 .. UPSETS;
+  reset_first: array [die_t] of boolean;
 
 -- ============================================================================
 -- Helpers
@@ -114,7 +136,17 @@ var
 
 function up(d: die_t; e: die_t): boolean;
 begin
-  return peer_up[d][e][REQUEST] & peer_up[d][e][RESPONSE];
+  return view[d][e].up[REQUEST] & view[d][e].up[RESPONSE]
+         & view[d][e].number[REQUEST] = view[d][e].number[RESPONSE];
+end;
+
+-- A lead of 1 to NUMBERS / 2 - 1 counts as ahead, as 1 to 127 of 256
+function ahead(d: die_t; e: die_t): boolean;
+var lead: number_t;
+begin
+  lead := (view[d][e].number[RESPONSE] + NUMBERS - view[d][e].number[REQUEST])
+          % NUMBERS;
+  return lead != 0 & 2 * lead < NUMBERS;
 end;
 
 procedure send(d: die_t; e: die_t; class: class_t; m: message_t);
@@ -124,28 +156,74 @@ begin
   link[d][e][class].count := link[d][e][class].count + 1;
 end;
 
-procedure send_notice(d: die_t; kind: message_kind_t);
-var m: message_t;
-begin
-  undefine m;
-  m.kind := kind;
-  for e: die_t do
-    if e != d then
-      send(d, e, REQUEST, m);
-      send(d, e, RESPONSE, m);
-    endif;
-  endfor;
-end;
-
 function keyed(kind: message_kind_t; k: key_t): message_t;
 var m: message_t;
 begin
   undefine m;
   m.kind := kind;
   m.key := k;
+  m.old := false;
   return m;
 end;
 
+-- ----------------------------------------------------------------------------
+-- Request-class notices
+-- ----------------------------------------------------------------------------
+
+-- The first CREDITS words of a request channel are in flight, the rest wait
+-- in the sender's queue. The model has two dies, so the port's credits are
+-- those of its one peer.
+function notice_due(d: die_t): boolean;
+begin
+  return port[d].owed | port[d].told_up != (filter[d].power = RUNNING);
+end;
+
+-- A notice goes behind the words in flight and ahead of the queued ones
+procedure place_notice(d: die_t; e: die_t);
+var m: message_t;
+    at: 0 .. LINK_DEPTH - 1;
+begin
+  undefine m;
+  if port[d].owed then
+    port[d].count := (port[d].count + 1) % NUMBERS;
+    port[d].owed := false;
+    port[d].told_up := false;
+    m.kind := DOWN;
+    m.number := port[d].count;
+  else
+    port[d].told_up := true;
+    m.kind := UP;
+    m.number := 0;
+  endif;
+  alias ch: link[d][e][REQUEST] do
+    assert ch.count < LINK_DEPTH "link channel overflow";
+    if ch.count < CREDITS then
+      at := ch.count;
+    else
+      at := CREDITS - 1;
+    endif;
+    for i: 0 .. LINK_DEPTH - 2 do
+      if LINK_DEPTH - 1 - i > at & LINK_DEPTH - 1 - i <= ch.count then
+        ch.slot[LINK_DEPTH - 1 - i] := ch.slot[LINK_DEPTH - 2 - i];
+      endif;
+    endfor;
+    ch.slot[at] := m;
+    ch.count := ch.count + 1;
+  endalias;
+end;
+
+procedure notify(d: die_t);
+begin
+  for e: die_t do
+    if e != d then
+      while notice_due(d) & link[d][e][REQUEST].count < CREDITS do
+        place_notice(d, e);
+      endwhile;
+    endif;
+  endfor;
+end;
+
+-- A word leaving the receive queue returns its credit
 procedure pop(d: die_t; e: die_t; class: class_t);
 begin
   alias ch: link[d][e][class] do
@@ -157,6 +235,89 @@ begin
     ch.count := ch.count - 1;
     undefine ch.slot[ch.count];
   endalias;
+  if class = RESPONSE & drain[d][e] > 0 then
+    drain[d][e] := drain[d][e] - 1;
+  endif;
+  if class = REQUEST & notice_due(d) then
+    place_notice(d, e);
+  endif;
+end;
+
+-- Core reset: queued words are discarded and the request-class DOWN waits
+-- for a credit. The response class always has one.
+procedure send_down(d: die_t);
+var m: message_t;
+begin
+  for e: die_t do
+    if e != d then
+      alias ch: link[d][e][REQUEST] do
+        for i: 0 .. LINK_DEPTH - 1 do
+          if i >= CREDITS & i < ch.count then
+            undefine ch.slot[i];
+          endif;
+        endfor;
+        if ch.count > CREDITS then
+          ch.count := CREDITS;
+        endif;
+      endalias;
+    endif;
+  endfor;
+  port[d].owed := true;
+  notify(d);
+  undefine m;
+  m.kind := DOWN;
+  m.number := (port[d].count + (port[d].owed ? 1 : 0)) % NUMBERS;
+  for e: die_t do
+    if e != d then
+      send(d, e, RESPONSE, m);
+    endif;
+  endfor;
+end;
+
+procedure send_up(d: die_t);
+var m: message_t;
+begin
+  notify(d);
+  undefine m;
+  m.kind := UP;
+  m.number := 0;
+  for e: die_t do
+    if e != d then
+      send(d, e, RESPONSE, m);
+    endif;
+  endfor;
+end;
+
+-- Ghost: work of a die that goes down, and every answer to it, is old
+procedure age_work(d: die_t);
+begin
+  for e: die_t do
+    if e != d then
+      alias out: link[d][e][REQUEST]; back: link[e][d][RESPONSE] do
+        for i: 0 .. LINK_DEPTH - 1 do
+          if i < out.count then
+            if out.slot[i].kind = RINV | out.slot[i].kind = ANNOUNCE then
+              out.slot[i].old := true;
+            endif;
+          endif;
+          if i < back.count then
+            if back.slot[i].kind = RACK | back.slot[i].kind = ANNOUNCE_ACK then
+              back.slot[i].old := true;
+            endif;
+          endif;
+        endfor;
+      endalias;
+      for i: slot_t do
+        if i < filter[e].entries then
+          if filter[e].tracker[i].kind = RINV_ENTRY then
+            if filter[e].tracker[i].origin = d then
+              filter[e].tracker[i].old := true;
+            endif;
+          endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
 end;
 
 function request(kind: request_kind_t; c: core_t; k: key_t): request_t;
@@ -238,28 +399,46 @@ begin
   return true;
 end;
 
-function drained(d: die_t): boolean;
+-- Timing rule: the walk outlasts the trip of this die's response-class DOWN
+-- to every peer, the arrival of the answers that the peer sent before
+-- taking it, and the drop of every request that the peer sent or queued
+-- toward this die.
+function settled(d: die_t): boolean;
 begin
   for e: die_t do
     if e != d then
-      for class: class_t do
-        for i: 0 .. LINK_DEPTH - 1 do
-          if i < link[d][e][class].count then
-            if link[d][e][class].slot[i].kind = DOWN then
-              return false;
-            endif;
+      if drain[e][d] > 0 then
+        return false;
+      endif;
+      for i: 0 .. LINK_DEPTH - 1 do
+        if i < link[d][e][RESPONSE].count then
+          if link[d][e][RESPONSE].slot[i].kind = DOWN then
+            return false;
           endif;
-          if i < link[e][d][class].count then
-            if link[e][d][class].slot[i].kind != DOWN
-               & link[e][d][class].slot[i].kind != UP then
-              return false;
-            endif;
+        endif;
+        if i < link[e][d][REQUEST].count then
+          if link[e][d][REQUEST].slot[i].kind = RINV
+             | link[e][d][REQUEST].slot[i].kind = ANNOUNCE then
+            return false;
           endif;
-        endfor;
+        endif;
       endfor;
     endif;
   endfor;
   return true;
+end;
+
+-- A word from before the core reset waits at the head of the peer's queue
+function held(d: die_t; e: die_t): boolean;
+begin
+  if link[d][e][REQUEST].count = 0 then
+    return false;
+  elsif link[d][e][REQUEST].slot[0].kind = DOWN
+        | link[d][e][REQUEST].slot[0].kind = UP then
+    return false;
+  else
+    return link[d][e][REQUEST].slot[0].old;
+  endif;
 end;
 
 function holds(d: die_t; c: core_t; k: key_t): boolean;
@@ -463,6 +642,7 @@ begin
         m.kind := RACK;
         m.tag := en.tag;
         m.clean := en.clean;
+        m.old := en.old;
         send(d, en.origin, RESPONSE, m);
       endif;
     else
@@ -722,34 +902,45 @@ endruleset;
 -- ============================================================================
 
 ruleset d: die_t; e: die_t; class: class_t do
-  -- A DOWN on the request class ends the work done for the sender, and a
-  -- DOWN on the response class ends the legs open to it. Answers that the
-  -- sender sent before going down still arrive ahead of its response DOWN.
+
+  -- A DOWN on either class ends the legs open to the sender. Every
+  -- request-class DOWN steps the sender's epoch, and so does a
+  -- response-class DOWN that leaves the response class ahead. A step
+  -- silences the work in entries.
   rule "port takes notice"
     d != e & link[e][d][class].count > 0
     & (link[e][d][class].slot[0].kind = DOWN
        | link[e][d][class].slot[0].kind = UP)
   ==>
+  var m: message_t;
+      step: boolean;
   begin
-    if link[e][d][class].slot[0].kind = DOWN then
-      peer_up[d][e][class] := false;
-      if filter[d].power = RUNNING & class = REQUEST then
-        drop_answers(d, e);
-      elsif filter[d].power = RUNNING then
+    m := link[e][d][class].slot[0];
+    pop(e, d, class);
+    if m.kind = DOWN then
+      view[d][e].up[class] := false;
+      view[d][e].number[class] := m.number;
+      step := class = REQUEST | ahead(d, e);
+      if class = RESPONSE then
+        drain[d][e] := link[d][e][RESPONSE].count;
+      endif;
+      if filter[d].power = RUNNING then
+        if step then
+          drop_answers(d, e);
+        endif;
         fail_legs(d, e);
         settle(d);
       endif;
     else
-      peer_up[d][e][class] := true;
+      view[d][e].up[class] := true;
     endif;
-    pop(e, d, class);
   endrule;
 
   rule "port drops message"
     d != e & link[e][d][class].count > 0
     & link[e][d][class].slot[0].kind != DOWN
     & link[e][d][class].slot[0].kind != UP
-    & (filter[d].power != RUNNING | !peer_up[d][e][class]
+    & (filter[d].power != RUNNING | !view[d][e].up[class]
        | (class = RESPONSE & !filter[d].present[e]))
   ==>
   begin
@@ -759,9 +950,11 @@ endruleset;
 
 ruleset d: die_t; e: die_t do
 
-  -- ANNOUNCE and RINV share the request class and its order
+  -- ANNOUNCE and RINV share the request class and its order. A word taken
+  -- while the sender's response class is ahead was sent before that reset
+  -- and gets no answer.
   rule "lookup die-to-die request"
-    d != e & filter[d].power = RUNNING & peer_up[d][e][REQUEST]
+    d != e & filter[d].power = RUNNING & view[d][e].up[REQUEST]
     & link[e][d][REQUEST].count > 0
     & (link[e][d][REQUEST].slot[0].kind = ANNOUNCE
        | link[e][d][REQUEST].slot[0].kind = RINV
@@ -769,8 +962,10 @@ ruleset d: die_t; e: die_t do
   ==>
   var m: message_t;
       en: entry_t;
+      answer: boolean;
   begin
     m := link[e][d][REQUEST].slot[0];
+    answer := !ahead(d, e);
     pop(e, d, REQUEST);
     alias f: filter[d] do
       if m.kind = ANNOUNCE then
@@ -782,14 +977,18 @@ ruleset d: die_t; e: die_t do
             endif;
           endif;
         endfor;
-        send(d, e, RESPONSE, keyed(ANNOUNCE_ACK, m.key));
+        if answer then
+          m.kind := ANNOUNCE_ACK;
+          send(d, e, RESPONSE, m);
+        endif;
       else
         undefine en;
         en.kind := RINV_ENTRY;
         en.key := m.key;
         en.origin := e;
         en.tag := m.tag;
-        en.answer := true;
+        en.answer := answer;
+        en.old := m.old;
         invalidate_local(d, m.key, en);
         en.clean := f.enable
                     & !exists k: key_t do f.valid[k] endexists;
@@ -800,8 +999,10 @@ ruleset d: die_t; e: die_t do
     settle(d);
   endrule;
 
+  -- An answer to work sent before a core reset must never be taken. One
+  -- that finds no open leg is dropped while the sender is not up.
   rule "take die-to-die response"
-    d != e & filter[d].power = RUNNING & peer_up[d][e][RESPONSE]
+    d != e & filter[d].power = RUNNING & view[d][e].up[RESPONSE]
     & filter[d].present[e]
     & link[e][d][RESPONSE].count > 0
     & (link[e][d][RESPONSE].slot[0].kind = RACK
@@ -812,11 +1013,12 @@ ruleset d: die_t; e: die_t do
   begin
     m := link[e][d][RESPONSE].slot[0];
     pop(e, d, RESPONSE);
+    assert !m.old "answer to work sent before a core reset";
     alias f: filter[d] do
       if m.kind = ANNOUNCE_ACK then
         if f.inflight[m.key].busy & f.inflight[m.key].leg[e] = LEG_OPEN then
           f.inflight[m.key].leg[e] := LEG_OK;
-        else
+        elsif up(d, e) then
           error "ANNOUNCE_ACK without an open leg";
         endif;
       else
@@ -834,7 +1036,7 @@ ruleset d: die_t; e: die_t do
             endif;
           endif;
         endfor;
-        if !found then
+        if !found & up(d, e) then
           error "RACK without an open leg";
         endif;
       endif;
@@ -859,55 +1061,66 @@ ruleset d: die_t do
     filter[d].enable := true;
   endrule;
 
+  -- Only the die that was reset first may be reset again, and only while a
+  -- word that it sent before that reset waits at the head of a peer's queue.
   rule "rst_core_n asserts"
     filter[d].power = RUNNING & upsets < UPSETS
+    & (upsets = 0 | reset_first[d] & exists e: die_t do e != d & held(d, e) endexists)
   ==>
   begin
+    reset_first[d] := upsets = 0;
     upsets := upsets + 1;
-    send_notice(d, DOWN);
+    age_work(d);
     filter[d].power := IN_RESET;
+    send_down(d);
     reset_core_domain(d);
   endrule;
 
-  -- Timing rule: the walk outlasts the trip of this die's DOWN to every
-  -- peer and the drain of everything the peers sent before taking it.
   rule "table walk ends"
-    filter[d].power = IN_RESET & drained(d)
+    filter[d].power = IN_RESET & settled(d)
   ==>
   begin
     filter[d].power := RUNNING;
-    send_notice(d, UP);
+    send_up(d);
   endrule;
 endruleset;
 
 ruleset d: die_t; e: die_t do
   rule "software clears PRESENT"
     d != e & filter[d].power = RUNNING & filter[d].present[e]
-    & upsets < UPSETS
+    & upsets = 0
   ==>
   begin
-    upsets := upsets + 1;
+    upsets := UPSETS;
     filter[d].present[e] := false;
     fail_legs(d, e);
     settle(d);
   endrule;
 endruleset;
 
+-- After the link reset a die in reset or walk sends DOWN with number 1 on
+-- both classes, any other die sends UP.
 rule "rst_d2d_n pulses"
-  upsets < UPSETS
+  upsets = 0
 ==>
+var m: message_t;
 begin
-  upsets := upsets + 1;
+  upsets := UPSETS;
   for d: die_t do
     for e: die_t do
       for class: class_t do
         link[d][e][class].count := 0;
         undefine link[d][e][class].slot;
-        peer_up[d][e][class] := false;
+        view[d][e].up[class] := false;
+        view[d][e].number[class] := 0;
       endfor;
+      drain[d][e] := 0;
     endfor;
   endfor;
   for d: die_t do
+    port[d].count := 0;
+    port[d].owed := filter[d].power != RUNNING;
+    port[d].told_up := false;
     if filter[d].power = RUNNING then
       for e: die_t do
         if e != d then
@@ -916,9 +1129,17 @@ begin
         endif;
       endfor;
       settle(d);
-      send_notice(d, UP);
+      send_up(d);
     else
-      send_notice(d, DOWN);
+      notify(d);
+      undefine m;
+      m.kind := DOWN;
+      m.number := port[d].count;
+      for e: die_t do
+        if e != d then
+          send(d, e, RESPONSE, m);
+        endif;
+      endfor;
     endif;
   endfor;
 end;
@@ -930,6 +1151,9 @@ end;
 startstate
 begin
   upsets := 0;
+  for d: die_t do
+    reset_first[d] := false;
+  endfor;
   undefine link;
   for d: die_t do
     fills[d] := 0;
@@ -952,11 +1176,17 @@ begin
     endfor;
     reset_core_domain(d);
     filter[d].enable := true;
+    -- numbers start at the top, so the first core reset wraps
+    port[d].count := NUMBERS - 1;
+    port[d].owed := false;
+    port[d].told_up := true;
     for e: die_t do
       for class: class_t do
         link[d][e][class].count := 0;
-        peer_up[d][e][class] := (d != e);
+        view[d][e].up[class] := (d != e);
+        view[d][e].number[class] := NUMBERS - 1;
       endfor;
+      drain[d][e] := 0;
     endfor;
   endfor;
 end;
@@ -983,10 +1213,11 @@ invariant "tracker within its reservation"
     & forall e: die_t do remote_entries(d, e) <= REMOTE_ENTRIES endforall
   endforall;
 
-liveness "every FILL and SYNC completes"
+liveness "every FILL and SYNC completes and every die is up again"
   forall d: die_t do
     forall c: core_t do
       !core[d][c].syncing
       & forall k: key_t do core[d][c].fill[k] = FILL_IDLE endforall
     endforall
+    & forall e: die_t do d = e | up(d, e) endforall
   endforall;

@@ -13,6 +13,7 @@ const
   MESH_DEPTH:   2;
   REQUESTS:     3;
   RINVS:        1;
+  STEPS:        1;
 
 type
   core_t:   0 .. CORES - 1;
@@ -20,6 +21,7 @@ type
   way_t:    0 .. WAYS - 1;
   flight_t: 0 .. FLIGHTS - 1;
   slot_t:   0 .. SLOTS - 1;
+  epoch_t:  0 .. STEPS;
 
   -- sharer set
   tag_t: record
@@ -40,6 +42,8 @@ type
     key:    key_t;
     flight: flight_t;
     match:  boolean;
+    epoch:  epoch_t;
+    stale:  boolean;
   end;
   stage_t: record
     valid:  boolean;
@@ -58,12 +62,15 @@ type
   entry_kind_t: enum { TLBI_ENTRY, RINV_ENTRY, EVICT_ENTRY, SYNC_ENTRY };
   inv_t:        enum { INV_NONE, INV_PENDING, INV_SENT };
   entry_t: record
-    kind:  entry_kind_t;
-    key:   key_t;
-    core:  core_t;
-    way:   way_t;
-    inv:   array [core_t] of inv_t;
-    leg:   boolean;
+    kind:   entry_kind_t;
+    key:    key_t;
+    core:   core_t;
+    way:    way_t;
+    inv:    array [core_t] of inv_t;
+    leg:    boolean;
+    epoch:  epoch_t;
+    silent: boolean;
+    stale:  boolean;
   end;
 
   -- cores
@@ -105,6 +112,7 @@ var
   rinv_valid:  boolean;
   rinv_key:    key_t;
   rinv_lost:   0 .. 2;
+  epoch:       epoch_t;
   core:        array [core_t] of core_state_t;
   announced:   array [key_t] of boolean;
   requests:    0 .. REQUESTS;
@@ -308,6 +316,14 @@ begin
     for x: core_t do
       assert !core[x].doomed_rinv[tracker[i].key] "RACK while a core holds the key";
     endfor;
+    if tracker[i].silent then
+      assert tracker[i].stale "RINV sent after the peer reset left without RACK";
+    else
+      assert !tracker[i].stale "RACK for a RINV sent before a peer reset";
+    endif;
+
+    -- nothing reads the peer's epoch once the one RINV has completed
+    epoch := 0;
   case EVICT_ENTRY:
     wake_waiting();
   case SYNC_ENTRY:
@@ -444,6 +460,8 @@ begin
   if rinv_ok & (rinv_lost = 2 | !replay & !mesh_ok) then
     l.kind := RINV;
     l.key := rinv_key;
+    l.epoch := epoch;
+    l.stale := false;
     rinv_valid := false;
     undefine rinv_key;
     rinv_lost := 0;
@@ -543,6 +561,10 @@ begin
     if l.kind = TLBI then
       e.core := l.core;
       e.leg := true;
+    else
+      e.epoch := l.epoch;
+      e.silent := l.epoch != epoch;
+      e.stale := l.stale;
     endif;
     for c: core_t do
       e.inv[c] := INV_NONE;
@@ -878,6 +900,46 @@ ruleset f: flight_t do
   endrule;
 endruleset;
 
+-- ----------------------------------------------------------------------------
+-- Peer resets
+-- ----------------------------------------------------------------------------
+
+function rinv_held(s: stage_t): boolean;
+begin
+  return s.valid & s.lookup.kind = RINV;
+end;
+
+function rinv_taken(): boolean;
+begin
+  return rinv_held(slot) | rinv_held(rd) | rinv_held(tgt) | rinv_entries() > 0;
+end;
+
+-- A peer reset steps the epoch. Every RINV already taken was sent before
+-- it, and an entry stays silent once its epoch differs.
+rule "peer epoch steps"
+  epoch < STEPS & rinv_taken()
+==>
+begin
+  epoch := epoch + 1;
+  if rinv_held(slot) then
+    slot.lookup.stale := true;
+  endif;
+  if rinv_held(rd) then
+    rd.lookup.stale := true;
+  endif;
+  if rinv_held(tgt) then
+    tgt.lookup.stale := true;
+  endif;
+  for i: slot_t do
+    if i < entries then
+      if tracker[i].kind = RINV_ENTRY then
+        tracker[i].stale := true;
+        tracker[i].silent := tracker[i].silent | tracker[i].epoch != epoch;
+      endif;
+    endif;
+  endfor;
+end;
+
 ruleset k: key_t do
   rule "RINV arrives"
     rinvs < RINVS & !rinv_valid
@@ -930,6 +992,7 @@ begin
   rinv_valid := false;
   undefine rinv_key;
   rinv_lost := 0;
+  epoch := 0;
   for c: core_t do
     for k: key_t do
       core[c].tlb[k] := false;
