@@ -144,12 +144,11 @@ set_output_delay {*}$d2d_outside -min 0   $link_scan_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Each reset is asserted without regard to either clock. It sets the first
-# two flops of a reset synchronizer in each domain, and through them reaches
-# only the synchronizer's first clocked flop, so every reset net leaves a
-# clocked flop and is timed as data. The bound keeps the release and the
-# assertion within one clk_core cycle of the pin, and hold is not checked
-# because the synchronizer absorbs both edges.
+# Each reset is asserted without regard to either clock and enters each
+# domain through a two-flop synchronizer on that domain's clock, so every
+# reset net leaves a clocked flop and is timed as data. The bound keeps each
+# edge of the pin within one clk_core cycle of the first flop, and hold is
+# not checked because the synchronizer absorbs both edges.
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -78,9 +78,9 @@ set_input_delay -clock scan_clk -min $scan_mean                 [get_ports {clk_
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# The resets stay asynchronous to the tester clock and set the reset
-# synchronizers without a clock. The bound of one scan_clk period keeps their
-# release within the shift cycle, and removal is not checked because the
-# tester holds scan_clk still while a reset is released.
+# The resets stay asynchronous to the tester clock and reach the registers
+# through the synchronizers' bypass. The bound of one scan_clk period keeps
+# them within the shift cycle, and hold is not checked because the tester
+# holds scan_clk still while a reset changes.
 set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -377,13 +377,12 @@ arrive at its port flops with a like delay from the clock source.
 ----------
 
 The block has two resets, both active low and asynchronous. Each enters
-both clock domains through a reset synchronizer. Its first two flops are
-set at once by the pin, so an assertion is held even while the clock is
-stopped, and two clocked flops follow them. The synchronizer's output is
-therefore asserted at the second edge of its clock after the pin falls and
-released at the fourth edge after the pin rises, and it changes only at an
-edge of the clock of every register that it reaches (the TIF Design Plan,
-section 4.3). The minimum lengths are
+both clock domains through a reset synchronizer of two flops on the
+domain's clock, without an asynchronous set. Its output is asserted at the
+second edge of its clock after the pin falls and released at the second
+edge after the pin rises, so it changes only at an edge of the clock of
+every register that it reaches (the TIF Design Plan, section 4.3). Both
+clocks must run while a reset is asserted. The minimum lengths are
 those of the TIF Interface Specification, sections 8.1 and 8.2, which are
 given in the table below.
 

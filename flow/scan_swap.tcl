@@ -66,8 +66,8 @@ if {$enable_net eq "NULL"} {
 # Flops to swap
 # ----------------------------------------------------------------------------
 
-# The reset synchronizers keep their asynchronous flops (DFFASRHQN, and any
-# plain flop under u_rst_*), because no ASAP7 scan flop has a reset pin.
+# The reset synchronizers keep their plain flops (under u_rst_*), which
+# sample the asynchronous reset pins and stay off the chains.
 set kept_patterns {u_rst_*}
 
 set flops {}

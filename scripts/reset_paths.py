@@ -10,7 +10,7 @@ flattened. The sources are the reset pins and the outputs of every flop
 with an asynchronous set or reset. Each is followed forward through
 combinational cells. Reaching the data, enable or synchronous reset pin of
 a clocked flop, or an input of a macro or cell model other than its clock,
-is a fault, except at the first clocked stage of a reset synchronizer.
+is a fault, except at the first stage of a reset synchronizer.
 """
 
 import argparse
@@ -26,9 +26,8 @@ CLOCKED_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$dlatch", "$ff"
 CLOCK_PINS = {"CLK", "clk", "clock", "CLOCK"}
 RESET_PINS = ["rst_core_n", "rst_d2d_n"]
 
-# The first clocked stage of each reset synchronizer samples the
-# asynchronous pair on purpose.
-ALLOWED = re.compile(r"u_rst_[a-z0-9_]+\.clocked")
+# The first stage of each reset synchronizer samples the pin on purpose.
+ALLOWED = re.compile(r"u_rst_[a-z0-9_]+\.stages\[0\]")
 
 
 def yosys(script_text, work, name):

@@ -157,13 +157,13 @@ reason = "reserved fields and fields that an outgoing message type never carries
 scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_rst_core_core.stages", "u_rst_core_d2d.stages"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+reason = "the core reset is asynchronous and enters each domain through a two-stage synchronizer on that domain's clock"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_d2d_n"]
 to     = ["u_rst_d2d_core.stages", "u_rst_d2d_d2d.stages"]
-reason = "the link reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+reason = "the link reset is asynchronous and enters each domain through a two-stage synchronizer on that domain's clock"
 
 [[crossing]]
 scheme = "synchroniser"
