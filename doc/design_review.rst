@@ -601,3 +601,69 @@ section 11, and covered by the runs named.
      - Each grade and mode has one complete file, which the flow,
        sign-off, the checks and the views read (section 11.6).
      - sign-off sdc and constrained checks; the views' constraint check
+
+7 Reset Notice Review
+=====================
+
+The function repair of releases 1.6 and 1.7 changed the architecture: DOWN
+notices carry reset numbers, a request word taken while its die's response
+class is ahead is silenced, fill legs count in ERROR bit 0, and each reset
+synchronizer's output is clocked (Interface Specification, section 8.1;
+plan, sections 4.3, 4.4 and 4.6). It was reviewed in one round by a
+reviewer who had no part in it and read only the requirements, the
+specification, the plan and the integration notes. The findings are given
+in the table below. Each is fixed in the documents and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Die R resets, and its response-class DOWN reaches die D 399 ns
+       later. D answers an older RINV of R just before it takes the DOWN,
+       and the RACK needs another 400 ns, so it arrives after R's walk
+       (490 ns) and completes a leg that R opened with the reused tag. A
+       RINV that D sent just before it took the DOWN is answered after
+       R's walk in the same way.
+     - high
+     - Such a message crosses the adapter after the DOWN, so each
+       crossing must take less than half the reset and walk. The
+       adapter's bound is 200 ns for every message, not 400 ns for the
+       answers (specification, section 8.1; integration notes, section
+       7.2).
+     - the message model, which times out answers and requests sent
+       before a reset (protocol models, section 3)
+   * - N2
+     - A word taken while its die's response class is ahead started one
+       epoch step back. The request-class DOWN, the next response-class
+       DOWN and the next request-class DOWN, in the five cycles before
+       its tracker entry keeps a sticky silent bit, brought a two-bit
+       epoch back to the word's value, and the word was answered.
+     - high
+     - The epoch has three bits from the FIFO to the tracker's allocation
+       stage. Entries and summary slots compare in every cycle and keep
+       the two low bits (plan, section 4.6).
+     - the pipeline model's epoch at the entry; bench test TEST_N2
+   * - N3
+     - After a link reset the walk ends between the two classes' first
+       notices: DOWN(1) on one class and UP on the other. The die's
+       numbers never match, so it never counts as up, and its requests
+       are silenced until its next core reset.
+     - high
+     - A DOWN on either class binds the other class to a DOWN of the same
+       number before its next UP (specification, section 8.1).
+     - bench test TEST_N3
+   * - N4
+     - A CFG_READ of ERROR right behind a FILL that misses while a
+       present die is down returns 0, and the text did not say when bit
+       0 is set for such a fill.
+     - low
+     - The specification gives the cycle from which bit 0 reads as set
+       for a miss or replay granted at once with error, and says that an
+       earlier read leaves it to the next (section 6.1).
+     - bench test fill_leg_error

@@ -500,6 +500,12 @@ No port accepts a transfer while the logic behind it is in reset: a credit
 link returns no credit until its receiver is out of reset. The first cycle
 after a reset ends may carry a transfer on any port that has credit.
 
+A reset reaches the logic at the second edge of each clock after its pin
+falls, and leaves it at the second edge after the pin rises. An output
+port may therefore still send in the first two cycles of its clock after
+the pin falls, a message decided before the reset with the configuration
+of that time.
+
 9 Requests That Meet
 ====================
 

@@ -1,78 +1,112 @@
 .. ============================================================================
-.. r34_1125_full_layer.rst  First full-layer layout of the 1.125 GHz product
+.. r34_repair_layouts.rst  Function repair and the layouts that followed it
 .. ============================================================================
 
-==============================================
-Run 34: The 1.125 GHz Product as a Full Layout
-==============================================
+===========================================
+Run 34: Function Repair and Its Layouts
+===========================================
 
-Run 34 is the first layout of the 1.125 GHz product from rtl/ by the flow,
-in place of the metal revision of base B. The flow of commit 5d98651
-(``make FLOW_CORES=8 final``) took the RTL of that commit, which is still
-release 1.3's function, from synthesis to the routed final database in
-about five minutes. Sign-off then ran its placement, slack and power
-checks alone on it (``signoff run signoff/tif.toml --only
-placement,slack,power -j 6``, 14 minutes), and the project's own target
-checks, the outline and pin compare with release 1.3 and spare reach ran
-on the same database::
+Run 34 gathers the layouts made while the RTL of releases 1.3 and 1.5 was
+repaired, each timed by some sign-off checks alone. The repair mends four
+faults of the die-to-die port and the resets, given in section 1. Section
+2 gives the layouts, and section 3 the choice of layout for the 1.125 GHz
+product that they led to.
 
-  PASS  placement    4 of 4 items passed, 20 s
-  PASS  slack        42 of 42 items passed, 317 s
-  PASS  power        4 of 4 items passed, 522 s
-  SIGNOFF PARTIAL tif (not signed off): 3 passed
+1 Faults and Tests
+==================
 
-  ok    every pin of the base abstract equal in the revision's (0 missing, 0 added, 0 changed)
-  ok    outline SIZE 350.622 BY 73.44 ; (base SIZE 350.622 BY 73.44 ;)
-  ok    every macro at its base place (0 differ)
-  targets passed
+The faults, their causes and the tests that failed on the released RTL and
+pass on the repaired one are given in the table below. The commit messages
+of d545413 and f73a51c give each case step by step.
 
-1 Figures
+==============================  ===========================================  ====================================
+Fault                           Cause                                        Test
+==============================  ===========================================  ====================================
+work sent before a remote die's  a word still in the receive FIFO took the    TEST_CASE1
+reset answered after its DOWN    die's new epoch as it left the FIFO
+two resets of one die alias in   one generation bit a class; the sender       TEST_CASE2
+the peer view                    merged DOWNs with nothing to pair them by
+ERROR bit 0 blind to fill legs   only the tracker's RINV legs set it          TEST_CASE3
+reset asserted between edges     the synchronizer output was asserted at the  ``make reset-paths``, 678 inputs on
+feeds the other domain's state   pin's fall and fed state that only the       the released RTL, none after;
+                                 other reset clears                           ``make reset-paths-bad``
+==============================  ===========================================  ====================================
+
+The review of the change (design review, section 7) found three more
+faults in the first repair, which the second commit mends: a two-bit epoch
+that three steps could bring back to a word's value, a die that never
+counts as up when the walk ends between the two classes' first notices
+after a link reset, and an adapter bound that did not cover a message sent
+just before the DOWN was taken. The protocol models took the new rules,
+and their three new bad cases each give a counterexample.
+
+2 Layouts
 =========
 
-The figures of the layout are given in the table below beside those of
-release 1.3 (run 26), from sign-off (S) or from the project's own checks
-(P). The standard-cell power is sign-off's power_mw less macro_power_mw.
+The layouts are given in the table below. 34a ran before the repair, on
+the RTL of release 1.3 (``signoff run signoff/tif.toml --only
+placement,slack,power``). 34b is the grade on the first repaired RTL, with
+sign-off's crossings, structure, slack, clocks, electrical and power
+checks; its power check could not run, since the testbench of that commit
+still refused a numbered DOWN. 34c and 34d are both products on the
+repaired RTL of be59bd1, with sign-off's placement and power checks, the
+power run on the testbench of the repair. 34e is the layout of 34d timed
+by the 1.125 GHz configuration's power check.
 
-=================================  =====================  =====================  ====================
-Figure                             Run 34                 Release 1.3            Limit or goal
-=================================  =====================  =====================  ====================
-setup, SS / TT / FF (S)            +58.3 / +170.6 /       +64.1 / +170.5 /       0 ps
-                                   +224.2 ps              +225.7 ps
-hold, func, SS / TT / FF (S)       +57.0 / +35.0 /        +40.3 / +27.2 /        0 ps
-                                   +16.5 ps               +12.2 ps
-hold, shift, SS / TT / FF (S)      +39.1 / +23.9 /        +34.4 / +22.6 /        0 ps
-                                   +11.5 ps               +12.2 ps
-standard-cell power, TT (S)        10.169 mW              10.173 mW              at most 10.24 mW
-clock power, TT (S)                3.072 mW               3.044 mW               .
-standard-cell area, spares (S)     8,161.7 um2            8,154.8 um2            at most 8,199.9 um2
-hold buffers (P)                   2.08%, 2,022           2.56%, 2,500           under 8%, goal 3.5%
-clk_core skew / insertion, SS (P)  60.9 / 314.2 ps        62.8 / 308.6 ps        80 / 350 ps
-clk_d2d skew / insertion, SS (P)   8.2 / 232.4 ps         7.9 / 215.5 ps         80 / 350 ps
-SRAM input hold, FF (P)            +16.1 ps               +10.5 ps               0 ps
-SLVT share (P)                     13.11%                 14.73%                 28%
-scan chains (P)                    32, at most 336 flops  32, at most 336 flops  400 flops
-scan enable hold, FF (P)           +23.2 ps               .                      0 ps
-synthesized cells                  42,506                 42,497                 about 49,000
-=================================  =====================  =====================  ====================
+=================================  =========  =========  =========  =========  =========
+Figure                             34a        34b        34c        34d        34e
+=================================  =========  =========  =========  =========  =========
+clk_core (ps) of the constraints   888.9      800        888.9      800        888.9, on
+the layout closed at                                                           34d
+setup at SS (ps)                   +58.3 S    +31.1 S    +20.6 F    +19.0 F    .
+hold, worst (ps)                   +11.5 S    +12.0 S    .          .          .
+standard-cell area (um2)           8,161.7    .          8,246.9    8,167.4    8,167.4
+standard-cell power, TT (mW)       10.169     .          10.865     11.061     10.130
+clock power, TT (mW)               3.072      .          3.630      3.219      2.930
+clk_core tree buffers              850        .          1,188      886        886
+=================================  =========  =========  =========  =========  =========
 
-Both goals are met with little in hand: 0.071 mW of power and 38.2 um2 of
-area. The tree builder made 850 clk_core buffers, against 922 in base B
-and 986 in release 1.5, and the clock power is 0.028 mW over release
-1.3's. The worst setup path at SS runs inside the tracker
-(u_tracker.g_entry[26].kind[0] to trk_avail_general[4]), and the worst
-hold is the shift mode's mesh_req_data[34] into the ingress pin register
-at FF. The abstract's pins, the macro places and both pin lists equal
-release 1.3's, and the bad case of the outline and pin compare was
-rejected.
+S marks sign-off's slack and F the flow's own at its final stage. The
+layout of 34d equals that of release 1.7; it was built again from a clean
+folder as the 1.125 GHz product's (section 3), and its DEF matched.
 
-2 Not Checked
+3 The 1.125 GHz Product
+=======================
+
+On the repaired RTL the 1.125 GHz layout (34c) missed both of its goals,
+by 0.625 mW and 47 um2. The excess is in its clock tree: 1,188 clk_core
+buffers and 47.8 mm of tree wire against the grade's 886 and 35.9 mm, and
+2,347 hold buffers against 1,857. The area by kind of cell against the
+grade's layout is given in the table below (um2).
+
+=====================  ========  ========  =======
+Cells                  34d       34c       Change
+=====================  ========  ========  =======
+clock buffers          134.6     194.1     +59.4
+hold buffers           155.2     194.5     +39.4
+other buffers and      903.6     917.8     +14.2
+inverters
+registers and gates    3,898.7   3,899.9   +1.2
+logic                  3,046.3   3,018.9   -27.4
+=====================  ========  ========  =======
+
+Its placement spread the gated register groups further: the lookup's RD
+and TGT groups span 214 and 216 um, against 132 and 128 um in the grade.
+The tree was built again on the same placement twice. Without timing
+(``-no_timing``) it kept 47.8 mm of wire and 354 ps of latency, and with a
+skew limit of 65 ps in place of 40 ps it kept 46.8 mm, so the tree settings
+are not the cause. A placement without timing drive gave a tree of 1,125
+cells with 125 ps of skew at the tree stage and 355.8 ps of insertion,
+over the limit of 350 ps.
+
+The grade's layout meets every 1.125 GHz goal: 10.130 mW at the 1.125 GHz
+workload (34e) and 8,167.4 um2, with the setup of a 800 ps closure. The
+1.125 GHz product is therefore laid out under the grade's constraints and
+signed off under its own (flow/grade_1125.mk). Its layout equals the
+grade's, and each product's make builds it.
+
+4 Not Checked
 =============
 
-Only the placement, slack and power checks of sign-off ran, so the goals
-check was not run, and the rest of sign-off (function, gate simulation,
-equivalence, structure, crossings, DRC, LVS, IR drop, clocks, electrical,
-constraints, rebuilt views and record) is still to be run on the layout.
-The scan shift simulation, the four-state check, the idle read data runs
-and the mutant proofs did not run either. The layout holds the RTL of
-commit 5d98651, without the repair of the die-to-die reset handling, whose
-added flops will cost part of the small margins on both goals.
+34a to 34e ran parts of sign-off only. The whole sign-off of both products
+is run 35.

@@ -55,7 +55,10 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 32e  a70ccb3  grade partial     +14.2   0        +11.0   .         .    8,265    r32_clock_tree_cause
 32f  2d31bd4  grade partial     +22.2   0        +14.2   .         .    8,337    r32_clock_tree_cause
 33   c8aa151  sign-off PASS     +22.2   0        +14.2   .         0    8,337    r33_release_1_5
-34   5d98651  partial           +58.3   0        +11.5   .         .    8,162    r34_1125_full_layer
+34a  5d98651  partial           +58.3   0        +11.5   .         .    8,162    r34_repair_layouts
+34b  64d484b  grade partial     +31.1   0        +12.0   .         .    .        r34_repair_layouts
+34c  be59bd1  partial           +20.6   .        .       .         .    8,247    r34_repair_layouts
+34d  be59bd1  grade partial     +19.0   .        .       .         .    8,167    r34_repair_layouts
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -90,6 +93,9 @@ grade's clock tree and repair, each timed by sign-off's placement, slack
 and power checks alone: 32a to 32c on the flow of a654db1 with the tree
 and margin settings of their record, 32d to 32f rebuilt from synthesis.
 Run 33 is the release run of release 1.5 beside release 1.3; its line
-gives the grade. Run 34 is the first full-layer layout of the 1.125 GHz
-product from rtl/, timed by sign-off's placement, slack and power checks
-alone.
+gives the grade. Run 34 gathers the layouts of the function repair,
+each timed by some sign-off checks alone: 34a is the first full-layer
+layout of the 1.125 GHz product from rtl/, on the RTL of release 1.3;
+34b the grade on the first repaired RTL; 34c and 34d the 1.125 GHz
+product and the grade on the repaired RTL, whose slack is the flow's at
+the final stage.
