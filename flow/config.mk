@@ -145,10 +145,14 @@ export HOLD_SLACK_MARGIN      = 15
 # are at most 11% longer, so the 1.125 GHz product takes the same margins.
 export SETUP_SLACK_MARGIN     = 15
 export TIF_REPAIR_SETUP_MARGIN = 15
-# The clk_d2d synchronizer of the core reset is moved to the reset pin
-# before the tree (cts_pre.tcl). Its assertion is bounded by one core period
-# from the pin, and where placement left it, by way 3, it missed at 800 ps.
-export TIF_RESET_SYNC_AT_PIN  = u_rst_core_d2d:rst_core_n
+# Every reset synchronizer is moved to its reset pin before the tree
+# (cts_pre.tcl), since its first flop samples the pin within one core
+# period of the pin's budget. Where placement left the clk_core
+# synchronizer of the core reset, repair after the tree could not meet that
+# bound (-43 ps) and re-drew the block's repair around it, 8,402 um2 at
+# 1.25 GHz against 8,239 um2 with every synchronizer at its pin (run 34).
+export TIF_RESET_SYNC_AT_PIN  = u_rst_core_core:rst_core_n u_rst_core_d2d:rst_core_n \
+                                u_rst_d2d_core:rst_d2d_n u_rst_d2d_d2d:rst_d2d_n
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -10,9 +10,7 @@ FLOW_CORES  ?= 8
 # default, into build/tif, and with GRADE=1250 the 1.25 GHz grade, into
 # build/tif_1250. Each reads one constraint file a mode and a settings file
 # of its own (flow/grade_1125.mk or flow/grade_1250.mk).
-# TIF_MODE_SDC gives a mode's constraints, as sign-off reads them, and
-# TIF_LAYOUT_SDC those that synthesis and layout close at. The 1.125 GHz
-# product is laid out under the grade's (flow/grade_1125.mk).
+# TIF_MODE_SDC gives a mode's constraints, as sign-off reads them.
 ifeq ($(GRADE),)
 TIF_BUILD    ?= build/tif
 TIF_MODE_SDC  = constraints/tif_$(1).sdc
@@ -20,9 +18,8 @@ else
 TIF_BUILD    ?= build/tif_$(GRADE)
 TIF_MODE_SDC  = constraints/tif_$(GRADE)_$(1).sdc
 endif
-TIF_LAYOUT_SDC = constraints/tif_1250_$(1).sdc
 TIF_SPEED    := $(if $(GRADE),$(GRADE),1125)
-TIF_SDC      := $(call TIF_LAYOUT_SDC,func)
+TIF_SDC      := $(call TIF_MODE_SDC,func)
 TIF_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 TIF_SYNTH   := $(TIF_BUILD)/synth
@@ -30,11 +27,11 @@ TIF_RESULTS := $(TIF_BUILD)/results/asap7/tif/base
 TIF_REPORTS := $(TIF_BUILD)/reports/asap7/tif/base
 TIF_FLOW_SDC := flow/tif_flow.sdc
 export TIF_FUNC_SDC := $(CURDIR)/$(TIF_SDC)
-export TIF_SHIFT_MODE_SDC := $(CURDIR)/$(call TIF_LAYOUT_SDC,shift)
+export TIF_SHIFT_MODE_SDC := $(CURDIR)/$(call TIF_MODE_SDC,shift)
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl flow/grade_$(TIF_SPEED).mk
 TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl flow/spares.tcl
-TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc $(call TIF_LAYOUT_SDC,shift)
+TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc $(call TIF_MODE_SDC,shift)
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. Scan and gating cells are placed by their own steps, and DFFHQx4 has
