@@ -19,7 +19,15 @@ stop column stands across a channel from its south edge. The behavior at
 the ports and registers is given in the TIF Interface Specification, and
 the pipeline, floorplan and budgets in the TIF Design Plan.
 
-The block is signed off as release 1.2, commit ce09c81. Its release run,
+This edition of the notes is for releases 1.6 (clk_core at 1.125 GHz) and
+1.7 (1.25 GHz), the two products of the current RTL, which are not yet
+signed off whole. Their function changes at the ports (reset numbers in
+DOWN, ERROR bit 0, reset timing) are given in the TIF Interface
+Specification, section 8, and their figures in section 11. Sections 1 to
+10 keep the figures of the runs that they name, which belong to earlier
+releases of the same outline, pins, grid and constraints.
+
+The block was signed off as release 1.2, commit ce09c81. Its release run,
 run 21, rebuilt the block from a clean checkout of that commit and gave
 SIGNOFF PASS under the release bars, and the project's own checks passed on
 the same database. The routed DEF of run 21 is byte for byte that of run
@@ -441,11 +449,11 @@ in the table below. Their standalone forms, one file for each mode and
 corner, are given with the views (section 8).
 
 =====  ==================================  =========  =======  ==========================================
-Mode   File, release 1.3 / grade           scan_mode  scan_en  Clocks
+Mode   File, release 1.6 / 1.7             scan_mode  scan_en  Clocks
 =====  ==================================  =========  =======  ==========================================
-func   base_b/constraints/tif_func.sdc /   0          0        clk_core 888.9 / 800 ps, clk_d2d 1000 ps
+func   constraints/tif_func.sdc /          0          0        clk_core 888.9 / 800 ps, clk_d2d 1000 ps
        constraints/tif_1250_func.sdc
-shift  base_b/constraints/tif_shift.sdc /  1          1        scan_clk 10 ns on both trees
+shift  constraints/tif_shift.sdc /         1          1        scan_clk 10 ns on both trees
        constraints/tif_1250_shift.sdc
 =====  ==================================  =========  =======  ==========================================
 
@@ -940,78 +948,23 @@ end, 8 in the central gap and 2 in each way's pin channel.
 9.2 Steps of a Metal ECO
 ------------------------
 
-A metal ECO of the block is made as release 1.3 was made.
+Releases 1.6 and 1.7 are full-layer layouts of ``rtl/``, and their spare
+groups stand on the same grid as base B's. A metal ECO of either is made on
+its own routed database in the steps that made release 1.3's revision of
+base B: the RTL change as a patch, a change list of spare cells named by
+function and kind and wired to anchors of the database, the change made on
+the routed database by a script, and a sign-off configuration with a
+[frozen] table that keeps placement, base layers, pins, pin order, outline
+and ports. A register that the change adds is not on a scan chain, and any
+timing repair must use spares too.
 
-1. Write the RTL change as a patch in eco/ and list it in ECO_PATCHES.
-   ``make eco-rtl`` applies it to a copy of base B's frozen RTL
-   (base_b/rtl), which the testbench and sign-off read (build/eco), and
-   fails unless the copy equals rtl/. rtl/ therefore takes the same change.
-2. Write the change list (eco/discard_status.tcl is the example). Each
-   new gate or register is named by its function and spare kind, and each
-   input by a new cell or an anchor, which is a pin of a named register or
-   cell of base B. The spare flops are QN only, so a register's output
-   anchor is its complement. Take every input from a register output where
-   the function allows: a path that starts at a register has the whole
-   period for the x1 spares and their wires, while a path that joins a
-   late net of base B seldom does.
-3. Rebuild base B (``make final``, from base_b/) and check its hashes
-   (``make base-check``). ``make eco-metal`` then makes the change on base
-   B's routed database and writes spares_used.txt and spare_names.txt
-   beside it.
-4. Run ``make eco-lef-pins`` and ``make eco-equiv``, then ``make signoff``,
-   which signs off the revision with signoff/tif_eco.toml and runs the
-   project's checks and their bad cases on it. ``make eco-components`` and
-   ``make eco-layers`` report what changed and where.
-
-A register that the change adds is not on a scan chain. Its clock pin is
-moved from the gated leaf of its spare to the nearest net of the ungated
-tree that drives flops alone, below the register named in the change list.
-Any timing repair must use spares too.
-
-base_b/ holds what built base B, as it was taped out: its RTL, its
-constraints, its flow settings, scripts and make rules, with its synthesis
-script and repair settings in tools/base_b. Nothing in it is edited, and a
-change of the flow for a later implementation, such as the 1.25 GHz grade
-of section 11, never reaches it. The sign-off configurations of base B and
-of its revisions read its constraints.
-
-9.3 Checks That Bound an ECO
-----------------------------
-
-The checks in the table below bound a metal ECO. The frozen check of the
-sign-off command is the judge of the revision's components and base
-layers. Each of the project's own checks is seen to fail on the bad case
-that its target makes.
-
-==========================  ==================================================
-Check                       Bound
-==========================  ==================================================
-make base-check             the rebuilt base B has the committed DEF and GDS
-                            content hashes (eco/base_b.sha256)
-make metal-check            the rebuilt revision of release 1.3 has the DEF
-                            and GDS content hashes of run 26
-                            (eco/metal.sha256)
-make eco-rtl                the patched copy of base B's RTL equals rtl/;
-                            the bad case changes one added line of the
-                            patch (eco-rtl-bad)
-make eco-lef-pins           every pin of the revision's LEF abstract equals
-                            base B's; the bad case moves one pin shape
-                            (eco-lef-pins-bad)
-make eco-equiv              the patched RTL's synthesis equals the patched
-                            RTL, and the routed netlist equals that
-                            synthesis register by register, in eqcheck,
-                            with scan_en at 0 and scan_out left out; the bad
-                            case wires one compare input to the wrong
-                            address bit (eco-equiv-bad)
-sign-off, frozen table      placement, base layers, pins, pin order, outline
-                            and ports of base B are kept, so only wires and
-                            vias change
-==========================  ==================================================
-
-Two reports with no verdict of their own show what a revision changed:
-``make eco-components`` lists the components added, removed, moved,
-re-mastered or with a new status, and ``make eco-layers`` lists the GDS
-layers that differ from base B's by XOR, with their boxes.
+The scripts, patches and checks of release 1.3's revision (base_b/, eco/,
+tools/base_b/, flow/eco_metal.tcl, scripts/eco_checks.mk,
+signoff/tif_eco.toml and signoff/tif_base.toml) stay in the tree as the
+worked example. The current layouts do not need them, so neither the build
+nor CI runs them. They run at commit efa7cfa, whose README gives the
+commands: ``make signoff`` there rebuilds base B from base_b/ to its
+recorded hashes, makes the revision, and signs it off.
 
 10 Known Limits
 ===============
@@ -1064,89 +1017,66 @@ The limits that the parent must allow for are these.
   did not judge 27,203 markers in 13 rules that stock blocks break too.
   The macros are black boxes in these checks, taken as their LEF pins.
 
-11 The 1.25 GHz Grade
-=====================
+11 Releases 1.6 and 1.7
+=======================
 
-Release 1.5 is the 1.25 GHz grade of the block: the function of release 1.3
-on a layout of its own, with clk_core at 800 ps. It replaces release 1.4,
-whose netlist, floorplan and placement it keeps. Its outline, macro
-places, pins and both pin lists are those of release 1.3 (``make
-grade-lef-pins``), so either grade drops into the same place in the die.
-It is built by ``make GRADE=1250`` into build/tif_1250, and its hand-off
-views are written by ``make GRADE=1250 views`` into build/tif_1250/views,
-with the files of section 8.
+Release 1.6 is the 1.125 GHz product and release 1.7 the 1.25 GHz grade.
+Each is a full-layer layout of ``rtl/`` by the same flow, closed at its own
+constraints: ``make`` builds release 1.6 into build/tif and ``make
+GRADE=1250`` release 1.7 into build/tif_1250, and ``make views`` (with
+``GRADE=1250`` for 1.7) writes each one's hand-off views with the files of
+section 8. Their outline, macro places, pins and both pin lists are those
+of release 1.3 (``make grade-lef-pins``), so either drops into the same
+place in the die. The 40 spare groups stand on the grid of section 9.1,
+and every cell is within 20 um of a complete group in both.
 
-11.1 What Stays the Same
-------------------------
-
-The grade keeps the outline, the pins and their order, the supply pins and
-the power grid, the macro row, the resets and their minimum lengths, the
-modes, the 32 scan chains and their ports, and the 40 spare groups of the
-TIF Design Plan, section 6.6, on their grid. clk_d2d and scan_clk, their
-port budgets and every uncertainty are unchanged. Software sees no
-difference.
-
-11.2 What Differs for the Parent
+11.1 What Differs for the Parent
 --------------------------------
 
 The differences that the parent must allow for are given in the table
-below, with the figures of release 1.3 from run 26, of release 1.4 from run
-30 and of release 1.5 from run 33.
+below, from run 35.
 
-==============================  ===================  ===================  ===================
-Item                            Release 1.3          Release 1.4          Release 1.5
-==============================  ===================  ===================  ===================
-clk_core                        1.125 GHz, 888.9 ps  1.25 GHz, 800.0 ps   1.25 GHz, 800.0 ps
-mesh and other functional       440 ps               400 ps               400 ps
+==============================  ======================  ======================
+Item                            Release 1.6             Release 1.7
+==============================  ======================  ======================
+clk_core                        1.125 GHz, 888.9 ps     1.25 GHz, 800.0 ps
+mesh and other functional       440 ps                  400 ps
 port budgets
-clk_core insertion delay, SS    308.6 ps             331.0 ps             310.8 ps
-clk_core skew, SS               62.8 ps              65.5 ps              45.9 ps
-mean clk_core arrival, SS       295.5 ps             309.9 ps             292.6 ps
-(sign-off)
-standard-cell power, TT,        10.173 mW            11.681 mW            11.304 mW
+constraints                     constraints/tif_func    constraints/tif_1250
+                                .sdc, tif_shift.sdc     _func.sdc, _shift.sdc
+clk_core skew / insertion, SS   47.7 / 291.4 ps         61.0 / 306.8 ps
+clk_d2d skew / insertion, SS    14.5 / 257.4 ps         10.1 / 250.8 ps
+standard-cell power, TT,        10.030 mW               11.427 mW
 workload
-clock tree power, TT, workload  3.044 mW             3.560 mW             3.280 mW
-total power with the macros     47.79 mW             52.31 mW             51.93 mW
-timing models                   tif_SS/TT/FF.lib of  tif_SS/TT/FF.lib of  tif_SS/TT/FF.lib of
-                                build/tif/metal/     build/tif_1250/      build/tif_1250/
-                                views                views at 5c3a18c     views
-scan chain order                tif_scan_chains.txt  its own list, same   its own list, same
-                                of 1.3               chains and ports     chains and ports
-==============================  ===================  ===================  ===================
+clock tree power, TT, workload  3.042 mW                3.443 mW
+timing models                   tif_SS/TT/FF.lib of     tif_SS/TT/FF.lib of
+                                build/tif/views         build/tif_1250/views
+==============================  ======================  ======================
 
-The grade's Liberty models, parasitics and standalone constraints are its
-own and must not be mixed with those of 1.3 or of 1.4: release 1.5 has
-the placement of 1.4 but a new clock tree and new repair, so every clock
-arrival and every internal arc differs. The standalone constraints of the
-grade resolve the port budgets against the grade's own mean arrivals. Its
-SRAM clocks stand at the leaf level of the tree, after the earliest
-register, which changes nothing at the pins. The core reset's clk_d2d
-synchronizer stands at the rst_core_n pin in the grade (TIF Design Plan,
-section 10.4).
+The two releases' Liberty models, parasitics and standalone constraints
+are their own and must not be mixed: their placements, clock trees and
+repair differ, so every clock arrival and every internal arc differs.
+Every reset synchronizer stands at its reset pin in both (TIF Design Plan,
+section 4.3), and a reset reaches the logic at the second edge of each
+clock after its pin falls.
 
-The macro powers that the IR drop assumes are the specification's and do
-not scale with the clock. The macro power that sign-off reads from the
-typical-only views rises with the clock, from 37.61 to 40.63 mW, and is
-an estimate as in section 3.
+11.2 Timing
+-----------
 
-11.3 Timing of Release 1.5
---------------------------
+The worst slack of each mode and corner (run 35) is given in the table
+below, in ps, from the sign-off command.
 
-The worst slack of each mode and corner of release 1.5 (run 33) is given in
-the table below, in ps, from the sign-off command and from the project's
-own timing check on the same routed block, each with its own extraction.
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup, 1.6      Hold, 1.6       Setup, 1.7      Hold, 1.7
+=====  ======  ==============  ==============  ==============  ==============
+func   SS      +68.8           +41.2           +37.0           +36.5
+func   TT      +188.1          +29.2           +137.1          +24.6
+func   FF      +241.0          +13.9           +191.4          +8.5
+shift  SS      +4,870.1        +32.7           +4,866.8        +32.2
+shift  TT      +5,198.6        +22.5           +5,195.5        +20.4
+shift  FF      +5,369.6        +12.3           +5,368.4        +8.5
+=====  ======  ==============  ==============  ==============  ==============
 
-=====  ======  ===============  ==============  ==================
-Mode   Corner  Setup, sign-off  Hold, sign-off  Hold, own check
-=====  ======  ===============  ==============  ==================
-func   SS      +22.2            +45.9           +45.5
-func   TT      +141.6           +27.8           +27.4
-func   FF      +191.4           +14.2           +14.3
-shift  SS      +4,889.6         +34.9           +35.6
-shift  TT      +5,203.3         +22.8           +23.4
-shift  FF      +5,368.8         +14.2           +14.3
-=====  ======  ===============  ==============  ==================
-
-The 2,349 hold buffers of release 1.5 take 193.7 um2, 2.32% of the
-standard-cell area. The scan enable check reads +30.4 ps of hold at FF,
-and the SRAM inputs +14.3 ps at FF.
+The hold buffers take 1.80% of the standard-cell area in release 1.6
+(1,745) and 2.16% in release 1.7 (2,152). The SRAM inputs hold by +13.9 ps
+at FF in release 1.6 and by +8.8 ps in release 1.7.

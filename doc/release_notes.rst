@@ -6,7 +6,99 @@
 TIF Release Notes
 ========================
 
-1 Release 1.5
+1 Releases 1.6 and 1.7
+======================
+
+Releases 1.6 and 1.7 carry the function repair of the die-to-die port and
+the resets (section 1.1) on both products. Release 1.6 is the 1.125 GHz
+product and replaces release 1.3. It can no longer be a metal revision of
+base B, so it is a full-layer layout of ``rtl/`` by the flow, closed at
+888.9 ps. Release 1.7 is the 1.25 GHz grade and replaces release 1.5. Both
+keep the outline, macro places, pins, pin lists, spare grid and scan chains
+of release 1.3, and software sees the changes of section 1.1 only. Neither
+release has yet been signed off whole (run 35 ran its checks in groups),
+and release 1.7 misses its two power goals (section 1.3).
+
+1.1 Function Changes
+--------------------
+
+The changes are given in the table below. Each rule is stated in the TIF
+Interface Specification and the TIF Design Plan, sections 4.3, 4.4 and
+4.6.
+
+==================================  ================================================================
+Change                              Reason
+==================================  ================================================================
+DOWN carries a reset number; a      two resets of one die aliased in the one generation bit of each
+class without credit sends one      class, and a receiver could not pair the classes' notices
+DOWN for every reset since its      (specification, section 8.1)
+last
+a request word taken while its      work still in the receive FIFO when the response-class DOWN
+die's response class is ahead is    arrived was answered after the reset, and its answer could
+silenced                            complete a reused tag
+ERROR bit 0 counts fill legs        a fill's ANNOUNCE leg that ended with error, or a miss granted
+                                    at once with error, left bit 0 clear
+reset synchronizers of two flops    an output asserted between clock edges fed state that only the
+on the domain's clock               other reset clears, such as the port's notice state and FIFO
+                                    pointers
+three-bit epoch up to the tracker   three steps could bring a two-bit epoch back to a waiting
+                                    word's value (design review, section 7)
+a DOWN on one class binds the       after a link reset the walk could end between the two classes'
+other to a DOWN of the same number  first notices
+adapter bound of 200 ns a message   a message sent just before the DOWN was taken crosses after it
+==================================  ================================================================
+
+A reset now reaches the logic at the second clock edge after its pin
+falls, so an output port may still send in the first two cycles after the
+pin falls (specification, section 8.3).
+
+1.2 Figures
+-----------
+
+The figures of the two releases are given in the table below beside those
+of the releases they replace, 1.3 from run 26 and 1.5 from run 33. The
+figures of 1.6 and 1.7 are from run 35 (S: sign-off, P: the project's own
+checks on the same database).
+
+==============================  ===============  ===============  ===============  ===============
+Figure                          1.3, 1.125 GHz   1.6, 1.125 GHz   1.5, 1.25 GHz    1.7, 1.25 GHz
+==============================  ===============  ===============  ===============  ===============
+setup, SS / TT / FF (S)         +64.1 / +170.5   +68.8 / +188.1   +22.2 / +141.6   +37.0 / +137.1
+                                / +225.7 ps      / +241.0 ps      / +191.4 ps      / +191.4 ps
+hold, func, SS / TT / FF (S)    +40.3 / +27.2 /  +41.2 / +29.2 /  +45.9 / +27.8 /  +36.5 / +24.6 /
+                                +12.2 ps         +13.9 ps         +14.2 ps         +8.5 ps
+hold, shift, SS / TT / FF (S)   +34.4 / +22.6 /  +32.7 / +22.5 /  +34.9 / +22.8 /  +32.2 / +20.4 /
+                                +12.2 ps         +12.3 ps         +14.2 ps         +8.5 ps
+standard-cell power (S)         10.173 mW        10.030 mW        11.304 mW        11.427 mW
+clock power (S)                 3.044 mW         3.042 mW         3.280 mW         3.443 mW
+standard-cell area (S)          8,154.8 um2      8,168.6 um2      8,337.3 um2      8,239.2 um2
+hold buffers (P)                2.56%, 2,500     1.80%, 1,745     2.32%, 2,349     2.16%, 2,152
+synthesized cells (S)           42,497           43,084           42,592           43,346
+==============================  ===============  ===============  ===============  ===============
+
+The power of 1.6 and 1.7 comes from sign-off's power check run alone on
+layouts equal to these, with the testbench of the repair (run 35).
+
+1.3 Open Items and Weaknesses
+-----------------------------
+
+- Neither release has a whole sign-off run yet. Run 35 ran every group of
+  sign-off but the function checks, power, IR drop and goals on both
+  layouts, and power alone on equal layouts. The release runs from a clean
+  checkout have not run.
+- Release 1.7 misses its goals of 11.40 mW of standard-cell power and
+  3.38 mW of clock power, with 11.427 and 3.443 mW. Its clk_core tree took
+  994 buffers and 44.0 mm of wire, against 886 and 35.9 mm on the placement
+  of the previous RTL, with the same settings (run 34). Both are listed in
+  signoff/pending.
+- The power and area of both products depend on the draw of placement and
+  repair more than on the RTL. One change of the reset synchronizer took
+  the grade from 8,167 to 8,402 um2 until every synchronizer stood at its
+  pin (run 34).
+- The weaknesses of releases 1.5 (section 2.4) and 1.3 (section 4.3)
+  stand.
+
+2 Release 1.5
 =============
 
 Release 1.5 is the 1.25 GHz grade with its power recovered. It has the
@@ -18,7 +110,7 @@ section 11). It replaces release 1.4 as the 1.25 GHz product, and release
 signoff RELEASE=1`` from a clean checkout (run 33), in the same checkout
 that rebuilt release 1.3 to its hashes and signed it off again.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against release 1.4 are given in the table below.
@@ -45,7 +137,7 @@ tif_1250_shift.sdc)
 
 No RTL change was made.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The figures of the three releases are given in the table below, those of
@@ -79,13 +171,13 @@ scan chains, longest (P)        32, 336 flops    32, 336 flops    32, 336 flops 
 synthesized cells (S)           42,497           42,592           42,592           none
 ==============================  ===============  ===============  ===============  ==========================================
 
-1.3 Hold Buffers by Class
+2.3 Hold Buffers by Class
 -------------------------
 
 The hold buffers of 1.4 and 1.5 by the kind of path that each serves
 (``make hold-classes``) are given in the table below. The class script now
 follows a chain through a repair buffer or an inverter, so 1.4's figures
-differ from those of section 2.3, where 287 of its buffers stood in the
+differ from those of section 3.3, where 287 of its buffers stood in the
 untimed class.
 
 =================================  ================  ================
@@ -101,11 +193,11 @@ functional path within one domain  276               116
 total                              2,443             2,349
 =================================  ================  ================
 
-1.4 Weaknesses of 1.5
+2.4 Weaknesses of 1.5
 ---------------------
 
-The weaknesses of release 1.3 (section 3.3) and the open findings of
-release 1.2 stand for 1.5, as they did for 1.4 (section 2.3). Of 1.4's own
+The weaknesses of release 1.3 (section 4.3) and the open findings of
+release 1.2 stand for 1.5, as they did for 1.4 (section 3.3). Of 1.4's own
 weaknesses, the power margin, the unexplained clock trees and the
 constraints that relied on sourcing are answered by 1.5. These stand or
 are added.
@@ -123,7 +215,7 @@ are added.
 - The SRAM clocks now stand after the earliest register, and the SRAM
   input class holds 538 hold buffers against 384.
 
-1.5 Rebuilding Release 1.4
+2.5 Rebuilding Release 1.4
 --------------------------
 
 Release 1.4 is rebuilt from its release commit 5c3a18c by ``make GRADE=1250
@@ -133,7 +225,7 @@ GDS 06554f24fdfced46c5c90f775a524202d86af421919dc7d44d854d4c1771030b, and
 its sign-off configuration at that commit is tif-1250 with its record row
 of run 30. Release 1.5 writes its own row of the same name.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is the 1.25 GHz grade of TIF: the function of release 1.3,
@@ -145,7 +237,7 @@ checkout that rebuilt release 1.3 to its hashes and signed it off again.
 Release 1.3 stays the 1.125 GHz product. The grade's plan is the TIF Design
 Plan, section 10.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes that make the grade are given in the table below. Everything
@@ -168,7 +260,7 @@ scan trace after the tree      it now follows every buffer branch behind a chain
 
 No RTL change was made for the grade.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The figures of the two grades are given in the table below, those of 1.3
@@ -211,10 +303,10 @@ The setup figure of 1.4 is its worst path over all kinds; no kind of path
 fails, and the reset recovery into the clk_d2d synchronizer, which failed
 on the grade's first layout, passes with the synchronizer at its pin.
 
-2.3 Weaknesses of 1.4
+3.3 Weaknesses of 1.4
 ---------------------
 
-The weaknesses of release 1.3 (section 3.3) stand for 1.4, since the
+The weaknesses of release 1.3 (section 4.3) stand for 1.4, since the
 function is the same: bits 0 and 1 of ERROR are sampled in different
 cycles, and the random and workload runs of the bench send no discards. Of
 the metal revision's weaknesses, the 14 rerouted nets that were not traced
@@ -254,7 +346,7 @@ These are added for 1.4.
   late clock of the ingress pin register's gate. The grade's own tree does
   not, but no margin was set aside for it.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 adds bit 1 of ERROR, set when a message on mesh_req or
@@ -266,7 +358,7 @@ rebuilds base B, checks its recorded hashes, makes the revision and signs
 it off. The hand-off views, the chain list and the pin lists are built from
 the revision's database, and its LEF pins equal base B's.
 
-3.1 Base B
+4.1 Base B
 ----------
 
 Base B (commit bd52695, run 23) is signed off. Against release 1.2 (run 20)
@@ -292,7 +384,7 @@ SLVT share                  13.28%     14.73%     setup repair after the tree on
 IR drop                     0.77%      0.90%      the new placement; not analysed further
 ==========================  =========  =========  ==============================================
 
-3.2 The Metal Revision
+4.2 The Metal Revision
 ----------------------
 
 The RTL change is eco/discard_status.patch (commit 62701f8), and the metal
@@ -358,10 +450,10 @@ SRAM input hold, FF (P)         +12.8 ps     +10.5 ps     +10.5 ps     none
 SLVT share (P)                  13.28%       14.73%       14.73%       none: the spares are RVT
 ==============================  ===========  ===========  ===========  ===========================================
 
-3.3 Weaknesses of 1.3
+4.3 Weaknesses of 1.3
 ---------------------
 
-The weaknesses of release 1.2 (section 4.3) stand, and these are added.
+The weaknesses of release 1.2 (section 5.3) stand, and these are added.
 
 - Bit 1 is sampled at the response hand-over and bit 0 at execution, so a
   read of ERROR reports the two bits as they stood in different cycles.
@@ -379,7 +471,7 @@ The weaknesses of release 1.2 (section 4.3) stand, and these are added.
   a failed route (review row M10) has not been seen to work.
 
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 recovers area and power from the hold repair of release 1.1. It
@@ -389,7 +481,7 @@ hand-off views built from the same run. Function, ports, TRACKER_DEPTH 30, the c
 gates of 1.1, the outline, both pin rows and the pin lists are those of
 release 1.1, and the bench is the locked bench of release 1.0.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes of release 1.2 are given in the table below.
@@ -419,7 +511,7 @@ checks                         make targets reports the share against the goal, 
                                and the paths between the two trees
 =============================  =================================================================
 
-4.2 Figures That Moved the Wrong Way
+5.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.1 still holds, but the figures in the table below
@@ -439,12 +531,12 @@ SLVT share                  12.85%     13.28%     setup repair to 40 ps after th
 chain wire                  17.4 mm    32.1 mm    the depth-first order
 ==========================  =========  =========  ============================================
 
-4.3 Estimates and Weaknesses of 1.2
+5.3 Estimates and Weaknesses of 1.2
 -----------------------------------
 
-The estimates of section 7 stand for 1.2 with the figures of run 20: power
+The estimates of section 8 stand for 1.2 with the figures of run 20: power
 47.81 mW, of which 37.62 mW in the macros, and IR drop 0.77%. The
-weaknesses of section 5.3 stand, but for the first, which 1.2 replaces as
+weaknesses of section 6.3 stand, but for the first, which 1.2 replaces as
 follows, and these are added.
 
 - Hold in shift mode at FF is +13.3 ps at sign-off, at an SRAM input. The
@@ -471,7 +563,7 @@ follows, and these are added.
   own limit of 250 ps, and its 32 chains equal the chain list. The ECO
   database is not part of the release.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 adds clock gating for power. It is the commit that the README
@@ -480,7 +572,7 @@ names, signed off by ``make signoff RELEASE=1`` from a clean checkout of it
 TRACKER_DEPTH 30, the outline, both pin rows and the pin lists are those of
 release 1.0, and the bench is the locked bench of release 1.0.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes of release 1.1 are given in the table below.
@@ -508,7 +600,7 @@ checks                         the four-state check covers every gated clock; ma
                                gate cell and cover five survivors
 =============================  =================================================================
 
-5.2 Figures That Moved the Wrong Way
+6.2 Figures That Moved the Wrong Way
 ------------------------------------
 
 Every target of release 1.0 still holds, but the figures in the table below
@@ -529,10 +621,10 @@ hold, shift, FF             +3.7 ps    +3.1 ps    a scan input port path; the po
 setup, func SS              +61.6 ps   +58.1 ps   a different netlist, same margin setting
 ==========================  =========  =========  ============================================
 
-5.3 Estimates and Weaknesses of 1.1
+6.3 Estimates and Weaknesses of 1.1
 -----------------------------------
 
-The estimates of section 7 stand for 1.1 with the figures of run 16: power
+The estimates of section 8 stand for 1.1 with the figures of run 16: power
 47.86 mW, of which 37.61 mW in the macros, and IR drop 0.74%. The SRAM clocks
 are not gated, so the macro power is that of 1.0. The weaknesses of section
 8 stand, but for items 1, 2, 3, 8, 10 and 11, which 1.1 replaces as follows.
@@ -564,14 +656,14 @@ are not gated, so the macro power is that of 1.0. The weaknesses of section
   standalone shift constraints must hold the gates' test enables at 0, as
   the Integration Notes, section 6.4, say.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of TIF to chip integration. It is commit
 6294d84, signed off by ``make signoff`` from a clean
 checkout of it (run 15), with the hand-off views built from the same run.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release contains the items in the table below.
@@ -596,7 +688,7 @@ hand-off views               built by ``make views``: GDS, LEF, scan-inserted ne
                              SPEF, Liberty for SS, TT and FF, standalone constraints
 ===========================  ================================================================
 
-6.2 Changes Since the Sign-off of Run 13
+7.2 Changes Since the Sign-off of Run 13
 ----------------------------------------
 
 The outline and pin rows became fixed settings, and the pins moved onto
@@ -606,7 +698,7 @@ that unknown read data of an idle macro reaches no register. Timing repair
 prices area lower and repairs setup to a 30 ps margin. The Liberty models no
 longer carry scan clock arcs from the clock mux.
 
-7 Estimates
+8 Estimates
 ===========
 
 The figures in the table below rest on an abstract or typical-only model and
@@ -630,7 +722,7 @@ DRC                                   the stock deck ran on a sample of windows,
                                       judged
 ====================================  ============================================================
 
-8 Known Weaknesses
+9 Known Weaknesses
 ==================
 
 The weaknesses found so far are listed below. None fails a target.

@@ -26,7 +26,7 @@ and routed 59 nets again in 30 seconds::
 The gates came from groups 09 (acknowledgment decode, west band), 12, 18
 (request decode, under the mesh_req pins), 19, 21, 22, 24 and 27 (address
 compare and read path, near the response registers). The spares used are
-listed in the release notes, section 3.2.
+listed in the release notes, section 4.2.
 
 2 Checks
 ========

@@ -19,18 +19,26 @@ The faults, their causes and the tests that failed on the released RTL and
 pass on the repaired one are given in the table below. The commit messages
 of d545413 and f73a51c give each case step by step.
 
-==============================  ===========================================  ====================================
-Fault                           Cause                                        Test
-==============================  ===========================================  ====================================
-work sent before a remote die's  a word still in the receive FIFO took the    TEST_CASE1
-reset answered after its DOWN    die's new epoch as it left the FIFO
-two resets of one die alias in   one generation bit a class; the sender       TEST_CASE2
-the peer view                    merged DOWNs with nothing to pair them by
-ERROR bit 0 blind to fill legs   only the tracker's RINV legs set it          TEST_CASE3
-reset asserted between edges     the synchronizer output was asserted at the  ``make reset-paths``, 678 inputs on
-feeds the other domain's state   pin's fall and fed state that only the       the released RTL, none after;
-                                 other reset clears                           ``make reset-paths-bad``
-==============================  ===========================================  ====================================
+================================  ===========================================  ====================================
+Fault                             Cause                                        Test
+================================  ===========================================  ====================================
+work sent before a remote die's   a word still in the receive FIFO took the    bench case stale_requests
+reset answered after its DOWN     die's new epoch as it left the FIFO
+two resets of one die alias in    one generation bit a class; the sender       bench cases reset_alias,
+the peer view                     merged DOWNs with nothing to pair them by    alias_in_entry and down_numbers
+ERROR bit 0 blind to fill legs    only the tracker's RINV legs set it          bench case fill_error
+reset asserted between edges      the synchronizer output was asserted at the  ``make reset-paths``, 678 inputs on
+feeds the other domain's state    pin's fall and fed state that only the       the released RTL, none after;
+                                  other reset clears                           ``make reset-paths-bad``
+================================  ===========================================  ====================================
+
+On the released RTL each bench case stops at its own check, for example
+``ANNOUNCE_ACK with tag 1 to die 1, for work sent before its reset``,
+``STATUS bit of die 1 after the response-class UP of reset 1: 1, expected
+0``, ``RACKs to die A's RINV(Y) after core 60 acknowledged: 1, expected
+0``, ``response-class notices: "DOWN 0, UP, DOWN 0, UP", expected "DOWN 2,
+UP, DOWN 2, UP"`` and ``ERROR bit 0 reads 0 after a fill granted with
+error``; each passes on the repaired RTL.
 
 The review of the change (design review, section 7) found three more
 faults in the first repair, which the second commit mends: a two-bit epoch

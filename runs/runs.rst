@@ -59,6 +59,8 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 34b  64d484b  grade partial     +31.1   0        +12.0   .         .    .        r34_repair_layouts
 34c  be59bd1  partial           +20.6   .        .       .         .    8,247    r34_repair_layouts
 34d  be59bd1  grade partial     +19.0   .        .       .         .    8,167    r34_repair_layouts
+35a  07743b9  sign-off groups   +68.8   0        +12.3   .         0    8,169    r35_repair_signoff
+35b  07743b9  grade groups      +37.0   0        +8.5    .         0    8,239    r35_repair_signoff
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -98,4 +100,6 @@ each timed by some sign-off checks alone: 34a is the first full-layer
 layout of the 1.125 GHz product from rtl/, on the RTL of release 1.3;
 34b the grade on the first repaired RTL; 34c and 34d the 1.125 GHz
 product and the grade on the repaired RTL, whose slack is the flow's at
-the final stage.
+the final stage. Run 35 is both products on the repaired RTL with every
+reset synchronizer at its pin, timed by every sign-off group that does not
+run the testbench; 35a is release 1.6 and 35b release 1.7.
