@@ -113,7 +113,20 @@ workload (34e) and 8,167.4 um2, with the setup of a 800 ps closure. The
 signed off under its own (flow/grade_1125.mk). Its layout equals the
 grade's, and each product's make builds it.
 
-4 Not Checked
+4 Reset Synchronizers at Their Pins
+===================================
+
+The reset synchronizer of two flops on the domain's clock (commit 0b28b01)
+took the grade to 8,402.4 um2, with 9,782 repair buffers against 7,120.
+Repair after the tree started from -300 ps on port paths and ended with
+-43 ps of total slack left at u_rst_core_core.stages[0]/D, whose pin path
+is bounded by one period from the rst_core_n budget, since placement had
+left that synchronizer away from its pin. With every synchronizer moved to
+its pin before the tree (commit 07743b9), the grade came to 8,239.2 um2
+and the 1.125 GHz product, closed at its own constraints, to 8,168.6 um2
+and 10.030 mW. Those are the layouts of run 35.
+
+5 Not Checked
 =============
 
 34a to 34e ran parts of sign-off only. The whole sign-off of both products
