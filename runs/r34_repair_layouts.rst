@@ -107,11 +107,11 @@ are not the cause. A placement without timing drive gave a tree of 1,125
 cells with 125 ps of skew at the tree stage and 355.8 ps of insertion,
 over the limit of 350 ps.
 
-The grade's layout meets every 1.125 GHz goal: 10.130 mW at the 1.125 GHz
-workload (34e) and 8,167.4 um2, with the setup of a 800 ps closure. The
-1.125 GHz product is therefore laid out under the grade's constraints and
-signed off under its own (flow/grade_1125.mk). Its layout equals the
-grade's, and each product's make builds it.
+The grade's layout met every 1.125 GHz goal: 10.130 mW at the 1.125 GHz
+workload (34e) and 8,167.4 um2. For one commit (400d7b0) the 1.125 GHz
+product was therefore laid out under the grade's constraints. The next
+RTL change re-drew both layouts until the cause of section 4 was found,
+after which each product is closed at its own constraints again.
 
 4 Reset Synchronizers at Their Pins
 ===================================
