@@ -236,6 +236,23 @@ package tif_ref_pkg;
     bit            dut_up [2];
     bit            filtering;
 
+    // reset numbers: request-class DOWNs sent since the link reset, and the
+    // latest DOWN number of each class from the filter
+    int            req_downs;
+    bit            req_down_unsent;
+    bit [7:0]      dut_number [2];
+
+    // the filter's view of this die, from the notices on its pins
+    bit            seen_up [2];
+    bit [7:0]      seen_number [2];
+
+    // words not yet on the filter's pins are dropped by the bench at a reset
+    bit            purge [2];
+
+    // tags of work sent before the latest reset, with the time at which the
+    // response-class DOWN of that reset reached the filter's pins
+    realtime       stale [int];
+
     // keys held by this die's cores
     realtime       held [bit [31:0]];
     bit [31:0]     announcing [int];
@@ -282,6 +299,7 @@ package tif_ref_pkg;
       dut_up[0] = 0;
       dut_up[1] = 0;
       filtering = 1;
+      clear_numbers();
       next_tag = 0;
       auto_answer = 1;
       racks_wait = 0;
@@ -304,8 +322,39 @@ package tif_ref_pkg;
         reported_clean[i] = 0;
     endfunction
 
+    function void clear_numbers();
+      req_downs = 0;
+      req_down_unsent = 0;
+      for (int c = 0; c < 2; c++) begin
+        dut_number[c] = 0;
+        seen_up[c] = 0;
+        seen_number[c] = 0;
+        purge[c] = 0;
+      end
+      stale.delete();
+    endfunction
+
     function bit dut_is_up();
-      return dut_up[0] && dut_up[1];
+      return dut_up[0] && dut_up[1] && dut_number[0] == dut_number[1];
+    endfunction
+
+    // The filter's response class is ahead of its request class
+    function bit dut_response_ahead();
+      bit [7:0] lead;
+      lead = dut_number[CLASS_RSP] - dut_number[CLASS_REQ];
+      return lead >= 1 && lead <= 127;
+    endfunction
+
+    function bit seen_as_up();
+      return seen_up[0] && seen_up[1] && seen_number[0] == seen_number[1];
+    endfunction
+
+    // An answer of the filter to work sent before this die's latest reset.
+    // The margin covers answers already queued when the DOWN arrived.
+    function bit answer_is_stale(bit [7:0] tag);
+      if (!stale.exists(tag) || stale[tag] == 0)
+        return 0;
+      return $realtime > stale[tag] + 500.0;
     endfunction
 
     function bit active();
@@ -316,8 +365,16 @@ package tif_ref_pkg;
       int tag;
       for (int i = 0; i < 256; i++) begin
         tag = (next_tag + i) % 256;
+        if (!announcing.exists(tag) && !rinv_open.exists(tag) && !stale.exists(tag)) begin
+          next_tag = (tag + 1) % 256;
+          return tag;
+        end
+      end
+      for (int i = 0; i < 256; i++) begin
+        tag = (next_tag + i) % 256;
         if (!announcing.exists(tag) && !rinv_open.exists(tag)) begin
           next_tag = (tag + 1) % 256;
+          stale.delete(tag);
           return tag;
         end
       end
@@ -329,9 +386,10 @@ package tif_ref_pkg;
       outbox[msg.cls].push_back(msg);
     endfunction
 
-    function void send_notice(bit [2:0] kind);
+    // DOWN carries its reset number on both classes, UP carries zero
+    function void send_notice(bit [2:0] kind, bit [7:0] number);
       link_msg_t msg;
-      msg = link_message(kind, id, 4'b1111, 0, 0);
+      msg = link_message(kind, id, 4'b1111, kind == LINK_DOWN ? number : 8'd0, 0);
       msg.cls = CLASS_REQ;
       send(msg);
       msg.cls = CLASS_RSP;
@@ -419,11 +477,29 @@ package tif_ref_pkg;
       ack_bucket.delete();
     endfunction
 
-    // Own core reset: keys are lost and the summary walks to all ones
+    // Own core reset: keys are lost and the summary walks to all ones.
+    // Words not yet on the filter's pins are discarded, and a request-class
+    // DOWN among them then stands for this reset too.
     function void go_down();
       if (!exists)
         return;
-      send_notice(LINK_DOWN);
+      foreach (rinv_open[tag])
+        stale[tag] = 0;
+      foreach (announcing[tag]) begin
+        stale[tag] = 0;
+        // the filter sets the bit even for a silenced ANNOUNCE, at a time
+        // that is not known here, so the bucket is never judged clean again
+        announced[bucket_of(announcing[tag])] = $realtime + 1.0e7;
+      end
+      outbox[0].delete();
+      outbox[1].delete();
+      purge[0] = 1;
+      purge[1] = 1;
+      if (!req_down_unsent) begin
+        req_downs = (req_downs + 1) % 256;
+        req_down_unsent = 1;
+      end
+      send_notice(LINK_DOWN, req_downs[7:0]);
       core_up = 0;
       held.delete();
       forget_filter();
@@ -436,7 +512,7 @@ package tif_ref_pkg;
       if (!exists)
         return;
       core_up = 1;
-      send_notice(LINK_UP);
+      send_notice(LINK_UP, 0);
       model.disturb($sformatf("die %0d up", id));
     endfunction
 
@@ -460,11 +536,21 @@ package tif_ref_pkg;
       forget_filter();
       dut_up[0] = 0;
       dut_up[1] = 0;
+      clear_numbers();
     endfunction
 
+    // The first notices after the link reset: a die in reset sends DOWN
+    // with number 1 on both classes
     function void link_restart();
-      if (exists)
-        send_notice(core_up ? LINK_UP : LINK_DOWN);
+      if (!exists)
+        return;
+      if (core_up)
+        send_notice(LINK_UP, 0);
+      else begin
+        req_downs = 1;
+        req_down_unsent = 1;
+        send_notice(LINK_DOWN, 1);
+      end
     endfunction
 
     // Message from the filter
@@ -482,6 +568,7 @@ package tif_ref_pkg;
             forget_filter();
           forget_clean();
           dut_up[msg.cls] = 0;
+          dut_number[msg.cls] = msg.tag;
         end else begin
           dut_up[msg.cls] = 1;
         end
@@ -495,6 +582,23 @@ package tif_ref_pkg;
         return;
       if (!dut_up[msg.cls])
         return;
+
+      // A request-class word of the filter taken while its response class
+      // is ahead was sent before that reset: it is done, but not answered
+      if (msg.cls == CLASS_REQ && dut_response_ahead()) begin
+        if (msg.kind == LINK_RINV) begin
+          invalidated[bucket] = $realtime;
+          if (held.exists(msg.key))
+            held.delete(msg.key);
+        end
+        if (msg.kind == LINK_ANNOUNCE) begin
+          foreach (rinv_open[tag])
+            if (bucket_of(rinv_open[tag].key) == bucket)
+              rinv_open[tag].overtaken = 1;
+          summary[bucket] = 1;
+        end
+        return;
+      end
 
       case (msg.kind)
         LINK_RINV: begin
@@ -573,6 +677,18 @@ package tif_ref_pkg;
 
     // The adapter has put a message of this die on the filter's pins
     function void delivered(link_msg_t msg);
+      if (msg.kind == LINK_DOWN || msg.kind == LINK_UP) begin
+        seen_up[msg.cls] = msg.kind == LINK_UP;
+        if (msg.kind == LINK_DOWN)
+          seen_number[msg.cls] = msg.tag;
+        if (msg.kind == LINK_DOWN && msg.cls == CLASS_REQ)
+          req_down_unsent = 0;
+        if (msg.kind == LINK_DOWN && msg.cls == CLASS_RSP)
+          foreach (stale[tag])
+            if (stale[tag] == 0)
+              stale[tag] = $realtime;
+        model.disturb($sformatf("die %0d notice", id));
+      end
       if (msg.kind == LINK_RINV && rinv_open.exists(msg.tag))
         rinv_open[msg.tag].delivered = $realtime;
       if (msg.kind == LINK_ANNOUNCE_ACK && ack_bucket.exists(msg.tag)) begin
@@ -633,6 +749,8 @@ package tif_ref_pkg;
     bit [7:0]  register;
     realtime   since;
     int        error_read;
+    bit        fill_error;
+    bit [1:0]  die;
   } cfg_expect_t;
 
   typedef struct {
@@ -700,6 +818,13 @@ package tif_ref_pkg;
 
     // exact values for the next CFG_READ of a core
     bit [32:0]     read_override [64][$];
+
+    // ERROR bit 0 that the next read must return. A fill granted with error
+    // owes it when no read of ERROR was under way since the first FILL of
+    // its key, because the leg failed after that FILL.
+    bit            fill_error_owed;
+    realtime       fill_started [bit [31:0]];
+    realtime       last_error_answer;
 
     // dies that must receive no RINV or ANNOUNCE
     bit [3:0]      quiet_dies;
@@ -772,8 +897,17 @@ package tif_ref_pkg;
 
     // An error status is excused when a disturbance overlaps the interval
     function bit error_excused(realtime since);
+      bit [3:0] present;
+      present = remote_mask();
       for (int d = 0; d < 4; d++)
         if (dies[d] != null && dies[d].exists && (!dies[d].core_up || dies[d].muted))
+          return 1;
+
+      // A present die counts as down until the latest notice of each class
+      // on the filter's pins is UP with equal numbers, and its request class
+      // can lag its reset by far
+      for (int d = 0; d < 4; d++)
+        if (dies[d] != null && dies[d].exists && present[d] && !dies[d].seen_as_up())
           return 1;
       return disturbed_until >= since;
     endfunction
@@ -807,6 +941,8 @@ package tif_ref_pkg;
         error_sync_seq[c] = 0;
       end
       discard_counted.delete();
+      fill_error_owed = 0;
+      fill_started.delete();
       error_reads_judged += error_reads.size();
       error_reads.delete();
       error_read_from = cycle;
@@ -842,6 +978,8 @@ package tif_ref_pkg;
         discard_sent(cycle);
       case (m.opcode)
         OP_FILL: begin
+          if (!fill_on_pins(m.key))
+            fill_started[m.key] = $realtime;
           if (fills[m.core].exists(m.key)) begin
             fills[m.core][m.key].seq = request_seq;
             fills[m.core][m.key].sent = $realtime;
@@ -875,8 +1013,12 @@ package tif_ref_pkg;
       e.register = m.address;
       e.since = last_error_read;
       e.error_read = -1;
+      e.fill_error = 0;
+      e.die = cfg_die;
       if (m.address == REG_ERROR && m.opcode == OP_CFG_READ) begin
         error_read_t read;
+        e.fill_error = fill_error_owed;
+        fill_error_owed = 0;
         read = '{sent: cycle, answered: 0, value: 0, done: 0};
         e.error_read = error_reads_judged + error_reads.size();
         error_reads.push_back(read);
@@ -1004,6 +1146,8 @@ package tif_ref_pkg;
         announce_wait.delete(m.key);
       if (m.status != 0) begin
         fills_failed++;
+        if (!error_read_open() && fill_started.exists(m.key) && last_error_answer < fill_started[m.key])
+          fill_error_owed = 1;
         if (!error_excused(fill.sent))
           fail($sformatf("FILL_GRANT with error to core %0d for key %h without a failed leg", m.core, m.key));
         return;
@@ -1013,6 +1157,21 @@ package tif_ref_pkg;
       if (fill.cancelled)
         return;
       installed[m.core][m.key] = $realtime;
+    endfunction
+
+    function bit fill_on_pins(bit [31:0] key);
+      for (int c = 0; c < 64; c++)
+        if (fills[c].exists(key) && fills[c][key].on_pins)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit error_read_open();
+      for (int c = 0; c < 64; c++)
+        foreach (cfg_expect[c][i])
+          if (cfg_expect[c][i].address == REG_ERROR && !cfg_expect[c][i].write)
+            return 1;
+      return 0;
     endfunction
 
     // Every remote die that may later invalidate the key must have the bit
@@ -1118,6 +1277,8 @@ package tif_ref_pkg;
         return;
       end
       e = cfg_expect[m.core].pop_front();
+      if (e.address == REG_ERROR && !e.write)
+        last_error_answer = $realtime;
       if (e.error_read >= error_reads_judged && e.error_read < error_reads_judged + error_reads.size()) begin
         error_reads[e.error_read - error_reads_judged].answered = cycle;
         error_reads[e.error_read - error_reads_judged].value = m.data[1];
@@ -1132,6 +1293,11 @@ package tif_ref_pkg;
         fail($sformatf("CFG_RSP address %h, expected %h", m.address, e.address));
       if (m.status != e.status)
         fail($sformatf("CFG_RSP for address %h with status %0d, expected %0d", e.address, m.status, e.status));
+      if (e.fill_error) begin
+        checks++;
+        if (!m.data[0])
+          fail("ERROR bit 0 reads 0 after a fill granted with error");
+      end
       if (e.status != 0 || e.write) begin
         if (m.data != 0)
           fail($sformatf("CFG_RSP for address %h with data %h, expected 0", e.address, m.data));
@@ -1139,7 +1305,7 @@ package tif_ref_pkg;
       end
       expect_data = e.data;
       if (e.register == REG_STATUS)
-        check_status(m.data);
+        check_status(m.data, e.die);
       else if (e.register == REG_ERROR) begin
 `ifdef TIF_DISCARD_STATUS
         if (m.data[31:2] != 0)
@@ -1192,9 +1358,11 @@ package tif_ref_pkg;
     endfunction
 
     // Dynamic fields are judged exactly by the bench where they are fixed
-    function void check_status(bit [31:0] value);
+    function void check_status(bit [31:0] value, bit [1:0] die);
       if (value[0] != 1)
         fail($sformatf("STATUS %h: table walk not done", value));
+      if (value[4 + die])
+        fail($sformatf("STATUS %h: the own die %0d reads as up", value, die));
       if (value[3:1] != 0 || value[31:21] != 0)
         fail($sformatf("STATUS %h: unused bits set", value));
     endfunction
@@ -1259,6 +1427,10 @@ package tif_ref_pkg;
     // Ownership of keys by the remote dies is judged at SYNC_DONE
     function void link_sent(link_msg_t msg);
       link_record_t record;
+      if (msg.kind == LINK_RACK || msg.kind == LINK_ANNOUNCE_ACK)
+        for (int d = 0; d < 4; d++)
+          if (msg.dest[d] && dies[d].answer_is_stale(msg.tag))
+            fail($sformatf("%s with tag %0d to die %0d, for work sent before its reset", link_name(msg.kind), msg.tag, d));
       if (msg.kind == LINK_ANNOUNCE) begin
         bit [3:0] waiting;
         dut_announced[msg.key] = $realtime;

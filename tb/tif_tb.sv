@@ -182,6 +182,17 @@ module tif_tb;
   int       link_reset_cycles;
   longint   last_delivery_cycle;
 
+  // the filter's request-class DOWNs since the link reset, and their count
+  // when its latest core reset began
+  int       own_downs;
+  int       own_downs_at_reset;
+  bit [7:0] own_latest [2];
+
+  // addresses allowed as the core reset's pin fell, and the link edges since
+  bit [3:0] mask_at_reset;
+  bit [3:0] present_at_reset;
+  int       link_edges_in_reset;
+
   bit       core_reset_seen;
   bit       link_reset_seen;
   int       req_credit_in;
@@ -419,6 +430,7 @@ module tif_tb;
       core_reset_cycles++;
       if (!core_in_reset) begin
         core_in_reset = 1;
+        own_downs_at_reset = own_downs;
         model.core_reset();
       end
       core_reset_state();
@@ -492,6 +504,20 @@ module tif_tb;
     end
   endfunction
 
+  // The core reset reaches the port at the second link edge after the pin
+  // falls. A message on the pins in the cycles that begin at the first two
+  // edges was decided before, with the configuration of that time.
+  always @(negedge rst_core_n)
+    if (model != null) begin
+      mask_at_reset = model.addressable_mask();
+      present_at_reset = model.cfg_present;
+      link_edges_in_reset = 0;
+    end
+
+  function automatic bit reset_window();
+    return !rst_core_n && link_edges_in_reset <= 2;
+  endfunction
+
   function automatic void check_link_message(link_msg_t m);
     bit [3:0] own;
     bit [3:0] others;
@@ -511,7 +537,11 @@ module tif_tb;
           model.fail($sformatf("%s with bucket_clean or status set", link_name(m.kind)));
         if ((m.dest & own) != 0)
           model.fail($sformatf("%s addressed to the own die", link_name(m.kind)));
-        if ((m.dest & ~model.addressable_mask()) != 0)
+        if (reset_window()) begin
+          if ((m.dest & ~mask_at_reset) != 0)
+            model.fail($sformatf("%s of key %h addressed to %b, outside PRESENT %b as the core reset began",
+                                 link_name(m.kind), m.key, m.dest, present_at_reset));
+        end else if ((m.dest & ~model.addressable_mask()) != 0)
           model.fail($sformatf("%s of key %h addressed to %b, outside PRESENT %b",
                                link_name(m.kind), m.key, m.dest, model.cfg_present));
       end
@@ -526,12 +556,47 @@ module tif_tb;
           model.fail("ANNOUNCE_ACK with bucket_clean or status set");
       end
       default: begin
-        if (m.key != 0 || m.tag != 0 || m.clean || m.status)
+        if (m.key != 0 || (m.kind == LINK_UP && m.tag != 0) || m.clean || m.status)
           model.fail($sformatf("%s with fields set", link_name(m.kind)));
         if ((m.dest & others) != others)
           model.fail($sformatf("%s addressed to %b, not to every other die", link_name(m.kind), m.dest));
+        if (m.dest != 4'b1111)
+          model.fail($sformatf("%s addressed to %b, not to 1111", link_name(m.kind), m.dest));
+        if (m.kind == LINK_DOWN)
+          check_down_number(m);
+        else
+          check_up_order(m);
       end
     endcase
+  endfunction
+
+  // A request-class DOWN counts the request-class DOWNs since the link
+  // reset. A response-class DOWN repeats the number of the request-class
+  // DOWN of its reset, sent already or still to come.
+  function automatic void check_down_number(link_msg_t m);
+    bit [7:0] expected;
+    if (m.cls == CLASS_REQ) begin
+      own_downs++;
+      expected = own_downs[7:0];
+    end else if (own_downs > own_downs_at_reset)
+      expected = own_downs[7:0];
+    else
+      expected = 8'(own_downs + 1);
+    model.checks++;
+    if (m.tag != expected)
+      model.fail($sformatf("DOWN on class %0d with reset number %0d, expected %0d", m.cls, m.tag, expected));
+    own_latest[m.cls] = m.tag;
+  endfunction
+
+  // Once one class has sent a DOWN, the other sends a DOWN of that number
+  // before its next UP
+  function automatic void check_up_order(link_msg_t m);
+    bit [7:0] lead;
+    lead = own_latest[!m.cls] - own_latest[m.cls];
+    model.checks++;
+    if (lead >= 1 && lead <= 127)
+      model.fail($sformatf("UP on class %0d after DOWN %0d, before the DOWN %0d of class %0d",
+                           m.cls, own_latest[m.cls], own_latest[!m.cls], !m.cls));
   endfunction
 
   function automatic void link_sample();
@@ -573,6 +638,18 @@ module tif_tb;
   function automatic void link_drive();
     int order [2];
     bit sent;
+
+    // a remote die in reset discards what it has not yet put on the pins
+    for (int d = 0; d < 4; d++)
+      for (int c = 0; c < 2; c++)
+        if (model.dies[d].purge[c]) begin
+          link_slot_t kept [$];
+          foreach (to_dut[c][i])
+            if (to_dut[c][i].msg.source != d)
+              kept.push_back(to_dut[c][i]);
+          to_dut[c] = kept;
+          model.dies[d].purge[c] = 0;
+        end
 
     // messages reach the remote dies
     for (int d = 0; d < 4; d++)
@@ -643,10 +720,16 @@ module tif_tb;
   always @(posedge clk_d2d) begin
     #(link_period * 0.1);
     link_cycle++;
+    if (!rst_core_n)
+      link_edges_in_reset++;
     if (!rst_d2d_n) begin
       link_reset_cycles++;
       if (!link_in_reset) begin
         link_in_reset = 1;
+        own_downs = 0;
+        own_downs_at_reset = 0;
+        own_latest[0] = 0;
+        own_latest[1] = 0;
         for (int d = 0; d < 4; d++)
           model.dies[d].link_reset();
         model.disturb("link reset");
@@ -2379,6 +2462,8 @@ module tif_tb;
     remote_traffic(0, 0);
     wait_quiet();
     sync_all(0);
+    test_stale_requests();
+    test_notices_behind();
   endtask
 
   // ==========================================================================
@@ -2580,6 +2665,12 @@ module tif_tb;
     wait_quiet();
     sync_all();
     sync_all(0);
+
+    // die 3 takes part in the tests that follow
+    model.quiet_dies = 0;
+    model.dies[3].unmute();
+    test_reset_alias();
+    test_alias_in_entry();
   endtask
 
   // ==========================================================================
@@ -3158,6 +3249,7 @@ module tif_tb;
     wait_quiet();
     sync_all(0);
     cfg_read_exact(7, REG_STATUS, status);
+    test_fill_error();
   endtask
 
   // ==========================================================================
@@ -3270,6 +3362,7 @@ module tif_tb;
 
     discard_reset(0);
     eviction_reset(0);
+    test_down_numbers();
   endtask
 
   // ==========================================================================
@@ -3367,6 +3460,7 @@ module tif_tb;
     remote_traffic(0, 0);
     wait_quiet();
     sync_all(0);
+    test_first_notices();
   endtask
 
   // ==========================================================================
@@ -3598,6 +3692,732 @@ module tif_tb;
   endtask
 
   // ==========================================================================
+  // Remote die resets with its request class held
+  // ==========================================================================
+
+  // 30 tracker entries less two for each of three present remote dies
+  localparam int GENERAL_ENTRIES = 24;
+
+  // a remote die's minimum core reset and its table walk, with a margin
+  localparam int REMOTE_RESET_CYCLES = 600;
+
+  bit [31:0] local_keys [8];
+  bit [31:0] blocking_keys [4];
+  int        blocking_tags [4];
+
+  task automatic read_status(output bit [31:0] value);
+    cfg_wait(63, 0, REG_STATUS, 0);
+    value = last_read_data(63);
+  endtask
+
+  task automatic expect_up(int die, bit up, string what);
+    bit [31:0] value;
+    read_status(value);
+    expect_equal(value[4 + die], up, $sformatf("STATUS bit of die %0d %s", die, what));
+  endtask
+
+  task automatic hold_acks(int first, int last, bit held);
+    for (int c = first; c <= last; c++)
+      acks_held[c] = held;
+  endtask
+
+  // Words of a die that the adapter has not yet put on the filter's pins
+  function automatic int queued_words(int die, int cls);
+    int count;
+    count = model.dies[die].outbox[cls].size();
+    foreach (to_dut[cls][i])
+      if (to_dut[cls][i].msg.source == die)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_delivered(int die, int cls, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (queued_words(die, cls) > 0) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("words of die %0d on class %0d not delivered after %0d cycles", die, cls, limit));
+        finish();
+      end
+    end
+  endtask
+
+  // Answers of one kind to a die since a log index, of one tag or of any
+  function automatic int answers_to(int die, bit [2:0] kind, int tag, int from);
+    int count;
+    count = 0;
+    for (int i = from; i < model.link_log.size(); i++)
+      if (model.link_log[i].msg.kind == kind && model.link_log[i].msg.dest[die]
+          && (tag < 0 || model.link_log[i].msg.tag == tag))
+        count++;
+    return count;
+  endfunction
+
+  // The filter's notices of one class since a log index, as text
+  function automatic string notices(int cls, int from);
+    string text;
+    text = "";
+    for (int i = from; i < model.link_log.size(); i++) begin
+      link_msg_t m;
+      m = model.link_log[i].msg;
+      if (m.cls != cls || (m.kind != LINK_DOWN && m.kind != LINK_UP))
+        continue;
+      if (text != "")
+        text = {text, ", "};
+      if (m.kind == LINK_DOWN)
+        text = {text, $sformatf("DOWN %0d", m.tag)};
+      else
+        text = {text, "UP"};
+    end
+    return text;
+  endfunction
+
+  function automatic void expect_text(string actual, string expected, string what);
+    model.checks++;
+    if (actual != expected)
+      model.fail($sformatf("%s: \"%s\", expected \"%s\"", what, actual, expected));
+  endfunction
+
+  // Cores 0 to 31 hold eight keys, four cores each, and cores 48 to 55 four
+  // others, two cores each
+  task automatic fill_holders();
+    for (int k = 0; k < 8; k++) begin
+      local_keys[k] = fresh_key(11'h300 + 11'(k * 37));
+      for (int c = 4 * k; c < 4 * k + 4; c++)
+        void'(fill_request(c, local_keys[k]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      blocking_keys[k] = fresh_key(11'h340 + 11'(k * 41));
+      for (int c = 48 + 2 * k; c < 50 + 2 * k; c++)
+        void'(fill_request(c, blocking_keys[k]));
+    end
+    wait_quiet();
+  endtask
+
+  // Local TLBIs take every general tracker entry and wait for the INV_ACKs
+  // of cores 0 to 31. The blocking die then sends four RINVs of the keys of
+  // cores 48 to 55: two take its reserved entries, and the third waits at
+  // the head of the request class.
+  task automatic block_request_class(int blocker);
+    bit [31:0] value;
+    hold_acks(0, 31, 1);
+    hold_acks(48, 55, 1);
+    for (int i = 0; i < GENERAL_ENTRIES; i++)
+      tlbi_request(56 + i % 4, local_keys[i % 8]);
+    wait_sent();
+    cycles(300);
+    read_status(value);
+    expect_equal(value[15:8], GENERAL_ENTRIES, "tracker entries in use by the local TLBIs");
+
+    for (int k = 0; k < 4; k++)
+      blocking_tags[k] = model.dies[blocker].invalidate(blocking_keys[k]);
+    cycles(300);
+    for (int k = 0; k < 4; k++)
+      expect_equal(count_invs(blocking_keys[k], 0), k < 2 ? 2 : 0,
+                   $sformatf("INVs of RINV %0d of die %0d with the general entries in use", k, blocker));
+    read_status(value);
+    expect_equal(value[15:8], GENERAL_ENTRIES + 2, "tracker entries in use with the reserved entries taken");
+  endtask
+
+  // Die 3 sends RINVs of keys that no core holds until the request class
+  // has no credit left, so that later words wait in the adapter
+  task automatic fill_request_class();
+    for (int i = 0; i < 12 && !(rx_credits[CLASS_REQ] == 0 && queued_words(3, CLASS_REQ) > 0); i++) begin
+      void'(model.dies[3].invalidate(fresh_key(11'h3c0 + 11'(i))));
+      link_cycles(12);
+    end
+    expect_equal(rx_credits[CLASS_REQ] == 0 && queued_words(3, CLASS_REQ) > 0, 1,
+                 "request class without credit, words of die 3 waiting in the adapter");
+  endtask
+
+  // Legs to a die and its work for the filter complete normally
+  task automatic serve_die(int die);
+    bit [31:0] held_key;
+    bit [31:0] announced_key;
+    bit [31:0] key;
+    bit [3:0] dest;
+    int link_from;
+    int tag;
+    held_key = fresh_key(11'h3e0 + 11'(die));
+    fill_wait(44, held_key);
+    wait_quiet();
+    link_from = model.link_log.size();
+    key = dirty_key();
+    tlbi_request(45, key);
+    void'(sync_request(45, 0));
+    wait_sync(45);
+    dest = rinv_dest(key, link_from);
+    expect_equal(dest[die], 1, $sformatf("RINV of a dirty bucket to die %0d", die));
+    tag = model.dies[die].invalidate(held_key);
+    announced_key = fresh_key(11'h3e8 + 11'(die));
+    void'(model.dies[die].announce(announced_key));
+    wait_quiet();
+    expect_equal(model.dies[die].rinv_open.exists(tag), 0, $sformatf("RINV of die %0d open after the bench is quiet", die));
+    expect_equal(answers_to(die, LINK_RACK, tag, link_from), 1, $sformatf("RACKs to the RINV of die %0d", die));
+    expect_equal(model.holders(held_key), 0, $sformatf("holders of the key of a RINV of die %0d", die));
+    expect_equal(model.dies[die].held.exists(announced_key), 1, $sformatf("key of an ANNOUNCE of die %0d acknowledged", die));
+  endtask
+
+  // ==========================================================================
+  // stale_requests: work sent before a remote die's reset, taken after its DOWN
+  // ==========================================================================
+
+  task automatic test_stale_requests();
+    int a;
+    int b;
+    bit [31:0] k1;
+    bit [31:0] k2;
+    bit [31:0] x;
+    int k1_tag;
+    int k2_tag;
+    int x_tags [3];
+    int link_from;
+    int inv_from;
+
+    max_cycles = core_cycle + 40000;
+    start(0, 4'b1111, 1);
+    a = 1;
+    b = 2;
+
+    phase("holders");
+    fill_holders();
+    x = fresh_key(11'h360);
+    for (int c = 32; c < 40; c++)
+      void'(fill_request(c, x));
+    k1 = fresh_key(11'h361);
+    void'(fill_request(40, k1));
+    void'(fill_request(41, k1));
+    wait_quiet();
+
+    // Every die reports the bucket of K2 clean, so that only the ANNOUNCE
+    // of die A can set its bit again
+    k2 = fresh_key(11'h362);
+    link_from = model.link_log.size();
+    tlbi_request(62, fresh_key(bucket_of(k2)));
+    void'(sync_request(62, 0));
+    wait_sync(62);
+    wait_quiet();
+    expect_equal(rinv_dest(0, link_from), 4'b1110, "RINV destinations of a bucket after the walk");
+
+    phase("request class held by die B");
+    hold_acks(32, 39, 1);
+    block_request_class(b);
+
+    phase("die A's words behind die B's");
+    link_from = model.link_log.size();
+    inv_from = model.inv_log.size();
+    k1_tag = model.dies[a].invalidate(k1);
+    void'(model.dies[a].announce(k2));
+    k2_tag = -1;
+    foreach (model.dies[a].announcing[tag])
+      if (model.dies[a].announcing[tag] == k2)
+        k2_tag = tag;
+    for (int i = 0; i < 3; i++)
+      x_tags[i] = model.dies[a].invalidate(x);
+    wait_delivered(a, CLASS_REQ);
+    cycles(50);
+    expect_equal(count_invs(k1, inv_from) + count_invs(x, inv_from), 0, "INVs of die A's RINVs behind die B's");
+
+    phase("die A resets");
+    model.dies[a].go_down();
+    wait_delivered(a, CLASS_RSP);
+    cycles(100);
+    expect_up(a, 0, "after its response-class DOWN");
+    cycles(REMOTE_RESET_CYCLES);
+    model.dies[a].go_up();
+    wait_delivered(a, CLASS_RSP);
+    cycles(100);
+    expect_up(a, 0, "after its response-class UP, with its request-class DOWN queued");
+
+    phase("die B's entries complete and die A's words are taken");
+    hold_acks(48, 55, 0);
+    cycles(400);
+    for (int k = 2; k < 4; k++)
+      expect_equal(count_invs(blocking_keys[k], 0), 2, $sformatf("INVs of RINV %0d of die B once its entries are free", k));
+    expect_equal(count_invs_to(40, k1, inv_from) + count_invs_to(41, k1, inv_from), 2, "INVs of die A's RINV(K1) to cores 40 and 41");
+    expect_equal(count_invs(x, inv_from), 8, "INVs of die A's RINVs of X");
+    for (int c = 32; c < 40; c++)
+      expect_equal(count_invs_to(c, x, inv_from), 1, $sformatf("INVs of X to core %0d", c));
+    expect_equal(answers_to(a, LINK_RACK, -1, link_from), 0, "RACKs to die A for RINVs sent before its reset");
+    expect_equal(answers_to(a, LINK_ANNOUNCE_ACK, -1, link_from), 0, "ANNOUNCE_ACKs to die A for an ANNOUNCE sent before its reset");
+    expect_up(a, 0, "while its request-class DOWN waits behind its RINVs");
+
+    phase("cores 32 to 39 acknowledge");
+    hold_acks(32, 39, 0);
+    wait_delivered(a, CLASS_REQ);
+    cycles(400);
+    expect_up(a, 1, "after its request-class DOWN and UP");
+    hold_acks(0, 31, 0);
+    wait_quiet();
+    expect_equal(answers_to(a, LINK_RACK, k1_tag, link_from), 0, "RACKs to die A's RINV(K1)");
+    expect_equal(answers_to(a, LINK_ANNOUNCE_ACK, k2_tag, link_from), 0, "ANNOUNCE_ACKs to die A's ANNOUNCE(K2)");
+    for (int i = 0; i < 3; i++)
+      expect_equal(answers_to(a, LINK_RACK, x_tags[i], link_from), 0, $sformatf("RACKs to die A's RINV %0d of X", i));
+    expect_equal(answers_to(a, LINK_RACK, -1, link_from), 0, "RACKs to die A for RINVs sent before its reset");
+    expect_equal(answers_to(a, LINK_ANNOUNCE_ACK, -1, link_from), 0, "ANNOUNCE_ACKs to die A for an ANNOUNCE sent before its reset");
+    for (int k = 0; k < 4; k++)
+      expect_equal(answers_to(b, LINK_RACK, blocking_tags[k], 0), 1, $sformatf("RACKs to RINV %0d of die B", k));
+    expect_equal(count_invs(x, inv_from), 8, "INVs of die A's RINVs of X");
+
+    // the silenced ANNOUNCE has set die A's bit of the bucket of K2
+    phase("die A served again");
+    link_from = model.link_log.size();
+    tlbi_request(62, k2);
+    void'(sync_request(62, 0));
+    wait_sync(62);
+    expect_equal(rinv_dest(k2, link_from), 4'b0010, "RINV destinations of K2 after the silenced ANNOUNCE");
+    wait_quiet();
+    sync_all();
+    sync_all(0);
+    serve_die(a);
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // reset_alias: two resets of a die while its request class is held
+  // ==========================================================================
+
+  // Die A resets twice, at minimum length and with a full walk, while its
+  // request class has no credit. Its response class carries DOWN, UP, DOWN,
+  // UP, and the request class later one DOWN for both resets and UP.
+  task automatic test_reset_alias();
+    int a;
+    int b;
+
+    max_cycles = core_cycle + 40000;
+    start(0, 4'b1111, 1);
+    a = 1;
+    b = 2;
+
+    phase("request class held by die B");
+    fill_holders();
+    block_request_class(b);
+    fill_request_class();
+
+    phase("die A resets twice");
+    model.quiet_dies[a] = 1;
+    for (int round = 0; round < 2; round++) begin
+      model.dies[a].go_down();
+      wait_delivered(a, CLASS_RSP);
+      cycles(100);
+      expect_up(a, 0, $sformatf("after the response-class DOWN of reset %0d", round));
+      cycles(REMOTE_RESET_CYCLES);
+      model.dies[a].go_up();
+      wait_delivered(a, CLASS_RSP);
+      cycles(100);
+      expect_up(a, 0, $sformatf("after the response-class UP of reset %0d", round));
+    end
+    expect_equal(queued_words(a, CLASS_REQ), 2, "request-class words of die A in the adapter, DOWN and UP");
+    cycles(400);
+    expect_up(a, 0, "with its request-class DOWN still in the adapter");
+
+    phase("the request class moves");
+    hold_acks(48, 55, 0);
+    wait_delivered(a, CLASS_REQ);
+    cycles(300);
+    expect_up(a, 1, "after its request class carried DOWN and UP");
+    model.quiet_dies[a] = 0;
+    hold_acks(0, 31, 0);
+    wait_quiet();
+    sync_all();
+    sync_all(0);
+    serve_die(a);
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // alias_in_entry: a silenced RINV waits in its entry across the next reset
+  // ==========================================================================
+
+  task automatic test_alias_in_entry();
+    int a;
+    int b;
+    bit [31:0] y;
+    bit [31:0] z;
+    bit [31:0] w;
+    bit [31:0] v;
+    int y_tag;
+    int z_tag;
+    int w_tag;
+    int v_tag;
+    int link_from;
+    int inv_from;
+
+    max_cycles = core_cycle + 40000;
+    start(0, 4'b1111, 1);
+    a = 1;
+    b = 2;
+
+    phase("holders");
+    fill_holders();
+    y = fresh_key(11'h370);
+    z = fresh_key(11'h371);
+    w = fresh_key(11'h372);
+    v = fresh_key(11'h373);
+    fill_wait(60, y);
+    fill_wait(61, z);
+    fill_wait(62, w);
+    fill_wait(43, v);
+    wait_quiet();
+
+    phase("request class held by die B, die A's RINVs behind");
+    hold_acks(60, 62, 1);
+    hold_acks(43, 43, 1);
+    block_request_class(b);
+    link_from = model.link_log.size();
+    inv_from = model.inv_log.size();
+    y_tag = model.dies[a].invalidate(y);
+    z_tag = model.dies[a].invalidate(z);
+    w_tag = model.dies[a].invalidate(w);
+    v_tag = model.dies[a].invalidate(v);
+    wait_delivered(a, CLASS_REQ);
+    fill_request_class();
+    model.quiet_dies[a] = 1;
+
+    // RINV(Y) and RINV(Z) take die A's reserved entries after its first
+    // response-class DOWN, and RINV(W) waits at the head. When core 60
+    // acknowledges, RINV(W) takes the entry of RINV(Y) and RINV(V) waits.
+    phase("first reset of die A");
+    model.dies[a].go_down();
+    wait_delivered(a, CLASS_RSP);
+    cycles(100);
+    expect_up(a, 0, "after the response-class DOWN of its first reset");
+    hold_acks(48, 55, 0);
+    cycles(300);
+    expect_equal(count_invs_to(60, y, inv_from), 1, "INVs of die A's RINV(Y) to core 60");
+    expect_equal(count_invs_to(61, z, inv_from), 1, "INVs of die A's RINV(Z) to core 61");
+    expect_equal(count_invs(w, inv_from), 0, "INVs of die A's RINV(W) while its reserved entries are taken");
+    cycles(REMOTE_RESET_CYCLES - 400);
+    model.dies[a].go_up();
+    wait_delivered(a, CLASS_RSP);
+    cycles(100);
+    expect_up(a, 0, "after the response-class UP of its first reset");
+
+    phase("second reset of die A, core 60 acknowledges");
+    model.dies[a].go_down();
+    wait_delivered(a, CLASS_RSP);
+    cycles(100);
+    hold_acks(60, 60, 0);
+    cycles(300);
+    expect_equal(answers_to(a, LINK_RACK, y_tag, link_from), 0, "RACKs to die A's RINV(Y) after core 60 acknowledged");
+    expect_equal(count_invs_to(62, w, inv_from), 1, "INVs of die A's RINV(W) to core 62 once core 60 acknowledged");
+    expect_equal(count_invs(v, inv_from), 0, "INVs of die A's RINV(V) while its reserved entries are taken");
+    cycles(REMOTE_RESET_CYCLES - 400);
+    model.dies[a].go_up();
+    wait_delivered(a, CLASS_RSP);
+    cycles(100);
+    expect_up(a, 0, "after DOWN, UP, DOWN, UP on its response class alone");
+
+    phase("the request class moves");
+    hold_acks(61, 62, 0);
+    hold_acks(43, 43, 0);
+    wait_delivered(a, CLASS_REQ);
+    cycles(300);
+    expect_up(a, 1, "after its request class carried its DOWNs and UP");
+    model.quiet_dies[a] = 0;
+    hold_acks(0, 31, 0);
+    wait_quiet();
+    expect_equal(answers_to(a, LINK_RACK, y_tag, link_from), 0, "RACKs to die A's RINV(Y)");
+    expect_equal(answers_to(a, LINK_RACK, z_tag, link_from), 0, "RACKs to die A's RINV(Z)");
+    expect_equal(answers_to(a, LINK_RACK, w_tag, link_from), 0, "RACKs to die A's RINV(W)");
+    expect_equal(answers_to(a, LINK_RACK, v_tag, link_from), 0, "RACKs to die A's RINV(V)");
+    expect_equal(count_invs_to(62, w, inv_from), 1, "INVs of die A's RINV(W) to core 62");
+    expect_equal(count_invs_to(43, v, inv_from), 1, "INVs of die A's RINV(V) to core 43");
+    sync_all();
+    sync_all(0);
+    serve_die(a);
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // down_numbers: two core resets of this die without a request-class credit
+  // ==========================================================================
+
+  task automatic test_down_numbers();
+    int link_from;
+    int waited;
+    string number;
+
+    max_cycles = core_cycle + 30000;
+    start(0, 4'b1111, 1);
+    number = $sformatf("%0d", own_downs + 1);
+
+    phase("every request-class credit spent");
+    pause_link(CLASS_REQ);
+    for (int i = 0; i < 12; i++)
+      tlbi_request(i, dirty_key());
+    waited = 0;
+    while (tx_held[CLASS_REQ] > 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    expect_equal(tx_held[CLASS_REQ], 0, "request-class credits held by the filter");
+    cycles(50);
+
+    phase("two core resets at minimum length, each with its walk");
+    link_from = model.link_log.size();
+    core_reset_pulse(32);
+    wait_walk();
+    cycles(100);
+    core_reset_pulse(32);
+    wait_walk();
+    cycles(100);
+    expect_text(notices(CLASS_REQ, link_from), "", "request-class notices without a credit");
+    expect_text(notices(CLASS_RSP, link_from), {"DOWN ", number, ", UP, DOWN ", number, ", UP"}, "response-class notices");
+    for (int r = 0; r < 3; r++)
+      expect_equal(model.dies[remote_die(r)].dut_is_up(), 0,
+                   $sformatf("die %0d counts the filter up before its request-class DOWN", remote_die(r)));
+
+    phase("the adapter returns the credits");
+    tx_paused[CLASS_REQ] = 0;
+    recover_core(0, 4'b1111, 1);
+    expect_text(notices(CLASS_REQ, link_from), {"DOWN ", number, ", UP"}, "request-class notices once credits return");
+    expect_text(notices(CLASS_RSP, link_from), {"DOWN ", number, ", UP, DOWN ", number, ", UP"}, "response-class notices");
+    for (int r = 0; r < 3; r++)
+      expect_equal(model.dies[remote_die(r)].dut_is_up(), 1, $sformatf("die %0d counts the filter up", remote_die(r)));
+
+    phase("legs of the remote dies");
+    for (int r = 0; r < 3; r++)
+      serve_die(remote_die(r));
+    sync_all(0);
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // fill_error: ERROR bit 0 from fills
+  // ==========================================================================
+
+  task automatic test_fill_error();
+    bit [31:0] key;
+    int link_from;
+
+    max_cycles = core_cycle + 30000;
+
+    // Boot as software must: both resets, the walk, then DIE_ID and PRESENT,
+    // each waited for
+    start(0, 4'b1111, 0);
+    cfg_read_exact(1, REG_ERROR, 0);
+
+    // die 2 holds its ANNOUNCE_ACK and resets
+    phase("ANNOUNCE leg ends with error");
+    key = fresh_key(11'h3a0);
+    hold_answers(4'b0100);
+    void'(fill_request(5, key));
+    wait_held(2, 1);
+    model.dies[2].go_down();
+    wait_grant(5, key);
+    expect_equal(last_status(OP_FILL_GRANT, 5, key), 1, "status of a fill whose ANNOUNCE leg ended with error");
+    cycles(50);
+    cfg_read_exact(1, REG_ERROR, 1);
+    cfg_read_exact(1, REG_ERROR, 0);
+    release_answers(4'b0100);
+    cycles(REMOTE_RESET_CYCLES);
+    model.dies[2].go_up();
+    wait_dies_up(4'b0100);
+    fill_wait(5, key);
+    expect_equal(last_status(OP_FILL_GRANT, 5, key), 0, "status of the fill once die 2 is up");
+    cfg_read_exact(1, REG_ERROR, 0);
+
+    // a miss while die 3 is down is granted at once, with error
+    phase("miss while a present die is down");
+    model.dies[3].go_down();
+    cycles(100);
+    expect_up(3, 0, "after its DOWN");
+    cfg_read_exact(1, REG_ERROR, 0);
+    key = fresh_key(11'h3a1);
+    link_from = model.link_log.size();
+    void'(fill_request(6, key));
+    wait_grant(6, key);
+    expect_equal(last_status(OP_FILL_GRANT, 6, key), 1, "status of a miss while die 3 is down");
+    expect_equal(count_links(LINK_ANNOUNCE, key, link_from), 0, "ANNOUNCEs of a miss while die 3 is down");
+    cycles(50);
+    cfg_read_exact(1, REG_ERROR, 1);
+    cfg_read_exact(1, REG_ERROR, 0);
+    cycles(REMOTE_RESET_CYCLES);
+    model.dies[3].go_up();
+    wait_dies_up(4'b1000);
+    fill_wait(6, key);
+    expect_equal(last_status(OP_FILL_GRANT, 6, key), 0, "status of the fill once die 3 is up");
+    cfg_read_exact(1, REG_ERROR, 0);
+    wait_quiet();
+    sync_all(0);
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // notices_behind: a stale RINV, then three notices of its die within cycles
+  // ==========================================================================
+
+  // Die B's RINVs at the head hold the request class while RINVs of die C, a
+  // RINV of die A and A's request-class DOWN use up its credits. A's UP then
+  // waits, so A's second reset puts a second DOWN right behind the first.
+  // The RINV of A is taken while A's response class is ahead and must not
+  // be answered, wherever the response-class DOWN of the second reset falls
+  // in the next cycles. The adapter holds that DOWN for less than 200 ns.
+  // Round 0 finds the cycle in which the RINV reaches its core, and the
+  // later rounds release the DOWN a cycle apart around the take.
+  task automatic test_notices_behind();
+    int a;
+    int b;
+    int c;
+    int offset;
+    int latency;
+    int link_from;
+    int inv_from;
+    int tag;
+    int core;
+    longint released;
+    bit [31:0] b_keys [18];
+    bit [31:0] w_keys [8];
+
+    max_cycles = core_cycle + 40000;
+    start(0, 4'b1111, 1);
+    a = 1;
+    b = 2;
+    c = 3;
+
+    phase("holders");
+    for (int k = 0; k < 8; k++) begin
+      local_keys[k] = fresh_key(11'h300 + 11'(k * 37));
+      for (int i = 4 * k; i < 4 * k + 4; i++)
+        void'(fill_request(i, local_keys[k]));
+    end
+    for (int k = 0; k < 18; k++) begin
+      b_keys[k] = fresh_key(11'h440 + 11'(k * 29));
+      void'(fill_request(32 + k, b_keys[k]));
+    end
+    for (int k = 0; k < 8; k++) begin
+      w_keys[k] = fresh_key(11'h4c0 + 11'(k * 31));
+      void'(fill_request(k < 4 ? 52 + k : 56 + k, w_keys[k]));
+    end
+    wait_quiet();
+
+    phase("general entries and die B's entries in use");
+    hold_acks(0, 49, 1);
+    for (int i = 0; i < GENERAL_ENTRIES; i++)
+      tlbi_request(56 + i % 4, local_keys[i % 8]);
+    wait_sent();
+    cycles(300);
+    void'(model.dies[b].invalidate(b_keys[0]));
+    void'(model.dies[b].invalidate(b_keys[1]));
+
+    for (int round = 0; round < 8; round++) begin
+      phase($sformatf("round %0d", round));
+      core = round < 4 ? 52 + round : 56 + round;
+      link_from = model.link_log.size();
+      inv_from = model.inv_log.size();
+      void'(model.dies[b].invalidate(b_keys[2 * round + 2]));
+      void'(model.dies[b].invalidate(b_keys[2 * round + 3]));
+      wait_delivered(b, CLASS_REQ);
+      cycles(100);
+      for (int k = 0; k < 12 && rx_credits[CLASS_REQ] > 2; k++) begin
+        void'(model.dies[c].invalidate(fresh_key(11'h500 + 11'(round * 16 + k))));
+        wait_delivered(c, CLASS_REQ);
+        cycles(30);
+      end
+      tag = model.dies[a].invalidate(w_keys[round]);
+      wait_delivered(a, CLASS_REQ);
+      model.dies[a].go_down();
+      wait_delivered(a, CLASS_RSP);
+      wait_delivered(a, CLASS_REQ);
+      cycles(50);
+      expect_equal(rx_credits[CLASS_REQ], 0, "request-class credits with the receive FIFO full");
+
+      // A's UP waits for a credit, and its second reset replaces it
+      cycles(REMOTE_RESET_CYCLES);
+      model.dies[a].go_up();
+      wait_delivered(a, CLASS_RSP);
+      cycles(20);
+      hold_class[CLASS_RSP] = 1;
+      model.dies[a].go_down();
+      cycles(10);
+      expect_equal(queued_words(a, CLASS_REQ), 1, "request-class words of die A in the adapter after its second DOWN");
+
+      // die B's first RINV at the head takes an entry, and the second DOWN
+      // follows the first into the FIFO
+      hold_acks(32 + 2 * round, 32 + 2 * round, 0);
+      wait_delivered(a, CLASS_REQ);
+      cycles(20);
+
+      // The lookup takes a word every second cycle, so every round releases
+      // the RINV on the same cycle parity
+      if (round == 0)
+        offset = 120;
+      else
+        offset = latency - 13 + round;
+      if ((core_cycle - core_reset_released) % 2 != 0)
+        cycles(1);
+      released = core_cycle;
+      hold_acks(33 + 2 * round, 33 + 2 * round, 0);
+      cycles(offset);
+      hold_class[CLASS_RSP] = 0;
+      while (count_invs_to(core, w_keys[round], inv_from) == 0 && core_cycle - released < 1000)
+        cycles(1);
+      if (round == 0)
+        foreach (model.inv_log[i])
+          if (i >= inv_from && model.inv_log[i].key == w_keys[0])
+            latency = int'(model.inv_log[i].cycle - released);
+
+      cycles(REMOTE_RESET_CYCLES);
+      model.dies[a].go_up();
+      wait_delivered(a, CLASS_RSP);
+      wait_delivered(a, CLASS_REQ);
+      cycles(100);
+      expect_equal(count_invs_to(core, w_keys[round], inv_from), 1, $sformatf("INVs of the RINV of die A in round %0d", round));
+      expect_equal(answers_to(a, LINK_RACK, tag, link_from), 0, $sformatf("RACKs to the RINV of die A in round %0d", round));
+    end
+
+    hold_acks(0, 49, 0);
+    wait_quiet();
+    sync_all();
+    sync_all(0);
+    serve_die(a);
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // first_notices: a link reset in the walk, one class's credits late
+  // ==========================================================================
+
+  // The filter is still walking when the link reset ends, so each class
+  // opens with DOWN 1. The adapter returns one class's credits only after
+  // the walk, and that class must still send DOWN 1 before its UP.
+  task automatic test_first_notices();
+    int link_from;
+    bit late;
+
+    max_cycles = core_cycle + 20000;
+    start(0, 4'b1111, 1);
+    for (int round = 0; round < 2; round++) begin
+      late = round == 0 ? CLASS_REQ : CLASS_RSP;
+      phase($sformatf("link reset in the walk, class %0d credits after it", late));
+      core_reset_pulse(32);
+      cycles(100);
+      link_from = model.link_log.size();
+      tx_credit_count[late] = 0;
+      link_reset_pulse(32);
+      tx_credit_count[late] = LINK_CREDITS;
+      wait_walk();
+      cycles(100);
+      expect_text(notices(!late, link_from), "DOWN 1, UP", $sformatf("notices of class %0d", !late));
+      expect_text(notices(late, link_from), "", $sformatf("notices of class %0d without a credit", late));
+
+      tx_initial[late] = LINK_CREDITS;
+      recover_core(0, 4'b1111, 1);
+      expect_text(notices(late, link_from), "DOWN 1, UP", $sformatf("notices of class %0d once its credits return", late));
+      expect_text(notices(!late, link_from), "DOWN 1, UP", $sformatf("notices of class %0d", !late));
+      for (int r = 0; r < 3; r++)
+        expect_equal(model.dies[remote_die(r)].dut_is_up(), 1, $sformatf("die %0d counts the filter up", remote_die(r)));
+      for (int r = 0; r < 3; r++)
+        serve_die(remote_die(r));
+      sync_all(0);
+    end
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -3615,6 +4435,13 @@ module tif_tb;
       "reset_link":   test_reset_link();
       "reset_both":   test_reset_both();
       "random":       test_random();
+      "stale_requests": test_stale_requests();
+      "reset_alias":    test_reset_alias();
+      "alias_in_entry": test_alias_in_entry();
+      "down_numbers":   test_down_numbers();
+      "fill_error":     test_fill_error();
+      "first_notices":  test_first_notices();
+      "notices_behind": test_notices_behind();
       default:        model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3674,6 +4501,13 @@ module tif_tb;
     core_reset_released = 0;
     link_in_reset = 0;
     link_reset_cycles = 0;
+    own_downs = 0;
+    own_downs_at_reset = 0;
+    own_latest[0] = 0;
+    own_latest[1] = 0;
+    mask_at_reset = 0;
+    present_at_reset = 0;
+    link_edges_in_reset = 0;
     last_request_cycle = 0;
     last_inv_cycle = 0;
     last_ack_cycle = 0;
