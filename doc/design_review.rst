@@ -648,7 +648,7 @@ in the table below. Each is fixed in the documents and the RTL.
      - The epoch has three bits from the FIFO to the tracker's allocation
        stage. Entries and summary slots compare in every cycle and keep
        the two low bits (plan, section 4.6).
-     - the pipeline model's epoch at the entry; bench case of finding N2
+     - the pipeline model's epoch at the entry; bench case notices_behind
    * - N3
      - After a link reset the walk ends between the two classes' first
        notices: DOWN(1) on one class and UP on the other. The die's
@@ -657,7 +657,7 @@ in the table below. Each is fixed in the documents and the RTL.
      - high
      - A DOWN on either class binds the other class to a DOWN of the same
        number before its next UP (specification, section 8.1).
-     - bench case of finding N3
+     - bench case first_notices
    * - N4
      - A CFG_READ of ERROR right behind a FILL that misses while a
        present die is down returns 0, and the text did not say when bit
