@@ -291,7 +291,7 @@ module tif_inflight (
             assign wants_grant[e]    = (state_q == STATE_GRANT) & (waiting_q != 64'd0);
             assign success[e]        = legs_done & ~error_next;
             assign entry_error[e]    = error_q;
-            assign entry_leg_fail[e] = (leg_fail != 4'd0);
+            assign entry_leg_fail[e] = announcing & (leg_fail != 4'd0);
             assign entry_own[e]      = own_q;
             assign cam_match[e]      = visible & (key_q == cam_key);
 
