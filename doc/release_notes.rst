@@ -95,6 +95,13 @@ layouts equal to these, with the testbench of the repair (run 35).
   repair more than on the RTL. One change of the reset synchronizer took
   the grade from 8,167 to 8,402 um2 until every synchronizer stood at its
   pin (run 34).
+- The idle read data runs (``make sram-idle``) fail on the repaired RTL:
+  way registers take unknown values during the first table walk, and the
+  data fields of mesh_rsp and d2d_tx read unknown while their valid is
+  low. The synchronizers' outputs are unknown for the first two clock
+  edges of a simulation; the cause is not yet traced.
+- The in-flight table's fix of ERROR bit 0 (commit 2dd8898) came after the
+  layouts of run 35, whose figures are those of the RTL before it.
 - The weaknesses of releases 1.5 (section 2.4) and 1.3 (section 4.3)
   stand.
 
