@@ -61,6 +61,8 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 34d  be59bd1  grade partial     +19.0   .        .       .         .    8,167    r34_repair_layouts
 35a  07743b9  sign-off groups   +68.8   0        +12.3   .         0    8,169    r35_repair_signoff
 35b  07743b9  grade groups      +37.0   0        +8.5    .         0    8,239    r35_repair_signoff
+36a  2dd8898  partial           +41.2   .        .       .         .    8,318    r36_inflight_mend_layouts
+36b  2dd8898  grade partial     +4.2    .        .       .         .    8,364    r36_inflight_mend_layouts
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -102,4 +104,6 @@ layout of the 1.125 GHz product from rtl/, on the RTL of release 1.3;
 product and the grade on the repaired RTL, whose slack is the flow's at
 the final stage. Run 35 is both products on the repaired RTL with every
 reset synchronizer at its pin, timed by every sign-off group that does not
-run the testbench; 35a is release 1.6 and 35b release 1.7.
+run the testbench; 35a is release 1.6 and 35b release 1.7. Run 36 is
+both products after the in-flight table's mend, timed by sign-off's
+placement and power checks alone, with the flow's slack.
