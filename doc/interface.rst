@@ -434,8 +434,10 @@ Each DOWN carries a reset number in its tag field, modulo 256. On the
 request class it is the number of request-class DOWNs that the port has
 sent since the link reset, this one included. On the response class it is
 the number of the request-class DOWN that stands for the same reset: the
-last one sent, when the request class has sent DOWN since the reset began,
-else the next one. Once either class has sent a DOWN, the other class sends
+next one while the request class owes a DOWN, else the last one sent. The
+request class owes a DOWN when it has sent UP, or nothing, since its last
+DOWN; a DOWN not yet followed by UP stands for every later reset too,
+since no request word follows it. Once either class has sent a DOWN, the other class sends
 a DOWN of the same number before its next UP, even when the walk has ended
 meanwhile. UP carries tag 0.
 

@@ -3796,22 +3796,25 @@ module tif_tb;
     wait_quiet();
   endtask
 
-  // Local TLBIs take every general tracker entry and wait for the INV_ACKs
-  // of cores 0 to 31. The blocking die then sends four RINVs of the keys of
-  // cores 48 to 55: two take its reserved entries, and the third waits at
-  // the head of the request class.
+  // The blocking die sends RINVs of the keys of cores 48 to 55. The first
+  // two take its reserved entries, so that the general entries are still
+  // 24, and local TLBIs waiting for the INV_ACKs of cores 0 to 31 then take
+  // them all. The third RINV waits at the head of the request class.
   task automatic block_request_class(int blocker);
     bit [31:0] value;
     hold_acks(0, 31, 1);
     hold_acks(48, 55, 1);
+    for (int k = 0; k < 2; k++)
+      blocking_tags[k] = model.dies[blocker].invalidate(blocking_keys[k]);
+    cycles(300);
     for (int i = 0; i < GENERAL_ENTRIES; i++)
       tlbi_request(56 + i % 4, local_keys[i % 8]);
     wait_sent();
     cycles(300);
     read_status(value);
-    expect_equal(value[15:8], GENERAL_ENTRIES, "tracker entries in use by the local TLBIs");
+    expect_equal(value[15:8], GENERAL_ENTRIES + 2, "tracker entries in use by the local TLBIs and the reserved RINVs");
 
-    for (int k = 0; k < 4; k++)
+    for (int k = 2; k < 4; k++)
       blocking_tags[k] = model.dies[blocker].invalidate(blocking_keys[k]);
     cycles(300);
     for (int k = 0; k < 4; k++)
@@ -3878,7 +3881,7 @@ module tif_tb;
 
     max_cycles = core_cycle + 40000;
     start(0, 4'b1111, 1);
-    a = 1;
+    a = 3;
     b = 2;
 
     phase("holders");
@@ -3967,7 +3970,7 @@ module tif_tb;
     tlbi_request(62, k2);
     void'(sync_request(62, 0));
     wait_sync(62);
-    expect_equal(rinv_dest(k2, link_from), 4'b0010, "RINV destinations of K2 after the silenced ANNOUNCE");
+    expect_equal(rinv_dest(k2, link_from), 4'b0001 << a, "RINV destinations of K2 after the silenced ANNOUNCE");
     wait_quiet();
     sync_all();
     sync_all(0);
@@ -3989,7 +3992,7 @@ module tif_tb;
     max_cycles = core_cycle + 40000;
     start(0, 4'b1111, 1);
     a = 1;
-    b = 2;
+    b = 3;
 
     phase("request class held by die B");
     fill_holders();
@@ -4047,8 +4050,8 @@ module tif_tb;
 
     max_cycles = core_cycle + 40000;
     start(0, 4'b1111, 1);
-    a = 1;
-    b = 2;
+    a = 2;
+    b = 1;
 
     phase("holders");
     fill_holders();
@@ -4269,6 +4272,7 @@ module tif_tb;
     int tag;
     int core;
     longint released;
+    realtime held_since;
     bit [31:0] b_keys [18];
     bit [31:0] w_keys [8];
 
@@ -4294,14 +4298,15 @@ module tif_tb;
     end
     wait_quiet();
 
-    phase("general entries and die B's entries in use");
+    phase("die B's entries and the general entries in use");
     hold_acks(0, 49, 1);
+    void'(model.dies[b].invalidate(b_keys[0]));
+    void'(model.dies[b].invalidate(b_keys[1]));
+    cycles(300);
     for (int i = 0; i < GENERAL_ENTRIES; i++)
       tlbi_request(56 + i % 4, local_keys[i % 8]);
     wait_sent();
     cycles(300);
-    void'(model.dies[b].invalidate(b_keys[0]));
-    void'(model.dies[b].invalidate(b_keys[1]));
 
     for (int round = 0; round < 8; round++) begin
       phase($sformatf("round %0d", round));
@@ -4331,6 +4336,7 @@ module tif_tb;
       wait_delivered(a, CLASS_RSP);
       cycles(20);
       hold_class[CLASS_RSP] = 1;
+      held_since = $realtime;
       model.dies[a].go_down();
       cycles(10);
       expect_equal(queued_words(a, CLASS_REQ), 1, "request-class words of die A in the adapter after its second DOWN");
@@ -4341,18 +4347,20 @@ module tif_tb;
       wait_delivered(a, CLASS_REQ);
       cycles(20);
 
-      // The lookup takes a word every second cycle, so every round releases
-      // the RINV on the same cycle parity
       if (round == 0)
         offset = 120;
       else
         offset = latency - 13 + round;
+
+      // The lookup takes a word every second cycle, so every round releases
+      // the RINV on the same cycle parity
       if ((core_cycle - core_reset_released) % 2 != 0)
         cycles(1);
       released = core_cycle;
       hold_acks(33 + 2 * round, 33 + 2 * round, 0);
       cycles(offset);
       hold_class[CLASS_RSP] = 0;
+      expect_equal($realtime - held_since < 200.0, 1, "response class held in the adapter for less than 200 ns");
       while (count_invs_to(core, w_keys[round], inv_from) == 0 && core_cycle - released < 1000)
         cycles(1);
       if (round == 0)
