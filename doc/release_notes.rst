@@ -82,10 +82,12 @@ layouts equal to these, with the testbench of the repair (run 35).
 1.3 Open Items and Weaknesses
 -----------------------------
 
-- Neither release has a whole sign-off run yet. Run 35 ran every group of
-  sign-off but the function checks, power, IR drop and goals on both
-  layouts, and power alone on equal layouts. The release runs from a clean
-  checkout have not run.
+- Neither release is signed off. Run 35 ran every group of sign-off but
+  the function checks, power, IR drop and goals on both layouts, and power
+  alone on equal layouts. Run 37, the whole sign-off of release 1.6 at
+  commit 17b2887, passed 28 checks, with its goals open and its record
+  check failed on release 1.3's row. Release 1.7 has no whole run, and
+  neither has a release run from a clean checkout.
 - Release 1.7 misses its goals of 11.40 mW of standard-cell power and
   3.38 mW of clock power, with 11.427 and 3.443 mW. Its clk_core tree took
   994 buffers and 44.0 mm of wire, against 886 and 35.9 mm on the placement

@@ -63,6 +63,7 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 35b  07743b9  grade groups      +37.0   0        +8.5    .         0    8,239    r35_repair_signoff
 36a  2dd8898  partial           +41.2   .        .       .         .    8,318    r36_inflight_mend_layouts
 36b  2dd8898  grade partial     +4.2    .        .       .         .    8,364    r36_inflight_mend_layouts
+37   17b2887  sign-off, whole   +48.9   0        +11.3   .         0    8,318    r36_inflight_mend_layouts
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -106,4 +107,5 @@ the final stage. Run 35 is both products on the repaired RTL with every
 reset synchronizer at its pin, timed by every sign-off group that does not
 run the testbench; 35a is release 1.6 and 35b release 1.7. Run 36 is
 both products after the in-flight table's mend, timed by sign-off's
-placement and power checks alone, with the flow's slack.
+placement and power checks alone, with the flow's slack. Run 37 is the
+whole sign-off of release 1.6 on the layout of 36a.
