@@ -64,6 +64,7 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 36a  2dd8898  partial           +41.2   .        .       .         .    8,318    r36_inflight_mend_layouts
 36b  2dd8898  grade partial     +4.2    .        .       .         .    8,364    r36_inflight_mend_layouts
 37   17b2887  sign-off, whole   +48.9   0        +11.3   .         0    8,318    r36_inflight_mend_layouts
+38   473b6dd  sign-off OPEN     +48.9   0        +11.3   .         0    8,318    r36_inflight_mend_layouts
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -108,4 +109,5 @@ reset synchronizer at its pin, timed by every sign-off group that does not
 run the testbench; 35a is release 1.6 and 35b release 1.7. Run 36 is
 both products after the in-flight table's mend, timed by sign-off's
 placement and power checks alone, with the flow's slack. Run 37 is the
-whole sign-off of release 1.6 on the layout of 36a.
+whole sign-off of release 1.6 on the layout of 36a, and run 38 the same
+with its record, which gave SIGNOFF OPEN with the goals open as listed.
