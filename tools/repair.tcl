@@ -2,8 +2,15 @@
 # repair.tcl  Repair settings of the layout tool
 # ============================================================================
 
-# Repair weighs area against slack, and after global routing it stopped at
-# -55 ps on the tracker's availability paths, having priced 1% of the
-# period at about 2% of area. The core has room, so area is priced lower,
-# and every end within reach is closed, not just the worst.
-set_opt_config -area_per_period 20 -close_reachable 1
+# Every end within reach is closed, not just the worst.
+set_opt_config -close_reachable 1
+
+# Each product sets the price of speed in area (TIF_AREA_PER_PERIOD, percent
+# of area for 1% of the period far from the target), or leaves the layout
+# tool's default. At 1.25 GHz, with the default, repair stopped at -55 ps
+# after global routing on the tracker's availability paths, so the grade
+# prices area lower (20). The 1.125 GHz product meets its clock with slack
+# to spare and keeps the default, under which repair spent 45 um2 less.
+if {[info exists ::env(TIF_AREA_PER_PERIOD)] && $::env(TIF_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period $::env(TIF_AREA_PER_PERIOD)
+}

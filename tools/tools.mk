@@ -15,3 +15,7 @@ LAYOUT_VARS  = OPENROAD_EXE=$(LAYOUT_EXE)
 # The repair settings of the layout tool are sourced by the flow's own
 # hooks ahead of each timing repair.
 LAYOUT_VARS += TIF_REPAIR_TCL=$(abspath tools/repair.tcl)
+# Its placement settings are sourced by the flow's hook ahead of the first
+# global placement, and kept in the database for the later steps.
+LAYOUT_VARS += TIF_PLACE_TCL=$(abspath tools/placement.tcl)
+TIF_TOOL_PLACE_SCRIPTS := tools/placement.tcl
