@@ -77,6 +77,9 @@ export PDN_TCL            = $(TIF_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The layout tool's prices of power and area are set ahead of the first
+# global placement (place_pre.tcl), with each product's own below.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TIF_ROOT)/flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TIF_ROOT)/flow/scan_stitch.tcl
 
 # Spare groups (plan, section 6.6) go in after repair, so the global
@@ -143,6 +146,7 @@ export HOLD_SLACK_MARGIN      = 15
 # extraction, which grows with the length of a path rather than its slack.
 # At 800 ps sign-off read 7.2 ps more than the margin, and paths at 888.9 ps
 # are at most 11% longer, so the 1.125 GHz product takes the same margins.
+# The 1.25 GHz grade repairs to 5 ps after the tree (grade_1250.mk).
 export SETUP_SLACK_MARGIN     = 15
 export TIF_REPAIR_SETUP_MARGIN = 15
 # Every reset synchronizer is moved to its reset pin before the tree

@@ -30,7 +30,8 @@ export TIF_FUNC_SDC := $(CURDIR)/$(TIF_SDC)
 export TIF_SHIFT_MODE_SDC := $(CURDIR)/$(call TIF_MODE_SDC,shift)
 TIF_FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/parasitics.tcl flow/scan_swap.tcl flow/grade_$(TIF_SPEED).mk
-TIF_PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_cone.tcl flow/spares.tcl
+TIF_PLACE_SCRIPTS     := flow/place_pre.tcl $(TIF_TOOL_PLACE_SCRIPTS) flow/scan_stitch.tcl flow/scan_cone.tcl \
+	flow/spares.tcl
 TIF_CTS_SCRIPTS       := tools/repair.tcl flow/cts_pre.tcl flow/port_buffers.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_cone.tcl flow/scan_clock.tcl flow/hold_report.tcl flow/modes.tcl flow/tif_flow_shift.sdc $(call TIF_MODE_SDC,shift)
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
