@@ -65,6 +65,8 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 36b  2dd8898  grade partial     +4.2    .        .       .         .    8,364    r36_inflight_mend_layouts
 37   17b2887  sign-off, whole   +48.9   0        +11.3   .         0    8,318    r36_inflight_mend_layouts
 38   473b6dd  sign-off OPEN     +48.9   0        +11.3   .         0    8,318    r36_inflight_mend_layouts
+39d  7804363  trial             +29.9   .        .       .         0    8,155    r39_goal_closure
+39l  7804363  grade trial       +10.9   .        +8.9    .         0    8,367    r39_goal_closure
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -111,3 +113,7 @@ both products after the in-flight table's mend, timed by sign-off's
 placement and power checks alone, with the flow's slack. Run 37 is the
 whole sign-off of release 1.6 on the layout of 36a, and run 38 the same
 with its record, which gave SIGNOFF OPEN with the goals open as listed.
+Run 39 gathers the trials that closed the power and area goals, on the
+netlists of run 36, each from the floorplan to the final layout; the
+lines give the two chosen, 39d for release 1.6 with the flow's slack and
+39l for release 1.7 with sign-off's slack check alone.
