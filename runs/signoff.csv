@@ -2,20 +2,20 @@ name,figure,value
 tif,bench_invalidate_interval_cycles,1
 tif,bench_lookup_interval_cycles,2
 tif,bench_request_to_invalidate_cycles,6
-tif,cell_area_um2,8317.95
+tif,cell_area_um2,8155.32
 tif,core_area_um2,23936.4
 tif,die_area_um2,25749.7
 tif,excepted_endpoints,25262
 tif,exceptions,14
-tif,hold_slack_ns,0.011293
+tif,hold_slack_ns,0.006247
 tif,max_delays_ns,12.6667
 tif,period_ns,0.8889
-tif,power_mw,47.9296
-tif,setup_slack_ns,0.048931
-tif,stdcell_power_mw,10.3115
+tif,power_mw,47.603
+tif,setup_slack_ns,0.044417
+tif,stdcell_power_mw,9.98755
 tif,synth_cells,43125
 tif,timed_endpoints,43833
-tif,wire_length_um,571516
+tif,wire_length_um,545173
 tif-1250,bench_invalidate_interval_cycles,1
 tif-1250,bench_lookup_interval_cycles,2
 tif-1250,bench_request_to_invalidate_cycles,6
