@@ -19,20 +19,20 @@ tif,wire_length_um,545173
 tif-1250,bench_invalidate_interval_cycles,1
 tif-1250,bench_lookup_interval_cycles,2
 tif-1250,bench_request_to_invalidate_cycles,6
-tif-1250,cell_area_um2,8337.3
+tif-1250,cell_area_um2,8366.66
 tif-1250,core_area_um2,23936.4
 tif-1250,die_area_um2,25749.7
-tif-1250,excepted_endpoints,25008
+tif-1250,excepted_endpoints,25268
 tif-1250,exceptions,14
-tif-1250,hold_slack_ns,0.014153
+tif-1250,hold_slack_ns,0.008884
 tif-1250,max_delays_ns,12.4
 tif-1250,period_ns,0.8
-tif-1250,power_mw,51.9292
-tif-1250,setup_slack_ns,0.022176
-tif-1250,stdcell_power_mw,11.3039
-tif-1250,synth_cells,42592
-tif-1250,timed_endpoints,43561
-tif-1250,wire_length_um,560083
+tif-1250,power_mw,51.7722
+tif-1250,setup_slack_ns,0.010858
+tif-1250,stdcell_power_mw,11.1478
+tif-1250,synth_cells,44074
+tif-1250,timed_endpoints,43836
+tif-1250,wire_length_um,555767
 tif-base,bench_invalidate_interval_cycles,1
 tif-base,bench_lookup_interval_cycles,2
 tif-base,bench_request_to_invalidate_cycles,6
