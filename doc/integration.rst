@@ -1034,7 +1034,7 @@ and every cell is within 20 um of a complete group in both.
 --------------------------------
 
 The differences that the parent must allow for are given in the table
-below, from run 35.
+below, from run 40.
 
 ==============================  ======================  ======================
 Item                            Release 1.6             Release 1.7
@@ -1044,11 +1044,11 @@ mesh and other functional       440 ps                  400 ps
 port budgets
 constraints                     constraints/tif_func    constraints/tif_1250
                                 .sdc, tif_shift.sdc     _func.sdc, _shift.sdc
-clk_core skew / insertion, SS   47.7 / 291.4 ps         61.0 / 306.8 ps
-clk_d2d skew / insertion, SS    14.5 / 257.4 ps         10.1 / 250.8 ps
-standard-cell power, TT,        10.030 mW               11.427 mW
+clk_core skew / insertion, SS   53.1 / 311.9 ps         54.8 / 316.0 ps
+clk_d2d skew / insertion, SS    7.2 / 234.2 ps          14.5 / 244.3 ps
+standard-cell power, TT,        9.988 mW                11.148 mW
 workload
-clock tree power, TT, workload  3.042 mW                3.443 mW
+clock tree power, TT, workload  2.882 mW                3.177 mW
 timing models                   tif_SS/TT/FF.lib of     tif_SS/TT/FF.lib of
                                 build/tif/views         build/tif_1250/views
 ==============================  ======================  ======================
@@ -1063,20 +1063,20 @@ clock after its pin falls.
 11.2 Timing
 -----------
 
-The worst slack of each mode and corner (run 35) is given in the table
+The worst slack of each mode and corner (run 40) is given in the table
 below, in ps, from the sign-off command.
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, 1.6      Hold, 1.6       Setup, 1.7      Hold, 1.7
 =====  ======  ==============  ==============  ==============  ==============
-func   SS      +68.8           +41.2           +37.0           +36.5
-func   TT      +188.1          +29.2           +137.1          +24.6
-func   FF      +241.0          +13.9           +191.4          +8.5
-shift  SS      +4,870.1        +32.7           +4,866.8        +32.2
-shift  TT      +5,198.6        +22.5           +5,195.5        +20.4
-shift  FF      +5,369.6        +12.3           +5,368.4        +8.5
+func   SS      +44.4           +39.9           +10.9           +53.5
+func   TT      +180.6          +26.7           +130.5          +37.8
+func   FF      +238.6          +15.3           +185.7          +15.4
+shift  SS      +4,825.5        +8.4            +4,933.0        +31.9
+shift  TT      +5,159.7        +8.0            +5,245.6        +18.8
+shift  FF      +5,342.3        +6.2            +5,390.9        +8.9
 =====  ======  ==============  ==============  ==============  ==============
 
-The hold buffers take 1.80% of the standard-cell area in release 1.6
-(1,745) and 2.16% in release 1.7 (2,152). The SRAM inputs hold by +13.9 ps
-at FF in release 1.6 and by +8.8 ps in release 1.7.
+The hold buffers take 2.53% of the standard-cell area in release 1.6
+(2,492) and 2.98% in release 1.7 (3,033). The SRAM inputs hold by +14.1 ps
+at FF in release 1.6 and by +15.3 ps in release 1.7.

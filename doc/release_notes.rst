@@ -15,9 +15,10 @@ product and replaces release 1.3. It can no longer be a metal revision of
 base B, so it is a full-layer layout of ``rtl/`` by the flow, closed at
 888.9 ps. Release 1.7 is the 1.25 GHz grade and replaces release 1.5. Both
 keep the outline, macro places, pins, pin lists, spare grid and scan chains
-of release 1.3, and software sees the changes of section 1.1 only. Neither
-release has yet been signed off whole (run 35 ran its checks in groups),
-and release 1.7 misses its two power goals (section 1.3).
+of release 1.3, and software sees the changes of section 1.1 only. Both are
+laid out by the flow of commit 32967e2, whose placement prices power, so
+that the registers of each clock gate stand lined up behind it (TIF Design
+Plan, section 11.7).
 
 1.1 Function Changes
 --------------------
@@ -57,51 +58,42 @@ pin falls (specification, section 8.3).
 
 The figures of the two releases are given in the table below beside those
 of the releases they replace, 1.3 from run 26 and 1.5 from run 33. The
-figures of 1.6 and 1.7 are from run 35 (S: sign-off, P: the project's own
+figures of 1.6 and 1.7 are from run 40 (S: sign-off, P: the project's own
 checks on the same database).
 
 ==============================  ===============  ===============  ===============  ===============
 Figure                          1.3, 1.125 GHz   1.6, 1.125 GHz   1.5, 1.25 GHz    1.7, 1.25 GHz
 ==============================  ===============  ===============  ===============  ===============
-setup, SS / TT / FF (S)         +64.1 / +170.5   +68.8 / +188.1   +22.2 / +141.6   +37.0 / +137.1
-                                / +225.7 ps      / +241.0 ps      / +191.4 ps      / +191.4 ps
-hold, func, SS / TT / FF (S)    +40.3 / +27.2 /  +41.2 / +29.2 /  +45.9 / +27.8 /  +36.5 / +24.6 /
-                                +12.2 ps         +13.9 ps         +14.2 ps         +8.5 ps
-hold, shift, SS / TT / FF (S)   +34.4 / +22.6 /  +32.7 / +22.5 /  +34.9 / +22.8 /  +32.2 / +20.4 /
-                                +12.2 ps         +12.3 ps         +14.2 ps         +8.5 ps
-standard-cell power (S)         10.173 mW        10.030 mW        11.304 mW        11.427 mW
-clock power (S)                 3.044 mW         3.042 mW         3.280 mW         3.443 mW
-standard-cell area (S)          8,154.8 um2      8,168.6 um2      8,337.3 um2      8,239.2 um2
-hold buffers (P)                2.56%, 2,500     1.80%, 1,745     2.32%, 2,349     2.16%, 2,152
-synthesized cells (S)           42,497           43,084           42,592           43,346
+setup, SS / TT / FF (S)         +64.1 / +170.5   +44.4 / +180.6   +22.2 / +141.6   +10.9 / +130.5
+                                / +225.7 ps      / +238.6 ps      / +191.4 ps      / +185.7 ps
+hold, func, SS / TT / FF (S)    +40.3 / +27.2 /  +39.9 / +26.7 /  +45.9 / +27.8 /  +53.5 / +37.8 /
+                                +12.2 ps         +15.3 ps         +14.2 ps         +15.4 ps
+hold, shift, SS / TT / FF (S)   +34.4 / +22.6 /  +8.4 / +8.0 /    +34.9 / +22.8 /  +31.9 / +18.8 /
+                                +12.2 ps         +6.2 ps          +14.2 ps         +8.9 ps
+standard-cell power (S)         10.173 mW        9.988 mW         11.304 mW        11.148 mW
+clock power (S)                 3.044 mW         2.882 mW         3.280 mW         3.177 mW
+standard-cell area (S)          8,154.8 um2      8,155.3 um2      8,337.3 um2      8,366.7 um2
+hold buffers (P)                2.56%, 2,500     2.53%, 2,492     2.32%, 2,349     2.98%, 3,033
+synthesized cells (S)           42,497           43,125           42,592           44,074
 ==============================  ===============  ===============  ===============  ===============
-
-The power of 1.6 and 1.7 comes from sign-off's power check run alone on
-layouts equal to these, with the testbench of the repair (run 35).
 
 1.3 Open Items and Weaknesses
 -----------------------------
 
-- Neither release is signed off. Run 35 ran every group of sign-off but
-  the function checks, power, IR drop and goals on both layouts, and power
-  alone on equal layouts. Run 37, the whole sign-off of release 1.6 at
-  commit 17b2887, passed 28 checks, with its goals open and its record
-  check failed on release 1.3's row. Release 1.7 has no whole run, and
-  neither has a release run from a clean checkout.
-- Release 1.7 misses its goals of 11.40 mW of standard-cell power and
-  3.38 mW of clock power, with 11.427 and 3.443 mW. Its clk_core tree took
-  994 buffers and 44.0 mm of wire, against 886 and 35.9 mm on the placement
-  of the previous RTL, with the same settings (run 34). Both are listed in
-  tb/pending.
-- The power and area of both products depend on the draw of placement and
-  repair more than on the RTL. One change of the reset synchronizer took
-  the grade from 8,167 to 8,402 um2 until every synchronizer stood at its
-  pin (run 34).
-- The in-flight table's fix of ERROR bit 0 (commit 2dd8898) came after the
-  layouts of run 35, whose figures are those of the RTL before it. At that
-  commit (run 36) release 1.6 takes 10.312 mW and 8,317.9 um2, over both
-  of its goals, and release 1.7 11.482 mW and 3.403 mW of clock power,
-  over both power goals. The goals of both stand in tb/pending.
+- Both releases passed their whole sign-off with the record (run 40); the
+  release runs from a clean checkout have not run.
+- The thinnest hold of release 1.6 is in the shift mode, +6.2 ps at FF,
+  between the two trees, against +12.3 ps on the layout of run 35; the
+  flow repairs hold to 15 ps on its own estimate.
+- Release 1.7 meets setup by +10.9 ps at SS, since its repair after the
+  tree aims at 5 ps (section 11.7 of the plan); the figure rests on the
+  flow's estimate reading 7.4 to 7.7 ps below sign-off's, measured on two
+  layouts.
+- The power and area of both products moved with the draw of placement
+  by more than their goals' margins until placement priced power (run 39).
+  Lining the registers up leaves 40 to 45 um2 of area and 0.25 mW of power
+  in hand at 1.125 GHz, and 23 um2 and 0.25 mW at 1.25 GHz; a change of
+  the RTL draws the placement anew.
 - The weaknesses of releases 1.5 (section 2.4) and 1.3 (section 4.3)
   stand.
 

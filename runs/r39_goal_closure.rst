@@ -96,5 +96,47 @@ setting of release 1.7 (flow/grade_1250.mk).
 ==============
 
 At commit 32967e2 the flow builds both products at FLOW_CORES=8 to the
-DEFs of 39d and 39l, byte for byte. Their release runs from a clean
-checkout are given in section 5.
+DEFs of 39d and 39l, byte for byte, in build/ and in a clean checkout.
+
+5 Sign-off with the Records (Run 40)
+====================================
+
+Run 40 is the whole sign-off of each product with ``--record``, in the
+clean checkout of commit 32967e2 (``signoff run signoff/tif.toml
+--record -j 6`` and the same with ``signoff/tif_1250.toml``). A release
+run cannot write the record, so these runs wrote the rows named tif and
+tif-1250 in runs/signoff.csv, which the release runs compare with::
+
+  release 1.6 (47 minutes)
+  PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+        structure, crossings, placement, macros, grid, routing, power, ir,
+        drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+        constrained, exceptions, rebuilt, goals
+  SIGNOFF PASS tif: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record
+
+  release 1.7 (49 minutes)
+  SIGNOFF PASS tif-1250: 29 passed; not applicable: frozen, antenna,
+  levels, faults, record
+
+=============================  ==================  ==================  ==================
+Figure (S)                     1.6                 1.7                 Limit or goal
+=============================  ==================  ==================  ==================
+setup, func, SS / TT / FF      +44.4 / +180.6 /    +10.9 / +130.5 /    0 ps
+                               +238.6 ps           +185.7 ps
+hold, func, SS / TT / FF       +39.9 / +26.7 /     +53.5 / +37.8 /     0 ps
+                               +15.3 ps            +15.4 ps
+hold, shift, SS / TT / FF      +8.4 / +8.0 /       +31.9 / +18.8 /     0 ps
+                               +6.2 ps             +8.9 ps
+standard-cell power, TT        9.988 mW            11.148 mW           10.24 / 11.40 mW
+clock power, TT                2.882 mW            3.177 mW            1.7: 3.38 mW
+standard-cell area             8,155.3 um2         8,366.7 um2         8,199.9 / 8,390
+static IR drop                 0.77%               0.85%               3%
+synthesized cells              43,125              44,074              .
+=============================  ==================  ==================  ==================
+
+The project's target checks (``make targets``) passed on equal layouts in
+build/: hold buffers 2.53% (2,492) and 2.98% (3,033), clk_core skew and
+insertion at SS 53.1 / 311.9 ps and 54.8 / 316.0 ps, SLVT 8.36% and
+13.89%, SRAM input hold at FF +14.1 and +15.3 ps, 32 chains of at most 338
+flops in both.

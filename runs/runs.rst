@@ -65,8 +65,10 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 36b  2dd8898  grade partial     +4.2    .        .       .         .    8,364    r36_inflight_mend_layouts
 37   17b2887  sign-off, whole   +48.9   0        +11.3   .         0    8,318    r36_inflight_mend_layouts
 38   473b6dd  sign-off OPEN     +48.9   0        +11.3   .         0    8,318    r36_inflight_mend_layouts
-39d  7804363  trial             +29.9   .        .       .         0    8,155    r39_goal_closure
-39l  7804363  grade trial       +10.9   .        +8.9    .         0    8,367    r39_goal_closure
+39d  32967e2  trial             +29.9   .        .       .         0    8,155    r39_goal_closure
+39l  32967e2  grade trial       +10.9   .        +8.9    .         0    8,367    r39_goal_closure
+40a  32967e2  sign-off PASS     +44.4   0        +6.2    .         0    8,155    r39_goal_closure
+40b  32967e2  sign-off PASS     +10.9   0        +8.9    .         0    8,367    r39_goal_closure
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -116,4 +118,7 @@ with its record, which gave SIGNOFF OPEN with the goals open as listed.
 Run 39 gathers the trials that closed the power and area goals, on the
 netlists of run 36, each from the floorplan to the final layout; the
 lines give the two chosen, 39d for release 1.6 with the flow's slack and
-39l for release 1.7 with sign-off's slack check alone.
+39l for release 1.7 with sign-off's slack check alone. Run 40 is the
+whole sign-off of both products with their records, on the layouts of
+commit 32967e2 built in a clean checkout: 40a release 1.6, 40b release
+1.7.
