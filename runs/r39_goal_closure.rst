@@ -140,3 +140,28 @@ build/: hold buffers 2.53% (2,492) and 2.98% (3,033), clk_core skew and
 insertion at SS 53.1 / 311.9 ps and 54.8 / 316.0 ps, SLVT 8.36% and
 13.89%, SRAM input hold at FF +14.1 and +15.3 ps, 32 chains of at most 338
 flops in both.
+
+6 Release Runs (Run 41)
+=======================
+
+Run 41 is the release run of each product from a clean checkout of commit
+3fb9f12, whose runs/signoff.csv holds the rows of run 40. The checkout
+built both layouts again, to the same DEFs byte for byte, and ran ``make
+signoff RELEASE=1``, then ``make GRADE=1250 signoff RELEASE=1``::
+
+  release 1.6 (74 minutes with the project's checks)
+  PASS  record      19 of 19
+  SIGNOFF PASS tif: 30 passed; not applicable: frozen, antenna, levels,
+  faults
+  targets passed; SCAN SHIFT PASS: 32 chains; XCHECK PASS (RTL and
+  netlist); idle read data runs, mutant proofs, spare reach, outline and
+  pin compare and its bad case, reset paths and its bad case passed
+
+  release 1.7
+  PASS  record      19 of 19
+  SIGNOFF PASS tif-1250: 30 passed; not applicable: frozen, antenna,
+  levels, faults
+  the project's checks of this run had not finished when this record
+  was written
+
+The figures equal those of run 40, since the layouts are the same.

@@ -69,6 +69,8 @@ Run  Commit   Stage             WNS     TNS      Hold    Overflow  DRC  Area    
 39l  32967e2  grade trial       +10.9   .        +8.9    .         0    8,367    r39_goal_closure
 40a  32967e2  sign-off PASS     +44.4   0        +6.2    .         0    8,155    r39_goal_closure
 40b  32967e2  sign-off PASS     +10.9   0        +8.9    .         0    8,367    r39_goal_closure
+41a  3fb9f12  sign-off PASS     +44.4   0        +6.2    .         0    8,155    r39_goal_closure
+41b  3fb9f12  sign-off PASS     +10.9   0        +8.9    .         0    8,367    r39_goal_closure
 ===  =======  ================  ======  =======  ======  ========  ===  =======  ====================
 
 Run 01 is synthesis alone at five tracker depths, and its line gives depth
@@ -121,4 +123,6 @@ lines give the two chosen, 39d for release 1.6 with the flow's slack and
 39l for release 1.7 with sign-off's slack check alone. Run 40 is the
 whole sign-off of both products with their records, on the layouts of
 commit 32967e2 built in a clean checkout: 40a release 1.6, 40b release
-1.7.
+1.7. Run 41 is the release run of each product from a clean checkout
+of commit 3fb9f12, under the release bars and with the records compared:
+41a release 1.6, 41b release 1.7.
