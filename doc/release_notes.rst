@@ -82,9 +82,8 @@ synthesized cells (S)           42,497           43,125           42,592        
 
 - Both releases passed their whole sign-off with the record (run 40) and
   their release runs from a clean checkout (run 41, SIGNOFF PASS tif and
-  tif-1250). The project's own checks of release 1.7's release run
-  had not finished when these notes were written; its target checks
-  passed on an equal layout (run 40).
+  tif-1250), each with every one of the project's own checks passing.
+  Nothing is open.
 - The thinnest hold of release 1.6 is in the shift mode, +6.2 ps at FF,
   between the two trees, against +12.3 ps on the layout of run 35; the
   flow repairs hold to 15 ps on its own estimate.

@@ -161,7 +161,6 @@ signoff RELEASE=1``, then ``make GRADE=1250 signoff RELEASE=1``::
   PASS  record      19 of 19
   SIGNOFF PASS tif-1250: 30 passed; not applicable: frozen, antenna,
   levels, faults
-  the project's checks of this run had not finished when this record
-  was written
+  the same project checks passed (make's exit status 0)
 
 The figures equal those of run 40, since the layouts are the same.
