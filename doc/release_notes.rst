@@ -88,7 +88,7 @@ synthesized cells (S)           42,497           43,125           42,592        
   between the two trees, against +12.3 ps on the layout of run 35; the
   flow repairs hold to 15 ps on its own estimate.
 - Release 1.7 meets setup by +10.9 ps at SS, since its repair after the
-  tree aims at 5 ps (section 11.7 of the plan); the figure rests on the
+  tree aims at 5 ps (TIF Design Plan, section 11.7); the figure rests on the
   flow's estimate reading 7.4 to 7.7 ps below sign-off's, measured on two
   layouts.
 - The power and area of both products moved with the draw of placement
