@@ -10,30 +10,34 @@ TIF Integration Notes
 ===========
 
 TIF is the TLB-invalidation filter of one compute die. It is delivered as
-one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and 52,373
-standard cells after routing, taps and fill not counted. It runs on
-clk_core at 1.125 GHz and on clk_d2d at 1.0 GHz, and register groups that
-load under one condition are clocked through integrated clock gates
-(section 4.1). The die-to-die adapter abuts its north edge, and the mesh
-stop column stands across a channel from its south edge. The behavior at
-the ports and registers is given in the TIF Interface Specification, and
-the pipeline, floorplan and budgets in the TIF Design Plan.
+one flat hard block, ``tif``, in ASAP7, with nine SRAM macros and 54,848
+standard cells after routing in release 1.6 (57,710 in release 1.7), taps
+and fill not counted (run 41, ``make targets``). It runs on clk_core at
+1.125 GHz (1.25 GHz in release 1.7) and on clk_d2d at 1.0 GHz, and
+register groups that load under one condition are clocked through
+integrated clock gates (section 4.1). The die-to-die adapter abuts its
+north edge, and the mesh stop column stands across a channel from its
+south edge. The behavior at the ports and registers is given in the TIF
+Interface Specification, and the pipeline, floorplan and budgets in the
+TIF Design Plan.
 
 This edition of the notes is for releases 1.6 (clk_core at 1.125 GHz) and
-1.7 (1.25 GHz), the two products of the current RTL, which are not yet
-signed off whole. Their function changes at the ports (reset numbers in
-DOWN, ERROR bit 0, reset timing) are given in the TIF Interface
-Specification, section 8, and their figures in section 11. Sections 1 to
-10 keep the figures of the runs that they name, which belong to earlier
-releases of the same outline, pins, grid and constraints.
+1.7 (1.25 GHz), the two products of the current RTL. Both are signed off:
+the whole sign-off of run 40 gave SIGNOFF PASS for each, and so did the
+release runs of run 41 from a clean checkout of commit 3fb9f12. Their
+function changes at the ports (reset numbers in DOWN, ERROR bit 0, reset
+timing) are given in the TIF Interface Specification, section 8, and their
+figures in section 11. Sections 1 to 10 keep the figures of the runs that
+they name, which belong to earlier releases of the same outline, pins, grid
+and constraints.
 
-The block was signed off as release 1.2, commit ce09c81. Its release run,
+Release 1.2, commit ce09c81, was signed off as follows. Its release run,
 run 21, rebuilt the block from a clean checkout of that commit and gave
 SIGNOFF PASS under the release bars, and the project's own checks passed on
 the same database. The routed DEF of run 21 is byte for byte that of run
 20, a whole sign-off of the same RTL and flow that gave SIGNOFF PASS, so
 the figures below, which name run 20 and the tool that gave each, hold for
-the released block. The hand-off views were built from run 21. Release
+release 1.2. The hand-off views were built from run 21. Release
 1.1, commit 1909d6c, was signed off from run 17 with the figures of run 16,
 and release 1.0, commit 6294d84, from run 15. The figures of 1.1 quoted
 below for comparison are those of run 16 unless another run is named.
